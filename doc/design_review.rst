@@ -1,0 +1,232 @@
+=======================
+Ember-CP Design Review
+=======================
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and fixed after each finding below. DR-1 to DR-20
+come from the first review and DR-21 to DR-23 from a second review of the
+revised plan. Testbench runs are named by their plusargs. The findings are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 30 30 24
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - One release-flush covered every entry ready when it was issued. A single
+       acknowledge then released several entries, whose decrements and read
+       indices left one per cycle, so the third missed the six-cycle bound. An
+       agent flush also retired an entry that asked for system scope.
+       Acknowledges out of order did the same without coalescing.
+     - Each releasing entry gets its own flush at its own scope. One release
+       and one acquire are outstanding per queue, with id ``{op, queue}``. The
+       signal address and next read index are latched at flush issue, so both
+       outputs leave in the third cycle after the acknowledge. Decrements go
+       ahead of reads on ``sig_req``, and the release path no longer reads the
+       signal cache.
+     - Bound assertion on every acknowledge in every run. The
+       ``release_latency_cycles`` figure of ``+test=workload``.
+       ``+test=release_order`` with acknowledges in reverse order and mixed
+       scopes.
+   * - DR-2
+     - serious
+     - With the ring read back to back, a second pick in the next cycle worked
+       from eligibility one cycle old. It spent a credit already taken,
+       dispatched a stale slot of the same queue again, over-allocated the
+       completion window, and passed a barrier-AND or a barrier bit.
+     - At most one pick in any two cycles, only on cycles without a ring write.
+       The pick sets every hold it creates in the same cycle.
+     - ``+test=credits`` with one credit left, one window entry left and a
+       single active queue. ``+test=barrier`` with a barrier-AND followed by a
+       dispatch. Assertions that descriptors never come in consecutive cycles
+       and that outstanding descriptors never exceed 16.
+   * - DR-3
+     - serious
+     - An update accepted while a look-up of the same line was reading it, or
+       while the line's allocation write was in flight, was neither seen by
+       the look-up nor written to the line. A barrier then waited forever on a
+       stale value.
+     - Miss registers stay live until the allocation has landed. Accepted
+       updates are forwarded into writes in flight. A look-up takes the newest
+       of the cache read, the writes in flight and the updates accepted since
+       it started. The Murphi pipeline model includes the real write latency.
+     - The Murphi pipeline model (ownership, data, order and deadlock).
+       ``+test=signal_cache`` with a case for each counterexample and
+       back-to-back updates and look-ups on one set.
+   * - DR-4
+     - serious
+     - A 16-bit read-index return went back to 0 after packet 65,535, and a
+       producer comparing 64-bit indices saw a full queue forever.
+     - ``mf_rdidx`` carries the full 64-bit read index, held per queue in core
+       flops and written by the driver while the queue is disabled.
+     - ``+test=read_index_wrap``, which starts queues near 2^16 and near 2^32
+       and checks every returned value.
+   * - DR-5
+     - serious
+     - With several producers, a later producer rang the doorbell before an
+       earlier one had written its header. The side table then held a packet
+       that must not run, and nothing fetched it again. A doorbell value that
+       moved backwards was taken as a huge write index.
+     - The side table has an INVALID class, an INVALID head is never picked,
+       and the intake fetches that slot again. Doorbells that do not advance
+       the write index within the ring window are ignored.
+     - ``+test=invalid_header`` with a header published late and with
+       doorbells out of order.
+   * - DR-6
+     - serious
+     - A core reset alone restarted the indices at 0 while the register block
+       kept the queue enabled, so old packets ran again. Enables held in the
+       descriptor macros survived a control reset and were unknown at power-up.
+       A queue disabled with fetches outstanding took old fills after it was
+       enabled again.
+     - Enables and halts are reset flops of the register block, cleared by
+       either reset. A status bit records a core reset. The indices start from
+       the driver-written read index when the enable rises. Enabling and
+       descriptor writes are accepted only while the queue reads IDLE, else
+       SLVERR.
+     - ``+test=resets`` with each reset alone in mid-traffic and an access in
+       the first cycle after each reset ends. ``+test=axi`` with a queue
+       disabled while fetches are outstanding and enabled again. The four-state
+       power-up simulation.
+   * - DR-7
+     - serious
+     - At 12 and 24 queues the slot ``base + index mod slots`` jumped at the
+       16-bit index wrap, because the slot count does not divide 65,536, so two
+       resident packets shared a slot. ``{queue, entry}`` needed 10 bits
+       against a 9-bit dispatch id.
+     - Per-queue slot and entry counters that wrap at their counts. Tags and
+       dispatch ids are the global slot and entry numbers.
+     - The wrap test ``+test=read_index_wrap`` in benches built at
+       ``NUM_QUEUES`` 12 and 24, outside the default runs. Synthesis at both
+       sizes for the sizing table.
+   * - DR-8
+     - serious
+     - The 84 um ring and a 67.2 um stack of signal-cache files over the same
+       span left a 7.6 um strip in the 158.8 um core for about 2,300 um2 of
+       tracker and ring registers. The region named as the centre lay under a
+       ring macro.
+     - The completion table (42 um) stands over the ring span, the signal cache
+       is one 33.6 um row at the north-east, and the tracker and parser sit east
+       of the ring below it.
+     - The floorplan check script (macro positions and free strips). The first
+       placement's density map in the run records.
+   * - DR-9
+     - minor
+     - With the completion banks selected by entry bit 8, queues 0 to 7 all
+       used one bank, which one write and one read per packet then filled.
+     - The banks are interleaved on entry bit 0.
+     - ``+test=workload`` with a measured window in which only queues 0 to 7
+       are active.
+   * - DR-10
+     - minor
+     - An acquire issued before the other holds had cleared could be
+       acknowledged before the producer of a barrier's signal released.
+     - The acquire is issued only when it is the last hold left on the head,
+       credit aside.
+     - ``+test=barrier`` with a barrier-AND followed by an acquire packet,
+       checking that the acquire request follows the barrier's satisfying
+       update.
+   * - DR-11
+     - minor
+     - The fetch latency and the least number of active queues for the rate
+       were not stated.
+     - The fabric answers after 64 cycles, and the rate holds with four or more
+       active queues.
+     - ``+test=workload`` with all queues active and a measured window with
+       four active queues.
+   * - DR-12
+     - minor
+     - A one-cycle event from the core could fall between two ``ctrl_clk``
+       edges and be lost.
+     - Events are held until the control side has sampled them.
+     - ``+test=errors`` with events on both phases of ``clk`` against
+       ``ctrl_clk``, each raising its interrupt.
+   * - DR-13
+     - minor
+     - The alignment of ``ctrl_clk`` with ``clk`` at the pins had no tolerance.
+     - Rising edges within 20 ps, modeled as source latency in the
+       constraints.
+     - Sign-off timing of the transfers between the domains at both corners.
+   * - DR-14
+     - minor
+     - Stray responses and extra credits had no defined outcome.
+     - Pending bits per slot, entry and fence id. The credit count saturates.
+       Strays are dropped and flagged.
+     - ``+test=errors`` injecting each kind of stray and an extra credit.
+   * - DR-15
+     - minor
+     - A descriptor could be read while half written, and AXI reads of the
+       descriptor macros had no port on ``ctrl_clk``.
+     - Descriptor writes only to a disabled idle queue. AXI reads go through
+       the core's read port.
+     - ``+test=axi``.
+   * - DR-16
+     - minor
+     - Hold buffers at the fake SRAM inputs were not budgeted. About 1,600
+       inputs need 50 ps each and the HB cells are excluded.
+     - Macro clock pins are taken about 40 ps early from the register tree.
+       5,000 cells and 400 um2 are budgeted for the rest.
+     - The hold-buffer count after clock tree synthesis in the run records, and
+       sign-off hold at the fast corner.
+   * - DR-17
+     - minor
+     - The stated flop clock-to-output of about 80 ps holds only for LVT flops.
+     - Flops are LVT by default.
+     - The cell-usage report at each checkpoint.
+   * - DR-18
+     - minor
+     - IR drop was asserted, not budgeted, and the ring row draws 12 mW over
+       83 x 84 um.
+     - The straps over the ring row are derived from a drop estimate in the
+       Ember-CP Block Specification, section 11, before the grid script is
+       written.
+     - The sign-off IR check, recorded beside the estimate in the run records.
+   * - DR-19
+     - minor
+     - With 10 um channels the macro rows were wider than their slots.
+     - Channels of 8 um and face-to-face pairs.
+     - The floorplan check script.
+   * - DR-20
+     - minor
+     - The north port registers could not sit at the north edge, which is macro
+       for 33.6 to 42 um.
+     - They sit just below the macro row, and the 631 ps inside budget leaves
+       about 50 ps for the wire.
+     - Sign-off port budgets and port-register skew, and the port-register
+       placement report in the run records.
+   * - DR-21
+     - serious
+     - Nothing set a consumed packet's header back to INVALID. With two
+       producers on a second lap of the ring, a doorbell for the later slot let
+       the old packet in the earlier slot run again.
+     - Each pick issues the header invalidate write ``mf_inv`` for the packet's
+       line. A retire never presents the packet's ``mf_rdidx`` before its
+       ``mf_inv`` has transferred.
+     - ``+test=invalid_header`` with two producers on a second lap, its fabric
+       model applying each ``mf_inv``. An assertion that every ``mf_rdidx``
+       follows the ``mf_inv`` of its packet.
+   * - DR-22
+     - serious
+     - A queue read IDLE while its acquire was outstanding. After it was
+       disabled and enabled again, the old acknowledge released a new packet
+       without an acquire of its own.
+     - IDLE stays low until the acquire is acknowledged. Enabling clears the
+       queue's slot-valid bits, re-fetch state, slot counters and acquire-done
+       flag.
+     - ``+test=axi`` disabling a queue with an acquire outstanding, checking
+       IDLE until the acknowledge, then enabling it and checking that the next
+       acquire packet waits for its own acknowledge.
+   * - DR-23
+     - serious
+     - The read index could be written while earlier packets were still
+       retiring, and each retire then moved the new value on.
+     - Read-index writes are accepted only while the queue is disabled and
+       IDLE, else SLVERR.
+     - ``+test=axi`` writing the read index while the queue is enabled and
+       while entries are retiring.

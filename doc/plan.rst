@@ -1,0 +1,837 @@
+=============================
+Ember-CP Block Specification
+=============================
+
+
+1  Design
+=========
+
+Ember-CP is the architected-queue packet processor of the integrated GPU. It
+fetches 64-byte packets from the hardware queues in host memory, keeps them in
+an on-chip ring cache, parses kernel dispatch and barrier-AND packets, resolves
+barrier dependencies against a signal cache that snoops every signal write at
+the L2, applies acquire and release fences at the L2, sends dispatch
+descriptors to the workgroup dispatcher and retires packets in order per queue.
+Packet formats follow the HSA Platform System Architecture Specification,
+section 2.9.
+
+The block is one flat partition on ASAP7, built from the yield-approved cell
+list. Its main figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Item
+     - Value
+   * - top module
+     - ``ember_cp``
+   * - hardware queues
+     - ``NUM_QUEUES`` = 16, legal 12 to 24
+   * - ring cache
+     - 256 slots of 64 bytes
+   * - completion table
+     - 512 entries
+   * - signal cache
+     - 4 ways by 128 sets of 64-bit values
+   * - core clock ``clk``
+     - 900 MHz, 1.111 ns
+   * - control clock ``ctrl_clk``
+     - 450 MHz, 2.222 ns
+   * - instances
+     - about 48,000 (estimate)
+   * - SRAM macros
+     - 18
+
+The ports, packet and descriptor formats, queue rules and registers are given in
+the Ember-CP Interface Specification. This document gives the structure behind
+them, its timing and the physical plan.
+
+
+2  Units and pipeline
+=====================
+
+2.1  Units
+----------
+
+The packet path runs west to east and the retire path east to north. Each unit
+is one RTL module, and each macro sits behind a wrapper. The units are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - Unit
+     - Function
+     - Main state
+   * - intake
+     - Doorbells and the doorbell window, per-queue write and fetch indices,
+       round-robin fetch scheduler, fill capture with beat-0 staging, re-fetch
+       of slots whose header read INVALID. Owns the two descriptor register
+       files.
+     - indices, slot counters, 256 pending bits, 256-bit staging register
+   * - ring cache
+     - Four 256x128 macros written and read a 512-bit line at a time. Slot-valid
+       bits and a 7-bit side-table code per slot (class, barrier bit, acquire
+       and release scope) captured from beat 0.
+     - 4 macros, 256 valid bits, 256 side-table codes
+   * - picker
+     - One-cycle round-robin pick from registered eligibility, holds, head slot
+       per queue, header invalidate output.
+     - head slots, flags, ``mf_inv`` register
+   * - parser
+     - Decodes the 512-bit packet into the descriptor, or into the five
+       dependency handles of a barrier-AND.
+     - two pipeline registers
+   * - dispatch
+     - Descriptor output register at the east edge, credit counter, completion
+       event capture.
+     - 257 output flops
+   * - tracker
+     - One barrier slot per queue with five handles and their satisfied bits.
+       First look-up in the signal cache, then a compare of every waiting
+       handle with every accepted update.
+     - ``NUM_QUEUES`` x 5 handles of 45 bits
+   * - signal cache
+     - Four ways by 128 sets in eight 128x64 register files, one tag and one
+       value file per way. Allocates on an update that answers its own miss,
+       writes updates that hit.
+     - 8 macros, miss registers, replacement pointers
+   * - fence
+     - Acquire-invalidate issue when it is the last hold on the head. One
+       release-flush per releasing entry at the entry's own scope.
+     - one acquire and one release id per queue
+   * - completion
+     - 512 entries in two banks interleaved on entry bit 0, each bank one
+       256x64 and one 256x32 macro. Done bits, in-order retire, decrement and
+       read-index outputs, 64-bit read index per queue in flops.
+     - 4 macros, 512 done bits, release records
+   * - registers
+     - AXI4-Lite slave on ``ctrl_clk``. Enables, halts, status, errors and
+       interrupt in flops. Descriptor writes go straight to the register files,
+       and reads of core registers go through a core port on ``clk``.
+     - control flops
+
+2.2  Packet path
+----------------
+
+The packet path is derived below, with cycle P the pick. The descriptor reaches
+the pins five cycles after the pick.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 46 30
+
+   * - Cycle
+     - Unit
+     - Work
+     - Registered at the end
+   * - P-1
+     - picker
+     - eligibility of every queue from its state and holds
+     - eligibility vector
+   * - P
+     - picker
+     - round-robin choice, head slot to the ring macro address, every hold set
+     - HI, credit count, entry allocation, barrier slot busy, ``mf_inv``
+       register. The macros sample the address.
+   * - P+1
+     - ring cache
+     - 512 bits leave the macros 240 ps after the edge (estimate, typical-only
+       view)
+     - read-data register beside the macros
+   * - P+2
+     - parser
+     - type, fields and handles extracted
+     - parse register
+   * - P+3
+     - parser
+     - descriptor assembled, completion entry and barrier handles written to
+       the back units
+     - descriptor register east of the ring
+   * - P+4
+     - dispatch
+     - transport to the east edge
+     - output register at the east edge
+   * - P+5
+     -
+     - ``wgd_disp_valid`` and ``wgd_disp_desc`` at the pins
+     -
+
+Because the pick reads eligibility registered in the cycle before, the holds it
+sets are seen by the next eligibility register at the end of P+1. The next pick
+can therefore come at P+2 at the earliest, which gives at most one pick in any
+two cycles. Picks are also kept off cycles in which a fill writes the ring, so
+the single-port ring macros are never asked for a read and a write together.
+``mf_inv_valid`` rises at P+1, and a queue counts a pick as in flight from P to
+P+3.
+
+2.3  Release path
+-----------------
+
+The release path is derived below, with cycle A the acknowledge at the pins. The
+flush latches the entry's signal address and next read index when it is issued,
+so no table read and no signal-cache compare remains after the acknowledge. The
+decrement is an atomic at the L2, and its result reaches the signal cache as an
+ordinary update.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - Cycle
+     - Work
+     - Registered at the end
+   * - A
+     - ``l2_ack_valid`` and ``l2_ack_id`` at the north pins
+     - acknowledge register below the north macro row
+   * - A+1
+     - id matched to the queue's outstanding release, release record selected,
+       output arbitration with acknowledged entries first
+     - ``sig_req`` and ``mf_rdidx`` output registers
+   * - A+2
+     -
+     - ``sig_req_valid`` (decrement) and ``mf_rdidx_valid`` at the pins
+
+The path needs two cycles against the bound of six. The four spare cycles allow
+one further register on each cross-die wire, from the north acknowledge register
+to the retire logic above the ring and from there to the west edge, and a skid
+register at each output. Acknowledged entries take the outputs ahead of entries
+that retire without a release, and decrements take ``sig_req`` ahead of cache
+reads, so other traffic never delays them. Acknowledges arrive at most one per
+cycle and each releases one entry, so the outputs never queue behind each other.
+
+2.4  Signal cache and coherence
+-------------------------------
+
+The signal cache holds 4 ways of 128 sets. The set is address bits 9:3, and the
+tag word holds address bits 47:10 and a valid bit. Signal coherence rests on the
+rules below.
+
+* The L2 sends every signal write on ``sig_upd`` in its own order, so the answer
+  to a read is ordered against every later write.
+* Every update reads the four tag files of its set, and a hit writes the value
+  file of the hitting way. Updates always win the tag read port. A look-up that
+  finds the port taken counts as a miss.
+* A miss allocates a miss register with its address and victim way, an invalid
+  way first and else the set's round-robin pointer. If a miss register is live
+  for the address the look-up only waits. If none is free the read goes out
+  without allocation.
+* The first update that matches a live miss register writes the tag and value
+  of its way. The miss register stays live until that write has landed, and
+  later matching updates write the same way.
+* Every accepted update is compared with the writes still in flight and
+  forwarded into them. A look-up takes the newest of the cache read, the writes
+  in flight to its line and the updates accepted since it started.
+* A waiting handle watches every accepted update from the cycle its look-up
+  starts. A decrement never changes the cache.
+
+The register files land a write at the clock edge, and a read in the same cycle
+returns the old word. The Murphi models of section 3 check the rules above with
+that latency, cycle by cycle.
+
+The tag files are macros and are not reset, so after a core reset the cache
+writes every set invalid in all four tag files, one set per cycle. This takes
+128 cycles. Look-ups wait until it is done. Updates meanwhile only read tags and
+write values, so they do not conflict with the clearing writes.
+
+
+.. include:: protocol_models.rst
+
+
+4  Throughput
+=============
+
+The block processes one packet every two cycles, which is 450 M packets/s at
+900 MHz. Each packet costs two beats on the 256-bit fill port, one 512-bit ring
+write and one 512-bit ring read. The ring macros are single-port and the fill
+port carries one beat a cycle, so both are fully used at this rate. The ring
+therefore writes whole lines, alternates write and read cycles while fills
+stream, and never re-reads a packet. The picker takes type and fences from the
+side table instead of the ring.
+
+The other resources keep the margins listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Resource
+     - Margin at one packet every two cycles
+   * - fetch scheduler
+     - One request a cycle against one needed every two cycles.
+   * - ring slots
+     - A slot is held from its fetch to its pick. With four active queues each
+       queue must deliver one packet every eight cycles, so each of its 16 slots
+       may be held 128 cycles. That is twice the fabric latency of 64 cycles and
+       covers the pipeline and the wait for the queue's turn. Four active queues
+       is the minimum for the rate.
+   * - dispatch credits
+     - 16 credits at one descriptor every two cycles cover a credit round trip
+       of 32 cycles from pick to credit return.
+   * - completion window
+     - 32 entries per queue. With 16 active queues an entry may stay 1,024
+       cycles, and with four active queues 256 cycles.
+   * - release fences
+     - One release is outstanding per queue. With 16 active queues and a
+       release on one packet in four, each queue releases once every 128 cycles,
+       so the L2 round trip must stay under 128 cycles.
+   * - completion macros
+     - One entry write and one read per packet across two banks. Interleaving
+       on entry bit 0 sends consecutive entries of a queue to alternate banks,
+       so each bank is about half used.
+   * - signal cache
+     - The register files have separate read and write ports. Updates arrive at
+       most one a cycle and take the tag read port first, and look-ups use the
+       remaining cycles.
+
+
+5  Memories
+===========
+
+5.1  Macros
+-----------
+
+All 18 macros are the kit's fake SRAMs. Each sits behind a wrapper and has a
+behavioral model written in the project. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 8 16 14 16
+
+   * - Use
+     - Kit macro
+     - Count
+     - Size (um)
+     - Area (um2)
+     - IR power (mW)
+   * - ring cache
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.00
+     - 5,617.9
+     - 3.0 each
+   * - signal tags and values
+     - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.60
+     - 2,247.2
+     - 1.2 each
+   * - completion table
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.00
+     - 1,404.5
+     - 2.0 each
+   * - completion table
+     - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.00
+     - 702.2
+     - 1.2 each
+   * - queue descriptors
+     - ``fakeregfile_32x46``
+     - 2
+     - 6.08 x 16.80
+     - 204.3
+     - 1.2 each
+   * - total
+     -
+     - 18
+     -
+     - 10,176
+     - 30.4
+
+Every macro has its pins on one vertical edge on M4 and obstructs M1 to M4 only.
+A macro is flipped (FN) where its pins must face east. The descriptor files are
+written on ``ctrl_clk`` and read on ``clk``.
+
+5.2  Macro timing
+-----------------
+
+The macro views are typical-only, so every figure in this section is an
+estimate. A macro drives its read data 218 ps after the clock edge, or 240 ps
+with the 10% derate applied to a typical-only view, and needs 50 ps of setup and
+50 ps of hold on every input. An LVT scan flop has a clock-to-output of 66 to
+79 ps at the slow corner, so a macro read costs three times a flop's. Every
+macro read is therefore registered beside the macro before any logic.
+
+5.3  Hold at macro inputs
+-------------------------
+
+The 18 macros have 2,144 address, data and enable inputs. The signal-cache files
+are always written a whole word at a time, so their 512 write-mask inputs are
+tied, and about 1,600 inputs are driven by flops. The kit's hold buffers (HB)
+are excluded by the cell list (section 8), so hold is repaired with ordinary
+buffers, the smallest being 0.073 um2. To reduce the repair, the macro clock
+pins are taken from the register tree ahead of its leaves, about 40 ps early.
+The flop's clock-to-output at the fast corner then covers most of the 50 ps.
+The remaining hold buffers are budgeted at 5,000 cells and 400 um2 and are
+placed beside the macro pins. These figures rest on the typical-only views and
+are estimates.
+
+
+6  Clocks and resets
+====================
+
+6.1  Clocks
+-----------
+
+``clk`` has a period of 1.111 ns. ``ctrl_clk`` is derived from it outside the
+block by division by two and has a period of 2.222 ns. Its rising edges arrive
+within 20 ps of those of ``clk`` at the pins, which the constraints model as a
+source latency of plus and minus 20 ps on ``ctrl_clk``. The two clocks are timed
+together as related clocks. A path from ``ctrl_clk`` to ``clk`` is captured at
+the next ``clk`` edge, and a path from ``clk`` to ``ctrl_clk`` launched on the
+odd ``clk`` edge is captured one ``clk`` period later. Every crossing is
+therefore an ordinary synchronous path of one ``clk`` period, and no crossing
+needs a synchronizer. The clock uncertainty is 30 ps for setup and 8 ps for
+hold. Setup is met at the slow corner (SS, 0.63 V, 100 C) and hold at the slow
+and fast (FF, 0.77 V, 0 C) corners, with 5% on-chip variation.
+
+6.2  Clock trees
+----------------
+
+Each clock has a separate tree from its pin on the south edge. The tree of
+``ctrl_clk`` is balanced to the insertion delay of ``clk``, so that transfers
+between the domains need little hold repair. The port budgets are counted from
+the mean clock arrival at the port registers, so the port registers of each
+interface are kept close to that mean. The macro clock pins hang on the register
+tree about 40 ps ahead of its leaves (section 5.3).
+
+6.3  Resets
+-----------
+
+Each reset pin is sampled by a two-flop synchronizer in its domain. Every
+flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. The core reset drives every unit on ``clk``, and the control
+reset drives the register block. The register block holds the queue enables and
+halts in flops and clears them while the core is in reset, so the two
+domains never disagree about a queue after either reset. One-cycle events from
+the core are held until the control side has sampled them. Memories are not
+reset. The descriptor files keep their contents, the completion table is
+written before it is read, and the signal cache clears its tags after a core
+reset (section 2.4). What each reset alone does at the ports is specified in the
+Ember-CP Interface Specification, section 7.
+
+
+7  Scan and modes
+=================
+
+The block has two modes. ``func`` is the functional mode. ``shift`` is scan shift
+at 10 ns, with both clock pins carrying the test clock in phase and ``scan_en``
+high. Scan is full. Every flop is an SDFH cell on one of 16 chains, each chain
+within one clock domain, and the longest chain at most 10% above the mean. A
+chain holds about 600 flops at the plan estimate of 9,600 flops, and about 900
+at the state count of section 10.1, so a full load takes 6 to 9 us. Flops are
+swapped to scan cells and chains are stitched by location in the flow. Each
+chain output is gated by ``scan_en``, so ``scan_out`` reads 0 in ``func`` as the
+RTL ties it.
+
+Clock gating is inserted by synthesis with ICGx1 cells on every register group
+of eight or more bits that shares an enable. Each ICG test enable is driven by
+``scan_en``, so every register shifts. The macro chip enables are held off while
+``scan_en`` is high, so shifting never writes a macro.
+
+
+8  Technology change
+====================
+
+A build script derives the approved cell list from the installed Liberty and LEF
+and applies it as dont-use in synthesis, placement, clock tree synthesis, repair
+and fill. The rules are listed below.
+
+* No drive below x1 in any threshold flavour (the xp33, xp5 and xp67 cells).
+* No AND-OR or OR-AND gate (AO, AOI, OA, OAI and the A2O1A1 family) with more
+  than four inputs.
+* No latch outside the ICG cells.
+* SLVT only for inverters, buffers, NAND2, NOR2 and flops.
+* No flop without a scan twin (``DFFHQx4`` and the asynchronous flops).
+* Filler, decap and tap cells stay.
+
+A project script checks every checkpoint against the list and reports the SLVT
+share, which must stay at or below 28% of instances. At about 48,000 instances
+this allows about 13,400 SLVT cells. Flops are LVT. SLVT gates are used only
+where a path needs them.
+
+
+9  Port budgets
+===============
+
+The time left inside the block at the slow corner is the period less the
+outside delay and the 30 ps setup uncertainty. The budgets and their
+consequences are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 10 52
+
+   * - Edge
+     - Clock
+     - Outside
+     - Inside
+     - Consequence
+   * - east
+     - ``clk``, 1,111 ps
+     - 720 ps
+     - 361 ps
+     - Port flops stand at the edge with one buffer to the pin. The descriptor
+       gets a full cycle from the register east of the ring to the output
+       register (section 2.2).
+   * - west
+     - ``clk``
+     - 500 ps
+     - 581 ps
+     - Fill input registers within 40 um of the edge.
+   * - north
+     - ``clk``
+     - 450 ps
+     - 631 ps
+     - Acknowledge and update registers just below the north macro row, 35 to
+       45 um from their pins, which leaves room for about 50 ps of wire.
+   * - south
+     - ``ctrl_clk``, 2,222 ps
+     - 1,100 ps
+     - 1,092 ps
+     - AXI logic near the edge. Every AXI output is a flop.
+
+Placed timing with scan flops, clock gates, 5% on-chip variation and 30 ps
+uncertainty must come within 5% of the period, a WNS no worse than -56 ps,
+before clock tree work starts. Longer paths are fixed in the RTL.
+
+
+10  Floorplan
+=============
+
+10.1  Outline
+-------------
+
+The core outline is a rectangle at 1.3:1 with east and west as the short edges,
+at a starting utilization of 53% of cells and macros. The plan's first estimate
+of standard-cell area is 7,200 um2 for about 48,000 instances, a fifth of them
+scan flops. The outline is recomputed from the first synthesis and frozen at RTL
+freeze. The core area is the sum of cell and macro area divided by 0.53, the
+width W is ``sqrt(1.3 * area)`` and the height H is ``W / 1.3``. The figures are
+shown below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Plan estimate
+     - First synthesis
+   * - standard cells (um2)
+     - 7,200
+     - pending, from run (name to be entered)
+   * - macros (um2)
+     - 10,176
+     - 10,176
+   * - core area at 53% (um2)
+     - 32,800
+     - pending
+   * - core width W, north and south edges (um)
+     - 206.4
+     - pending
+   * - core height H, east and west edges (um)
+     - 158.8
+     - pending
+
+A count of the main state at 16 queues gives about 14,000 flops (estimate),
+against the 9,600 that a fifth of the instances implies. The per-queue state of
+section 12 accounts for 7,800 of them, and the side table, slot bits, pipeline
+registers and done bits for most of the rest. At 0.36 um2 per scan flop that is
+about 5,100 um2 of flops alone, so the first synthesis is expected to raise the
+cell area above 7,200 um2, and the outline with it.
+
+10.2  Regions
+-------------
+
+Macros stand on the north and south edges with their pins facing channels of
+8 um that carry soft placement blockages, and the logic fills the rest. Over the
+ring span the ring (84 um) and the completion row (42 um) leave 32.8 um between
+them. The regions at the plan estimate are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - Region
+     - x (um)
+     - y (um)
+     - Contents
+   * - ring row
+     - 24.8 to 109.4
+     - 0 to 84
+     - R0 FN and R1 N, R2 FN and R3 N as two face-to-face pairs, 82.9 um wide
+   * - south-west corner
+     - 0 to 24.8
+     - 0 to 17
+     - descriptor files D0 and D1 face to face, beside the fetch scheduler
+   * - completion row
+     - 24.8 to 92.9
+     - 116.8 to 158.8
+     - each bank a 256x64 and a 256x32 face to face, 66.2 um wide
+   * - signal-cache row
+     - 103.2 to 204.3
+     - 125.2 to 158.8
+     - four face-to-face pairs, each the tag and value file of one way,
+       98.9 um wide
+   * - west band
+     - 0 to 24.8
+     - 17 to 158.8
+     - intake, fill input registers, fetch, doorbell, ``mf_inv`` and
+       ``mf_rdidx`` logic
+   * - strip above the ring
+     - 24.8 to 109.4
+     - 84 to 116.8
+     - ring read-data registers, staging register, slot-valid bits, side table,
+       retire logic
+   * - centre east
+     - 109.4 to 185.8
+     - 30 to 125.2
+     - picker, parser, descriptor register, tracker, signal-cache control
+   * - east band
+     - 185.8 to 206.4
+     - 0 to 117
+     - dispatch output registers, credit counter, completion-event capture
+   * - south-east
+     - 109.4 to 185.8
+     - 0 to 30
+     - register block on ``ctrl_clk``
+
+10.3  Pins
+----------
+
+Pins follow the data flow. They are placed on M4 and M6 on the east and west
+edges and on M5 and M7 on the north and south edges. Their counts at 16 queues
+are listed below. At 24 queues the west and north edges gain two pins each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 10 28 20
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um)
+     - Mean pitch (um)
+   * - west
+     - ``mf_*``
+     - 463
+     - 158.8, full edge
+     - 0.34
+   * - north
+     - ``l2_*``, ``sig_*``
+     - 175
+     - about 180, over the macro row
+     - 1.0
+   * - east
+     - ``wgd_*``
+     - 268
+     - about 117, below the signal cache
+     - 0.44
+   * - south
+     - ``axi_*``, ``irq``, ``scan_*``, clocks, resets
+     - 144
+     - about 97, east of the ring
+     - 0.67
+
+The east pin order is written by the team and freezes with the outline at RTL
+freeze. Signals route on M1 to M7. M8 and M9 carry power only.
+
+
+11  Power grid and IR drop
+==========================
+
+11.1  Grid
+----------
+
+The grid uses M1 rails and straps on M5, M6, M7, M8 and M9. Each macro gets M5
+straps over it that connect to its M4 supply pins. The supply pins of the block
+are its M9 straps. IR analysis feeds them at points on a 50 um grid rather than
+along the whole strap. The static drop limit is 3% of the supply per rail, which
+is 18.9 mV at 0.63 V.
+
+11.2  Ring row estimate
+-----------------------
+
+The ring row draws 12 mW of macro power over 83 x 84 um, the largest macro load
+in the block. The slow-corner supply of 0.63 V gives the larger current and the
+smaller limit, so it is used here. The current is 12 mW / 0.63 V = 19.0 mA per
+rail over 6,972 um2, a density of 2.73 uA/um2. Each feed point serves a cell of
+50 x 50 um and so carries 6.83 mA at this density.
+
+The sheet resistances assumed are listed below. They come from the kit's wire
+resistance per unit length at minimum width. Wide straps have a lower sheet
+resistance than minimum wires, so the values err high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Layer
+     - Kit figure
+     - Assumed (ohm per square)
+   * - M5
+     - 19.3 ohm/um at 0.024 um
+     - 0.46
+   * - M6
+     - 11.9 ohm/um at 0.032 um
+     - 0.38
+   * - M7
+     - 12.5 ohm/um at 0.032 um
+     - 0.40
+   * - M8, M9
+     - none in the wire table. Extraction rules give 8.4 and 8.9 ohm/um at
+       0.040 um.
+     - 0.40
+   * - V4 to V8
+     - 11.8 ohm per cut (V4, V5), 8.2 (V6, V7), 6.3 (V8)
+     - as given
+
+M8 and M9 form a mesh that is treated as a uniform sheet of resistance
+``Rs*p/w`` around each feed point. Its drop is that of a disc of the feed cell's
+area, ``Rc = 50/sqrt(pi) = 28.2 um``, loaded uniformly and fed at its centre
+through a contact of radius ``r0`` equal to half the strap width.
+
+``dV = (Rsheet * I / (2*pi)) * (ln(Rc/r0) - 1/2)``
+
+With ``Rsheet = 0.40 * 10 / 3.0 = 1.33`` ohm per square, ``I = 6.83 mA`` and
+``r0 = 1.5 um`` the drop is 3.53 mV. Each strap of M5, M6 and M7 is treated as a
+line fed at both ends by the layer above, which gives
+``dV = J * p * (Rs/w) * L^2 / 8`` with ``L`` the pitch of the layer above. For M7,
+``J = 2.73 uA/um2``, ``p = 8.064 um``, ``Rs/w = 0.74 ohm/um`` and ``L = 10 um``
+give 0.20 mV. The drops add. The straps chosen over the ring row and their drops
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 12 16 20 26
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Tracks used, both nets
+     - Drop (mV)
+   * - M5
+     - vertical
+     - 0.504
+     - 4.032
+     - 25%
+     - 0.08
+   * - M6
+     - horizontal
+     - 0.544
+     - 8.064
+     - 13%
+     - 0.12
+   * - M7
+     - vertical
+     - 0.544
+     - 8.064
+     - 13%
+     - 0.20
+   * - M8
+     - horizontal
+     - 3.0
+     - 10.0
+     - 60%
+     - 3.53 for M8 and M9
+   * - M9
+     - vertical
+     - 3.0
+     - 10.0
+     - 60%
+     -
+   * - V4 to V8
+     -
+     -
+     -
+     -
+     - 1.41
+   * - total
+     -
+     -
+     -
+     -
+     - 5.3
+
+The M5 pitch puts four straps of each net over each 16.72 um ring macro. The via
+figures assume one V4 cut at each crossing of an M5 strap with a macro supply
+pin, four cuts of V5 and V6, eight of V7 and fifty of V8, and for V8 half the
+feed current through one crossing. M8 and M9 carry the largest share, because
+every feed point gathers the current of a 50 um cell.
+
+The estimate is 5.3 mV, 0.85% of the supply and 28% of the limit. Every term
+grows with the current density, so the feed cells over the ring row could carry
+about 3.5 times the macros' current, logic included, before the estimate
+reaches the limit. The signal-cache row draws 9.6 mW over 98.9 x 33.6 um, 1.68
+times the ring row's density, and with the same straps its estimate is about
+9.0 mV, within the limit with less room for logic. The same straps are used over
+both north macro rows. This is an estimate from assumed sheet resistances and the
+macro powers of the specification, not a result of analysis. The grid script
+must build these straps over the ring row, and the sign-off IR result is to be
+recorded beside this estimate.
+
+
+12  Sizing
+==========
+
+The queue count moves the instance count most. It is planned at 16, and 12 to 24
+are accepted. Ring slots and completion entries per queue follow from the fixed
+capacities of 256 and 512, as listed below. The last column is the number of
+active queues needed for the full rate, ``ceil(64 / slots per queue)``, from the
+slot occupancy of 128 cycles in section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 14 12 14 14 24
+
+   * - ``NUM_QUEUES``
+     - ``QW``
+     - Slots per queue
+     - Slots used
+     - Entries per queue
+     - Entries used
+     - Active queues for full rate
+   * - 12
+     - 4
+     - 21
+     - 252
+     - 42
+     - 504
+     - 4
+   * - 16
+     - 4
+     - 16
+     - 256
+     - 32
+     - 512
+     - 4
+   * - 20
+     - 5
+     - 12
+     - 240
+     - 25
+     - 500
+     - 6
+   * - 24
+     - 5
+     - 10
+     - 240
+     - 21
+     - 504
+     - 7
+
+Slots and entries are addressed through per-queue counters that wrap at their
+counts, never by index modulo the count, so the 16-bit indices wrap cleanly at
+every size. Tags stay 8 bits and dispatch ids 9 bits at every size, and the
+descriptor's 5-bit queue field covers 24 queues. Each queue carries about 490
+flops (read index 64, write, fetch and head indices 48, barrier slot
+239, release record 109, counters about 30). Going from 16 to 24 queues adds
+about 3,900 flops, about 1,400 um2 of scan flops before their logic (estimate).
+Above 24 queues each queue holds 10 slots or fewer, so a full rate needs seven
+or more active queues, and the added state outgrows the outline.

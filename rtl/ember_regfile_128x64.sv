@@ -1,0 +1,37 @@
+// ----------------------------------------------------------------------------
+// ember_regfile_128x64.sv   Signal cache register file wrapper, 128 x 64 bits
+// ----------------------------------------------------------------------------
+
+module ember_regfile_128x64 (
+  input  logic         write_clk,
+  input  logic         write_enable,
+  input  logic [6:0]   write_address,
+  input  logic [63:0]  write_data,
+  input  logic [63:0]  write_mask,
+  input  logic         read_clk,
+  input  logic         read_enable,
+  input  logic [6:0]   read_address,
+  output logic [63:0]  read_data,
+  input  logic         scan_en
+);
+
+  logic write_chip_enable;
+  logic read_chip_enable;
+
+  // Ports idle during scan shift
+  assign write_chip_enable = write_enable & ~scan_en;
+  assign read_chip_enable  = read_enable & ~scan_en;
+
+  fakeregfile_128x64 macro (
+    .wclk      (write_clk),
+    .wen_in    (write_chip_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask),
+    .rclk      (read_clk),
+    .ren_in    (read_chip_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data)
+  );
+
+endmodule

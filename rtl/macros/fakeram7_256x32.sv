@@ -1,0 +1,30 @@
+// ----------------------------------------------------------------------------
+// fakeram7_256x32.sv   Behavioral model of the 256x32 single-port SRAM
+// ----------------------------------------------------------------------------
+
+module fakeram7_256x32 (
+  input  logic              clk,
+  input  logic              ce_in,
+  input  logic              we_in,
+  input  logic [7:0]        addr_in,
+  input  logic [31:0]       wd_in,
+  output logic [31:0]       rd_out
+);
+
+  logic [31:0] memory [0:255];
+
+  // Write port
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  // Registered read, held while idle
+  always_ff @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# ember_cp.toml   Sign-off configuration of the Ember-CP block
+# ----------------------------------------------------------------------------
+
+include = "signoff/ember_cp.limits.toml"
+design  = "design.json"
+patience = 4
+
+related_clocks = [["clk", "ctrl_clk"]]
+
+[files]
+synth = "build/flow/1_synth.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/ember_cp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ember_cp.shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops, chain stitching and clock-gate test enables are added by the flow after synthesis"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ctrl_rst_n"]
+modes  = ["func"]
+reason = "pin resets, asserted asynchronously outside and synchronized in their own domain"
+
+# ============================================================================
+# Power
+# ============================================================================
+
+[power]
+workload = "test=workload"
+
+# ============================================================================
+# Benches at the other legal sizes
+# ============================================================================
+
+[[extra_bench]]
+top       = "ember_cp_wrap_tb"
+files     = ["model/ember_ref_pkg.sv", "tb/ember_cp_env.sv", "tb/ember_cp_bench.sv", "tb/ember_cp_wrap_tb.sv"]
+defines   = ["EMBER_NUM_QUEUES=12"]
+plusargs  = ["+test=wrap", "+test=read_index_wrap"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top       = "ember_cp_wrap_tb"
+files     = ["model/ember_ref_pkg.sv", "tb/ember_cp_env.sv", "tb/ember_cp_bench.sv", "tb/ember_cp_wrap_tb.sv"]
+defines   = ["EMBER_NUM_QUEUES=24"]
+plusargs  = ["+test=wrap", "+test=read_index_wrap"]
+timescale = "1ns/1ps"
