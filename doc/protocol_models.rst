@@ -2,15 +2,15 @@
 ==================
 
 The signal cache and the tracker keep a copy of L2 state that the L2 changes
-behind them, so their rules were model-checked in Murphi before their RTL was
-written. Two models were checked with Rumur. The message model follows the
-requests and updates between the block and the L2, one message at a time. The
-pipeline model follows the cache and tracker pipeline cycle by cycle, with the
-real write latency of the register files. Both run from ``make model``, and a
-second target, ``make model-counterexamples``, runs the broken variants that
-the models were first shown to catch. This section gives the pipeline that the
-RTL follows, the rules the model writer had to settle, the results and one
-bench case per counterexample.
+behind them, so their rules are model-checked in Murphi, and their RTL follows
+the pipeline that the models check. Two models are checked with Rumur. The
+message model follows the requests and updates between the block and the L2,
+one message at a time. The pipeline model follows the cache and tracker
+pipeline cycle by cycle, with the real write latency of the register files.
+Both run from ``make model``, and a second target, ``make
+model-counterexamples``, runs the broken variants that the models were first
+shown to catch. This section gives the pipeline that the RTL follows, the rules
+that the models settle, the results and one bench case per counterexample.
 
 
 3.1  Pipeline
@@ -65,7 +65,8 @@ registers a look-up for one handle.
      - Look-up path
    * - L0
      - The handle enters look-up state at the end of the cycle. From L1 on it
-       compares every update in the port register with its address.
+       compares every update in the port register with its address, and one
+       with value 0 satisfies it.
    * - L1
      - If the port register holds no update, the look-up presents its set to
        the four tag files and the four value files. If it holds one, the
@@ -82,11 +83,11 @@ registers a look-up for one handle.
 
 The decision in L3 is made as follows. The handle is satisfied when the
 corrected view hits with value 0 or when the handle has seen an update of its
-address with value 0 since L1. Otherwise the handle waits. A waiting handle
-whose look-up missed only waits if a miss register for its address is live.
-If none is live and one is free, that register takes the address and owes a
-read. If none is free, the handle itself owes a read, which goes out without
-allocation.
+address with value 0 in the port register from L1 to L3, the update in L3
+included. Otherwise the handle waits. A waiting handle whose look-up missed
+only waits if a miss register for its address is live. If none is live and one
+is free, that register takes the address and owes a read. If none is free, the
+handle itself owes a read, which goes out without allocation.
 
 An update reaches a look-up by one of three paths, depending on the distance
 d = L1 - U0. They are listed below.
@@ -116,8 +117,8 @@ history, and from y = x + 3 on it reads it from the tag files.
 3.2  Decisions
 --------------
 
-The writer of the models had to settle the points below. The RTL and the bench
-follow them, and a change to any of them needs the models rerun.
+The models settle the points below. The RTL and the bench follow them, and a
+change to any of them needs the models rerun.
 
 .. list-table::
    :header-rows: 1
@@ -170,9 +171,9 @@ follow them, and a change to any of them needs the models rerun.
      - A handle that is satisfied drops a read it still owes.
    * - D11
      - ``sig_req`` carries decrements first, then reads owed by miss registers,
-       then reads owed by handles. The models let the L2 take reads and
-       decrements in every order, so the priority is not needed for
-       correctness.
+       then reads owed by handles. The priority serves the release latency of
+       section 2.3. The message model lets the L2 take reads and decrements in
+       every order, so the cache does not depend on it.
    * - D12
      - The RTL has four miss registers. The models have one, which is the
        smallest number at which a miss finds none free.
@@ -192,10 +193,10 @@ live.
 3.3  Models
 -----------
 
-Every address in both models maps to one set, because sets meet only at the
-tag read port and at the miss registers, and both of those are modeled. Each
-model is the smallest at which the requests of its kind collide. The contents
-and sizes are listed below.
+Signals of different sets share only the tag read port, the miss registers and
+the read queue, and all three are in the models, so every signal in the models
+maps to one set. Each model is sized so that the requests of its kind collide.
+The contents and sizes are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +240,8 @@ The message model contains the L2 with its request queue and its update
 channel, the lines with their round-robin pointer, the miss register and the
 handles. Each rule is one atomic action: a look-up, a retire decrement, the L2
 taking its oldest request, a foreign write, the delivery of the oldest update,
-or the L2 stopping its writes. Updates carry their kind and their place in L2
+or the L2 stopping its writes. A look-up that must send a read waits for
+space in the request queue. Updates carry their kind and their place in L2
 order as checker state, which the block never reads.
 
 The pipeline model contains every register of section 3.1 as state: the tag
@@ -306,13 +308,13 @@ The pipeline model checks deadlock by an invariant on drained states. Every
 state drains when the L2 stops writing and answers each read, since no stage
 stalls. A handle that still waits on a zero signal in a drained state has lost
 the update that made it zero and would wait forever, so the invariant fails
-exactly where the liveness property would. The liveness form was also run on
-the two-way size. Rumur then needs a second pass over all states, and that run
-is reported in section 3.5.
+exactly where the liveness property would. The liveness form needs a second
+pass over all states, which ran far past the time limit (section 3.5).
 
-The checker's own deadlock test is off in both models, because a state in which
-every handle waits on a nonzero signal and the L2 has stopped writing has no
-successor and is legal.
+The checker's own deadlock test is off in both models. It reports a state in
+which every handle waits on a nonzero signal and the L2 has stopped writing,
+because such a state has no successor in the message model and only itself as
+successor in the pipeline model, yet the state is legal.
 
 
 3.5  Results
@@ -331,28 +333,45 @@ shared machine, and the seconds are the checker's own count.
      - Seconds
      - Result
    * - ``signal_messages``
-     - 1,805,286
-     - 5,293,598
-     - 36
+     - 1,908,804
+     - 7,230,411
+     - 51
      - no error
    * - ``signal_pipeline_ways1``
      - 3,031,794
      - 26,206,587
-     - 44
+     - 39
      - no error
    * - ``signal_pipeline_ways2``
      - 8,832,913
      - 76,675,363
-     - 154
+     - 139
      - no error
 
-LIVENESS_TRIAL
+Each run ends within the limit of 300 seconds that ``make model`` enforces.
+Three trials outside ``make model`` fixed the sizes and the form of the
+deadlock check, and their copies of the models are not kept. They are listed
+below.
 
-Each run ends within the limit of 300 seconds that ``make model`` enforces. The
-pipeline model at two ways with three signals, which would exercise the
-round-robin pointer with every way valid, and the message model at three
-values, which distinguishes nonzero values, ran past that limit, so both were
-cut to the sizes above.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 48
+
+   * - Trial
+     - Outcome
+   * - pipeline model, two ways, three signals, which would exercise the
+       round-robin pointer with every way valid
+     - stopped at 330 s with 32.0 million states explored and 4.4 million
+       still queued
+   * - message model with values 0 to 2, which tells nonzero values apart
+     - no error, 12,282,790 states in 342 s
+   * - pipeline model, two ways, with an L2 stop flag and the liveness property
+       of the message model in place of the drained-state invariant
+     - 17.7 million states explored in 210 s, and 10.7 million liveness
+       constraints still unproven when stopped at 900 s
+
+Both models were therefore cut to the sizes of section 3.3, and the pipeline
+model checks deadlock by its drained-state invariant.
 
 ``make model-counterexamples`` runs each broken variant, selected by the
 constant ``BROKEN_RULE``, on one thread so that the trace is the same on every
@@ -368,7 +387,7 @@ figures below are from that target.
      - Failing check
      - States
      - Rules
-     - s
+     - Seconds
    * - 3.6.1
      - pipeline 1, no write history for updates
      - cached value equals the L2 value
@@ -386,7 +405,7 @@ figures below are from that target.
      - look-up hit older than its start
      - 262,736
      - 560,314
-     - 5
+     - 3
    * - 3.6.3
      - pipeline 4, handle watches only once waiting
      - no handle waits on a zero signal once drained
@@ -398,25 +417,25 @@ figures below are from that target.
      - one line per address
      - 197,171
      - 407,691
-     - 3
+     - 2
    * - 3.6.4
      - messages 3, the same rule
      - one line per address
-     - 4,000
-     - 9,949
+     - 4,097
+     - 10,988
      - 0
    * - 3.6.5
      - messages 1, the cache applies its own decrement
      - cached value equals the L2 value
-     - 476
-     - 1,034
+     - 478
+     - 1,074
      - 0
    * - 3.6.6
      - messages 2, no read when every miss register is live
      - liveness, every handle on a zero signal is satisfied
-     - 1,254,530
-     - 3,956,456
-     - 47
+     - 1,291,996
+     - 5,044,407
+     - 54
    * - 3.6.7
      - messages 4, every update allocates
      - allocation without a matching miss register
@@ -426,14 +445,14 @@ figures below are from that target.
    * - none
      - messages 5, updates delivered out of L2 order
      - update delivered out of L2 order
-     - 236
-     - 550
+     - 238
+     - 566
      - 0
    * - none
      - messages 6, the L2 answers a read twice
      - read answer without an outstanding read
-     - 441
-     - 959
+     - 443
+     - 999
      - 0
 
 Variants 5 and 6 of the message model break the L2's side of the port and have
@@ -443,11 +462,12 @@ write on ``sig_upd`` in L2 order, is stated in the Ember-CP Interface
 Specification, section 2.4. The second, exactly one answer per read, is assumed
 by both models and is not yet stated there.
 
-Three checks were never seen to fail, because no variant reaches them. They are
+Four checks were never seen to fail, because no variant reaches them. They are
 the error "decrement result without an outstanding decrement", the error
-"look-up result for a handle that is not looking up" and the assertions "two
-ways hold one address" on the corrected views. In the variants that make two
-ways hold one address, the invariant "one line per address" fails first.
+"look-up result for a handle that is not looking up" and the two pipeline
+assertions that two ways hold one address in a corrected view. In the variants
+that make two ways hold one address, the invariant "one line per address"
+fails first.
 
 The models leave out the points below.
 
@@ -459,9 +479,15 @@ The models leave out the points below.
 * Back-pressure on ``sig_req``. A request that waits on ``sig_req_ready`` only
   delays its answer, and both models already let the L2 answer after any
   delay.
-* Replacement with every way valid at more than one way. With two signals and
-  two ways a fill always finds an invalid way. The message model covers the
-  round-robin pointer at three signals and two ways, one message at a time.
+* Replacement with every way valid in the pipeline model at two ways. With two
+  signals and two ways a fill always finds an invalid way. The message model
+  covers the round-robin pointer at three signals and two ways, one message at
+  a time.
+* The set compare of the write-history entries, since every signal is in one
+  set.
+* Requests taken by the L2 in another order than sent. The block keeps no
+  record of request order, and the message model sends reads and decrements in
+  every order.
 * Values beyond 0 and 1. A stale nonzero value that differs from the newest
   nonzero value is not detected, and neither changes whether a handle is
   satisfied.
@@ -473,14 +499,14 @@ The models leave out the points below.
 ----------------
 
 Each counterexample gives one directed bench case below. Cycles are counted
-from the stated reference, and the terms U0 and L1 are those of section 3.1.
-A case that depends on the distance between an update and a look-up is run at
+from the stated reference, and the terms U0 and L1 are those of section 3.1. A
+case that depends on the distance between an update and a look-up is run at
 every distance listed, and the bench can place its update at a given distance
-only when it knows L1. The bench takes L1 from the tracker's
-look-up request, or sweeps the update over a range of cycles wide enough to
-cover every listed distance. Every case checks its result at the ports, and
-the number of reads on ``sig_req`` is free within the limit of one per handle
-unless the case says otherwise.
+only when it knows L1. The bench takes L1 from the tracker's look-up request,
+or sweeps the update over a range of cycles wide enough to cover every listed
+distance. Every case checks its result at the ports, and the number of reads on
+``sig_req`` is free within the limit of one per handle unless the case says
+otherwise.
 
 3.6.1  Update behind an allocation
 ''''''''''''''''''''''''''''''''''
@@ -540,8 +566,8 @@ returns the old value.
 Signal A is cached with 1, and no handle waits on it. Case 3.6.1 with k = 3
 followed by a write of A = 1 leaves this state. The bench writes A = 0 at the
 pins in cycle U0, and a barrier-AND waits on A alone with its L1 at distance
-d = L1 - U0 from -2 to 5. The barrier must complete within 50
-cycles at every distance. The expected path at each distance is listed below.
+d = L1 - U0 from -2 to 5. The barrier must complete within 50 cycles at every
+distance. The expected path at each distance is listed below.
 
 .. list-table::
    :header-rows: 1

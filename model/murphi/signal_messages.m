@@ -7,7 +7,7 @@
 -- ----------------------------------------------------------------------------
 
 -- Every address maps to the one modeled set.  BROKEN_RULE selects one of the
--- variants named below it; 0 is the design.
+-- variants named below it, and 0 is the design.
 const
   ADDRESS_COUNT             : 3;
   WAY_COUNT                 : 2;
@@ -41,8 +41,8 @@ type
     addr : address_t;
   end;
 
-  -- kind and sequence are checker state; the block sees address and value.
-  -- sequence is the update's place in L2 order among those in flight.
+  -- kind and sequence are checker state, and the block sees only address and
+  -- value.  sequence is the update's place in L2 order among those in flight.
   update_kind_t : enum { UPDATE_ANSWER, UPDATE_RESULT, UPDATE_FOREIGN };
 
   update_t : record
@@ -222,7 +222,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Block: look-up
+-- Block look-up
 -- ----------------------------------------------------------------------------
 
 -- A look-up that loses the tag read port to an update is a miss even when
@@ -263,7 +263,7 @@ begin
 end;
 
 -- ----------------------------------------------------------------------------
--- Block: update
+-- Block update
 -- ----------------------------------------------------------------------------
 
 procedure receive_update(index : 0..UPDATE_DEPTH-1);
@@ -276,7 +276,7 @@ begin
   message := update[index];
   remove_update(index);
 
-  -- Checker: kind against what the block asked for, and L2 order
+  -- Kind and L2 order, for the checker
   switch message.kind
   case UPDATE_ANSWER:
     if reads_outstanding[message.addr] = 0 then
@@ -298,7 +298,7 @@ begin
   end;
   accepted_value[message.addr] := message.value;
 
-  -- Cache: a hit wins over the miss register
+  -- A hit wins over the miss register
   w := line_of(message.addr);
   m := miss_of(message.addr);
   if m != 0 & BROKEN_RULE = MISS_WAY_OVER_HIT then
@@ -372,10 +372,13 @@ end;
 -- Rules
 -- ----------------------------------------------------------------------------
 
--- Barrier waits
+-- Barrier waits, where a look-up that sends a read needs queue space
 ruleset h : handle_t; addr : address_t; port_lost : boolean do
   rule "look-up"
-    handle[h].state = HANDLE_IDLE & request_count < REQUEST_DEPTH
+    handle[h].state = HANDLE_IDLE
+    & (request_count < REQUEST_DEPTH
+       | (line_of(addr) < WAY_COUNT & !port_lost)
+       | miss_of(addr) != 0)
   ==>
   begin
     look_up(h, addr, port_lost);
@@ -438,7 +441,7 @@ ruleset addr : address_t; value : value_t do
   end;
 end;
 
--- Delivery takes the oldest update; the reordering variant takes any
+-- Delivery takes the oldest update, and the reordering variant any
 ruleset index : 0..UPDATE_DEPTH-1 do
   rule "deliver update"
     index < update_count & (index = 0 | BROKEN_RULE = UPDATES_REORDERED)
@@ -448,7 +451,7 @@ ruleset index : 0..UPDATE_DEPTH-1 do
   end;
 end;
 
--- The L2 stops taking foreign writes and retire stops; requests go on
+-- The L2 stops writing and retire stops, while requests go on
 rule "quiet"
   !quiet
 ==>

@@ -7,8 +7,8 @@
 -- ----------------------------------------------------------------------------
 
 -- Every address maps to the one modeled set, so an address stands for its
--- tag.  BROKEN_RULE selects one of the variants named below it; 0 is the
--- design.
+-- tag.  BROKEN_RULE selects one of the variants named below it, and 0 is
+-- the design.
 const
   ADDRESS_COUNT       : 2;
   WAY_COUNT           : 2;
@@ -80,7 +80,7 @@ type
   end;
 
   -- A satisfied handle returns to idle at once.  start_value is checker
-  -- state: the L2 value of the address when the look-up started.
+  -- state, the L2 value of the address when the look-up started.
   handle_state_t : enum { HANDLE_IDLE, HANDLE_LOOKUP, HANDLE_WAITING };
 
   handle_record_t : record
@@ -433,7 +433,7 @@ begin
     request_count := request_count + 1;
   end;
 
-  -- Look-up stages; a read sees the files before this edge's write
+  -- Look-up stages, whose read sees the files before this edge's write
   lookup_capture := lookup_out;
   lookup_out := lookup_read;
   if lookup_read.valid then
@@ -554,9 +554,9 @@ end;
 -- Rules
 -- ----------------------------------------------------------------------------
 
--- One rule per combination of inputs at a clock edge: an update from the L2
--- (none, the answer to the oldest read, or a foreign write) and a look-up
--- start.  The inputs load the first stages after the edge.
+-- Each rule is one clock edge with one combination of inputs.  The inputs are
+-- an update from the L2 (none, the answer to the oldest read, or a foreign
+-- write) and a look-up start, and they load the first stages after the edge.
 rule "clock"
   true
 ==>
