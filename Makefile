@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 SHELL      := /bin/bash
-NUM_QUEUES ?= 16
+NUM_QUEUES ?= 12
 THREADS    ?= 8
 CONFIG     := signoff/ember_cp.toml
 

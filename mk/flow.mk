@@ -5,7 +5,7 @@
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_DIR    ?= build/flow
 DESIGN_JSON ?= design.json
-NUM_QUEUES  ?= 16
+NUM_QUEUES  ?= 12
 export FLOW_HOME FLOW_DIR DESIGN_JSON NUM_QUEUES
 
 PLATFORM     := $(FLOW_HOME)/platforms/asap7

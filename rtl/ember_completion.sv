@@ -16,8 +16,7 @@ module ember_completion
   input  logic                          core_reset,
   input  logic                          scan_en,
 
-  // Queue control
-  // write_index is an added input from the intake, needed for QUEUE_DONE.
+  // Queue control; write_index from the intake serves the drained test
   input  logic [NUM_QUEUES-1:0]         queue_enable,
   input  logic [NUM_QUEUES*16-1:0]      write_index,
 
@@ -90,7 +89,6 @@ module ember_completion
   logic [NUM_QUEUES-1:0] enable_delayed;
   logic [NUM_QUEUES-1:0] enable_rise;
   logic [NUM_QUEUES-1:0] picked;
-  logic [NUM_QUEUES-1:0] advance;
 
   assign enable_rise = queue_enable & ~enable_delayed;
 
@@ -109,20 +107,51 @@ module ember_completion
   end
 
   // --------------------------------------------------------------------------
-  // Per-queue window counters
+  // Retire records
   // --------------------------------------------------------------------------
 
-  logic [ECW-1:0] tail_local   [NUM_QUEUES];
-  logic [8:0]     tail_entry   [NUM_QUEUES];
-  logic [ECW-1:0] head_local   [NUM_QUEUES];
-  logic [ECW-1:0] head_next    [NUM_QUEUES];
-  logic [8:0]     head_entry   [NUM_QUEUES];
-  logic [ENW-1:0] entry_count  [NUM_QUEUES];
-  logic [ENW-1:0] count_next   [NUM_QUEUES];
+  // A record carries one retiring entry to the two output ports
+  typedef struct packed {
+    logic [QW-1:0] queue_id;
+    logic [44:0]   signal;
+    logic          nonzero;
+    logic [63:0]   index;
+  } retire_record_t;
+
+  localparam int FIFO_DEPTH = 6;
+  localparam int FW         = $clog2(FIFO_DEPTH + 1);
+
+  // Record pops, one a cycle at most
+  logic [NUM_QUEUES-1:0] popped;
+
+  // --------------------------------------------------------------------------
+  // Per-queue window and issue counters
+  // --------------------------------------------------------------------------
+
+  // The window counts entries from allocation to the pop of their record.
+  // The issue pointer is the next entry to send down the read pipeline.
+  logic [ECW-1:0] tail_local    [NUM_QUEUES];
+  logic [8:0]     tail_entry    [NUM_QUEUES];
+  logic [ENW-1:0] entry_count   [NUM_QUEUES];
+  logic [ENW-1:0] count_next    [NUM_QUEUES];
+  logic [ECW-1:0] issue_local   [NUM_QUEUES];
+  logic [ECW-1:0] issue_next    [NUM_QUEUES];
+  logic [8:0]     issue_entry   [NUM_QUEUES];
+  logic [ENW-1:0] unissued      [NUM_QUEUES];
+  logic [ENW-1:0] unissued_next [NUM_QUEUES];
+  logic [NUM_QUEUES-1:0] issued;
+  logic [NUM_QUEUES-1:0] parking;
+  logic [1:0]            squash_count;
+  logic [ECW-1:0]        park_issue_local;
+  logic [8:0]            park_issue_entry;
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      count_next[q] = entry_count[q] + ENW'(picked[q]) - ENW'(advance[q]);
+      count_next[q]    = entry_count[q] + ENW'(picked[q]) - ENW'(popped[q]);
+      unissued_next[q] = unissued[q] + ENW'(picked[q]) - ENW'(issued[q]);
+      if (parking[q]) begin
+        unissued_next[q] = unissued_next[q] + ENW'(squash_count);
+      end
     end
   end
 
@@ -131,10 +160,11 @@ module ember_completion
       for (int q = 0; q < NUM_QUEUES; q++) begin
         tail_local[q]  <= '0;
         tail_entry[q]  <= 9'(q * EPQ);
-        head_local[q]  <= '0;
-        head_next[q]   <= ECW'(1);
-        head_entry[q]  <= 9'(q * EPQ);
+        issue_local[q] <= '0;
+        issue_next[q]  <= ECW'(1);
+        issue_entry[q] <= 9'(q * EPQ);
         entry_count[q] <= '0;
+        unissued[q]    <= '0;
       end
       window_full         <= '0;
       entries_outstanding <= '0;
@@ -155,26 +185,23 @@ module ember_completion
           end
         end
 
-        // Release at the end of a retire
+        // Issue pointer, set back behind a parked release
         if (enable_rise[q]) begin
-          head_local[q] <= '0;
-          head_next[q]  <= ECW'(1);
-          head_entry[q] <= 9'(q * EPQ);
-        end else if (advance[q]) begin
-          head_local[q] <= head_next[q];
-          if (head_next[q] == ECW'(EPQ - 1)) begin
-            head_next[q] <= '0;
-          end else begin
-            head_next[q] <= head_next[q] + 1'b1;
-          end
-          if (head_local[q] == ECW'(EPQ - 1)) begin
-            head_entry[q] <= 9'(q * EPQ);
-          end else begin
-            head_entry[q] <= head_entry[q] + 1'b1;
-          end
+          issue_local[q] <= '0;
+          issue_next[q]  <= ECW'(1);
+          issue_entry[q] <= 9'(q * EPQ);
+        end else if (parking[q]) begin
+          issue_local[q] <= park_issue_local;
+          issue_next[q]  <= (park_issue_local == ECW'(EPQ - 1)) ? '0 : park_issue_local + 1'b1;
+          issue_entry[q] <= park_issue_entry;
+        end else if (issued[q]) begin
+          issue_local[q] <= issue_next[q];
+          issue_next[q]  <= (issue_next[q] == ECW'(EPQ - 1)) ? '0 : issue_next[q] + 1'b1;
+          issue_entry[q] <= (issue_local[q] == ECW'(EPQ - 1)) ? 9'(q * EPQ) : issue_entry[q] + 1'b1;
         end
 
         entry_count[q]         <= count_next[q];
+        unissued[q]            <= unissued_next[q];
         window_full[q]         <= (count_next[q] == ENW'(EPQ));
         entries_outstanding[q] <= (count_next[q] != '0);
       end
@@ -213,6 +240,10 @@ module ember_completion
   logic [ENTRIES-1:0] cpl_hit;
   logic [ENTRIES-1:0] barrier_hit;
 
+  logic          decide_valid;
+  logic [QW-1:0] decide_queue;
+  logic [ECW-1:0] decide_local;
+
   // A barrier-AND entry has no pending bit, so a completion event for it is a
   // stray; only the tracker marks it done.
   always_comb begin
@@ -222,6 +253,7 @@ module ember_completion
     end
   end
 
+  // The done bit clears when the entry passes the retire decision
   always_ff @(posedge clk) begin
     if (core_reset) begin
       cpl_pending <= '0;
@@ -235,7 +267,7 @@ module ember_completion
             cpl_pending[q*EPQ + j] <= 1'b0;
           end
 
-          if (advance[q] && head_local[q] == ECW'(j)) begin
+          if (decide_valid && decide_queue == QW'(q) && decide_local == ECW'(j)) begin
             done[q*EPQ + j] <= 1'b0;
           end else if (cpl_hit[q*EPQ + j] || barrier_hit[q*EPQ + j]) begin
             done[q*EPQ + j] <= 1'b1;
@@ -252,32 +284,6 @@ module ember_completion
       error_stray_cpl <= cpl_valid && !(|cpl_hit);
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Head entry ready to retire
-  // --------------------------------------------------------------------------
-
-  // The flag is computed with the head that is valid after this edge, so a
-  // queue that advances is never selected again on its old head.
-  logic [NUM_QUEUES-1:0] head_done;
-  logic [NUM_QUEUES-1:0] retire_busy;
-  logic [NUM_QUEUES-1:0] head_ready;
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      head_done <= '0;
-    end else begin
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (advance[q]) begin
-          head_done[q] <= (count_next[q] != '0) && done[q*EPQ + int'(head_next[q])];
-        end else begin
-          head_done[q] <= (count_next[q] != '0) && done[q*EPQ + int'(head_local[q])];
-        end
-      end
-    end
-  end
-
-  assign head_ready = head_done & ~retire_busy;
 
   // --------------------------------------------------------------------------
   // Entry write register
@@ -305,30 +311,88 @@ module ember_completion
   end
 
   // --------------------------------------------------------------------------
-  // Retire select (stage A)
+  // Issue select (stage A)
   // --------------------------------------------------------------------------
 
+  // The flag is computed with the issue pointer valid after this edge, so a
+  // queue can issue its entries in consecutive cycles.
+  logic [NUM_QUEUES-1:0] issue_done;
+  logic [NUM_QUEUES-1:0] parked;
+  logic [NUM_QUEUES-1:0] issue_request;
   logic [NUM_QUEUES-1:0] select_grant;
   logic [QW-1:0]         select_queue;
   logic                  select_any;
+  logic [8:0]            select_entry;
+  logic [ECW-1:0]        select_local;
+  logic                  credit_ok;
+  logic [FW-1:0]         fifo_count;
   logic                  read_valid;
   logic [QW-1:0]         read_queue;
   logic [8:0]            read_entry;
+  logic [ECW-1:0]        read_local;
   logic                  read_stall;
   logic                  read_take;
-  logic [8:0]            select_entry;
+  logic                  capture_valid;
+  logic                  park;
+  logic                  squash_select;
+  logic                  squash_read;
+  logic                  squash_capture;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      issue_done <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (issued[q]) begin
+          issue_done[q] <= (unissued_next[q] != '0) && done[q*EPQ + int'(issue_next[q])];
+        end else begin
+          issue_done[q] <= (unissued_next[q] != '0) && done[q*EPQ + int'(issue_local[q])];
+        end
+      end
+    end
+  end
+
+  // Each entry in flight may need a place in the retire FIFO
+  assign credit_ok = (32'(fifo_count) + 32'(read_valid) + 32'(capture_valid) + 32'(decide_valid) + 1) <= FIFO_DEPTH;
 
   // A parser write takes the bank first, so a read of the same bank waits.
-  assign read_stall = read_valid && write_valid && (write_id[0] == read_entry[0]);
-  assign read_take  = !read_valid || !read_stall;
+  assign read_stall    = read_valid && write_valid && (write_id[0] == read_entry[0]);
+  assign read_take     = !read_valid || !read_stall;
+
+  // An entry whose header invalidate still waits at the west port is not
+  // issued, so its read index cannot leave first and no other queue waits
+  // behind it. The invalidate state is taken a cycle late, which is safe:
+  // it belongs to the newest pick, and no entry is done a cycle after its
+  // own pick.
+  logic                  inv_waiting;
+  logic [8:0]            inv_waiting_entry;
+  logic [NUM_QUEUES-1:0] inv_block;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      inv_waiting       <= 1'b0;
+      inv_waiting_entry <= '0;
+    end else begin
+      inv_waiting       <= inv_busy;
+      inv_waiting_entry <= inv_entry;
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      inv_block[q] = inv_waiting && (inv_waiting_entry == issue_entry[q]);
+    end
+  end
+
+  assign issue_request = issue_done & ~parked & ~inv_block & {NUM_QUEUES{credit_ok && read_take}};
 
   ember_round_robin #(
     .WIDTH (NUM_QUEUES)
-  ) retire_arbiter (
+  ) issue_arbiter (
     .clk         (clk),
     .reset       (core_reset),
-    .request     (head_ready),
-    .advance     (read_take),
+    .request     (issue_request),
+    .advance     (1'b1),
     .grant       (select_grant),
     .grant_index (select_queue),
     .grant_valid (select_any)
@@ -336,34 +400,43 @@ module ember_completion
 
   always_comb begin
     select_entry = '0;
+    select_local = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      select_entry = select_entry | (head_entry[q] & {9{select_grant[q]}});
+      select_entry = select_entry | (issue_entry[q] & {9{select_grant[q]}});
+      select_local = select_local | (issue_local[q] & {ECW{select_grant[q]}});
     end
   end
+
+  assign issued = select_grant & ~parking;
+
+  // --------------------------------------------------------------------------
+  // Table read (stage B drives the macros, stage C registers the read)
+  // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       read_valid <= 1'b0;
       read_queue <= '0;
       read_entry <= '0;
+      read_local <= '0;
     end else if (read_take) begin
-      read_valid <= select_any;
+      read_valid <= select_any && !squash_select;
       read_queue <= select_queue;
       read_entry <= select_entry;
+      read_local <= select_local;
+    end else if (squash_read) begin
+      read_valid <= 1'b0;
     end
   end
 
-  // --------------------------------------------------------------------------
-  // Table macros (stage B drives, stage C registers the read)
-  // --------------------------------------------------------------------------
-
-  logic [63:0] bank_read_signal  [2];
-  logic [31:0] bank_read_release [2];
-  logic [44:0] bank_signal       [2];
-  logic [1:0]  bank_release      [2];
-  logic        capture_valid;
-  logic [QW-1:0] capture_queue;
-  logic        capture_bank;
+  logic [63:0]    bank_read_signal  [2];
+  logic [31:0]    bank_read_release [2];
+  logic [44:0]    bank_signal       [2];
+  logic [1:0]     bank_release      [2];
+  logic [QW-1:0]  capture_queue;
+  logic [8:0]     capture_entry;
+  logic [ECW-1:0] capture_local;
+  logic           capture_bank;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic       bank_write;
@@ -409,19 +482,23 @@ module ember_completion
                               bank_read_release[0][31:2], bank_read_release[1][31:2]};
 
   // --------------------------------------------------------------------------
-  // Read index pipeline beside the table read
+  // Read index chain beside the table read
   // --------------------------------------------------------------------------
 
-  logic [63:0]   ri        [NUM_QUEUES];
+  // Entries of one queue may follow each other down the pipeline, so an entry
+  // takes the new index of the one ahead of it: from stage D, or from the
+  // entry that left D in the last cycle, whose write the stage B read missed.
+  logic [63:0]   ri [NUM_QUEUES];
   logic [63:0]   ri_select;
-  logic [63:0]   ri_capture;
-  logic [32:0]   ri_low_increment;
-  logic [31:0]   ri_high;
-  logic [31:0]   ri_high_increment;
-  logic [63:0]   ri_increment;
-  logic          decide_valid;
-  logic [QW-1:0] decide_queue;
-  logic          decide_bank;
+  logic [63:0]   capture_index;
+  logic [63:0]   decide_index;
+  logic          retired_valid;
+  logic [QW-1:0] retired_queue;
+  logic [63:0]   retired_index;
+  logic [63:0]   capture_base_next;
+  logic [63:0]   decide_index_next;
+  logic [63:0]   retired_index_next;
+  logic [63:0]   next_index;
 
   always_comb begin
     ri_select = '0;
@@ -432,138 +509,98 @@ module ember_completion
     end
   end
 
+  // Increments split at bit 32 with a carry select
+  function automatic logic [63:0] increment(logic [63:0] value);
+    logic [32:0] low;
+    logic [31:0] high;
+    low  = {1'b0, value[31:0]} + 33'd1;
+    high = low[32] ? value[63:32] + 32'd1 : value[63:32];
+    return {high, low[31:0]};
+  endfunction
+
+  assign capture_base_next  = increment(capture_index);
+  assign decide_index_next  = increment(decide_index);
+  assign retired_index_next = increment(retired_index);
+
+  always_comb begin
+    if (decide_valid && decide_queue == capture_queue) begin
+      next_index = decide_index_next;
+    end else if (retired_valid && retired_queue == capture_queue) begin
+      next_index = retired_index_next;
+    end else begin
+      next_index = capture_base_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       capture_valid <= 1'b0;
       decide_valid  <= 1'b0;
+      retired_valid <= 1'b0;
     end else begin
-      capture_valid <= read_valid && !read_stall;
-      decide_valid  <= capture_valid;
+      capture_valid <= read_valid && !read_stall && !squash_read;
+      decide_valid  <= capture_valid && !squash_capture;
+      retired_valid <= decide_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     capture_queue <= read_queue;
+    capture_entry <= read_entry;
+    capture_local <= read_local;
     capture_bank  <= read_entry[0];
-    ri_capture    <= ri_select;
+    capture_index <= ri_select;
     decide_queue  <= capture_queue;
-    decide_bank   <= capture_bank;
+    decide_local  <= capture_local;
+    decide_index  <= next_index;
+    retired_queue <= decide_queue;
+    retired_index <= decide_index;
   end
 
-  // The 64-bit increment is split in two halves with a carry select, to keep
-  // the carry chain out of the retire decision stage.
+  logic [8:0] decide_entry;
+  logic       decide_bank;
+
   always_ff @(posedge clk) begin
-    ri_low_increment  <= {1'b0, ri_capture[31:0]} + 33'd1;
-    ri_high           <= ri_capture[63:32];
-    ri_high_increment <= ri_capture[63:32] + 32'd1;
+    decide_entry <= capture_entry;
+    decide_bank  <= capture_bank;
   end
-
-  assign ri_increment = {ri_low_increment[32] ? ri_high_increment : ri_high, ri_low_increment[31:0]};
 
   // --------------------------------------------------------------------------
   // Retire decision (stage D)
   // --------------------------------------------------------------------------
 
+  // An entry with a release parks here and sends its flush; the entries of
+  // its queue behind it in the pipeline are dropped and issued again once
+  // the acknowledge has let it go.
   logic [44:0] decide_signal;
   logic [1:0]  decide_release;
-  logic        decide_flush;
   logic        decide_nonzero;
+  logic        fifo_push;
 
   assign decide_signal  = decide_bank ? bank_signal[1]  : bank_signal[0];
   assign decide_release = decide_bank ? bank_release[1] : bank_release[0];
-  assign decide_flush   = (decide_release != SCOPE_NONE);
   assign decide_nonzero = (decide_signal != '0);
+  assign park           = decide_valid && (decide_release != SCOPE_NONE);
+  assign fifo_push      = decide_valid && (decide_release == SCOPE_NONE);
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      release_request_valid <= 1'b0;
-      release_request_queue <= '0;
-      release_request_scope <= 1'b0;
-    end else begin
-      release_request_valid <= decide_valid && decide_flush;
-      release_request_queue <= decide_queue;
-      release_request_scope <= (decide_release == SCOPE_AGENT) ? FENCE_SCOPE_AGENT : FENCE_SCOPE_SYSTEM;
-    end
-  end
+  assign squash_select  = park && select_any && (select_queue == decide_queue);
+  assign squash_read    = park && read_valid && (read_queue == decide_queue);
+  assign squash_capture = park && capture_valid && (capture_queue == decide_queue);
+  assign squash_count   = 2'(squash_read) + 2'(squash_capture);
 
-  // --------------------------------------------------------------------------
-  // Per-queue retire state
-  // --------------------------------------------------------------------------
-
-  logic [44:0]           retire_signal [NUM_QUEUES];
-  logic [NUM_QUEUES-1:0] retire_nonzero;
-  logic [NUM_QUEUES-1:0] decrement_pending;
-  logic [NUM_QUEUES-1:0] rdidx_pending;
-  logic [NUM_QUEUES-1:0] released;
-  logic [NUM_QUEUES-1:0] finishing;
-  logic [NUM_QUEUES-1:0] decide_select;
-  logic [NUM_QUEUES-1:0] ack_select;
-  logic [NUM_QUEUES-1:0] decrement_taken;
-  logic [NUM_QUEUES-1:0] rdidx_taken;
+  assign park_issue_local = (decide_local == ECW'(EPQ - 1)) ? '0 : decide_local + 1'b1;
+  assign park_issue_entry = (decide_local == ECW'(EPQ - 1)) ? 9'(32'(decide_queue) * EPQ) : decide_entry + 1'b1;
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      decide_select[q] = decide_valid && (decide_queue == QW'(q));
-      ack_select[q]    = release_ack_valid && (release_ack_queue == QW'(q));
+      parking[q] = park && (decide_queue == QW'(q));
     end
   end
 
-  assign advance = finishing & ~decrement_pending & ~rdidx_pending;
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (decide_select[q]) begin
-        retire_signal[q] <= decide_signal;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      retire_busy       <= '0;
-      retire_nonzero    <= '0;
-      decrement_pending <= '0;
-      rdidx_pending     <= '0;
-      released          <= '0;
-      finishing         <= '0;
-    end else begin
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-
-        if (read_take && select_grant[q]) begin
-          retire_busy[q] <= 1'b1;
-        end else if (advance[q]) begin
-          retire_busy[q] <= 1'b0;
-        end
-
-        if (decide_select[q]) begin
-          retire_nonzero[q] <= decide_nonzero;
-        end
-
-        // Outputs wait for the flush acknowledge when the entry has a release
-        if (decide_select[q] && !decide_flush) begin
-          decrement_pending[q] <= decide_nonzero;
-          rdidx_pending[q]     <= 1'b1;
-          finishing[q]         <= 1'b1;
-        end else if (ack_select[q]) begin
-          decrement_pending[q] <= retire_nonzero[q];
-          rdidx_pending[q]     <= 1'b1;
-          released[q]          <= 1'b1;
-          finishing[q]         <= 1'b1;
-        end else begin
-          if (decrement_taken[q]) begin
-            decrement_pending[q] <= 1'b0;
-          end
-          if (rdidx_taken[q]) begin
-            rdidx_pending[q] <= 1'b0;
-          end
-          if (advance[q]) begin
-            released[q]  <= 1'b0;
-            finishing[q] <= 1'b0;
-          end
-        end
-      end
-    end
-  end
+  // Flush request to the fence unit, taken there at this edge
+  assign release_request_valid = park;
+  assign release_request_queue = decide_queue;
+  assign release_request_scope = (decide_release == SCOPE_AGENT) ? FENCE_SCOPE_AGENT : FENCE_SCOPE_SYSTEM;
 
   // --------------------------------------------------------------------------
   // Read indices
@@ -590,8 +627,8 @@ module ember_completion
           end else begin
             ri[q][31:0] <= ri_write_data;
           end
-        end else if (decide_select[q]) begin
-          ri[q] <= ri_increment;
+        end else if (decide_valid && decide_queue == QW'(q)) begin
+          ri[q] <= decide_index;
         end
       end
     end
@@ -604,116 +641,268 @@ module ember_completion
   end
 
   // --------------------------------------------------------------------------
-  // Decrement output, ahead of cache reads
+  // Parked releases
   // --------------------------------------------------------------------------
 
-  logic [NUM_QUEUES-1:0] decrement_urgent;
-  logic [NUM_QUEUES-1:0] decrement_request;
-  logic [NUM_QUEUES-1:0] decrement_grant;
-  logic [QW-1:0]         unused_decrement_queue;
-  logic                  decrement_any;
-  logic                  sig_in_ready;
-  logic [44:0]           decrement_addr;
-
-  // Entries released by an acknowledge go first, which keeps the acknowledge
-  // to output time bounded whatever other queues have waiting.
-  assign decrement_urgent  = decrement_pending & released;
-  assign decrement_request = (|decrement_urgent) ? decrement_urgent : decrement_pending;
-
-  ember_round_robin #(
-    .WIDTH (NUM_QUEUES)
-  ) decrement_arbiter (
-    .clk         (clk),
-    .reset       (core_reset),
-    .request     (decrement_request),
-    .advance     (sig_in_ready),
-    .grant       (decrement_grant),
-    .grant_index (unused_decrement_queue),
-    .grant_valid (decrement_any)
-  );
+  logic [44:0]           parked_signal [NUM_QUEUES];
+  logic [NUM_QUEUES-1:0] parked_nonzero;
+  logic [NUM_QUEUES-1:0] acked;
+  logic [NUM_QUEUES-1:0] ack_select;
+  logic [NUM_QUEUES-1:0] waiting_grant;
+  logic [QW-1:0]         waiting_queue;
+  logic                  waiting_any;
+  logic                  urgent_free;
+  logic                  urgent_direct;
+  logic                  urgent_load;
+  logic [NUM_QUEUES-1:0] urgent_select;
+  logic [QW-1:0]         urgent_queue;
+  logic                  urgent_valid;
+  logic                  urgent_pop;
 
   always_comb begin
-    decrement_addr = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      decrement_addr = decrement_addr | (retire_signal[q] & {45{decrement_grant[q]}});
+      ack_select[q] = release_ack_valid && (release_ack_queue == QW'(q));
     end
   end
 
-  assign decrement_taken  = decrement_grant & {NUM_QUEUES{sig_in_ready}};
-  assign cache_read_ready = sig_in_ready && !decrement_any;
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (parking[q]) begin
+        parked_signal[q] <= decide_signal;
+      end
+    end
+  end
+
+  // An acknowledge loads the urgent record at once when nothing else waits
+  // for it; otherwise the released entry waits its turn. The queue issues
+  // again once its entry holds the urgent record, which took the queue's
+  // read index at that edge.
+  assign urgent_free   = !urgent_valid || urgent_pop;
+  assign urgent_direct = release_ack_valid && urgent_free && !waiting_any;
+  assign urgent_load   = urgent_free && (waiting_any || release_ack_valid);
+  assign urgent_select = waiting_any ? waiting_grant : ack_select;
+  assign urgent_queue  = waiting_any ? waiting_queue : release_ack_queue;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      parked         <= '0;
+      parked_nonzero <= '0;
+      acked          <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (parking[q]) begin
+          parked[q]         <= 1'b1;
+          parked_nonzero[q] <= decide_nonzero;
+        end else if (urgent_load && urgent_select[q]) begin
+          parked[q] <= 1'b0;
+        end
+
+        if (ack_select[q] && !urgent_direct) begin
+          acked[q] <= 1'b1;
+        end else if (urgent_load && urgent_select[q]) begin
+          acked[q] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  ember_round_robin #(
+    .WIDTH (NUM_QUEUES)
+  ) urgent_arbiter (
+    .clk         (clk),
+    .reset       (core_reset),
+    .request     (acked),
+    .advance     (urgent_load),
+    .grant       (waiting_grant),
+    .grant_index (waiting_queue),
+    .grant_valid (waiting_any)
+  );
+
+  // --------------------------------------------------------------------------
+  // Retire FIFO and urgent record
+  // --------------------------------------------------------------------------
+
+  retire_record_t              fifo_data [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0]       fifo_valid;
+  logic [FIFO_DEPTH-1:0]       fifo_older;
+  retire_record_t              push_record;
+  retire_record_t              urgent_record;
+  retire_record_t              urgent_next;
+  logic                        fifo_pop;
+  logic                        urgent_ahead;
+
+  assign push_record.queue_id = decide_queue;
+  assign push_record.signal   = decide_signal;
+  assign push_record.nonzero  = decide_nonzero;
+  assign push_record.index    = decide_index;
+
+  always_comb begin
+    urgent_next = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (urgent_select[q]) begin
+        urgent_next.queue_id = QW'(q);
+        urgent_next.signal   = parked_signal[q];
+        urgent_next.nonzero  = parked_nonzero[q];
+        urgent_next.index    = ri[q];
+      end
+    end
+  end
+
+  // The FIFO shifts toward slot 0 on a pop, and a push lands in the first
+  // free slot after the shift. When a released entry takes the urgent
+  // record, the records of its queue already queued are marked, since they
+  // must go out first.
+  retire_record_t        shifted_data  [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0] shifted_valid;
+  logic [FIFO_DEPTH-1:0] shifted_older;
+  logic [FIFO_DEPTH-1:0] push_slot;
+  logic [FIFO_DEPTH-1:0] urgent_mark;
+
+  always_comb begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (fifo_pop && i < FIFO_DEPTH - 1) begin
+        shifted_data[i]  = fifo_data[i + 1];
+        shifted_valid[i] = fifo_valid[i + 1];
+        shifted_older[i] = fifo_older[i + 1];
+      end else if (fifo_pop) begin
+        shifted_data[i]  = fifo_data[i];
+        shifted_valid[i] = 1'b0;
+        shifted_older[i] = 1'b0;
+      end else begin
+        shifted_data[i]  = fifo_data[i];
+        shifted_valid[i] = fifo_valid[i];
+        shifted_older[i] = fifo_older[i];
+      end
+      push_slot[i]   = fifo_push && (FW'(i) == fifo_count - FW'(fifo_pop));
+      urgent_mark[i] = urgent_load && shifted_valid[i] && (shifted_data[i].queue_id == urgent_queue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      fifo_valid <= '0;
+      fifo_older <= '0;
+      fifo_count <= '0;
+    end else begin
+      fifo_valid <= shifted_valid | push_slot;
+      fifo_older <= (shifted_older | urgent_mark) & ~push_slot;
+      fifo_count <= fifo_count + FW'(fifo_push) - FW'(fifo_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < FIFO_DEPTH; i++) begin
+      if (push_slot[i]) begin
+        fifo_data[i] <= push_record;
+      end else if (fifo_pop) begin
+        fifo_data[i] <= shifted_data[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      urgent_valid <= 1'b0;
+    end else if (urgent_load || urgent_pop) begin
+      urgent_valid <= urgent_load;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (urgent_load) begin
+      urgent_record <= urgent_next;
+    end
+  end
+
+  // The urgent record goes ahead of the FIFO once no record of its own queue
+  // is ahead of it, and never while a FIFO record is half sent.
+  logic serve_urgent;
+  logic partial;
+
+  assign urgent_ahead = partial ? serve_urgent
+                                : urgent_valid && !(|(fifo_older & fifo_valid));
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      serve_urgent <= 1'b0;
+    end else begin
+      serve_urgent <= urgent_ahead;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Output ports
+  // --------------------------------------------------------------------------
+
+  // Each record sends a decrement when its signal is nonzero, and its read
+  // index. It leaves when both have been taken.
+  retire_record_t out_record;
+  logic           out_valid;
+  logic           decrement_sent;
+  logic           rdidx_sent;
+  logic           decrement_want;
+  logic           rdidx_want;
+  logic           sig_in_ready;
+  logic           rdidx_in_ready;
+  logic           decrement_take;
+  logic           rdidx_take;
+  logic           out_done;
+
+  assign partial    = decrement_sent || rdidx_sent;
+  assign out_valid  = urgent_ahead || fifo_valid[0];
+  assign out_record = urgent_ahead ? urgent_record : fifo_data[0];
+
+  assign decrement_want = out_valid && out_record.nonzero && !decrement_sent;
+  assign rdidx_want     = out_valid && !rdidx_sent;
+  assign decrement_take = decrement_want && sig_in_ready;
+  assign rdidx_take     = rdidx_want && rdidx_in_ready;
+  assign out_done       = out_valid
+                        && (!out_record.nonzero || decrement_sent || decrement_take)
+                        && (rdidx_sent || rdidx_take);
+  assign urgent_pop     = out_done && urgent_ahead;
+  assign fifo_pop       = out_done && !urgent_ahead;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      decrement_sent <= 1'b0;
+      rdidx_sent     <= 1'b0;
+    end else if (out_done) begin
+      decrement_sent <= 1'b0;
+      rdidx_sent     <= 1'b0;
+    end else begin
+      if (decrement_take) begin
+        decrement_sent <= 1'b1;
+      end
+      if (rdidx_take) begin
+        rdidx_sent <= 1'b1;
+      end
+    end
+  end
+
+  // Decrements ahead of cache reads
+  assign cache_read_ready = sig_in_ready && !decrement_want;
 
   ember_skid_buffer #(
     .WIDTH (46)
   ) sig_req_output (
     .clk       (clk),
     .reset     (core_reset),
-    .in_valid  (decrement_any || cache_read_valid),
+    .in_valid  (decrement_want || cache_read_valid),
     .in_ready  (sig_in_ready),
-    .in_data   (decrement_any ? {SIGNAL_DECREMENT, decrement_addr} : {SIGNAL_READ, cache_read_addr}),
+    .in_data   (decrement_want ? {SIGNAL_DECREMENT, out_record.signal} : {SIGNAL_READ, cache_read_addr}),
     .out_valid (sig_req_valid),
     .out_ready (sig_req_ready),
     .out_data  ({sig_req_op, sig_req_addr})
   );
-
-  // --------------------------------------------------------------------------
-  // Read-index return
-  // --------------------------------------------------------------------------
-
-  // A queue's return waits while the west port still holds the header
-  // invalidate of the same entry. The flag is a cycle late only when it falls.
-  logic [NUM_QUEUES-1:0] inv_block;
-  logic [NUM_QUEUES-1:0] rdidx_ready;
-  logic [NUM_QUEUES-1:0] rdidx_urgent;
-  logic [NUM_QUEUES-1:0] rdidx_request;
-  logic [NUM_QUEUES-1:0] rdidx_grant;
-  logic [QW-1:0]         rdidx_grant_queue;
-  logic                  rdidx_any;
-  logic                  rdidx_in_ready;
-  logic [63:0]           rdidx_value;
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      inv_block <= '0;
-    end else begin
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        inv_block[q] <= inv_busy && (inv_entry == head_entry[q]);
-      end
-    end
-  end
-
-  assign rdidx_ready   = rdidx_pending & ~inv_block;
-  assign rdidx_urgent  = rdidx_ready & released;
-  assign rdidx_request = (|rdidx_urgent) ? rdidx_urgent : rdidx_ready;
-
-  ember_round_robin #(
-    .WIDTH (NUM_QUEUES)
-  ) rdidx_arbiter (
-    .clk         (clk),
-    .reset       (core_reset),
-    .request     (rdidx_request),
-    .advance     (rdidx_in_ready),
-    .grant       (rdidx_grant),
-    .grant_index (rdidx_grant_queue),
-    .grant_valid (rdidx_any)
-  );
-
-  always_comb begin
-    rdidx_value = '0;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      rdidx_value = rdidx_value | (ri[q] & {64{rdidx_grant[q]}});
-    end
-  end
-
-  assign rdidx_taken = rdidx_grant & {NUM_QUEUES{rdidx_in_ready}};
 
   ember_skid_buffer #(
     .WIDTH (QW + 64)
   ) rdidx_output (
     .clk       (clk),
     .reset     (core_reset),
-    .in_valid  (rdidx_any),
+    .in_valid  (rdidx_want),
     .in_ready  (rdidx_in_ready),
-    .in_data   ({rdidx_grant_queue, rdidx_value}),
+    .in_data   ({out_record.queue_id, out_record.index}),
     .out_valid (mf_rdidx_valid),
     .out_ready (mf_rdidx_ready),
     .out_data  ({mf_rdidx_queue, mf_rdidx_index})
@@ -723,13 +912,19 @@ module ember_completion
   // Queue drained
   // --------------------------------------------------------------------------
 
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      popped[q] = out_done && (out_record.queue_id == QW'(q));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       queue_done_set <= '0;
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        queue_done_set[q] <= advance[q] && (count_next[q] == '0)
-                          && (ri[q][15:0] == write_index[q*16 +: 16]);
+        queue_done_set[q] <= popped[q] && (count_next[q] == '0)
+                          && (out_record.index[15:0] == write_index[q*16 +: 16]);
       end
     end
   end

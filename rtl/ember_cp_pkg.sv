@@ -10,7 +10,7 @@ package ember_cp_pkg;
 
   // A build at another size defines EMBER_NUM_QUEUES (12 to 24)
 `ifndef EMBER_NUM_QUEUES
-`define EMBER_NUM_QUEUES 16
+`define EMBER_NUM_QUEUES 12
 `endif
   localparam int NUM_QUEUES_DEFAULT  = `EMBER_NUM_QUEUES;
   localparam int RING_SLOTS          = 256;

@@ -85,15 +85,15 @@ module ember_fence
   assign release_hit = ack_select & release_outstanding & {NUM_QUEUES{ack_op == FENCE_RELEASE}};
   assign ack_stray   = ack_valid & ~(|(acquire_hit | release_hit));
 
+  // The completion table takes the acknowledge in the cycle after the pins
+  assign release_ack_valid = |release_hit;
+  assign release_ack_queue = ack_queue;
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      release_ack_valid <= 1'b0;
-      release_ack_queue <= '0;
-      error_stray_ack   <= 1'b0;
+      error_stray_ack <= 1'b0;
     end else begin
-      release_ack_valid <= |release_hit;
-      release_ack_queue <= ack_queue;
-      error_stray_ack   <= ack_stray;
+      error_stray_ack <= ack_stray;
     end
   end
 

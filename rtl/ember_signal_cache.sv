@@ -84,7 +84,7 @@ module ember_signal_cache
   end
 
   // --------------------------------------------------------------------------
-  // Update register at the north edge (stage U0)
+  // Update port register at the north edge (stage U1)
   // --------------------------------------------------------------------------
 
   logic [63:0] update_value;
@@ -109,7 +109,7 @@ module ember_signal_cache
   assign unused_update_offset = sig_upd_addr[2:0];
 
   // --------------------------------------------------------------------------
-  // Register file read ports (U0 or L0)
+  // Register file read ports (U1 or L1)
   // --------------------------------------------------------------------------
 
   // An update always takes the tag read port; a look-up in the same cycle is
@@ -131,7 +131,7 @@ module ember_signal_cache
   // Pipeline stages behind the read
   // --------------------------------------------------------------------------
 
-  // Update: U1 while the files answer, U2 compares and writes
+  // Update: U2 while the files answer, U3 compares and writes
   logic                 read_update_valid;
   logic [47:3]          read_update_addr;
   logic [63:0]          read_update_value;
@@ -141,15 +141,29 @@ module ember_signal_cache
   logic [63:0]          capture_value;
   logic                 capture_zero;
 
-  // Look-up: L1 while the files answer, L2 decides
+  // Look-up: L2 while the files answer, L3 decides
   logic                 read_lookup_valid;
   logic                 read_lookup_lost;
   logic [HW-1:0]        read_lookup_handle;
   logic [47:3]          read_lookup_addr;
+  logic                 read_lookup_seen;
   logic                 decide_valid;
   logic                 decide_lost;
   logic [HW-1:0]        decide_handle;
   logic [47:3]          decide_addr;
+  logic                 decide_seen;
+
+  // Zero updates of the looked-up address in the update register, from the
+  // cycle of the read on. They repeat the handle's own watch, whose compare
+  // is a cycle late in the tracker, so that a handle already satisfied takes
+  // no miss register and owes no read.
+  logic                 take_seen;
+  logic                 read_seen;
+  logic                 decide_seen_now;
+
+  assign take_seen       = update_valid && update_zero && (update_addr == lookup_addr);
+  assign read_seen       = update_valid && update_zero && (update_addr == read_lookup_addr);
+  assign decide_seen_now = update_valid && update_zero && (update_addr == decide_addr);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -175,9 +189,11 @@ module ember_signal_cache
     read_lookup_lost   <= lookup_lost;
     read_lookup_handle <= lookup_handle;
     read_lookup_addr   <= lookup_addr;
+    read_lookup_seen   <= take_seen;
     decide_lost        <= read_lookup_lost;
     decide_handle      <= read_lookup_handle;
     decide_addr        <= read_lookup_addr;
+    decide_seen        <= read_lookup_seen || read_seen;
   end
 
   // --------------------------------------------------------------------------
@@ -353,7 +369,7 @@ module ember_signal_cache
   end
 
   // --------------------------------------------------------------------------
-  // Update compare and write (stage U2)
+  // Update compare and write (stage U3)
   // --------------------------------------------------------------------------
 
   logic [WAYS-1:0] update_view_valid;
@@ -435,13 +451,14 @@ module ember_signal_cache
   end
 
   // --------------------------------------------------------------------------
-  // Look-up decision (stage L2)
+  // Look-up decision (stage L3)
   // --------------------------------------------------------------------------
 
   logic [WAYS-1:0] lookup_hit;
   logic [WAYS-1:0] lookup_view_zero;
   logic            lookup_hit_any;
   logic            lookup_zero;
+  logic            lookup_satisfied;
   logic            lookup_found;
   logic            lookup_miss;
   logic            lookup_read;
@@ -469,10 +486,11 @@ module ember_signal_cache
     end
   end
 
-  assign lookup_hit_any = |lookup_hit;
-  assign lookup_zero    = |(lookup_hit & lookup_view_zero);
-  assign lookup_found   = |lookup_miss_match;
-  assign lookup_miss    = decide_valid && !lookup_hit_any;
+  assign lookup_hit_any   = |lookup_hit;
+  assign lookup_zero      = |(lookup_hit & lookup_view_zero);
+  assign lookup_satisfied = lookup_zero || decide_seen || decide_seen_now;
+  assign lookup_found     = |lookup_miss_match;
+  assign lookup_miss      = decide_valid && !lookup_hit_any && !lookup_satisfied;
 
   // A live register for the address has not met its update yet, and that
   // update will pass the handle's watch, so the handle only waits. With no
@@ -498,7 +516,7 @@ module ember_signal_cache
     end else begin
       result_valid     <= decide_valid;
       result_handle    <= decide_handle;
-      result_satisfied <= lookup_zero;
+      result_satisfied <= lookup_satisfied;
       result_read      <= lookup_read;
     end
   end

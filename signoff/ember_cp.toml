@@ -83,7 +83,7 @@ workload = "test=workload"
 [[extra_bench]]
 top       = "ember_cp_wrap_tb"
 files     = ["model/ember_ref_pkg.sv", "tb/ember_cp_env.sv", "tb/ember_cp_bench.sv", "tb/ember_cp_wrap_tb.sv"]
-defines   = ["EMBER_NUM_QUEUES=12"]
+defines   = ["EMBER_NUM_QUEUES=16"]
 plusargs  = ["+test=wrap", "+test=read_index_wrap"]
 timescale = "1ns/1ps"
 

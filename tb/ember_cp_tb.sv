@@ -4,11 +4,7 @@
 
 module ember_cp_tb;
 
-`ifdef EMBER_NUM_QUEUES
-  localparam int NUM_QUEUES = `EMBER_NUM_QUEUES;
-`else
-  localparam int NUM_QUEUES = 16;
-`endif
+  localparam int NUM_QUEUES = ember_cp_pkg::NUM_QUEUES_DEFAULT;
   localparam int QW = $clog2(NUM_QUEUES);
 
   logic          clk;
