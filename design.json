@@ -68,7 +68,6 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=workload4",
       "+test=release_order",
       "+test=credits",
       "+test=barrier",

@@ -138,8 +138,11 @@ listed below.
        were not stated.
      - The fabric answers after 64 cycles, and the rate holds with four or more
        active queues.
-     - ``+test=workload`` with all queues active and a measured window with
-       four active queues.
+     - ``+test=workload`` with all queues active. ``make perf`` measures
+       windows with four and with eight active queues; both miss 2.00 with
+       the full packet mix (2.02 to 2.03 and 2.01 to 2.02) and stand as a
+       listed miss, since every lost pick finds each head held by an acquire
+       round trip or a barrier look-up.
    * - DR-12
      - minor
      - A one-cycle event from the core could fall between two ``ctrl_clk``

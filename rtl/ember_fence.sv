@@ -144,7 +144,7 @@ module ember_fence
   logic                  issue_scope;
   logic [QW:0]           issue_id;
 
-  assign acquire_candidate = acquire_request & ~acquire_outstanding & ~acquire_done
+  assign acquire_candidate = acquire_request & ~acquire_outstanding & ~acquire_acked
                            & ~picked_now & ~picked_last;
 
   ember_round_robin #(
@@ -215,6 +215,7 @@ module ember_fence
   // --------------------------------------------------------------------------
 
   logic [NUM_QUEUES-1:0] release_request_select;
+  logic [NUM_QUEUES-1:0] acquire_acked;
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -225,7 +226,7 @@ module ember_fence
   always_ff @(posedge clk) begin
     if (core_reset) begin
       acquire_outstanding <= '0;
-      acquire_done        <= '0;
+      acquire_acked       <= '0;
       release_waiting     <= '0;
       release_outstanding <= '0;
       release_scope       <= '0;
@@ -240,9 +241,9 @@ module ember_fence
         end
 
         if (picked_now[q] || enable_rise[q]) begin
-          acquire_done[q] <= 1'b0;
+          acquire_acked[q] <= 1'b0;
         end else if (acquire_hit[q]) begin
-          acquire_done[q] <= 1'b1;
+          acquire_acked[q] <= 1'b1;
         end
 
         // Release
@@ -262,5 +263,9 @@ module ember_fence
       end
     end
   end
+
+  // A matched acknowledge reaches the picker's eligibility in its own cycle,
+  // one cycle ahead of the flag.
+  assign acquire_done = acquire_acked | (acquire_hit & ~picked_now & ~enable_rise);
 
 endmodule

@@ -68,6 +68,7 @@ module ember_intake
   output logic [SIDE_CODE_WIDTH-1:0]            side_write_code,
 
   // Picker
+  input  logic                                  pick_valid,
   input  logic [NUM_QUEUES-1:0]                 pick_onehot,
   output logic                                  head_address_write_valid,
   output logic [QW-1:0]                         head_address_write_queue,
@@ -786,8 +787,32 @@ module ember_intake
   assign side_write_code  = {fill_scope_release, fill_scope_acquire, fill_data_in[HEADER_BARRIER], fill_class};
 
   // Ring line write
-  assign ring_write_valid = fill_beat_last & fill_expect_last;
+  // A line write that meets a pick waits one cycle, in which no pick can
+  // follow, so the pick keeps its cycle. Beat 0 and the tag stay in the
+  // staging register through that cycle, since the next beat 0 lands at its
+  // end at the earliest.
+  logic                  line_write_due;
+  logic                  line_write_held;
+  logic [BEAT_WIDTH-1:0] held_beat_data;
+
+  assign line_write_due = fill_beat_last & fill_expect_last;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      line_write_held <= 1'b0;
+    end else begin
+      line_write_held <= line_write_due & pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (line_write_due) begin
+      held_beat_data <= fill_data_in;
+    end
+  end
+
+  assign ring_write_valid = (line_write_due & ~pick_valid) | line_write_held;
   assign ring_write_slot  = staging_tag;
-  assign ring_write_data  = {fill_data_in, staging_data};
+  assign ring_write_data  = {line_write_held ? held_beat_data : fill_data_in, staging_data};
 
 endmodule

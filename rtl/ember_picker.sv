@@ -31,7 +31,6 @@ module ember_picker
   output logic [NUM_QUEUES*SLOT_WIDTH-1:0]      head_slot,
   input  logic [NUM_QUEUES-1:0]                 head_valid,
   input  logic [NUM_QUEUES*SIDE_CODE_WIDTH-1:0] head_code,
-  input  logic                                  ring_write_valid,
 
   // Holds from the back units and the dispatch credits
   input  logic [NUM_QUEUES*ENTRY_WIDTH-1:0]     alloc_entry,
@@ -251,7 +250,8 @@ module ember_picker
   // ==========================================================================
 
   // Eligibility is one cycle old, so no pick follows a pick. A pick also
-  // needs the ring free of a line write and the invalidate output empty.
+  // needs the invalidate output empty. A line write due in the pick cycle
+  // waits in the intake for the cycle after, in which no pick can come.
   logic                          picked_last;
   logic                          pick_enable;
   logic [NUM_QUEUES-1:0]         pick_candidates;
@@ -262,7 +262,7 @@ module ember_picker
   logic [INDEX_WIDTH-1:0]        pick_mask;
   logic                          pick_wraps;
 
-  assign pick_enable     = ~picked_last & ~ring_write_valid & ~mf_inv_valid;
+  assign pick_enable     = ~picked_last & ~mf_inv_valid;
   assign pick_candidates = eligible & {NUM_QUEUES{pick_enable}};
 
   ember_pick_arbiter #(

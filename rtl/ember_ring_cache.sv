@@ -97,8 +97,8 @@ module ember_ring_cache
   // Ring macros
   // ==========================================================================
 
-  // Writes and picks never share a cycle, since the picker is held off on
-  // every line-write cycle.
+  // Writes and picks never share a cycle, since a line write that meets a
+  // pick waits one cycle in the intake and no pick follows a pick.
   logic                    ring_enable;
   logic [SLOT_WIDTH-1:0]   ring_address;
   logic [PACKET_WIDTH-1:0] macro_data;

@@ -114,10 +114,14 @@ module ember_tracker
   // Handle selection for look-ups and reads
   // --------------------------------------------------------------------------
 
-  // Look-ups and reads take turns, one handle a cycle. The grant is
+  // Look-ups and reads take turns while both wait, and either kind goes in
+  // every cycle while the other has none, one handle a cycle. The grant is
   // registered as a one-hot vector and the handle address is multiplexed in
   // the next cycle, when the request register of that kind is known free.
   logic                  select_phase;
+  logic                  lookup_turn;
+  logic                  lookup_free;
+  logic                  read_free;
   logic                  select_load;
   logic [HANDLES-1:0]    select_request;
   logic [NUM_QUEUES-1:0] queue_request;
@@ -128,6 +132,8 @@ module ember_tracker
   logic [HANDLES-1:0]    select_onehot;
   logic                  read_request_valid;
   logic [HW-1:0]         read_request_handle;
+  logic                  staged_valid;
+  logic                  staged_lookup;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -137,7 +143,8 @@ module ember_tracker
     end
   end
 
-  assign select_request = select_phase ? need_lookup : read_owed;
+  assign lookup_turn    = (|need_lookup) & (select_phase | ~(|read_owed));
+  assign select_request = lookup_turn ? need_lookup : read_owed;
 
   // Lowest handle of each queue
   always_comb begin
@@ -165,8 +172,13 @@ module ember_tracker
     .grant_valid (select_any)
   );
 
-  // The look-up register frees in the cycle the cache takes its look-up
-  assign select_load = select_any && (select_phase ? (!lookup_valid || lookup_ready) : !read_request_valid);
+  // The look-up register frees in the cycle the cache takes its look-up.
+  // The cache refuses look-ups only in its tag sweep after reset, so a port
+  // ready now is ready in the next cycle, and a look-up may follow one still
+  // in the granted register. A read waits until no read is ahead of it.
+  assign lookup_free = lookup_ready | (~lookup_valid & ~(staged_valid & staged_lookup));
+  assign read_free   = ~read_request_valid & ~(staged_valid & ~staged_lookup);
+  assign select_load = select_any & (lookup_turn ? lookup_free : read_free);
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
@@ -180,8 +192,6 @@ module ember_tracker
   // Granted handle register
   // --------------------------------------------------------------------------
 
-  logic               staged_valid;
-  logic               staged_lookup;
   logic [HANDLES-1:0] staged_onehot;
   logic [HW-1:0]      staged_handle;
   logic [47:3]        staged_addr;
@@ -193,7 +203,7 @@ module ember_tracker
       staged_onehot <= '0;
     end else begin
       staged_valid  <= select_load;
-      staged_lookup <= select_phase;
+      staged_lookup <= lookup_turn;
       staged_onehot <= select_onehot;
     end
   end
@@ -376,7 +386,7 @@ module ember_tracker
             end
 
             // Selected into a request register
-            if (select_onehot[q*HPQ + i] && select_phase) begin
+            if (select_onehot[q*HPQ + i] && lookup_turn) begin
               need_lookup[q*HPQ + i] <= 1'b0;
               in_lookup[q*HPQ + i]   <= 1'b1;
             end else if (result_select[q*HPQ + i]) begin
@@ -385,7 +395,7 @@ module ember_tracker
 
             if (satisfied_now[q*HPQ + i]) begin
               read_owed[q*HPQ + i] <= 1'b0;
-            end else if (select_onehot[q*HPQ + i] && !select_phase) begin
+            end else if (select_onehot[q*HPQ + i] && !lookup_turn) begin
               read_owed[q*HPQ + i] <= 1'b0;
             end else if (result_select[q*HPQ + i] && result_read && pending[q*HPQ + i]) begin
               read_owed[q*HPQ + i] <= 1'b1;
