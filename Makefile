@@ -7,7 +7,7 @@ NUM_QUEUES ?= 12
 THREADS    ?= 8
 CONFIG     := signoff/ember_cp.toml
 
-.PHONY: all ci test early signoff model perf clean
+.PHONY: all ci test early signoff model perf wrap clean
 
 all: place
 
@@ -28,7 +28,7 @@ test:
 early: place
 	signoff run $(CONFIG) --early build/flow/5_place.odb -j $(THREADS) --out build/signoff/early
 
-ci: test check-cells-fails place check-cells check-floorplan check-floorplan-fails early
+ci: test wrap check-cells-fails place check-cells check-floorplan check-floorplan-fails early
 
 # ============================================================================
 # Sign-off
@@ -52,9 +52,30 @@ BENCH_SRCS := $(shell python3 -c 'import json; d=json.load(open("design.json"));
 
 perf: $(PERF_DIR)/obj/Vember_cp_tb
 	$(PERF_DIR)/obj/Vember_cp_tb +test=workload4 +period_ns=1.111 | tee $(PERF_DIR)/workload4.log | grep -E "cycles per packet|FAIL|BENCH"
-	@tail -1 $(PERF_DIR)/workload4.log | grep -qx "BENCH PASS"
+	@grep -v "^- " $(PERF_DIR)/workload4.log | tail -1 | grep -qx "BENCH PASS"
 
 $(PERF_DIR)/obj/Vember_cp_tb: design.json $(BENCH_SRCS)
 	@mkdir -p $(PERF_DIR)/obj
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal --top-module ember_cp_tb \
 	    -Mdir $(PERF_DIR)/obj $(BENCH_SRCS) > $(PERF_DIR)/build.log 2>&1 || { tail -20 $(PERF_DIR)/build.log; exit 1; }
+
+# ============================================================================
+# Counter wrap at the other legal sizes
+# ============================================================================
+
+WRAP_DIR  := build/wrap
+WRAP_SRCS := $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + ["model/ember_ref_pkg.sv", "tb/ember_cp_env.sv", "tb/ember_cp_bench.sv", "tb/ember_cp_wrap_tb.sv"]))')
+WRAP_SIZES := 16 24
+
+wrap: $(foreach size,$(WRAP_SIZES),$(WRAP_DIR)/q$(size)/Vember_cp_wrap_tb)
+	@for size in $(WRAP_SIZES); do for test in wrap read_index_wrap; do \
+	    $(WRAP_DIR)/q$$size/Vember_cp_wrap_tb +test=$$test +period_ns=1.111 > $(WRAP_DIR)/q$$size.$$test.log 2>&1; \
+	    result=$$(grep -v "^- " $(WRAP_DIR)/q$$size.$$test.log | tail -1); echo "wrap: NUM_QUEUES $$size $$test: $$result"; \
+	    test "$$result" = "BENCH PASS" || exit 1; \
+	done; done
+
+$(WRAP_DIR)/q%/Vember_cp_wrap_tb: design.json $(WRAP_SRCS)
+	@mkdir -p $(WRAP_DIR)/q$*
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal --top-module ember_cp_wrap_tb \
+	    -DEMBER_NUM_QUEUES=$* -Mdir $(WRAP_DIR)/q$* $(WRAP_SRCS) > $(WRAP_DIR)/q$*.build.log 2>&1 || \
+	    { tail -20 $(WRAP_DIR)/q$*.build.log; exit 1; }

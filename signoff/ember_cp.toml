@@ -77,19 +77,13 @@ reason = "pin resets, asserted asynchronously outside and synchronized in their 
 workload = "test=workload"
 
 # ============================================================================
-# Benches at the other legal sizes
+# Counter wrap bench
 # ============================================================================
 
+# The same bench at 16 and 24 queues runs as make wrap: the mutant check
+# elaborates the RTL once, without an extra bench's defines
 [[extra_bench]]
 top       = "ember_cp_wrap_tb"
 files     = ["model/ember_ref_pkg.sv", "tb/ember_cp_env.sv", "tb/ember_cp_bench.sv", "tb/ember_cp_wrap_tb.sv"]
-defines   = ["EMBER_NUM_QUEUES=16"]
-plusargs  = ["+test=wrap", "+test=read_index_wrap"]
-timescale = "1ns/1ps"
-
-[[extra_bench]]
-top       = "ember_cp_wrap_tb"
-files     = ["model/ember_ref_pkg.sv", "tb/ember_cp_env.sv", "tb/ember_cp_bench.sv", "tb/ember_cp_wrap_tb.sv"]
-defines   = ["EMBER_NUM_QUEUES=24"]
 plusargs  = ["+test=wrap", "+test=read_index_wrap"]
 timescale = "1ns/1ps"
