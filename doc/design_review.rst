@@ -5,8 +5,16 @@ Ember-CP Design Review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and fixed after each finding below. DR-1 to DR-20
 come from the first review and DR-21 to DR-23 from a second review of the
-revised plan. Testbench runs are named by their plusargs. The findings are
-listed below.
+revised plan.
+
+Testbench runs are named by their plusargs. The sign-off bench runs
+``ember_cp_tb`` at 12 queues with ``+test=workload``, ``release_order``,
+``credits``, ``barrier``, ``signal_cache``, ``resets``, ``errors``,
+``invalid_header``, ``read_index_wrap``, ``axi`` and ``backpressure``. It also
+runs the wrap bench ``ember_cp_wrap_tb`` at 12 queues with ``+test=wrap`` and
+``+test=read_index_wrap``, and ``make wrap`` runs that bench at 16 and 24
+queues. The four- and eight-queue windows (``+test=workload4``) run as ``make
+perf`` and are a listed miss. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -42,10 +50,11 @@ listed below.
        completion window, and passed a barrier-AND or a barrier bit.
      - At most one pick in any two cycles, only on cycles without a ring write.
        The pick sets every hold it creates in the same cycle.
-     - ``+test=credits`` with one credit left, one window entry left and a
-       single active queue. ``+test=barrier`` with a barrier-AND followed by a
-       dispatch. Assertions that descriptors never come in consecutive cycles
-       and that outstanding descriptors never exceed 16.
+     - ``+test=credits`` with one credit left, one window entry left, a
+       barrier-AND followed by a dispatch and a barrier bit behind outstanding
+       dispatches, on a single active queue. Assertions that descriptors never
+       come in consecutive cycles and that outstanding descriptors never
+       exceed 16.
    * - DR-3
      - serious
      - An update accepted while a look-up of the same line was reading it, or
@@ -91,9 +100,9 @@ listed below.
        descriptor writes are accepted only while the queue reads IDLE, else
        SLVERR.
      - ``+test=resets`` with each reset alone in mid-traffic and an access in
-       the first cycle after each reset ends. ``+test=axi`` with a queue
-       disabled while fetches are outstanding and enabled again. The four-state
-       power-up simulation.
+       the first cycle after each reset ends. ``+test=axi`` and
+       ``+test=resets`` with a queue disabled while fetches are outstanding and
+       enabled again. The four-state power-up simulation is not written yet.
    * - DR-7
      - serious
      - At 12 and 24 queues the slot ``base + index mod slots`` jumped at the
@@ -102,9 +111,10 @@ listed below.
        against a 9-bit dispatch id.
      - Per-queue slot and entry counters that wrap at their counts. Tags and
        dispatch ids are the global slot and entry numbers.
-     - The wrap test ``+test=read_index_wrap`` in benches built at
-       ``NUM_QUEUES`` 12 and 24, outside the default runs. Synthesis at both
-       sizes for the sizing table.
+     - The wrap bench with ``+test=wrap`` and ``+test=read_index_wrap``, at 12
+       queues in the sign-off bench and at 16 and 24 queues as ``make wrap``.
+       Trial synthesis at 12 and 16 queues in the sizing record. The 24-queue
+       synthesis was stopped before it finished.
    * - DR-8
      - serious
      - The 84 um ring and a 67.2 um stack of signal-cache files over the same
@@ -114,15 +124,15 @@ listed below.
      - The completion table (42 um) stands over the ring span, the signal cache
        is one 33.6 um row at the north-east, and the tracker and parser sit east
        of the ring below it.
-     - The floorplan check script (macro positions and free strips). The first
-       placement's density map in the run records.
+     - The floorplan check (``make check-floorplan``) and the placement
+       density map in runs/.
    * - DR-9
      - minor
      - With the completion banks selected by entry bit 8, queues 0 to 7 all
        used one bank, which one write and one read per packet then filled.
      - The banks are interleaved on entry bit 0.
-     - ``+test=workload`` with a measured window in which only queues 0 to 7
-       are active.
+     - The eight-queue window of ``make perf`` (queues 0 to 7), which measures
+       2.01 to 2.02 cycles per packet and is part of the listed miss of DR-11.
    * - DR-10
      - minor
      - An acquire issued before the other holds had cleared could be
@@ -136,26 +146,28 @@ listed below.
      - minor
      - The fetch latency and the least number of active queues for the rate
        were not stated.
-     - The fabric answers after 64 cycles, and the rate holds with four or more
-       active queues.
+     - The fabric answers after 64 cycles. The ring slots cover the rate with
+       four or more active queues, and the rate is stated with every queue
+       active.
      - ``+test=workload`` with all queues active. ``make perf`` measures
-       windows with four and with eight active queues; both miss 2.00 with
-       the full packet mix (2.02 to 2.03 and 2.01 to 2.02) and stand as a
-       listed miss, since every lost pick finds each head held by an acquire
-       round trip or a barrier look-up.
+       windows with four and with eight active queues. Both miss 2.00 with the
+       full packet mix (2.02 to 2.03 and 2.01 to 2.02), because acquire round
+       trips and barrier look-ups can hold every head at once. The four-queue
+       figure is a listed miss.
    * - DR-12
      - minor
      - A one-cycle event from the core could fall between two ``ctrl_clk``
        edges and be lost.
      - Events are held until the control side has sampled them.
-     - ``+test=errors`` with events on both phases of ``clk`` against
-       ``ctrl_clk``, each raising its interrupt.
+     - ``+test=errors`` and ``+test=axi`` with events on both phases of
+       ``clk`` against ``ctrl_clk``, each raising its interrupt.
    * - DR-13
      - minor
      - The alignment of ``ctrl_clk`` with ``clk`` at the pins had no tolerance.
      - Rising edges within 20 ps, modeled as source latency in the
        constraints.
-     - Sign-off timing of the transfers between the domains at both corners.
+     - Sign-off timing of the transfers between the domains at both corners,
+       not run yet.
    * - DR-14
      - minor
      - Stray responses and extra credits had no defined outcome.
@@ -175,13 +187,13 @@ listed below.
        inputs need 50 ps each and the HB cells are excluded.
      - Macro clock pins are taken about 40 ps early from the register tree.
        5,000 cells and 400 um2 are budgeted for the rest.
-     - The hold-buffer count after clock tree synthesis in the run records, and
-       sign-off hold at the fast corner.
+     - Not run yet. The hold-buffer count after clock tree synthesis and
+       sign-off hold at the fast corner are to cover it.
    * - DR-17
      - minor
      - The stated flop clock-to-output of about 80 ps holds only for LVT flops.
      - Flops are LVT by default.
-     - The cell-usage report at each checkpoint.
+     - The cell-usage report at each checkpoint (``make check-cells``).
    * - DR-18
      - minor
      - IR drop was asserted, not budgeted, and the ring row draws 12 mW over
@@ -189,20 +201,22 @@ listed below.
      - The straps over the ring row are derived from a drop estimate in the
        Ember-CP Block Specification, section 11, before the grid script is
        written.
-     - The sign-off IR check, recorded beside the estimate in the run records.
+     - Not run yet. The sign-off IR check is to cover it, recorded beside the
+       estimate in the run records.
    * - DR-19
      - minor
      - With 10 um channels the macro rows were wider than their slots.
      - Channels of 8 um and face-to-face pairs.
-     - The floorplan check script.
+     - The floorplan check (``make check-floorplan``) and the placement
+       density map in runs/.
    * - DR-20
      - minor
      - The north port registers could not sit at the north edge, which is macro
        for 33.6 to 42 um.
      - They sit just below the macro row, and the 631 ps inside budget leaves
        about 50 ps for the wire.
-     - Sign-off port budgets and port-register skew, and the port-register
-       placement report in the run records.
+     - Not run yet. Sign-off port budgets and port-register skew, and a
+       port-register placement report in the run records, are to cover it.
    * - DR-21
      - serious
      - Nothing set a consumed packet's header back to INVALID. With two
@@ -222,14 +236,14 @@ listed below.
      - IDLE stays low until the acquire is acknowledged. Enabling clears the
        queue's slot-valid bits, re-fetch state, slot counters and acquire-done
        flag.
-     - ``+test=axi`` disabling a queue with an acquire outstanding, checking
-       IDLE until the acknowledge, then enabling it and checking that the next
-       acquire packet waits for its own acknowledge.
+     - ``+test=axi`` and ``+test=resets`` disabling a queue with an acquire
+       outstanding, checking IDLE until the acknowledge, then enabling it and
+       checking that the next acquire packet waits for its own acknowledge.
    * - DR-23
      - serious
      - The read index could be written while earlier packets were still
        retiring, and each retire then moved the new value on.
      - Read-index writes are accepted only while the queue is disabled and
        IDLE, else SLVERR.
-     - ``+test=axi`` writing the read index while the queue is enabled and
-       while entries are retiring.
+     - ``+test=axi`` and ``+test=resets`` writing the read index while the
+       queue is enabled and while entries are retiring.

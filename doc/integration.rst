@@ -81,7 +81,8 @@ given in the Ember-CP Interface Specification, section 7.1.
 4  Pins
 =======
 
-Pins follow the data flow, with the counts at 16 queues listed below.
+Pins follow the data flow, with the counts at the built size of 12 queues
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +158,9 @@ The block relies on its neighbours for the rules listed below.
        of different fetches may come in any order.
    * - L2
      - Present every write of a signal on ``sig_upd``, read answers and
-       decrement results included, in L2 order, at most one a cycle.
+       decrement results included, in L2 order, at most one a cycle. Send
+       exactly one update in answer to each read request taken on
+       ``sig_req``.
    * - L2
      - Acknowledge each fence request at most once, in a cycle after its
        request transferred, at most one acknowledge a cycle. A queue keeps its

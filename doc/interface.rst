@@ -8,7 +8,8 @@ edge, applies fences and resolves barrier dependencies with the L2 on its north
 edge, and sends dispatch descriptors to the workgroup dispatcher on its east
 edge. The driver programs it through an AXI4-Lite port on its south edge. This
 document states what is seen at those ports and in the registers. Figures are
-given for the default of 16 queues where a formula is not shown.
+given for the built size of 12 queues, the default of the RTL, where a formula
+is not shown.
 
 
 1  Parameters and numbering
@@ -22,11 +23,11 @@ below.
    :widths: 24 12 34 30
 
    * - Name
-     - At 16
+     - At 12
      - Value
      - Use
    * - ``NUM_QUEUES``
-     - 16
+     - 12
      - 12 to 24
      - hardware queues
    * - ``QW``
@@ -34,11 +35,11 @@ below.
      - ``$clog2(NUM_QUEUES)``
      - width of a queue number
    * - ``SLOTS_PER_QUEUE``
-     - 16
+     - 21
      - ``floor(256 / NUM_QUEUES)``
      - ring slots owned by each queue
    * - ``ENTRIES_PER_QUEUE``
-     - 32
+     - 42
      - ``floor(512 / NUM_QUEUES)``
      - completion entries owned by each queue
    * - ``DISPATCH_CREDITS``
@@ -53,7 +54,8 @@ entry counter that wraps at ``ENTRIES_PER_QUEUE``. A fetch tag is the global
 slot ``q*SLOTS_PER_QUEUE`` plus the slot counter, and a dispatch id is the global
 entry ``q*ENTRIES_PER_QUEUE`` plus the entry counter. Both counters start at 0
 when the queue is enabled. Tags from ``NUM_QUEUES*SLOTS_PER_QUEUE`` to 255 and
-ids from ``NUM_QUEUES*ENTRIES_PER_QUEUE`` to 511 are never used.
+ids from ``NUM_QUEUES*ENTRIES_PER_QUEUE`` to 511 are never used. At 12 queues
+these are tags 252 to 255 and ids 504 to 511.
 
 
 2  Ports
@@ -318,7 +320,8 @@ The L2 fence and signal ports are listed below.
      - value of the signal after the write
 
 The L2 presents every write of a signal on ``sig_upd`` in its own order. Answers
-to reads and results of decrements are writes for this purpose.
+to reads and results of decrements are writes for this purpose. The L2 sends
+exactly one update in answer to each read request that it takes on ``sig_req``.
 
 2.5  East edge, workgroup dispatcher
 ------------------------------------
@@ -541,10 +544,16 @@ must be written before the first enable.
 5.3  Doorbells
 --------------
 
-A doorbell carries a queue ``q`` and a value ``v``. It is accepted when ``q`` is
-below ``NUM_QUEUES``, the queue is enabled, ``(v - WI) mod 2^16`` is not zero and
-``(v - RI[15:0]) mod 2^16`` is at most ``2^RING_SIZE``. WI then becomes ``v``. Any
-other doorbell is ignored without an error.
+A doorbell carries a queue ``q`` and a value ``v``. It is accepted only when it
+moves WI forward inside the ring window. The conditions are listed below.
+
+* ``q`` is below ``NUM_QUEUES`` and the queue is enabled.
+* ``0 < (v - WI) mod 2^16``.
+* ``(v - RI[15:0]) mod 2^16 <= 2^RING_SIZE``.
+* ``(v - RI[15:0]) mod 2^16 > (WI - RI[15:0]) mod 2^16``.
+
+WI then becomes ``v``. Any other doorbell is ignored without an error, including
+a value behind WI that lies inside the ring window.
 
 5.4  Fetch and fill
 -------------------
@@ -558,7 +567,8 @@ by one. A slot is pending from its fetch until the last beat of its fill.
 The fabric answers each fetch with two beats, in any order among fetches. The
 two beats of one fetch are consecutive transfers on the fill port. Beat 0 has
 ``mf_fill_last`` low and beat 1 has it high. A fill whose header type is not
-INVALID makes its slot valid when beat 1 is taken.
+INVALID makes its slot valid when beat 1 is taken, or one cycle later when that
+cycle is taken by a pick.
 
 5.5  INVALID headers
 --------------------
@@ -679,16 +689,24 @@ To skip it, the driver disables the queue, waits for IDLE, writes the read index
 past the packet and writes CONTROL with ENABLE set and HALT clear. Writing HALT
 to 1 also stops picks for the queue.
 
+The halt event and a CONTROL write of 0 to the same queue reach the register
+block in either order. After such a write HALT therefore reads 0 or 1 while the
+unsupported packet is still at the head, and bit ``q`` of QUEUE_ERROR may be set
+after the write. The driver must allow both outcomes. The skip procedure works in
+either case, because its last write clears HALT and the new head lies past the
+packet.
+
 Bit ``q`` of QUEUE_DONE is set when a retire leaves queue ``q`` with ``RI[15:0]``
 equal to WI and nothing outstanding.
 
 5.13  Sustained rate
 --------------------
 
-The block processes one packet every two cycles, 450 M packets/s at 900 MHz,
-under the conditions listed below.
+The block processes one packet every two cycles across the active queues,
+450 M packets/s at 900 MHz. The rate holds with all queues active under the
+conditions listed below.
 
-* Four or more queues are active with packets ready in their rings.
+* Every queue is active with packets ready in its ring.
 * The fabric answers every fetch after 64 cycles with both beats back to back.
 * The readies of the fetch, invalidate, read-index, fence and signal request
   ports stay high.
@@ -697,12 +715,38 @@ under the conditions listed below.
   completion signal on one packet in four.
 * Credits and completion events return promptly.
 * Each queue's release round trip is shorter than the interval between its
-  releasing packets, because one release is outstanding per queue. With 16
-  queues active this is 128 cycles, and the L2 model answers in 16 to 64.
+  releasing packets, because one release is outstanding per queue. With 12
+  queues active this is 96 cycles, and the L2 model answers in 16 to 64.
 
 The workload run measures ``cycles_per_packet`` over a steady window of at least
 2,000 cycles, and ``release_latency_cycles`` as the longest acknowledge to
 decrement time seen.
+
+With four or eight active queues and the same packet mix the rate is missed.
+The bench measures windows of 2,400 cycles at each, with the L2 acknowledging
+inside the interval between one queue's releases (32 cycles at four queues, 64
+at eight). The results at 12 queues, from the run record
+Four-queue throughput runs in runs/, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Active queues
+     - L2 acknowledge (cycles)
+     - Cycles per packet
+   * - 4
+     - 16 to 24
+     - 2.02 to 2.03
+   * - 8
+     - 16 to 48
+     - 2.01 to 2.02
+
+At four queues, acquire round trips and barrier look-ups hold each head for
+about a third of the cycles. All four heads are then held at once in about 1.3%
+of the cycles, and no pick is possible in those cycles. The four-queue figure
+is a listed miss against the target, and the eight-queue figure is recorded with
+it. Plain dispatch packets reach 2.00 cycles per packet with four active queues.
 
 
 6  Registers
@@ -736,7 +780,7 @@ The block registers are listed below.
    * - 0x000
      - ID
      - RO
-     - 0x0001_1010
+     - 0x0001_100C
      - [7:0] ``NUM_QUEUES``, [15:8] ``DISPATCH_CREDITS`` (16), [31:16] version
        0x0001
    * - 0x004
@@ -766,7 +810,7 @@ The block registers are listed below.
      - 0
      - bit ``q`` set when queue ``q`` drains (section 5.12)
 
-The ID reset value is shown for 16 queues. It reads 0x0001_100C at 12 queues and
+The ID reset value is shown for 12 queues. It reads 0x0001_1010 at 16 queues and
 0x0001_1018 at 24.
 
 6.3  Queue registers
@@ -1010,10 +1054,16 @@ order.
        the write gets SLVERR. ENABLE is cleared by the reset in every case.
    * - AXI read-index write and retire of one queue
      - They never meet. The write is accepted only for a disabled idle queue.
+   * - AXI read-index read and retire of one queue
+     - RI advances in the cycle the block decides the retire, before the
+       entry's ``mf_rdidx`` transfers. For an entry with a release, the retire
+       is decided when its release-flush is requested. A read can therefore
+       return an index whose ``mf_rdidx`` return is still in flight.
    * - W1C write and hardware set of one bit in one cycle
      - The set wins and the bit stays 1.
    * - CONTROL write clearing HALT and a hardware halt in one cycle
-     - The halt wins and HALT stays 1.
+     - The halt wins and HALT stays 1. In other cycles their order is free
+       (section 5.12).
    * - ENABLE cleared while packets are in flight
      - Packets picked before the core sees the disable complete and retire. No
        packet is picked after it.
@@ -1054,4 +1104,5 @@ guarantees are listed below. Across queues every order is free.
 Between ports the block guarantees three orders for one packet. Its acquire is
 acknowledged before its ``mf_inv`` is presented, its ``mf_inv`` transfers before
 its ``mf_rdidx``, and its release is acknowledged before its decrement and read
-index. The order of a packet's decrement and read index is free.
+index. A retiring entry's decrement on ``sig_req`` and its read-index return on
+``mf_rdidx`` leave on separate ports with no order between them.

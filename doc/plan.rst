@@ -27,7 +27,7 @@ list. Its main figures are listed below.
    * - top module
      - ``ember_cp``
    * - hardware queues
-     - ``NUM_QUEUES`` = 16, legal 12 to 24
+     - ``NUM_QUEUES`` = 12, legal 12 to 24 (section 12)
    * - ring cache
      - 256 slots of 64 bytes
    * - completion table
@@ -39,7 +39,8 @@ list. Its main figures are listed below.
    * - control clock ``ctrl_clk``
      - 450 MHz, 2.222 ns
    * - instances
-     - about 48,000 (estimate)
+     - about 48,000 (plan estimate). The first synthesis at 12 queues gives
+       76,694 cells with 16,521 flip-flops (run R2).
    * - SRAM macros
      - 18
 
@@ -95,8 +96,8 @@ below.
      - ``NUM_QUEUES`` x 5 handles of 45 bits
    * - signal cache
      - Four ways by 128 sets in eight 128x64 register files, one tag and one
-       value file per way. Allocates on an update that answers its own miss,
-       writes updates that hit.
+       value file per way. Writes updates that hit, and allocates on the first
+       update that matches a live miss register.
      - 8 macros, miss registers, replacement pointers
    * - fence
      - Acquire-invalidate issue when it is the last hold on the head. One
@@ -162,10 +163,12 @@ the pins five cycles after the pick.
 Because the pick reads eligibility registered in the cycle before, the holds it
 sets are seen by the next eligibility register at the end of P+1. The next pick
 can therefore come at P+2 at the earliest, which gives at most one pick in any
-two cycles. Picks are also kept off cycles in which a fill writes the ring, so
-the single-port ring macros are never asked for a read and a write together.
-``mf_inv_valid`` rises at P+1, and a queue counts a pick as in flight from P to
-P+3.
+two cycles. The ring macros are single-port, so a pick and a ring write never
+share a cycle. A line write that meets a pick cycle waits one cycle in a beat-1
+holding register in the intake, and no pick can come in that cycle. Beat 0 stays
+in the staging register meanwhile, because the next beat 0 lands at the end of
+that cycle at the earliest. ``mf_inv_valid`` rises at P+1, and a queue counts a
+pick as in flight from P to P+3.
 
 2.3  Release path
 -----------------
@@ -206,30 +209,42 @@ cycle and each releases one entry, so the outputs never queue behind each other.
 -------------------------------
 
 The signal cache holds 4 ways of 128 sets. The set is address bits 9:3, and the
-tag word holds address bits 47:10 and a valid bit. Signal coherence rests on the
-rules below.
+tag word holds address bits 47:10 and a valid bit. An update at the ``sig_upd``
+pins in cycle U0 enters the port register, reads the four tag files in U1, is
+captured beside the macros in U2, and is compared and written in U3. A look-up
+registered in L0 reads the tag and value files in L1, is captured in L2 and is
+decided in L3. These stages are derived in section 3.1. Signal coherence rests
+on the rules below.
 
 * The L2 sends every signal write on ``sig_upd`` in its own order, so the answer
   to a read is ordered against every later write.
-* Every update reads the four tag files of its set, and a hit writes the value
-  file of the hitting way. Updates always win the tag read port. A look-up that
-  finds the port taken counts as a miss.
-* A miss allocates a miss register with its address and victim way, an invalid
-  way first and else the set's round-robin pointer. If a miss register is live
-  for the address the look-up only waits. If none is free the read goes out
-  without allocation.
-* The first update that matches a live miss register writes the tag and value
-  of its way. The miss register stays live until that write has landed, and
-  later matching updates write the same way.
-* Every accepted update is compared with the writes still in flight and
-  forwarded into them. A look-up takes the newest of the cache read, the writes
-  in flight to its line and the updates accepted since it started.
-* A waiting handle watches every accepted update from the cycle its look-up
-  starts. A decrement never changes the cache.
+* Updates always win the tag read port. A look-up whose L1 finds an update in
+  the port register counts as a miss.
+* A hit wins. An update that hits writes only the value file of the hit way,
+  even when a miss register for its address is live, and that register ends.
+* A look-up that misses takes one of the four miss registers, which holds the
+  address and a read-owed bit. The read leaves on ``sig_req`` unless a matching
+  update ends the register first. If a miss register is live for the address
+  the look-up only waits. If none is free the handle owes the read itself, and
+  it goes out without allocation.
+* The cache allocates only on an update that matches a live miss register. The
+  first such update picks the fill way from its corrected view in U3, an
+  invalid way first and else the set's round-robin pointer, which then
+  advances. It writes the tag and value of that way, and the miss register ends
+  at the end of U3, the cycle the allocation lands.
+* A two-entry write history holds the writes of the two previous cycles. It
+  corrects the captured words of updates in U3 and of look-ups in L3, so later
+  matching updates find a new line through it, and a look-up takes the newest
+  of the cache read, the writes in flight to its line and the updates accepted
+  since it started.
+* From L1 on, a handle in look-up or waiting state compares every update in
+  the port register with its address, and one with value 0 satisfies it. A
+  decrement never changes the cache.
 
 The register files land a write at the clock edge, and a read in the same cycle
-returns the old word. The Murphi models of section 3 check the rules above with
-that latency, cycle by cycle.
+returns the old word. The Murphi models of section 3 check these rules with that
+latency, cycle by cycle, and decisions D3 to D5 of section 3.2 fix the hit,
+fill-way and miss-register rules above.
 
 The tag files are macros and are not reset, so after a core reset the cache
 writes every set invalid in all four tag files, one set per cycle. This takes
@@ -262,21 +277,23 @@ The other resources keep the margins listed below.
    * - fetch scheduler
      - One request a cycle against one needed every two cycles.
    * - ring slots
-     - A slot is held from its fetch to its pick. With four active queues each
-       queue must deliver one packet every eight cycles, so each of its 16 slots
-       may be held 128 cycles. That is twice the fabric latency of 64 cycles and
-       covers the pipeline and the wait for the queue's turn. Four active queues
-       is the minimum for the rate.
+     - A slot is held from its fetch to its pick, and 128 cycles, twice the
+       fabric latency of 64 cycles, cover the pipeline and the wait for the
+       queue's turn. With four active queues each queue must deliver one
+       packet every eight cycles, so each of its 21 slots may be held 168
+       cycles. Three active queues would allow 126 cycles, so four is the
+       minimum for the slots (section 12).
    * - dispatch credits
      - 16 credits at one descriptor every two cycles cover a credit round trip
        of 32 cycles from pick to credit return.
    * - completion window
-     - 32 entries per queue. With 16 active queues an entry may stay 1,024
-       cycles, and with four active queues 256 cycles.
+     - 42 entries per queue. With 12 active queues an entry may stay 1,008
+       cycles, and with four active queues 336 cycles.
    * - release fences
-     - One release is outstanding per queue. With 16 active queues and a
-       release on one packet in four, each queue releases once every 128 cycles,
-       so the L2 round trip must stay under 128 cycles.
+     - One release is outstanding per queue. With 12 active queues and a
+       release on one packet in four, each queue releases once every 96 cycles,
+       so the L2 round trip must stay under 96 cycles. With four active queues
+       the interval is 32 cycles.
    * - completion macros
      - One entry write and one read per packet across two banks. Interleaving
        on entry bit 0 sends consecutive entries of a queue to alternate banks,
@@ -285,6 +302,11 @@ The other resources keep the margins listed below.
      - The register files have separate read and write ports. Updates arrive at
        most one a cycle and take the tag read port first, and look-ups use the
        remaining cycles.
+
+The rate is met with all queues active. With four or eight active queues and
+the full packet mix it is missed, because acquire round trips and barrier
+look-ups can hold every head at once. The measured figures and the listed miss
+are given in the Ember-CP Interface Specification, section 5.13.
 
 
 5  Memories
@@ -423,11 +445,11 @@ The block has two modes. ``func`` is the functional mode. ``shift`` is scan shif
 at 10 ns, with both clock pins carrying the test clock in phase and ``scan_en``
 high. Scan is full. Every flop is an SDFH cell on one of 16 chains, each chain
 within one clock domain, and the longest chain at most 10% above the mean. A
-chain holds about 600 flops at the plan estimate of 9,600 flops, and about 900
-at the state count of section 10.1, so a full load takes 6 to 9 us. Flops are
-swapped to scan cells and chains are stitched by location in the flow. Each
-chain output is gated by ``scan_en``, so ``scan_out`` reads 0 in ``func`` as the
-RTL ties it.
+chain holds about 600 flops at the plan estimate of 9,600 flops, and about 1,030
+on average at the 16,521 flops of the first synthesis (run R2), so a full load
+takes 10 to 11 us. Flops are swapped to scan cells and chains are stitched by
+location in the flow. Each chain output is gated by ``scan_en``, so ``scan_out``
+reads 0 in ``func`` as the RTL ties it.
 
 Clock gating is inserted by synthesis with ICGx1 cells on every register group
 of eight or more bits that shares an enable. Each ICG test enable is driven by
@@ -452,7 +474,8 @@ and fill. The rules are listed below.
 
 A project script checks every checkpoint against the list and reports the SLVT
 share, which must stay at or below 28% of instances. At about 48,000 instances
-this allows about 13,400 SLVT cells. Flops are LVT. SLVT gates are used only
+this allows about 13,400 SLVT cells, and at the 76,694 cells of the first
+synthesis (run R2) about 21,500. Flops are LVT. SLVT gates are used only
 where a path needs them.
 
 
@@ -508,12 +531,12 @@ before clock tree work starts. Longer paths are fixed in the RTL.
 -------------
 
 The core outline is a rectangle at 1.3:1 with east and west as the short edges,
-at a starting utilization of 53% of cells and macros. The plan's first estimate
-of standard-cell area is 7,200 um2 for about 48,000 instances, a fifth of them
-scan flops. The outline is recomputed from the first synthesis and frozen at RTL
-freeze. The core area is the sum of cell and macro area divided by 0.53, the
-width W is ``sqrt(1.3 * area)`` and the height H is ``W / 1.3``. The figures are
-shown below.
+at a starting utilization of 53% of cells and macros. The core area is the sum
+of cell and macro area divided by 0.53, the width W is ``sqrt(1.3 * area)`` and
+the height H is ``W / 1.3``. The floorplan script then rounds H up so that the
+north macro row lies on the macro placement grid, and sets W to 1.3 H. The die
+adds a margin of 2.16 um on each side. The plan estimate and the first synthesis
+at 12 queues (run R2) are compared below.
 
 .. list-table::
    :header-rows: 1
@@ -521,29 +544,38 @@ shown below.
 
    * - Quantity
      - Plan estimate
-     - First synthesis
+     - First synthesis, run R2
    * - standard cells (um2)
      - 7,200
-     - pending, from run (name to be entered)
+     - 10,829
    * - macros (um2)
      - 10,176
      - 10,176
    * - core area at 53% (um2)
      - 32,800
-     - pending
+     - 39,632
    * - core width W, north and south edges (um)
      - 206.4
-     - pending
+     - 228.9
    * - core height H, east and west edges (um)
      - 158.8
-     - pending
+     - 176.0
+   * - aspect ratio
+     - 1.30
+     - 1.30
+   * - die (um)
+     -
+     - 233.2 x 180.4
+   * - utilization at floorplan
+     - 53%
+     - 52.1%
 
-A count of the main state at 16 queues gives about 14,000 flops (estimate),
-against the 9,600 that a fifth of the instances implies. The per-queue state of
-section 12 accounts for 7,800 of them, and the side table, slot bits, pipeline
-registers and done bits for most of the rest. At 0.36 um2 per scan flop that is
-about 5,100 um2 of flops alone, so the first synthesis is expected to raise the
-cell area above 7,200 um2, and the outline with it.
+The plan estimate counted a fifth of about 48,000 instances as scan flops,
+9,600 in all. The 16,521 flip-flops of the first synthesis take 4,818 um2 of its
+10,829 um2 of cell area. The per-queue state of section 12 accounts for about
+5,900 of the flops at 12 queues, and the side table, slot bits, pipeline
+registers and done bits for most of the rest. The floorplan script recomputes
+the outline from each synthesis, and the outline freezes at RTL freeze.
 
 10.2  Regions
 -------------
@@ -551,7 +583,8 @@ cell area above 7,200 um2, and the outline with it.
 Macros stand on the north and south edges with their pins facing channels of
 8 um that carry soft placement blockages, and the logic fills the rest. Over the
 ring span the ring (84 um) and the completion row (42 um) leave 32.8 um between
-them. The regions at the plan estimate are listed below.
+them at the plan estimate, and 49.9 um in the outline of the first synthesis.
+The regions at the plan estimate are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -605,8 +638,10 @@ them. The regions at the plan estimate are listed below.
 ----------
 
 Pins follow the data flow. They are placed on M4 and M6 on the east and west
-edges and on M5 and M7 on the north and south edges. Their counts at 16 queues
-are listed below. At 24 queues the west and north edges gain two pins each.
+edges and on M5 and M7 on the north and south edges. Their counts at 12 queues
+are listed below with the spans of the plan estimate. The counts are the same at
+16 queues, because ``QW`` is 4 at both sizes. At 24 queues the west and north
+edges gain two pins each.
 
 .. list-table::
    :header-rows: 1
@@ -780,11 +815,16 @@ recorded beside this estimate.
 12  Sizing
 ==========
 
-The queue count moves the instance count most. It is planned at 16, and 12 to 24
-are accepted. Ring slots and completion entries per queue follow from the fixed
-capacities of 256 and 512, as listed below. The last column is the number of
-active queues needed for the full rate, ``ceil(64 / slots per queue)``, from the
-slot occupancy of 128 cycles in section 4.
+The queue count moves the instance count most. The plan set it at 16 and
+accepted 12 to 24 after trial synthesis. The size whose synthesized count comes
+nearest the estimate of 48,000 instances is built, and trial synthesis at 12
+and 16 queues chose 12, the default of the RTL and of the flow. The trial counts
+and the choice are recorded in the run record Queue-count sizing in runs/.
+
+Ring slots and completion entries per queue follow from the fixed capacities of
+256 and 512, as listed below. The last column is the number of active queues
+whose slots cover the full rate, ``ceil(64 / slots per queue)``, from the slot
+occupancy of 128 cycles in section 4.
 
 .. list-table::
    :header-rows: 1
@@ -796,7 +836,7 @@ slot occupancy of 128 cycles in section 4.
      - Slots used
      - Entries per queue
      - Entries used
-     - Active queues for full rate
+     - Active queues for the slots
    * - 12
      - 4
      - 21
@@ -831,7 +871,8 @@ counts, never by index modulo the count, so the 16-bit indices wrap cleanly at
 every size. Tags stay 8 bits and dispatch ids 9 bits at every size, and the
 descriptor's 5-bit queue field covers 24 queues. Each queue carries about 490
 flops (read index 64, write, fetch and head indices 48, barrier slot
-239, release record 109, counters about 30). Going from 16 to 24 queues adds
-about 3,900 flops, about 1,400 um2 of scan flops before their logic (estimate).
+239, release record 109, counters about 30). Going from 12 to 24 queues adds
+about 5,900 flops, about 2,100 um2 of scan flops before their logic (estimate).
+Trial synthesis measured about 2,900 cells per queue from 12 to 16 queues.
 Above 24 queues each queue holds 10 slots or fewer, so a full rate needs seven
 or more active queues, and the added state outgrows the outline.

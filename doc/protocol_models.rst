@@ -184,10 +184,9 @@ change to any of them needs the models rerun.
      - Both models start from an empty cache, which is the state after the
        tag clearing of section 2.4. Look-ups wait for that clearing to finish.
 
-D3, D4 and D5 refine the rules of section 2.4. The miss register holds no
-victim way, and the later matching updates that section describes reach the way
-through the write history of D2 instead of through a register that is still
-live.
+Section 2.4 follows D3, D4 and D5. The miss register holds no victim way, and
+later matching updates reach the way through the write history of D2 instead of
+through a register that is still live.
 
 
 3.3  Models
@@ -460,7 +459,7 @@ no block test. They show that the order check and the check on unexpected
 answers fail on a bad input. The first obligation they stand for, every signal
 write on ``sig_upd`` in L2 order, is stated in the Ember-CP Interface
 Specification, section 2.4. The second, exactly one answer per read, is assumed
-by both models and is not yet stated there.
+by both models and is stated in the same section.
 
 Four checks were never seen to fail, because no variant reaches them. They are
 the error "decrement result without an outstanding decrement", the error
