@@ -80,7 +80,6 @@ module ember_cp_bench
   ember_cp_env env;
   real         period_ns;
 
-  assign scan_en = 1'b0;
   assign scan_in = '0;
 
   // ==========================================================================
@@ -147,6 +146,7 @@ module ember_cp_bench
     wgd_credit_valid <= env == null ? 1'b0 : env.drive.wgd_credit_valid;
     wgd_cpl_valid    <= env == null ? 1'b0 : env.drive.wgd_cpl_valid;
     wgd_cpl_id       <= env == null ? '0 : env.drive.wgd_cpl_id;
+    scan_en          <= env == null ? 1'b0 : env.drive.scan_en;
   endfunction
 
   function automatic void apply_control_drive();

@@ -74,6 +74,7 @@ package ember_cp_env_pkg;
     bit          wgd_credit_valid;
     bit          wgd_cpl_valid;
     bit [8:0]    wgd_cpl_id;
+    bit          scan_en;
   } core_drive_t;
 
   typedef struct {
@@ -268,6 +269,8 @@ package ember_cp_env_pkg;
 
       stall_check(1, "mf_fetch", port.mf_fetch_valid, drive.mf_fetch_ready, 128'({port.mf_fetch_tag, port.mf_fetch_addr}));
       if (port.mf_fetch_valid && drive.mf_fetch_ready) begin
+        if (fetch_log_on)
+          fetch_log.push_back(port.mf_fetch_tag / slots_per_queue);
         model.fetch(port.mf_fetch_addr, port.mf_fetch_tag);
         fill_jobs.push_back('{port.mf_fetch_tag, port.mf_fetch_addr, cycle + FETCH_LATENCY, 0, '0});
       end
@@ -366,7 +369,7 @@ package ember_cp_env_pkg;
         void'(model.completion(drive.wgd_cpl_id));
       if (drive.wgd_credit_valid)
         model.credit_returned();
-      if (drive.sig_upd_valid)
+      if (drive.sig_upd_valid && !update_hidden)
         model.signal_update(drive.sig_upd_addr, drive.sig_upd_value);
     endfunction
 
@@ -438,7 +441,12 @@ package ember_cp_env_pkg;
       end
 
       // Signal updates in L2 order, one a cycle
-      begin
+      update_hidden = hidden_update_cycle == cycle + 1;
+      if (update_hidden) begin
+        drive.sig_upd_valid = 1;
+        drive.sig_upd_addr  = hidden_update_address;
+        drive.sig_upd_value = hidden_update_value;
+      end else begin
         int chosen;
         chosen = -1;
         foreach (l2_operations[i])
@@ -480,7 +488,7 @@ package ember_cp_env_pkg;
         end
       end
 
-      drive.mf_fetch_ready = random_ready();
+      drive.mf_fetch_ready = !fetch_hold && random_ready();
       drive.mf_inv_ready   = !inv_hold && random_ready();
       drive.mf_rdidx_ready = random_ready();
       drive.l2_fence_ready = random_ready();
@@ -640,7 +648,7 @@ package ember_cp_env_pkg;
         model.ctrl_reset_released();
       end
 
-      if (control_port.scan_out != 0)
+      if (control_port.scan_out != 0 && !drive.scan_en && cycle > scan_fall_cycle + 2)
         model.fail("scan_out", "0 while scan_en is low", $sformatf("%h", control_port.scan_out));
 
       // Responses only to a transaction in progress
@@ -884,6 +892,11 @@ package ember_cp_env_pkg;
     // ========================================================================
 
     bit [63:0]     l2_memory [longint unsigned];
+    longint        hidden_update_cycle;
+    bit [47:0]     hidden_update_address;
+    bit [63:0]     hidden_update_value;
+    bit            update_hidden;
+    longint        scan_fall_cycle;
     l2_operation_t l2_operations [$];
     ack_job_t      ack_jobs [$];
     ack_job_t      ack_collect [$];
@@ -935,6 +948,9 @@ package ember_cp_env_pkg;
     bit        fill_second;
     bit        fill_shuffle;
     bit        fabric_hold;
+    bit        fetch_hold;
+    bit        fetch_log_on;
+    int        fetch_log [$];
 
     // Stray fill with its own data, for tags that have no fetch waiting
     function void stray_fill(int tag);
@@ -1960,6 +1976,9 @@ package ember_cp_env_pkg;
       l2_write_at(set_signal(60), 0, cycle + 1);
       wait_returns(2, step + 1, 1000);
       wait_returns(3, returns + 1, 1000);
+
+      tag_bit_sweep();
+      scan_holds_macro_writes();
       end_checks();
     endtask
 
@@ -2473,7 +2492,7 @@ package ember_cp_env_pkg;
       const int     ring_log2 [6] = '{4, 6, 8, 5, 16, 6};
       const index_t start [6] = '{index_t'(65536 - 20), index_t'(64'h1_0000_0000 - 20), index_t'(64'h1_0000_FFF6),
                                   index_t'(64'h1_0000_0000_0000 - 7), index_t'(65536 - 30), index_t'(64'hFFFF_FFFF_FFFF_FFF4)};
-      watchdog_limit = 20000;
+      watchdog_limit = 40000;
       mix_barrier = 16;
       mix_acquire = 16;
       mix_release = 4;
@@ -2489,6 +2508,19 @@ package ember_cp_env_pkg;
         expect_count($sformatf("queue %0d retires", q), 48, return_count[q]);
         reg_check(queue_address(q, Q_READ_INDEX_LO));
         reg_check(queue_address(q, Q_READ_INDEX_HI));
+      end
+
+      // Every queue on rings of 2^5, 2^10 and 2^16 packets, across 2^16.
+      // Together the three sizes set and clear each bit of RING_SIZE.
+      for (int round = 0; round < 3; round++) begin
+        const int sizes [3] = '{5, 10, 16};
+        disable_all();
+        for (int q = 0; q < num_queues; q++) begin
+          configure_queue(q, sizes[(q + round) % 3], index_t'(65536 * (round + 1) - 9 - q));
+          producer_batch[q] = 3;
+          start_mix(q, 20);
+        end
+        wait_drained('1, 8000);
       end
       end_checks();
     endtask
@@ -2690,6 +2722,7 @@ package ember_cp_env_pkg;
         reg_check(REG_ERROR);
         reg_check(REG_QUEUE_DONE);
         reg_check(queue_address(i % 8, Q_STATUS));
+        reg_check(queue_address(8 + i % (num_queues - 8), Q_STATUS));
         reg_check(queue_address(i % 8, Q_READ_INDEX_LO));
       end
       wait_drained(32'hFF, 20000);
@@ -2718,7 +2751,7 @@ package ember_cp_env_pkg;
 
     task test_wrap();
       int queues [3];
-      watchdog_limit = 40000;
+      watchdog_limit = 120000;
       queues = '{0, num_queues / 2, num_queues - 1};
       mix_barrier = 16;
       mix_acquire = 16;
@@ -2738,10 +2771,283 @@ package ember_cp_env_pkg;
       reg_check(queue_address(num_queues, Q_CONTROL));
       reg_write(queue_address(num_queues, Q_CONTROL), 1);
 
+      // Queues without work read IDLE while others pick
+      idle_reads('1 & ~((1 << queues[0]) | (1 << queues[1]) | (1 << queues[2])), 120);
+
       wait_drained((1 << queues[0]) | (1 << queues[1]) | (1 << queues[2]), 30000);
       foreach (queues[i])
         expect_count($sformatf("queue %0d retires", queues[i]), 360, return_count[queues[i]]);
+
+      // Fetch order with every queue, then with some queues idle
+      for (int q = 0; q < num_queues; q++)
+        if (!model.queues[q].enabled)
+          configure_queue(q, 6, index_t'(q * 1000 + 7));
+      fetch_order('1, 6);
+      wait_drained('1, 8000);
+      begin
+        bit [31:0] mask;
+        mask = 0;
+        for (int q = 0; q < num_queues; q++)
+          mask[q] = (q % 3) != 1 && q != queues[0] && q != queues[1] && q != queues[2];
+        fetch_order(mask, 5);
+        for (int q = 0; q < num_queues; q++)
+          if (mask[q])
+            start_mix(q, 40);
+        idle_reads(~mask, 60);
+      end
+      wait_drained('1, 8000);
+
+      completion_sweep();
       end_checks();
+    endtask
+
+    // ========================================================================
+    // Tag bits, scan enable, fetch order and counter restarts
+    // ========================================================================
+
+    // Address in set 20 + (b - 10) with tag bit b at the given level. Two
+    // other tag bits carry the way pattern w.
+    function bit [63:0] tag_probe(int b, int w, bit level);
+      int        low;
+      int        high;
+      bit [47:0] address;
+      low  = (b == 10) ? 12 : 10;
+      high = (b <= 11) ? 13 : 11;
+      address = 48'(20 + b - 10) << 3;
+      address[b]    = level;
+      address[low]  = w[0];
+      address[high] = w[1];
+      return {16'h0, address};
+    endfunction
+
+    // Each tag bit in each way: a cached line must hit, and a line differing
+    // from it in that bit alone must miss
+    task tag_bit_sweep();
+      int returns;
+      for (int b = 10; b < 48; b++) begin
+        for (int w = 0; w < 4; w++) begin
+          l2_set(tag_probe(b, w, 1), 0);
+          l2_set(tag_probe(b, w, 0), 1);
+        end
+
+        // Four lines fill the set
+        for (int w = 0; w < 4; w++) begin
+          returns = return_count[2];
+          producer_push(2, barrier_packet(tag_probe(b, w, 1), 0, 0, 0, 0));
+          wait_returns(2, returns + 1, 1000);
+        end
+
+        // Hits
+        returns = return_count[2];
+        producer_push(2, barrier_packet(tag_probe(b, 0, 1), tag_probe(b, 1, 1), tag_probe(b, 2, 1), tag_probe(b, 3, 1), 0));
+        wait_returns(2, returns + 1, 1000);
+        for (int w = 0; w < 4; w++)
+          expect_count($sformatf("reads of a cached line with tag bit %0d set, way pattern %0d", b, w), 1,
+                       reads_of(tag_probe(b, w, 1)));
+
+        // Same set, tag bit b clear: misses that wait for a zero
+        returns = return_count[3];
+        producer_push(3, barrier_packet(tag_probe(b, 0, 0), tag_probe(b, 1, 0), tag_probe(b, 2, 0), tag_probe(b, 3, 0), 0));
+        wait_picks(3, pick_count[3] + 1, 1000);
+        wait_cycles(60);
+        for (int w = 0; w < 4; w++)
+          expect_count($sformatf("reads of a line differing from a cached one in tag bit %0d, way pattern %0d", b, w), 1,
+                       reads_of(tag_probe(b, w, 0)));
+        expect_count($sformatf("retires while lines differing in tag bit %0d hold 1", b), returns, return_count[3]);
+        for (int w = 0; w < 4; w++)
+          l2_write_at(tag_probe(b, w, 0), 0, cycle + 1 + w);
+        wait_returns(3, returns + 1, 1000);
+      end
+    endtask
+
+    // Four lines of set 120
+    function bit [63:0] scan_signal(int k);
+      return {16'h0, TEST_SIGNALS + 48'h2_0000 + 48'(k) * 48'h400 + 48'h3C0};
+    endfunction
+
+    task scan_window_start();
+      drive.scan_en = 1;
+      wait_cycles(2);
+    endtask
+
+    task scan_window_end();
+      wait_cycles(10);
+      drive.scan_en = 0;
+      scan_fall_cycle = cycle;
+      wait_cycles(20);
+    endtask
+
+    // Macro chip enables are held off while scan_en is high, so a macro
+    // write in that time must leave the old contents. The test clocks the
+    // block in functional form with scan_en high and no scan shift.
+    task scan_holds_macro_writes();
+      bit [1:0]  response;
+      bit [45:0] base;
+      int        returns [4];
+
+      // Descriptor register files
+      base = ring_base_for(4);
+      reg_write(queue_address(4, Q_RING_BASE_LO), base[31:0]);
+      reg_write(queue_address(4, Q_RING_BASE_HI), {18'h0, base[45:32]});
+      reg_write(queue_address(4, Q_RING_SIZE), 7);
+      scan_window_start();
+      axi_write(queue_address(4, Q_RING_BASE_LO), ~base[31:0], 4'hF, response);
+      axi_write(queue_address(4, Q_RING_BASE_HI), {18'h0, ~base[45:32]}, 4'hF, response);
+      axi_write(queue_address(4, Q_RING_SIZE), 12, 4'hF, response);
+      scan_window_end();
+      reg_check(queue_address(4, Q_RING_BASE_LO));
+      reg_check(queue_address(4, Q_RING_BASE_HI));
+      reg_check(queue_address(4, Q_RING_SIZE));
+
+      // Signal cache: four lines of one set, one per way, cached as 7
+      for (int k = 0; k < 4; k++) begin
+        l2_set(scan_signal(k), 0);
+        returns[0] = return_count[2];
+        producer_push(2, barrier_packet(scan_signal(k), 0, 0, 0, 0));
+        wait_returns(2, returns[0] + 1, 1000);
+      end
+      for (int k = 0; k < 4; k++)
+        l2_write_at(scan_signal(k), 7, cycle + 1 + 2 * k);
+      wait_cycles(30);
+
+      // An update to each line while scan_en is high is not stored. The block
+      // must act as if it never came, so neither the model nor the L2 memory
+      // sees it.
+      for (int k = 0; k < 4; k++) begin
+        scan_window_start();
+        hidden_update_cycle   = cycle + 2;
+        hidden_update_address = scan_signal(k);
+        hidden_update_value   = 0;
+        scan_window_end();
+      end
+
+      // Later look-ups hit the old value 7: no read, no retire
+      foreach (returns[q]) begin
+        returns[q] = return_count[q];
+        producer_push(q, barrier_packet(scan_signal(q), 0, 0, 0, 0));
+      end
+      foreach (returns[q])
+        wait_picks(q, pick_count[q] + 1, 1000);
+      wait_cycles(100);
+      foreach (returns[q]) begin
+        expect_count($sformatf("retires on line %0d after a zero written while scan_en was high", q), returns[q],
+                     return_count[q]);
+        expect_count($sformatf("reads of cached line %0d", q), 1, reads_of(scan_signal(q)));
+      end
+      foreach (returns[q])
+        l2_write_at(scan_signal(q), 0, cycle + 1 + q);
+      foreach (returns[q])
+        wait_returns(q, returns[q] + 1, 1000);
+    endtask
+
+    // Queue of each fetch while every queue in the mask holds `count`
+    // fetchable packets from the start: strict round robin over them
+    task fetch_order(bit [31:0] queue_mask, int count);
+      int  remaining [MAX_QUEUES];
+      int  total;
+      int  previous;
+      bit  settled;
+      total = 0;
+      fetch_hold = 1;
+      fabric_hold = 1;
+      for (int q = 0; q < num_queues; q++) begin
+        remaining[q] = queue_mask[q] ? count : 0;
+        total += remaining[q];
+        for (int i = 0; i < remaining[q]; i++)
+          producer_push(q, next_dispatch(q));
+      end
+
+      // Every doorbell taken before the fabric accepts the first fetch
+      do begin
+        @(core_edge);
+        settled = doorbells.size() == 0;
+        for (int q = 0; q < num_queues; q++)
+          if (producer_packets[q].size() > 0 || producer_unrung[q] > 0 || model.queues[q].write_index != producer_index[q])
+            settled = 0;
+      end while (!settled);
+      wait_cycles(8);
+
+      fetch_log.delete();
+      fetch_log_on = 1;
+      fetch_hold = 0;
+      wait_cycles(total + 40);
+      fetch_log_on = 0;
+      expect_count("fetches in the round robin window", total, fetch_log.size());
+      previous = -1;
+      foreach (fetch_log[i]) begin
+        int expected;
+        expected = -1;
+        if (previous >= 0)
+          for (int step = 1; step <= num_queues && expected < 0; step++)
+            if (remaining[(previous + step) % num_queues] > 0)
+              expected = (previous + step) % num_queues;
+        if (expected >= 0 && fetch_log[i] != expected) begin
+          model.fail("mf_fetch", $sformatf("fetch %0d of the window from queue %0d, next after queue %0d in round robin",
+                                           i, expected, previous), $sformatf("queue %0d", fetch_log[i]));
+          break;
+        end
+        if (fetch_log[i] < num_queues)
+          remaining[fetch_log[i]]--;
+        previous = fetch_log[i];
+      end
+      fabric_hold = 0;
+    endtask
+
+    // STATUS of queues in the mask, which have no work, while others pick
+    task idle_reads(bit [31:0] queue_mask, int count);
+      int q;
+      q = 0;
+      for (int i = 0; i < count; i++) begin
+        do
+          q = (q + 1) % num_queues;
+        while (!queue_mask[q]);
+        reg_check(queue_address(q, Q_STATUS));
+      end
+    endtask
+
+    task disable_all();
+      for (int q = 0; q < num_queues; q++)
+        if (model.queues[q].enabled)
+          reg_write(queue_address(q, Q_CONTROL), 0);
+      for (int q = 0; q < num_queues; q++)
+        wait_idle(q, 3000);
+    endtask
+
+    // Every queue re-enabled after a count of packets that is not a multiple
+    // of the entries per queue, then every entry used by a dispatch. A second
+    // completion event for each entry must then be a stray.
+    task completion_sweep();
+      longint when;
+      disable_all();
+      for (int q = 0; q < num_queues; q++) begin
+        configure_queue(q, 6, index_t'(q * 333 + 40000));
+        for (int i = 0; i < 3 + q % 5; i++)
+          producer_push(q, next_dispatch(q));
+      end
+      wait_drained('1, 8000);
+      disable_all();
+      for (int q = 0; q < num_queues; q++) begin
+        configure_queue(q, 6, index_t'(q * 777 + 1000));
+        for (int i = 0; i < entries_per_queue + 1; i++)
+          producer_push(q, next_dispatch(q));
+      end
+      wait_drained('1, 20000);
+      wait_cycles(20);
+
+      // Other error bits cleared first, so the interrupt shows STRAY_CPL alone
+      reg_write(REG_ERROR, 32'hF);
+      reg_write(REG_IRQ_ENABLE, 32'h4);
+      wait_cycles(8);
+      check_irq();
+      for (int id = 0; id < num_queues * entries_per_queue; id++) begin
+        stray_completion(id);
+        wait_cycles(SETTLE + 4);
+        check_irq();
+        reg_write(REG_ERROR, 32'h4);
+        wait_cycles(8);
+        check_irq();
+      end
+      reg_check(REG_ERROR);
     endtask
 
     // ========================================================================
