@@ -19,7 +19,7 @@ include model/murphi/model.mk
 # ============================================================================
 
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,goals -j $(THREADS) --out build/signoff/function
 
 # ============================================================================
 # Continuous integration

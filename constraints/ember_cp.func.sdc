@@ -23,13 +23,19 @@ set_clock_uncertainty -hold  8  [all_clocks]
 
 if {[info exists ::scan_enable_free] && $::scan_enable_free} {
     # The flow leaves scan_en free so that the shift paths get hold repair. Setup
-    # through the scan ports belongs to the shift mode's 10 ns period, not to this one.
-    set_false_path -setup -from [get_ports {scan_en scan_in[*]}]
+    # from scan_en and to scan_out belongs to the shift mode's 10 ns period.
+    set_false_path -setup -from [get_ports scan_en]
     set_false_path -setup -to [get_ports {scan_out[*]}]
 } else {
     # Functional mode: scan shift is off, so scan_out reads 0 and SE pins hold D
     set_case_analysis 0 [get_ports scan_en]
 }
+
+# A flop ignores SI while scan_en is low, so scan_in starts no functional path in
+# this mode. On the chains of clk it crosses from ctrl_clk with too little of a clk
+# cycle left, so it is bound to one ctrl_clk period instead; the shift mode times
+# it against its own 10 ns. Hold stays checked.
+set_max_delay 2222 -ignore_clock_latency -from [get_ports {scan_in[*]}]
 
 source constraints/ember_cp.shared.sdc
 

@@ -32,10 +32,12 @@ set_load 5 [all_outputs]
 # rst_n is asserted asynchronously at the pin and sampled only by the core reset
 # synchronizer on clk. The bound keeps the wire to its first stage within one clk
 # period; hold has no meaning for an asynchronous input.
+set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ctrl_rst_n is asynchronous in the same way and sampled only by the control reset
 # synchronizer on ctrl_clk, so it is bound to one ctrl_clk period.
+set_input_delay 0 -clock ctrl_clk [get_ports ctrl_rst_n]
 set_max_delay 2222 -ignore_clock_latency -from [get_ports ctrl_rst_n]
 set_false_path -hold -from [get_ports ctrl_rst_n]

@@ -110,7 +110,7 @@ foreach inst $macros {
     if {min($below, $above) > $core_margin} {
         lappend not_flush [$inst getName]
     }
-    if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} {
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend loose [$inst getName]
     }
 }

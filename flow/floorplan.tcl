@@ -114,7 +114,7 @@ proc channel {x1 y1 x2 y2} {
     set corners [lmap value [list $x1 $y1 $x2 $y2] {expr {round(($value + $core_margin) * $dbu)}}]
     set blockage [odb::dbBlockage_create $block {*}$corners]
     $blockage setSoft
-    lappend channels [list $x1 $y1 $x2 $y2]
+    lappend channels [lmap value $corners {expr {$value / double($dbu)}}]
 }
 
 # Ring cache: two face-to-face pairs on the south edge from 0.12 W

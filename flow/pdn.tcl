@@ -23,11 +23,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Pitches are per net: VDD and VSS alternate, each strap pair within one pitch
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -pitch $m5_pitch -offset 1.5
-add_pdn_stripe -grid core -layer M6 -width $m6_width -pitch $m6_pitch -offset 1.5
-add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $m9_pitch -offset 4.0
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset 1.5
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -44,7 +44,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # The macros bring their supplies up as M4 stripes; M5 straps cross them
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
     -halo "$macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um"
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

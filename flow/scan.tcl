@@ -51,25 +51,22 @@ proc clock_port {net} {
 }
 
 # A constant net is driven by a tie cell, directly or through buffers
-proc constant_driver {net} {
-    set chain {}
-    for {set depth 0} {$depth < 8} {incr depth} {
+proc tied_off {net} {
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
         set driver [net_driver $net]
         if {$driver eq "NULL"} {
-            return {}
+            return 0
         }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        lappend chain $inst
+        set master [[[$driver getInst] getMaster] getName]
         if {[string match TIE* $master]} {
-            return $chain
+            return 1
         }
         if {![string match BUF* $master]} {
-            return {}
+            return 0
         }
-        set net [term_net $inst A]
+        set net [term_net [$driver getInst] A]
     }
-    return {}
+    return 0
 }
 
 # ============================================================================
@@ -167,7 +164,7 @@ set gates 0
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         set iterm [$inst findITerm SE]
-        if {[$iterm getNet] ne "NULL" && ![llength [constant_driver [$iterm getNet]]]} {
+        if {[$iterm getNet] ne "NULL" && ![tied_off [$iterm getNet]]} {
             error "scan.tcl: clock gate [$inst getName] has SE on a non-constant net"
         }
         $iterm disconnect
@@ -199,8 +196,7 @@ if {[llength $scan_ins] != $scan_chains || [llength $scan_outs] != $scan_chains}
 # The RTL ties scan_out low; the tie and its buffers give way to the chain gates
 foreach term $scan_outs {
     set net [$term getNet]
-    set chain [constant_driver $net]
-    if {![llength $chain]} {
+    if {![tied_off $net]} {
         error "scan.tcl: [$term getName] is not tied low in the netlist"
     }
     [net_driver $net] disconnect
@@ -378,7 +374,7 @@ proc term_x {term} {
 set bits [lmap entry [lsort -integer -index 1 [lmap term $scan_ins {list [$term getName] [term_x $term]}]] {
     regsub {^scan_in\[(\d+)\]$} [lindex $entry 0] {\1}
 }]
-set chains [lsort -real -command {apply {{a b} {
+set chains [lsort -command {apply {{a b} {
     expr {[lindex [center [lindex [lindex $a 1] 0]] 0] < [lindex [center [lindex [lindex $b 1] 0]] 0] ? -1 : 1}
 }}} $chains]
 
@@ -410,6 +406,63 @@ foreach chain $chains bit $bits {
     lappend report [format "%-6d %-9s %7d  %-4s  %-40s %s" $bit $domain [llength $order] \
         [expr {[llength $order] % 2 ? "odd" : "even"}] [lindex $order 0] [lindex $order end]]
 }
+
+# ============================================================================
+# Scan enable tree
+# ============================================================================
+
+# One buffer feeds each run of consecutive flops along a chain, and one buffer per
+# chain feeds those. Without it scan_en is a single net of every flop, which the
+# timing-driven placer re-estimates at every step.
+set tree_buffers 0
+proc add_buffer {name input output sinks} {
+    global db block scan_leaf_cell tree_buffers
+    incr tree_buffers
+    set buffer [odb::dbInst_create $block [$db findMaster $scan_leaf_cell] $name]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    set x 0
+    set y 0
+    foreach sink $sinks {
+        set box [[$sink getInst] getBBox]
+        set x [expr {$x + [$box xMin] / double([llength $sinks])}]
+        set y [expr {$y + [$box yMin] / double([llength $sinks])}]
+    }
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+proc feed_sinks {prefix input sinks} {
+    global block scan_leaf_size
+    set trunk [odb::dbNet_create $block ${prefix}_trunk]
+    set leaves {}
+    for {set start 0} {$start < [llength $sinks]} {incr start $scan_leaf_size} {
+        set group [lrange $sinks $start [expr {$start + $scan_leaf_size - 1}]]
+        set net [odb::dbNet_create $block ${prefix}_[llength $leaves]]
+        foreach sink $group {
+            $sink disconnect
+            $sink connect $net
+        }
+        lappend leaves [[add_buffer ${prefix}_leaf_[llength $leaves] $trunk $net $group] findITerm A]
+    }
+    add_buffer ${prefix}_root $input $trunk $leaves
+}
+
+foreach chain $chains bit $bits {
+    feed_sinks scan_enable_$bit $scan_en_net [lmap name [lindex $chain 1] {[$block findInst $name] findITerm SE}]
+}
+set gate_sinks {}
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend gate_sinks [list [$box xMin] [$inst findITerm SE]]
+    }
+}
+if {[llength $gate_sinks]} {
+    feed_sinks scan_enable_gates $scan_en_net [lmap entry [lsort -integer -index 0 $gate_sinks] {lindex $entry 1}]
+}
+
 global_connect
 
 # ============================================================================
@@ -419,6 +472,7 @@ global_connect
 set handle [open $report_dir/scan_chains.txt w]
 puts $handle [format "%-24s %d" "scan flops" [llength $flops]]
 puts $handle [format "%-24s %d" "clock gates on scan_en" $gates]
+puts $handle [format "%-24s %d" "scan_en tree buffers" $tree_buffers]
 puts $handle [format "%-24s %d clk, %d ctrl_clk" "chains" [dict get $chain_count clk] [dict get $chain_count ctrl_clk]]
 puts $handle [format "%-24s %.1f" "mean length" $mean]
 puts $handle [format "%-24s %d (%.1f%% above the mean)" "longest" $longest [expr {100.0 * ($longest / $mean - 1)}]]
@@ -427,7 +481,7 @@ puts $handle ""
 puts $handle "Every stage inverts (QN = !SI): a chain of odd length shifts its data out inverted."
 puts $handle ""
 puts $handle [format "%-6s %-9s %7s  %-4s  %-40s %s" bit domain length par first last]
-puts $handle [join $report "\n"]
+puts $handle [join [lsort -integer -index 0 $report] "\n"]
 close $handle
 
 write_db $flow_dir/4_scan.odb

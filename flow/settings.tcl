@@ -81,6 +81,8 @@ set channel_um       8.0
 set core_margin      2.16
 set pin_layer_ns     M5
 set pin_layer_ew     M4
+# Signals stop at M7 and M8 and M9 carry only the grid. M1 holds cell pins and
+# rails, so global routing starts on M2.
 set signal_layers    M2-M7
 set clock_layers     M4-M7
 set top_signal_layer M7
@@ -93,19 +95,26 @@ set macro_halo_um    2.0
 # Power grid
 # ============================================================================
 
-# Strap sizes follow the drop estimate in the specification's power section
+# Strap sizes follow the drop estimate in the specification's power section.
+# Each pitch is per net; on M5 to M7 the VDD and VSS straps run as close pairs to
+# leave routing room, on M8 and M9 they alternate evenly.
 set rail_width       0.018
 set m5_width         0.12
 set m5_pitch         5.4
+set m5_spacing       0.072
 set macro_m5_pitch   2.16
 set m6_width         0.288
 set m6_pitch         5.4
+set m6_spacing       0.096
 set m7_width         0.544
 set m7_pitch         10.8
+set m7_spacing       0.096
 set m8_width         1.6
-set m8_pitch         21.6
+set m8_pitch         10.8
+set m8_spacing       3.8
 set m9_width         1.6
-set m9_pitch         21.6
+set m9_pitch         10.8
+set m9_spacing       3.8
 set cut_pitch_m6_m7  {0.34 0.08}
 set cut_pitch_m8_m9  0.114
 
@@ -117,6 +126,8 @@ set scan_chains      16
 set scan_balance     0.10
 set scan_flop_map    {DFFHQN SDFH DFFLQN SDFL}
 set scan_gate_cell   AND2x2_ASAP7_75t_L
+set scan_leaf_cell   BUFx4_ASAP7_75t_L
+set scan_leaf_size   32
 
 # ============================================================================
 # Placement

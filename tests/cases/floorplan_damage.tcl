@@ -24,13 +24,14 @@ set box [$table getBBox]
 $table setPlacementStatus PLACED
 $table setLocation [$box xMin] [expr {[$box yMin] - 1}]
 
-# One channel without its keep-out
+# One channel, the last one made, without its keep-out
+set last NULL
 foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
-        odb::dbBlockage_destroy $blockage
-        break
+        set last $blockage
     }
 }
+odb::dbBlockage_destroy $last
 
 # The first east pin moved to the north edge
 set term [$block findBTerm wgd_disp_valid]
@@ -41,7 +42,7 @@ foreach bpin [$term getBPins] {
 set bpin [odb::dbBPin_create $term]
 set x [expr {([$die xMin] + [$die xMax]) / 2}]
 odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer M5] [expr {$x - 12}] [expr {[$die yMax] - 48}] [expr {$x + 12}] [$die yMax]
-$bpin setPlacementStatus FIXED
+$bpin setPlacementStatus FIRM
 
 # Signal routing allowed up to M9
 $block setMaxRoutingLayer [[[[ord::get_db] getTech] findLayer M9] getRoutingLevel]
