@@ -129,6 +129,7 @@ module ember_fence
   // --------------------------------------------------------------------------
 
   logic [NUM_QUEUES-1:0] acquire_candidate;
+  logic [NUM_QUEUES-1:0] acquire_acked;
   logic [NUM_QUEUES-1:0] release_waiting;
   logic [NUM_QUEUES-1:0] release_scope;
   logic [NUM_QUEUES-1:0] acquire_grant;
@@ -215,7 +216,6 @@ module ember_fence
   // --------------------------------------------------------------------------
 
   logic [NUM_QUEUES-1:0] release_request_select;
-  logic [NUM_QUEUES-1:0] acquire_acked;
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
