@@ -57,7 +57,7 @@ set macro_grid_y [expr {$row_height * 8}]
 
 set target_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_height [expr {sqrt($target_area / $aspect_ratio)}]
-set north_depth 42.0
+set north_depth [expr {[[[ord::get_db] findMaster fakeram_256x64] getHeight] / double($dbu)}]
 set north_y     [snap_up [expr {$core_height - $north_depth}] $macro_grid_y]
 set core_height [snap_up [expr {$north_y + $north_depth}] $row_height]
 set core_width  [snap_up [expr {$core_height * $aspect_ratio}] $site_width]
@@ -116,6 +116,8 @@ proc channel {x1 y1 x2 y2} {
     $blockage setSoft
     lappend channels [lmap value $corners {expr {$value / double($dbu)}}]
 }
+
+# Pins are on the macro's west edge in R0; MY (DEF FN) turns them east.
 
 # Ring cache: two face-to-face pairs on the south edge from 0.12 W
 set ring [macros_of fakeram_256x128]
@@ -179,7 +181,7 @@ lassign [macros_of fakeregfile_32x46] descriptor_east descriptor_west
 set descriptor_height [expr {[[$descriptor_east getMaster] getHeight] / double($dbu)}]
 set left_end [place_at $descriptor_east 0 0 MY]
 set right_start [snap_up [expr {$left_end + $channel_um}] $site_width]
-set descriptor_end [place_at $descriptor_west $right_start 0 R0]
+place_at $descriptor_west $right_start 0 R0
 channel $left_end 0 $right_start $descriptor_height
 
 if {$north_y - $ring_height < 2 * $channel_um} {

@@ -68,7 +68,9 @@ if {[llength $files] == 0} {
 read_slang --top $design_top -G NUM_QUEUES=$num_queues {*}$files
 hierarchy -check -top $design_top
 
-synth -flatten -top $design_top -noabc
+# FSM recoding stays off: at 24 queues its extraction enumerated a 24-input
+# register for most of an hour, and the RTL's state is already encoded by hand
+synth -flatten -top $design_top -noabc -nofsm
 foreach master $macro_masters {
     select -assert-count [dict get $macro_count $master] t:$master
 }

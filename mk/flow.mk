@@ -11,7 +11,8 @@ export FLOW_HOME FLOW_DIR DESIGN_JSON NUM_QUEUES
 PLATFORM     := $(FLOW_HOME)/platforms/asap7
 OPENROAD     := openroad -no_init -no_splash -exit
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_init -no_splash -gui
-YOSYS        := yosys
+# Yosys's opt_clean recursed past the default 8 MB stack on this design
+YOSYS        := ulimit -s unlimited && yosys
 STAMP        := python3 flow/stamp.py
 
 FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/restrictions.tcl
