@@ -11,8 +11,9 @@ export FLOW_HOME FLOW_DIR DESIGN_JSON NUM_QUEUES
 PLATFORM     := $(FLOW_HOME)/platforms/asap7
 OPENROAD     := openroad -no_init -no_splash -exit
 OPENROAD_GUI := QT_QPA_PLATFORM=offscreen timeout 900 openroad -no_init -no_splash -gui
-# Yosys's opt_clean recursed past the default 8 MB stack on this design
-YOSYS        := ulimit -s unlimited && yosys
+# Yosys's opt_clean recursed past its worker threads' stacks on this design and
+# crashed. It runs on the main thread alone, with a large but finite stack.
+YOSYS        := ulimit -s 1048576 && YOSYS_MAX_THREADS=1 yosys
 STAMP        := python3 flow/stamp.py
 
 FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/restrictions.tcl
