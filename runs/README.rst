@@ -44,3 +44,14 @@ cell area after the stage, macros excluded.
      - not run
      - 12,343
      - place_r1_r2.rst
+   * - R3
+     - 6d23ef9
+     - 12
+     - detailed placement
+     - +77.2
+     - 0
+     - not run
+     - not run
+     - not run
+     - 12,457
+     - place_r3.rst

@@ -11,27 +11,30 @@ from the yield-approved cell list. The built size is 12 hardware queues.
 
 ![Placed layout, run R3](runs/place.png)
 
+Placed layout of run R3: ring cache on the south edge, completion table and
+signal cache on the north edge, descriptor files in the south-west corner.
+
 ## Status
 
 The design is **not signed off**. It is placed, not yet routed: clock trees,
 routing, GDS and the full sign-off run are the next work. Figures below come
-from commit @COMMIT@ (run R3 of [runs/README.rst](runs/README.rst)) unless a
+from commit 6d23ef9 (run R3 of [runs/README.rst](runs/README.rst)) unless a
 row names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup at SS | 1.111 ns, WNS >= -56 ps before CTS | @WNS@ ps after placement, ideal clocks | R3 |
+| Core clock `clk`, setup at SS | 1.111 ns, WNS >= -56 ps before CTS | +77.2 ps, TNS 0, after placement with ideal clocks | R3 |
 | Control clock `ctrl_clk` | 2.222 ns | met in the same run | R3 |
 | Hold at FF, IR drop, DRC, LVS, antennas | per limits file | not run | routing not reached |
 | Throughput, all queues | <= 2.0 cycles per packet | 2.00 | bench `+test=workload` |
 | Throughput, four and eight queues | <= 2.0 | 2.02 to 2.03 and 2.01 to 2.02 | `make perf`, listed miss |
 | Release path, ack to decrement | <= 6 cycles | 3 | bench `+test=workload` |
-| Instances | planned 48,000, ceiling 96,000 | @CELLS@ synthesized | R3 |
-| Approved cell list | no cell off the list | @OFFLIST@ off the list at every checkpoint | R3, `make check-cells` |
-| SLVT share | <= 28% | @SLVT@% | R3 |
-| Outline | 1.3:1, east and west short | @OUTLINE@ | R3 |
-| Starting utilization | 53% | @UTIL@% | R3 |
-| Scan | 16 chains, longest <= 10% over mean | @SCAN@ | R3 |
+| Instances | planned 48,000, ceiling 96,000 | 77,299 synthesized | R3 |
+| Approved cell list | no cell off the list | 0 off the list at every checkpoint | R3, `make check-cells` |
+| SLVT share | <= 28% | 5.97 after synthesis, 0.19 after placement% | R3 |
+| Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1 | R3 |
+| Starting utilization | 53% | 52.4 at floorplan, 55.7 after placement% | R3 |
+| Scan | 16 chains, longest <= 10% over mean | 16 chains, longest 1,105 (5.5% over the mean of 1,047) | R3 |
 | Bench runs | all pass | 11 of 11, wrap bench 2 of 2 at 12, 16 and 24 queues | `make test`, `make wrap` |
 | Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20 | `make test`, listed miss |
 
