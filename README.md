@@ -55,6 +55,18 @@ Open, each listed in [signoff/pending](signoff/pending) or
   shift and four-state simulations, power and IR drop: not built yet.
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
 
+Weaknesses found and not yet resolved:
+- After CONTROL is written 0 on a queue halted by an unsupported packet, HALT
+  reads back 1 on some queues and 0 on others in the same sequence, because
+  the halt event crosses to the register clock after the write. The
+  specification leaves that order free and the bench accepts both.
+- The doorbell window uses a read index that advances when a retire is
+  decided, while the reference model advances it when the read-index return
+  transfers. A doorbell at the exact edge of the window could be judged
+  differently; no run exercises that edge.
+- CI takes about 45 minutes, above the 20-minute aim: timing-driven placement
+  takes 18 minutes and the mutant run 6.
+
 RTL freeze has not been declared.
 
 ## Tools
