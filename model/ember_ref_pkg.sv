@@ -407,6 +407,7 @@ package ember_ref_pkg;
     ember_event_bit   core_reset_seen;
     bit               core_in_reset;
     longint           core_change_cycle;
+    longint           core_reset_effect_cycle;
     bit               ctrl_in_reset;
     longint           ctrl_release_cycle;
 
@@ -1165,9 +1166,12 @@ package ember_ref_pkg;
     // Resets
     // ------------------------------------------------------------------------
 
+    // The bench sees the pin at the first edge after it falls, and the reset
+    // takes effect at the second.
     function void core_reset_asserted();
       core_in_reset = 1;
       core_change_cycle = cycle;
+      core_reset_effect_cycle = cycle + 1;
       core_reset_seen.set_event(cycle);
       foreach (queues[q]) begin
         queues[q].enabled = 0;
@@ -1327,6 +1331,25 @@ package ember_ref_pkg;
           end
         end
       endcase
+    endfunction
+
+    // Outcome of an access to a core register that the core reset may meet
+    // in flight, from the edge that took the address to the edge that raised
+    // the response. It returns 1 for SLVERR with read data 0, 2 where the
+    // outcome is open and 0 where the reset did not meet the access. The
+    // register block sees the reset one cycle after it takes effect, so a
+    // reset in the last cycle before the response is left open.
+    function int core_reset_in_flight(bit [11:0] address, longint taken, longint answered);
+      int        q;
+      bit [11:0] offset;
+      address[1:0] = 0;
+      if (!queue_register(address, q, offset) || offset < Q_RING_BASE_LO)
+        return 0;
+      if (core_reset_effect_cycle <= taken || core_reset_effect_cycle >= answered)
+        return 0;
+      if (core_reset_effect_cycle <= answered - 2)
+        return 1;
+      return 2;
     endfunction
 
     function void predict_queue_read(int q, bit [11:0] offset, ref bit [31:0] data, ref bit [31:0] mask,

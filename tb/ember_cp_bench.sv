@@ -133,7 +133,6 @@ module ember_cp_bench
     mf_fill_valid    <= env == null ? 1'b0 : env.drive.mf_fill_valid;
     mf_fill_tag      <= env == null ? '0 : env.drive.mf_fill_tag;
     mf_fill_last     <= env == null ? 1'b0 : env.drive.mf_fill_last;
-    mf_fill_data     <= env == null ? '0 : env.drive.mf_fill_data;
     mf_inv_ready     <= env == null ? 1'b1 : env.drive.mf_inv_ready;
     mf_rdidx_ready   <= env == null ? 1'b1 : env.drive.mf_rdidx_ready;
     l2_fence_ready   <= env == null ? 1'b1 : env.drive.l2_fence_ready;
@@ -147,6 +146,14 @@ module ember_cp_bench
     wgd_cpl_valid    <= env == null ? 1'b0 : env.drive.wgd_cpl_valid;
     wgd_cpl_id       <= env == null ? '0 : env.drive.wgd_cpl_id;
     scan_en          <= env == null ? 1'b0 : env.drive.scan_en;
+
+    // The fill data takes an if, not a ternary: with --coverage-line, version
+    // 5.046 of the simulator evaluates both arms of a ternary wider than 64
+    // bits and reads through the null handle before the environment exists
+    if (env == null)
+      mf_fill_data <= '0;
+    else
+      mf_fill_data <= env.drive.mf_fill_data;
   endfunction
 
   function automatic void apply_control_drive();

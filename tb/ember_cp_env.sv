@@ -179,6 +179,7 @@ package ember_cp_env_pkg;
     // ctrl_clk rose with clk at this edge
     bit               ctrl_rising;
     longint           ctrl_rise_parity;
+    realtime          clock_time;
 
     function new(int num_queues, real period_ns);
       this.num_queues   = num_queues;
@@ -531,6 +532,7 @@ package ember_cp_env_pkg;
 
     function void clock();
       cycle++;
+      clock_time = $realtime;
       model.tick(cycle, !(drive.sig_req_ready && drive.mf_rdidx_ready));
       if (ctrl_rising)
         ctrl_rise_parity = cycle % 2;
@@ -616,6 +618,15 @@ package ember_cp_env_pkg;
     bit [1:0]     axi_write_response;
     bit [1:0]     axi_read_response;
     bit [31:0]    axi_read_data;
+    bit           axi_read_answered;
+    longint       axi_read_taken_cycle;
+    longint       axi_read_answer_cycle;
+
+    // The clk cycle of this ctrl_clk edge, whichever of the two edge
+    // processes runs first
+    function longint ctrl_edge_cycle();
+      return clock_time == $realtime ? cycle : cycle + 1;
+    endfunction
 
     function void control_clock();
       if (!ctrl_rst_n) begin
@@ -670,7 +681,14 @@ package ember_cp_env_pkg;
         end
         if (control_drive.axi_arvalid && control_port.axi_arready) begin
           axi_read_address_done = 1;
+          axi_read_taken_cycle = ctrl_edge_cycle();
           control_drive.axi_arvalid = 0;
+        end
+
+        // RVALID rose at the previous ctrl_clk edge, two clk cycles back
+        if (control_port.axi_rvalid && !axi_read_answered) begin
+          axi_read_answered = 1;
+          axi_read_answer_cycle = ctrl_edge_cycle() - 2;
         end
         if (control_port.axi_bvalid && control_drive.axi_bready && !axi_write_done) begin
           if (!(axi_address_done && axi_data_done))
@@ -704,6 +722,7 @@ package ember_cp_env_pkg;
         axi_read_address_done = 0;
         axi_write_done = 0;
         axi_read_done = 0;
+        axi_read_answered = 0;
         axi_taken = 0;
         control_drive.axi_awvalid = axi_current.kind != AXI_READ;
         control_drive.axi_wvalid  = axi_current.kind != AXI_READ;
@@ -1090,8 +1109,23 @@ package ember_cp_env_pkg;
       bit        known;
       bit        known_after;
       bit [1:0]  response;
+      int        in_flight;
       model.predict_read(address, expected, mask, expected_response, known);
       axi_read(address, data, response);
+
+      // Core reset in flight
+      in_flight = response == 2'b11 ? 0 : model.core_reset_in_flight(address, axi_read_taken_cycle, axi_read_answer_cycle);
+      case (in_flight)
+        1: begin
+          if (response != RESP_SLVERR || data != 0)
+            model.fail("axi_r", $sformatf("read %h met by the core reset: response %0d, data 0", address, RESP_SLVERR),
+                       $sformatf("response %0d, data %h", response, data));
+          return;
+        end
+        2:
+          return;
+      endcase
+
       model.predict_read(address, expected_after, mask_after, response_after, known_after);
       mask = mask & mask_after & ~(expected ^ expected_after);
       if (known && known_after && response_after == expected_response && response != expected_response)
@@ -2139,11 +2173,51 @@ package ember_cp_env_pkg;
       reg_check(queue_address(retiring, Q_READ_INDEX_LO));
     endtask
 
+    function bit [31:0] id_value();
+      return {16'h0001, 8'(DISPATCH_CREDITS), 8'(num_queues)};
+    endfunction
+
+    // The pin falls between the second and third clk edges after the edge
+    // that took the address, so the reset takes effect after the core port
+    // has taken the request and before its answer reaches the register block.
+    task core_reset_in_read(bit [11:0] address);
+      bit [31:0] data;
+      bit        done;
+      fork
+        begin
+          reg_read(address, data);
+          done = 1;
+        end
+      join_none
+      do
+        @(ctrl_edge);
+      while (!(axi_active && axi_current.kind == AXI_READ && axi_current.address == address && axi_read_address_done));
+      #(period_ns * 2.27);
+      set_core_reset(0);
+      while (!done)
+        @(ctrl_edge);
+      if (model.core_reset_in_flight(address, axi_read_taken_cycle, axi_read_answer_cycle) != 1)
+        model.fail("reset", $sformatf("core reset in flight of the read of %h", address),
+                   $sformatf("taken %0d, reset %0d, answered %0d", axi_read_taken_cycle,
+                             model.core_reset_effect_cycle, axi_read_answer_cycle));
+      reg_read_expect(REG_ID, id_value(), '1, RESP_OKAY);
+    endtask
+
     task test_resets();
       bit [31:0] data;
       bit [1:0]  response;
       index_t    last_index [MAX_QUEUES];
       watchdog_limit = 60000;
+
+      // Core reset during a descriptor read, every queue idle
+      core_reset_in_read(queue_address(3, Q_RING_BASE_LO));
+      #(period_ns * 0.61);
+      set_core_reset(1);
+      while (core_resetting)
+        @(core_edge);
+      reg_read_expect(REG_ID, id_value(), '1, RESP_OKAY);
+      wait_cycles(SETTLE + 8);
+
       mix_barrier = 16;
       mix_acquire = 16;
       mix_release = 4;
@@ -2160,9 +2234,7 @@ package ember_cp_env_pkg;
         last_index[q] = producer_index[q];
         producer_on[q] = 0;
       end
-      #(period_ns * 0.27);
-      set_core_reset(0);
-      wait_cycles(3);
+      core_reset_in_read(queue_address(0, Q_READ_INDEX_LO));
       ring_doorbell(0, 16'h0005);
       stray_fill(0);
       first_ack_valid = 1;
@@ -2189,6 +2261,7 @@ package ember_cp_env_pkg;
       axi_read(queue_address(0, Q_READ_INDEX_LO), data, response);
       if (response == RESP_OKAY && data != 0)
         model.fail("axi_r", "read index 0 just after the core reset", $sformatf("%h", data));
+      reg_read_expect(REG_ID, id_value(), '1, RESP_OKAY);
       wait_cycles(SETTLE + 8);
       for (int q = 0; q < num_queues; q++)
         reg_check(queue_address(q, Q_CONTROL));
