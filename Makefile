@@ -12,6 +12,8 @@ CONFIG     := signoff/ember_cp.toml
 all: place
 
 include mk/flow.mk
+include mk/views.mk
+include mk/gatesim.mk
 include model/murphi/model.mk
 
 # ============================================================================
@@ -19,7 +21,7 @@ include model/murphi/model.mk
 # ============================================================================
 
 test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,goals -j $(THREADS) --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,goals -j $(THREADS) --out build/signoff/function
 
 # ============================================================================
 # Continuous integration
@@ -34,8 +36,17 @@ ci: test wrap check-cells-fails place check-cells check-floorplan check-floorpla
 # Sign-off
 # ============================================================================
 
-signoff: final
-	signoff run $(CONFIG) -j $(THREADS) --out build/signoff/ember_cp
+# The layout, the hand-off views and the project's own checks, then the full
+# run. Every own check runs even when an earlier one fails, and the target
+# fails at the end if any did; misses stand in signoff/pending.
+OWN_CHECKS := check-cells check-cells-final check-floorplan clock-report gatesim-scan gatesim-xprop
+
+signoff: final views
+	@failed=""; for check in $(OWN_CHECKS); do \
+	    echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/ember_cp || failed="$$failed signoff"; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:
 	rm -rf build/flow build/signoff build/model build/tb
