@@ -21,7 +21,11 @@ foreach master {fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x6
 # Port drivers and loads, clocks included
 # ============================================================================
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing models are written without drivers, since the model writer
+# would add the clock port's driver into every arc
+if {![info exists ::ideal_port_drivers] || !$::ideal_port_drivers} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
 

@@ -218,7 +218,8 @@ set east_pitch [expr {($east_high - $east_low) / ([llength $east_order] - 1)}]
 set index 0
 foreach name $east_order {
     set y [expr {0.012 + 0.048 * round(($east_low + $index * $east_pitch - 0.012) / 0.048)}]
-    place_pin -pin_name $name -layer $pin_layer_ew -location "$die_width [expr {$y + $core_margin}]"
+    place_pin -pin_name $name -layer $pin_layer_ew -location "$die_width [expr {$y + $core_margin}]" \
+        -force_to_die_boundary
     incr index
 }
 
