@@ -17,8 +17,10 @@ YOSYS        := ulimit -s 1048576 && YOSYS_MAX_THREADS=1 yosys
 STAMP        := python3 flow/stamp.py
 
 FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/restrictions.tcl
+FLOW_LATE    := flow/settings.tcl flow/corners.tcl flow/restrictions.tcl
 SDC_FILES    := constraints/ember_cp.func.sdc constraints/ember_cp.shared.sdc /opt/signoff/sdc.tcl
 CHECKPOINTS  := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb
+LATE_CHECKPOINTS := 6_1_cts.odb 6_2_repair.odb 6_3_grt.odb 6_4_route.odb 6_final.odb
 
 # Platform files read in place by the stages
 PLATFORM_FILES := $(sort $(wildcard \
@@ -33,7 +35,7 @@ PLATFORM_FILES := $(sort $(wildcard \
     $(PLATFORM)/openRoad/make_tracks.tcl \
     $(PLATFORM)/liberty_suppressions.tcl))
 
-.PHONY: cells synth floorplan pdn scan place check-cells check-cells-fails check-floorplan check-floorplan-fails FORCE
+.PHONY: cells synth floorplan pdn scan place cts repair grt route final check-cells-final clock-report power-sources check-cells check-cells-fails check-floorplan check-floorplan-fails FORCE
 FORCE:
 
 # Runs one stage with its log; a failed stage leaves no checkpoint behind
@@ -77,6 +79,26 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/4_scan.odb FORCE
 	@$(STAMP) $@ flow/place.tcl flow/images.tcl $(FLOW_COMMON) $(SDC_FILES) \
 	    $(FLOW_DIR)/4_scan.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/5_place.odb FORCE
+	@$(STAMP) $@ flow/cts.tcl $(FLOW_LATE) $(SDC_FILES) \
+	    $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
+
+$(FLOW_DIR)/repair.stamp: $(FLOW_DIR)/6_1_cts.odb FORCE
+	@$(STAMP) $@ flow/repair.tcl $(FLOW_LATE) $(SDC_FILES) \
+	    $(FLOW_DIR)/6_1_cts.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
+
+$(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/6_2_repair.odb FORCE
+	@$(STAMP) $@ flow/grt.tcl flow/congestion.tcl $(FLOW_LATE) $(SDC_FILES) \
+	    $(FLOW_DIR)/6_2_repair.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_3_grt.odb FORCE
+	@$(STAMP) $@ flow/route.tcl $(FLOW_LATE) $(SDC_FILES) \
+	    $(FLOW_DIR)/6_3_grt.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_4_route.odb FORCE
+	@$(STAMP) $@ flow/final.tcl flow/images.tcl $(FLOW_LATE) \
+	    $(FLOW_DIR)/6_4_route.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
+
 # ============================================================================
 # Stages
 # ============================================================================
@@ -101,12 +123,36 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/place.stamp
 	@IMAGE_DB=$@ IMAGE_PREFIX=$(FLOW_DIR)/reports/5_place $(OPENROAD_GUI) flow/images.tcl \
 	    > $(FLOW_DIR)/logs/5_place_images.log 2>&1 || { tail -10 $(FLOW_DIR)/logs/5_place_images.log; rm -f $@; exit 1; }
 
+$(FLOW_DIR)/6_1_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(call run_stage,6_1_cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_DIR)/6_2_repair.odb: $(FLOW_DIR)/repair.stamp
+	$(call run_stage,6_2_repair,$(OPENROAD) flow/repair.tcl)
+
+$(FLOW_DIR)/6_3_grt.odb: $(FLOW_DIR)/grt.stamp
+	$(call run_stage,6_3_grt,$(OPENROAD) flow/grt.tcl)
+	@IMAGE_DB=$@ IMAGE_PREFIX=$(FLOW_DIR)/reports/6_3_grt $(OPENROAD_GUI) flow/congestion.tcl \
+	    > $(FLOW_DIR)/logs/6_3_grt_images.log 2>&1 || { tail -10 $(FLOW_DIR)/logs/6_3_grt_images.log; rm -f $@; exit 1; }
+
+$(FLOW_DIR)/6_4_route.odb: $(FLOW_DIR)/route.stamp
+	$(call run_stage,6_4_route,$(OPENROAD) flow/route.tcl)
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
+	$(call run_stage,6_final,$(OPENROAD) flow/final.tcl)
+	@IMAGE_DB=$@ IMAGE_PREFIX=$(FLOW_DIR)/reports/6_final $(OPENROAD_GUI) flow/images.tcl \
+	    > $(FLOW_DIR)/logs/6_final_images.log 2>&1 || { tail -10 $(FLOW_DIR)/logs/6_final_images.log; rm -f $@; exit 1; }
+
 cells:     $(FLOW_DIR)/dont_use.txt
 synth:     $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 pdn:       $(FLOW_DIR)/3_pdn.odb
 scan:      $(FLOW_DIR)/4_scan.odb
 place:     $(FLOW_DIR)/5_place.odb
+cts:       $(FLOW_DIR)/6_1_cts.odb
+repair:    $(FLOW_DIR)/6_2_repair.odb
+grt:       $(FLOW_DIR)/6_3_grt.odb
+route:     $(FLOW_DIR)/6_4_route.odb
+final:     $(FLOW_DIR)/6_final.odb
 
 # ============================================================================
 # Checks
@@ -118,6 +164,28 @@ check-cells: $(FLOW_DIR)/5_place.odb
 	    python3 flow/check_cells.py $(FLOW_DIR)/$$checkpoint --approved $(FLOW_DIR)/approved.txt \
 	        --report $(FLOW_DIR)/reports/cells_$${checkpoint%%.*}.txt || exit 1; \
 	done
+
+check-cells-final: $(FLOW_DIR)/6_final.odb check-cells
+	@for checkpoint in $(LATE_CHECKPOINTS); do \
+	    python3 flow/check_cells.py $(FLOW_DIR)/$$checkpoint --approved $(FLOW_DIR)/approved.txt \
+	        --report $(FLOW_DIR)/reports/cells_$${checkpoint%%.*}.txt || exit 1; \
+	done
+
+# Insertion, skew, port-register spread and utilization, one corner a session
+CLOCK_CORNERS := SS FF
+CLOCK_SPEF    ?=
+clock-report: $(FLOW_DIR)/6_final.odb
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    REPORT_DB=$(FLOW_DIR)/6_final.odb REPORT_CORNER=$$corner REPORT_SPEF=$(CLOCK_SPEF) \
+	    REPORT_OUT=$(FLOW_DIR)/reports/clocks_$$corner.txt $(OPENROAD) flow/clock_report.tcl \
+	        > $(FLOW_DIR)/logs/clocks_$$corner.log 2>&1 || status=1; \
+	    grep "^clock_report" $(FLOW_DIR)/reports/clocks_$$corner.txt 2>/dev/null || \
+	        { echo "clock-report: $$corner wrote no verdict, see $(FLOW_DIR)/logs/clocks_$$corner.log"; status=1; }; \
+	done; exit $$status
+
+# Supply feed points for IR analysis, from the power grid
+power-sources: $(FLOW_DIR)/3_pdn.odb
+	SOURCES_DB=$(FLOW_DIR)/3_pdn.odb SOURCES_OUT=signoff/ember_cp.power.toml $(OPENROAD) flow/power_sources.tcl
 
 # The cell check must fail on each bad netlist, for the stated reason
 check-cells-fails: $(FLOW_DIR)/approved.txt

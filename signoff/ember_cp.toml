@@ -2,7 +2,7 @@
 # ember_cp.toml   Sign-off configuration of the Ember-CP block
 # ----------------------------------------------------------------------------
 
-include = "signoff/ember_cp.limits.toml"
+include = ["signoff/ember_cp.limits.toml", "signoff/ember_cp.power.toml"]
 design  = "design.json"
 patience = 4
 
