@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------------
+# views.mk   Hand-off views of the final database
+# ----------------------------------------------------------------------------
+
+FINAL_DB            ?= $(FLOW_DIR)/6_final.odb
+FINAL_GDS           ?= $(FLOW_DIR)/6_final.gds
+FINAL_NETLIST       ?= $(FLOW_DIR)/6_final.v
+FINAL_POWER_NETLIST ?= $(FLOW_DIR)/6_final_pg.v
+VIEWS_DIR           ?= $(FLOW_DIR)/views
+VIEWS_THREADS       ?= 4
+KLAYOUT_PYTHON      ?= $(or $(PYTHON_EXE),python3)
+
+VIEW_CORNERS := ss tt ff
+VIEW_MODES   := func shift
+
+VIEW_DEF       := $(VIEWS_DIR)/ember_cp.def
+VIEW_LEF       := $(VIEWS_DIR)/ember_cp.lef
+VIEW_SPEF      := $(VIEWS_DIR)/ember_cp.spef
+VIEW_LIBERTY   := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/ember_cp_$(corner).lib)
+VIEW_SDC       := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/ember_cp.$(mode).sdc)
+LIBERTY_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/liberty_$(corner).stamp)
+SDC_STAMPS     := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/sdc_$(mode).stamp)
+VIEW_COMMON    := flow/views.tcl flow/settings.tcl $(VIEWS_DIR)/platform.stamp
+VIEW_SESSION   := VIEWS_DB=$(FINAL_DB) THREADS=$(VIEWS_THREADS)
+
+# Platform files read in place by the views
+VIEW_PLATFORM_FILES := $(sort $(wildcard \
+    $(PLATFORM)/KLayout/asap7.lyt \
+    $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+    $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+    $(PLATFORM)/lef/fakeram*.lef \
+    $(PLATFORM)/lef/fakeregfile*.lef \
+    $(PLATFORM)/gds/*.gds \
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_SS_nldm_*.lib* \
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_TT_nldm_*.lib* \
+    $(PLATFORM)/lib/NLDM/asap7sc7p5t_*VT_FF_nldm_*.lib* \
+    $(PLATFORM)/lib/NLDM/fakeram*.lib \
+    $(PLATFORM)/lib/NLDM/fakeregfile*.lib \
+    $(PLATFORM)/rcx_patterns.rules \
+    $(PLATFORM)/liberty_suppressions.tcl))
+
+# Stream inputs: technology LEF first, then the cells' LEFs and layouts
+GDS_LEFS    := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(sort $(wildcard \
+    $(PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef \
+    $(PLATFORM)/lef/fakeram*.lef \
+    $(PLATFORM)/lef/fakeregfile*.lef))
+GDS_LAYOUTS := $(sort $(wildcard $(PLATFORM)/gds/*.gds))
+
+# The platform ships no layout for these SRAMs, so each stays an empty cell of
+# its name in the GDS, and sign-off treats it as a black box
+GDS_BLACK_BOXES := fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64 fakeregfile_32x46
+
+.PHONY: views gds lef liberty netlist spef sdc
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+$(VIEWS_DIR)/platform.stamp: FORCE
+	@test -n "$(VIEW_PLATFORM_FILES)" || { echo "views.mk: no ASAP7 platform under $(PLATFORM)"; exit 1; }
+	@$(STAMP) $@ $(VIEW_PLATFORM_FILES)
+
+$(VIEWS_DIR)/def.stamp: $(FINAL_DB) $(VIEWS_DIR)/platform.stamp FORCE
+	@$(STAMP) $@ flow/write_def.tcl $(VIEW_COMMON) $(FINAL_DB)
+
+$(VIEWS_DIR)/gds.stamp: $(VIEW_DEF) FORCE
+	@$(STAMP) $@ flow/stream_gds.py $(VIEW_DEF) $(VIEWS_DIR)/platform.stamp --value "BLACK_BOXES=$(GDS_BLACK_BOXES)"
+
+$(VIEWS_DIR)/lef.stamp: $(FINAL_DB) $(VIEWS_DIR)/platform.stamp FORCE
+	@$(STAMP) $@ flow/write_abstract.tcl $(VIEW_COMMON) $(FINAL_DB)
+
+$(VIEWS_DIR)/netlist.stamp: $(FINAL_DB) $(VIEWS_DIR)/platform.stamp FORCE
+	@$(STAMP) $@ flow/write_netlist.tcl $(VIEW_COMMON) $(FINAL_DB)
+
+$(VIEWS_DIR)/spef.stamp: $(FINAL_DB) $(VIEWS_DIR)/platform.stamp FORCE
+	@$(STAMP) $@ flow/extract.tcl $(VIEW_COMMON) $(FINAL_DB)
+
+$(LIBERTY_STAMPS): $(VIEWS_DIR)/liberty_%.stamp: $(FINAL_DB) $(VIEW_SPEF) $(VIEWS_DIR)/platform.stamp FORCE
+	@$(STAMP) $@ flow/write_timing_model.tcl $(VIEW_COMMON) $(FINAL_DB) $(VIEW_SPEF) \
+	    constraints/ember_cp.func.sdc constraints/ember_cp.shared.sdc /opt/signoff/sdc.tcl --value CORNER=$*
+
+$(SDC_STAMPS): $(VIEWS_DIR)/sdc_%.stamp: $(FINAL_DB) $(VIEW_SPEF) $(VIEWS_DIR)/platform.stamp FORCE
+	@$(STAMP) $@ flow/write_sdc.tcl $(VIEW_COMMON) $(FINAL_DB) $(VIEW_SPEF) \
+	    constraints/ember_cp.$*.sdc constraints/ember_cp.shared.sdc /opt/signoff/sdc.tcl --value MODE=$*
+
+# ============================================================================
+# Views
+# ============================================================================
+
+$(VIEW_DEF): $(VIEWS_DIR)/def.stamp
+	$(call run_stage,views_def,$(VIEW_SESSION) VIEWS_DEF=$@ $(OPENROAD) flow/write_def.tcl)
+
+$(FINAL_GDS): $(VIEWS_DIR)/gds.stamp
+	$(call run_stage,views_gds,$(KLAYOUT_PYTHON) flow/stream_gds.py --def $(VIEW_DEF) --top ember_cp \
+	    --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(GDS_LEFS) --gds $(GDS_LAYOUTS) \
+	    --black-box $(GDS_BLACK_BOXES) --out $@)
+
+$(VIEW_LEF): $(VIEWS_DIR)/lef.stamp
+	$(call run_stage,views_lef,$(VIEW_SESSION) VIEWS_LEF=$@ $(OPENROAD) flow/write_abstract.tcl)
+
+$(FINAL_NETLIST) $(FINAL_POWER_NETLIST) &: $(VIEWS_DIR)/netlist.stamp
+	$(call run_stage,views_netlist,$(VIEW_SESSION) VIEWS_NETLIST=$(FINAL_NETLIST) \
+	    VIEWS_POWER_NETLIST=$(FINAL_POWER_NETLIST) $(OPENROAD) flow/write_netlist.tcl)
+
+$(VIEW_SPEF): $(VIEWS_DIR)/spef.stamp
+	$(call run_stage,views_spef,$(VIEW_SESSION) VIEWS_SPEF=$@ $(OPENROAD) flow/extract.tcl)
+
+# Each corner in a session of its own
+$(VIEW_LIBERTY): $(VIEWS_DIR)/ember_cp_%.lib: $(VIEWS_DIR)/liberty_%.stamp
+	$(call run_stage,views_liberty_$*,$(VIEW_SESSION) VIEWS_SPEF=$(VIEW_SPEF) VIEWS_CORNER=$* \
+	    VIEWS_LIBERTY=$@ $(OPENROAD) flow/write_timing_model.tcl)
+
+$(VIEW_SDC): $(VIEWS_DIR)/ember_cp.%.sdc: $(VIEWS_DIR)/sdc_%.stamp
+	$(call run_stage,views_sdc_$*,$(VIEW_SESSION) VIEWS_SPEF=$(VIEW_SPEF) VIEWS_MODE=$* \
+	    VIEWS_SDC=$@ $(OPENROAD) flow/write_sdc.tcl)
+
+gds:     $(FINAL_GDS)
+lef:     $(VIEW_LEF)
+liberty: $(VIEW_LIBERTY)
+netlist: $(FINAL_NETLIST) $(FINAL_POWER_NETLIST)
+spef:    $(VIEW_SPEF)
+sdc:     $(VIEW_SDC)
+views:   gds lef liberty netlist spef sdc
