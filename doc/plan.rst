@@ -683,20 +683,160 @@ freeze. Signals route on M1 to M7. M8 and M9 carry power only.
 11.1  Grid
 ----------
 
-The grid uses M1 rails and straps on M5, M6, M7, M8 and M9. Each macro gets M5
-straps over it that connect to its M4 supply pins. The supply pins of the block
-are its M9 straps. IR analysis feeds them at points on a 50 um grid rather than
-along the whole strap. The static drop limit is 3% of the supply per rail, which
-is 18.9 mV at 0.63 V.
+The grid joins M1 rails on every row boundary to straps on M5, M6, M7, M8 and
+M9, which run in each layer's preferred direction. VDD and VSS straps alternate,
+and every pitch is given per net. On M5, M6 and M7 the two nets run as close
+pairs to leave routing room between the pairs, and on M8 and M9 they are spread
+evenly, 5.4 um apart. Over each macro the core M5 straps give way to a macro
+grid of M5 straps at 2.16 um, which crosses the macro's M4 supply pins. The same
+straps cover the whole block. Its supply pins are the M9 straps, 21 of VDD and
+22 of VSS on the 233.172 x 180.360 um die. The straps are listed below.
 
-11.2  Ring row estimate
------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 14 16 18 18
 
-The ring row draws 12 mW of macro power over 83 x 84 um, the largest macro load
-in the block. The slow-corner supply of 0.63 V gives the larger current and the
-smaller limit, so it is used here. The current is 12 mW / 0.63 V = 19.0 mA per
-rail over 6,972 um2, a density of 2.73 uA/um2. Each feed point serves a cell of
-50 x 50 um and so carries 6.83 mA at this density.
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch per net (um)
+     - Gap to the other net (um)
+     - Layer area, both nets
+   * - M1
+     - horizontal
+     - 0.018
+     - 0.54
+     - 0.252
+     - 7%
+   * - M5, core
+     - vertical
+     - 0.12
+     - 5.4
+     - 0.072
+     - 4%
+   * - M5, macro grid
+     - vertical
+     - 0.12
+     - 2.16
+     - 0.072
+     - 11%
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - 0.096
+     - 11%
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - 0.096
+     - 10%
+   * - M8
+     - horizontal
+     - 1.6
+     - 10.8
+     - 3.8
+     - 30%
+   * - M9
+     - vertical
+     - 1.6
+     - 10.8
+     - 3.8
+     - 30%
+
+Every crossing of one net's straps on adjacent layers carries a via array, and
+stacked vias join each rail to the M5 straps over it. The arrays from M4 upwards
+are listed below. The V6 and V8 arrays are given cut pitches of 0.34 x 0.08 um
+and 0.114 um, because the default arrays break the deck's cut spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Via
+     - Joins
+     - Cuts per crossing
+     - Ohm per cut
+   * - V4
+     - M4 to M5, at each macro supply pin
+     - 2
+     - 11.8
+   * - V5
+     - M5 to M6
+     - 2
+     - 11.8
+   * - V6
+     - M6 to M7
+     - 6
+     - 8.2
+   * - V7
+     - M7 to M8
+     - 147
+     - 8.2
+   * - V8
+     - M8 to M9
+     - 196
+     - 6.3
+
+11.2  Feed points and limit
+---------------------------
+
+IR analysis feeds each rail at points on its M9 straps. Each rail is taken to
+have a flip-chip bump every 50 um in x and y, VDD from (25, 25) um and VSS from
+(50, 25) um, so the two rails are offset by 25 um in x. The bump map of the chip
+is not known yet, so this pitch is an assumption of the specification. It is
+close to the pitch of micro-bumps on a silicon interposer, and it gives each
+feed point a cell of 50 x 50 um. Each feed point is placed on the M9 strap of
+its net nearest the bump, which gives 20 points on VDD and 16 on VSS. The flow
+writes them from the grid database into the sign-off configuration
+(``flow/power_sources.tcl``).
+
+Points are used rather than whole straps. Fed along every M9 strap, which is the
+analysis's default, the current leaves the grid within 5.4 um of every cell, and
+a grid of this kind then shows under 1% of drop. Most of the drop arises in M8
+and M9 between the bumps, and only points show it.
+
+The static drop limit is 3% of the supply per rail. At the slow corner, 0.63 V,
+that is 18.9 mV. The sign-off IR analysis runs at its own corner, by default the
+typical one at 0.70 V, where the limit is 21 mV. The estimate below uses the
+slow corner, because the fixed macro powers then draw the largest current
+against the smallest limit.
+
+11.3  Drop estimate
+-------------------
+
+The macro powers of the specification are 3.0 mW per 256x128, 2.0 mW per 256x64
+and 1.2 mW per other macro. Of the macro rows of section 10, the ring row draws
+the most power and the signal-cache row the most per unit area. The ring row
+holds the four 256x128 macros, 12 mW over 82.9 x 84.0 um, and the signal-cache
+row the eight 128x64 register files, 9.6 mW over 98.9 x 33.6 um. Each row's
+current is its power divided by 0.63 V, spread evenly over the row, and each
+feed point serves a cell of 50 x 50 um at that density. The inputs are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Quantity
+     - Ring row
+     - Signal-cache row
+   * - macro power (mW)
+     - 12.0
+     - 9.6
+   * - current per rail (mA)
+     - 19.05
+     - 15.24
+   * - area (um2)
+     - 6,966
+     - 3,324
+   * - current density J (uA/um2)
+     - 2.73
+     - 4.58
+   * - current per feed point I (mA)
+     - 6.84
+     - 11.46
 
 The sheet resistances assumed are listed below. They come from the kit's wire
 resistance per unit length at minimum width. Wide straps have a lower sheet
@@ -726,90 +866,93 @@ resistance than minimum wires, so the values err high.
      - 11.8 ohm per cut (V4, V5), 8.2 (V6, V7), 6.3 (V8)
      - as given
 
-M8 and M9 form a mesh that is treated as a uniform sheet of resistance
-``Rs*p/w`` around each feed point. Its drop is that of a disc of the feed cell's
-area, ``Rc = 50/sqrt(pi) = 28.2 um``, loaded uniformly and fed at its centre
-through a contact of radius ``r0`` equal to half the strap width.
+M8 and M9 form a mesh that is treated as a uniform sheet around each feed point.
+M8 carries the current in x and M9 in y, so the two layers do not act in
+parallel. An orthogonal mesh of two equal layers behaves as an isotropic sheet
+with the resistance of one layer, ``Rs*p/w``, and of unequal layers as the
+geometric mean of the two. With 0.40 ohm per square, ``Rsheet`` is
+``0.40 * 10.8 / 1.6 = 2.70`` ohm per square. Its drop is that of a disc of the
+feed cell's area, ``Rc = 50/sqrt(pi) = 28.2 um``, loaded uniformly and fed at
+its centre through a contact of radius ``r0 = 0.8 um``, half the strap width.
 
 ``dV = (Rsheet * I / (2*pi)) * (ln(Rc/r0) - 1/2)``
 
-With ``Rsheet = 0.40 * 10 / 3.0 = 1.33`` ohm per square, ``I = 6.83 mA`` and
-``r0 = 1.5 um`` the drop is 3.53 mV. Each strap of M5, M6 and M7 is treated as a
-line fed at both ends by the layer above, which gives
-``dV = J * p * (Rs/w) * L^2 / 8`` with ``L`` the pitch of the layer above. For M7,
-``J = 2.73 uA/um2``, ``p = 8.064 um``, ``Rs/w = 0.74 ohm/um`` and ``L = 10 um``
-give 0.20 mV. The drops add. The straps chosen over the ring row and their drops
+The term ``ln(Rc/r0) - 1/2`` is 3.06. Each strap of M5, M6 and M7 is treated as
+a line fed at both ends by the layer above, which gives
+``dV = J * p * (Rs/w) * L^2 / 8`` with ``p`` the strap's pitch and ``L`` the
+pitch of the layer above. Over the macros the M5 straps are those of the macro
+grid. Each via array carries the current ``J * A`` of the area ``A`` between
+crossings, through the resistance of one cut divided by the cuts. V8 is taken
+to carry half the feed current through one crossing. The drops add, and they
 are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 14 12 16 20 26
+   :widths: 22 42 18 18
 
-   * - Layer
-     - Direction
-     - Width (um)
-     - Pitch per net (um)
-     - Tracks used, both nets
-     - Drop (mV)
-   * - M5
-     - vertical
-     - 0.504
-     - 4.032
-     - 25%
-     - 0.08
-   * - M6
-     - horizontal
-     - 0.544
-     - 8.064
-     - 13%
-     - 0.12
+   * - Term
+     - Inputs
+     - Ring row (mV)
+     - Signal-cache row (mV)
+   * - M8 and M9 mesh
+     - ``Rsheet`` 2.70 ohm/sq, ``r0`` 0.8 um, ``Rc`` 28.2 um
+     - 9.00
+     - 15.08
    * - M7
-     - vertical
-     - 0.544
-     - 8.064
-     - 13%
-     - 0.20
-   * - M8
-     - horizontal
-     - 3.0
-     - 10.0
-     - 60%
-     - 3.53 for M8 and M9
-   * - M9
-     - vertical
-     - 3.0
-     - 10.0
-     - 60%
-     -
-   * - V4 to V8
-     -
-     -
-     -
-     -
-     - 1.41
+     - ``p`` 10.8 um, ``Rs/w`` 0.735 ohm/um, ``L`` 10.8 um
+     - 0.32
+     - 0.53
+   * - M6
+     - ``p`` 5.4 um, ``Rs/w`` 1.32 ohm/um, ``L`` 10.8 um
+     - 0.28
+     - 0.48
+   * - M5, macro grid
+     - ``p`` 2.16 um, ``Rs/w`` 3.83 ohm/um, ``L`` 5.4 um
+     - 0.08
+     - 0.14
+   * - V8
+     - ``I/2`` through 0.032 ohm
+     - 0.11
+     - 0.18
+   * - V7
+     - ``A`` 10.8 x 10.8 um, 0.056 ohm
+     - 0.02
+     - 0.03
+   * - V6
+     - ``A`` 5.4 x 10.8 um, 1.37 ohm
+     - 0.22
+     - 0.37
+   * - V5
+     - ``A`` 2.16 x 5.4 um, 5.9 ohm
+     - 0.19
+     - 0.32
+   * - V4
+     - ``A`` 2.16 x 0.768 um, 5.9 ohm
+     - 0.03
+     - 0.04
    * - total
      -
+     - 10.2
+     - 17.2
+   * - share of the 18.9 mV limit
      -
-     -
-     -
-     - 5.3
+     - 54%
+     - 91%
 
-The M5 pitch puts four straps of each net over each 16.72 um ring macro. The via
-figures assume one V4 cut at each crossing of an M5 strap with a macro supply
-pin, four cuts of V5 and V6, eight of V7 and fifty of V8, and for V8 half the
-feed current through one crossing. M8 and M9 carry the largest share, because
-every feed point gathers the current of a 50 um cell.
-
-The estimate is 5.3 mV, 0.85% of the supply and 28% of the limit. Every term
-grows with the current density, so the feed cells over the ring row could carry
-about 3.5 times the macros' current, logic included, before the estimate
-reaches the limit. The signal-cache row draws 9.6 mW over 98.9 x 33.6 um, 1.68
-times the ring row's density, and with the same straps its estimate is about
-9.0 mV, within the limit with less room for logic. The same straps are used over
-both north macro rows. This is an estimate from assumed sheet resistances and the
-macro powers of the specification, not a result of analysis. The grid script
-must build these straps over the ring row, and the sign-off IR result is to be
-recorded beside this estimate.
+The estimate is 10.2 mV over the ring row and 17.2 mV over the signal-cache row.
+The M8 and M9 mesh carries nearly nine tenths of each, because every feed point
+gathers the current of a 50 um cell through straps 1.6 um wide. Every term grows
+with the current density, so the feed cells over the ring row could carry about
+1.8 times the macros' current, logic included, before the estimate reaches the
+limit, and those over the signal-cache row only about 1.1 times. The
+signal-cache row is 33.6 um tall and fills only part of the feed cells it
+crosses, so the disc model, which loads the whole cell at the row's density,
+errs high there. The completion row, 6.4 mW over 66.2 x 42.0 um, lies between
+the two at 13.7 mV, 72% of the limit. At the typical corner the same powers draw
+10% less current, and the estimates become 9.2 mV and 15.5 mV against 21 mV, 44%
+and 74% of the limit. These figures rest on assumed sheet resistances and on the
+macro powers alone, so they are estimates and not a result of analysis. The
+sign-off IR result is recorded beside this estimate in the run records.
 
 
 12  Sizing
