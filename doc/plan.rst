@@ -387,7 +387,8 @@ are always written a whole word at a time, so their 512 write-mask inputs are
 tied, and about 1,600 inputs are driven by flops. The kit's hold buffers (HB)
 are excluded by the cell list (section 8), so hold is repaired with ordinary
 buffers, the smallest being 0.073 um2. To reduce the repair, the macro clock
-pins are taken from the register tree ahead of its leaves, about 40 ps early.
+pins are driven by a buffer of their own from the register tree ahead of its
+leaves, about 40 ps early.
 The flop's clock-to-output at the fast corner then covers most of the 50 ps.
 The remaining hold buffers are budgeted at 5,000 cells and 400 um2 and are
 placed beside the macro pins. These figures rest on the typical-only views and
@@ -415,12 +416,32 @@ and fast (FF, 0.77 V, 0 C) corners, with 5% on-chip variation.
 6.2  Clock trees
 ----------------
 
-Each clock has a separate tree from its pin on the south edge. The tree of
-``ctrl_clk`` is balanced to the insertion delay of ``clk``, so that transfers
-between the domains need little hold repair. The port budgets are counted from
-the mean clock arrival at the port registers, so the port registers of each
-interface are kept close to that mean. The macro clock pins hang on the register
-tree about 40 ps ahead of its leaves (section 5.3).
+Each clock has a separate tree from its pin on the south edge, built of BUFx12
+cells in the LVT flavour with a BUFx16f root, on clusters of at most 24
+registers within 40 um. The tree builder balances the 177 clock-gate branches
+against the free registers only coarsely, so the flow corrects the tree in four
+steps after it is built. Arrivals are judged on the mean of the SS arrival and
+the FF arrival scaled to SS, because setup is met at SS and hold at FF and the
+tree's cells and wires scale differently between them.
+
+* The tree of ``ctrl_clk`` gets a chain of BUFx16f cells at its root until its
+  mean insertion equals that of ``clk``, so that transfers between the domains
+  need little hold repair. The 20 ps source latency of ``ctrl_clk`` is left out
+  of the comparison.
+* Each branch (a clock gate, or a leaf buffer of a free tree) whose registers
+  arrive more than 25 ps from the mean is moved to the tree net whose driver
+  lands them on the mean, among drivers within 60 um. Branches closer than that
+  stay where they are, so that neighbouring registers keep a shared clock path.
+* Each scan chain keeps its flops but takes them leaf by leaf, in the order in
+  which the chain first meets each leaf. Chain neighbours then mostly share a
+  leaf, and their shift paths lose little to on-chip variation.
+* Each macro gets its own buffer beside its clock pins, on the tree net that
+  puts the pins about 40 ps ahead of the register mean (section 5.3). The pins
+  of four macros at the end of a tree net would otherwise arrive over 100 ps
+  late.
+
+The port budgets are counted from the mean clock arrival at the registers, so
+the port registers of each interface are kept close to that mean.
 
 6.3  Resets
 -----------
@@ -448,7 +469,8 @@ within one clock domain, and the longest chain at most 10% above the mean. A
 chain holds about 600 flops at the plan estimate of 9,600 flops, and about 1,030
 on average at the 16,521 flops of the first synthesis (run R2), so a full load
 takes 10 to 11 us. Flops are swapped to scan cells and chains are stitched by
-location in the flow. Each chain output is gated by ``scan_en``, so ``scan_out``
+location in the flow, and reordered leaf by leaf once the clock tree is built
+(section 6.2). Each chain output is gated by ``scan_en``, so ``scan_out``
 reads 0 in ``func`` as the RTL ties it.
 
 Clock gating is inserted by synthesis with ICGx1 cells on every register group

@@ -61,11 +61,13 @@ check_antennas -report_file $report_dir/grt_antennas.txt
 
 # Decap goes first, in the widest gaps, and filler closes the rest. Both are
 # placed before detailed routing, since cells added after it can break spacing
-# to the wires. They come from the LVT flavour, which keeps them out of the
-# SLVT share.
-set fill_cells {
-    DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-    DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+# to the wires. A gap takes the threshold implant of its neighbours, so every
+# flavour's cells are offered; fill counts toward no threshold share.
+set fill_cells {}
+foreach flavour $flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
 }
 filler_placement $fill_cells
 global_connect

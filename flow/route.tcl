@@ -3,6 +3,10 @@
 # ----------------------------------------------------------------------------
 
 source [file dirname [info script]]/settings.tcl
+
+# Detailed routing is most of the run time and runs alone, so it takes every
+# core but one of the 15-core build machine
+set threads 14
 source [file dirname [info script]]/corners.tcl
 read_db $flow_dir/6_3_grt.odb
 source [file dirname [info script]]/restrictions.tcl
