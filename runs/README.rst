@@ -3,10 +3,12 @@ Run table
 =========
 
 Each run below was made with the flow scripts and RTL of the commit named in
-its row, at 8 threads. Slack is at the slow corner (SS, 0.63 V, 100 C) with
-ideal clocks, 5% derates and 30 ps setup uncertainty; hold, overflow and DRC
-are not reached before clock-tree synthesis and routing. Area is the standard
-cell area after the stage, macros excluded.
+its row, at 8 threads (detailed routing at 14). Setup slack is at the slow
+corner (SS, 0.63 V, 100 C) and hold slack at the fast corner (FF, 0.77 V, 0 C),
+with 5% derates, 30 ps setup and 8 ps hold uncertainty. Before the tree, clocks
+are ideal and hold is not judged. Area is the standard cell area after the
+stage, macros excluded, as the stage's design-area report gives it (which
+counts fill once placed).
 
 .. list-table::
    :header-rows: 1
@@ -55,3 +57,14 @@ cell area after the stage, macros excluded.
      - not run
      - 12,457
      - place_r3.rst
+   * - R4
+     - f08f01b
+     - 12
+     - global routing
+     - +5.0
+     - 0
+     - -9.8
+     - 0
+     - not run
+     - 13,420
+     - cts_r4.rst

@@ -16,43 +16,54 @@ signal cache on the north edge, descriptor files in the south-west corner.
 
 ## Status
 
-The design is **not signed off**. It is placed, not yet routed: clock trees,
-routing, GDS and the full sign-off run are the next work. Figures below come
-from commit 6d23ef9 (run R3 of [runs/README.rst](runs/README.rst)) unless a
-row names another source.
+The design is **not signed off**, and `make signoff` has not yet run to a
+verdict. The flow now reaches global routing with no overflow; detailed
+routing of run R4 was stopped in its second optimization pass at 497
+violations (down from 30,727 after the first pass). Figures below come from
+commit f08f01b (run R4 of [runs/README.rst](runs/README.rst)) unless a row
+names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup at SS | 1.111 ns, WNS >= -56 ps before CTS | +77.2 ps, TNS 0, after placement with ideal clocks | R3 |
-| Control clock `ctrl_clk` | 2.222 ns | met in the same run | R3 |
-| Hold at FF, IR drop, DRC, LVS, antennas | per limits file | not run | routing not reached |
+| Core clock `clk`, setup at SS | 1.111 ns | WNS +5.0 ps, TNS 0, propagated clocks, global-route estimates | R4 |
+| Hold at FF | 0 | WNS -9.8 ps, TNS -70 ps on global-route estimates | R4 |
+| Control clock `ctrl_clk` | 2.222 ns | met in the same run | R4 |
+| Routing overflow | 0 | 0 (M2 49%, M3 42%) | R4 |
+| Extracted timing, IR drop, DRC, LVS, antennas, power | per limits file | not run | detailed routing not finished |
 | Throughput, all queues | <= 2.0 cycles per packet | 2.00 | bench `+test=workload` |
 | Throughput, four and eight queues | <= 2.0 | 2.02 to 2.03 and 2.01 to 2.02 | `make perf`, listed miss |
 | Release path, ack to decrement | <= 6 cycles | 3 | bench `+test=workload` |
-| Instances | planned 48,000, ceiling 96,000 | 77,299 synthesized | R3 |
-| Approved cell list | no cell off the list | 0 off the list at every checkpoint | R3, `make check-cells` |
-| SLVT share | <= 28% | 5.97 after synthesis, 0.19 after placement% | R3 |
-| Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1 | R3 |
-| Starting utilization | 53% | 52.4 at floorplan, 55.7 after placement% | R3 |
-| Scan | 16 chains, longest <= 10% over mean | 16 chains, longest 1,105 (5.5% over the mean of 1,047) | R3 |
-| Bench runs | all pass | 11 of 11, wrap bench 2 of 2 at 12, 16 and 24 queues | `make test`, `make wrap` |
+| Instances | planned 48,000, ceiling 96,000 | 77,299 synthesized, 6,519 hold buffers added | R3, R4 |
+| Approved cell list | no cell off the list | 0 off the list through placement | `make check-cells` |
+| SLVT share | <= 28% | 5.97% after synthesis, 0.19% after placement | `make check-cells` |
+| Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1 | floorplan check |
+| Starting utilization | 53% | 52.4% at floorplan, 55.6% after placement, 59% after global routing | R4 |
+| Scan | 16 chains, longest <= 10% over mean | 16 chains, longest 1,105; every chain shifts in `make gatesim-scan` on the global-routed netlist | R4 |
+| Four-state reset | no control output unknown | 14 of 14 known for 600 cycles (`make gatesim-xprop`, global-routed netlist) | R4 |
+| Coverage | 90% lines and branches | 100% and 100% | `make test` |
 | Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20 | `make test`, listed miss |
 
-Closed: the specification and review table, both Murphi models, the RTL of
-every unit at full size, the self-checking bench and reference model, the
-approved-list derivation and check, constraints for `func` and `shift`, the
-flow through detailed placement with scan stitching, and placed timing within
-the 5% entry bar for clock-tree work.
+Closed: the specification and review table, both Murphi models, the RTL at
+full size, the bench and reference model with full line and branch coverage,
+the approved-list check, constraints for `func` and `shift`, and the flow
+through global routing: clock trees with branch and macro taps and a balanced
+`ctrl_clk` ([runs/cts_r4.rst](runs/cts_r4.rst)), scan chains restitched along
+the tree, setup and hold repair at SS and FF, fill and decap. The stages for
+detailed routing, the final database, the hand-off views (`make views`) and
+`make signoff` are written; the views ran only on placed and global-routed
+databases.
 
-Open, each listed in [signoff/pending](signoff/pending) or
-[tb/pending](tb/pending):
+Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
+- Detailed routing to zero violations, then the first full `make signoff`.
+  Most first-pass violations are on M2, while M7 carries 9 mm of 854 mm of
+  wire; a higher M2 adjustment at global routing is the next change.
 - The four- and eight-queue rates miss 2.0 cycles per packet
   ([runs/throughput.rst](runs/throughput.rst)).
-- Five mutants of the all-modules draw survive. Four change only macro read
-  bits that no output uses and one inverts a bank address bit at every access.
-  The tool's analysis that sets these aside does not finish at this size.
-- Clock trees, routing, GDS, hand-off views, the full `signoff run`, the scan
-  shift and four-state simulations, power and IR drop: not built yet.
+- Five mutants of the all-modules draw survive (see the pending list).
+- Macro clock leads range from -44 to +43 ps, not the 40 ps aimed at, and the
+  hold buffers (6,519) exceed the 5,000 budgeted.
+- The IR estimate for the signal-cache row is 17.2 mV against the 18.9 mV
+  limit at SS (specification, section 11); no analysis has run yet.
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
 
 Weaknesses found and not yet resolved:
@@ -64,10 +75,20 @@ Weaknesses found and not yet resolved:
   decided, while the reference model advances it when the read-index return
   transfers. A doorbell at the exact edge of the window could be judged
   differently; no run exercises that edge.
-- CI takes about 45 minutes, above the 20-minute aim: timing-driven placement
-  takes 18 minutes and the mutant run 6.
+- A core reset that takes effect in the last clk cycle before a core-register
+  read is answered may give OKAY or SLVERR; the specification does not say
+  when the response is decided, and the bench checks nothing in that cycle. A
+  read-index write met by the core reset is not tested.
+- The bench's `wait_cycles` can end one edge early under Verilator when it
+  starts on a clock edge, so the reset step times its pin drop by delay.
+- The bench run `+test=signal_cache` raises `scan_en` in functional operation,
+  which shifts every chain of a scanned netlist, so it can only pass on RTL
+  and the synthesized netlist.
+- CI takes about 45 minutes, above the 20-minute aim.
 
-RTL freeze has not been declared.
+RTL freeze is declared at commit f08f01b: the RTL, the outline and the east
+pin order ([flow/east_pin_order.txt](flow/east_pin_order.txt)) are frozen, and
+a later RTL change needs a reason from a report, a review or a failing test.
 
 ## Tools
 
@@ -80,14 +101,14 @@ OpenROAD, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform under
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
-checks of `signoff` (lock, design, bench, mutants, goals), the wrap bench at 16
+checks of `signoff` (lock, design, bench, mutants, coverage, goals), the wrap bench at 16
 and 24 queues, the approved-cell check and its failing cases, the flow through
 placement, the floorplan and scan check and its failing cases, and
 `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
-| `make test` | `signoff run --only lock,design,bench,mutants,goals` |
+| `make test` | `signoff run --only lock,design,bench,mutants,coverage,goals` |
 | `make wrap` | counter-wrap bench at 16 and 24 queues |
 | `make perf` | four- and eight-queue rate (listed miss) |
 | `make model` | both Murphi models (outside CI) |
@@ -95,6 +116,11 @@ placement, the floorplan and scan check and its failing cases, and
 | `make check-cells` | approved list and SLVT share at every checkpoint |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
 | `make early` | `signoff run --early` on the placed database |
+| `make cts repair grt route final` | stages after placement, to `build/flow/6_final.odb` |
+| `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode |
+| `make gatesim-scan gatesim-xprop` | scan shift through every chain, four-state reset run |
+| `make clock-report` | insertion, skew, port-register spread, utilization |
+| `make signoff` | the layout, views, own checks and the full `signoff run` |
 
 Stages rerun when the content of their inputs changes. `NUM_QUEUES` (12 to 24)
 and `THREADS` can be set on the command line.
