@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
-read_db $flow_dir/6_4_route.odb
+read_db $flow_dir/6_5_eco.odb
 source [file dirname [info script]]/restrictions.tcl
 
 set block [ord::get_db_block]

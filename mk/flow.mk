@@ -20,7 +20,7 @@ FLOW_COMMON  := flow/settings.tcl flow/libraries.tcl flow/restrictions.tcl
 FLOW_LATE    := flow/settings.tcl flow/corners.tcl flow/restrictions.tcl
 SDC_FILES    := constraints/ember_cp.func.sdc constraints/ember_cp.shared.sdc /opt/signoff/sdc.tcl
 CHECKPOINTS  := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_scan.odb 5_place.odb
-LATE_CHECKPOINTS := 6_1_cts.odb 6_2_repair.odb 6_3_grt.odb 6_4_route.odb 6_final.odb
+LATE_CHECKPOINTS := 6_1_cts.odb 6_2_repair.odb 6_3_grt.odb 6_4_route.odb 6_5_eco.odb 6_final.odb
 
 # Platform files read in place by the stages
 PLATFORM_FILES := $(sort $(wildcard \
@@ -35,7 +35,7 @@ PLATFORM_FILES := $(sort $(wildcard \
     $(PLATFORM)/openRoad/make_tracks.tcl \
     $(PLATFORM)/liberty_suppressions.tcl))
 
-.PHONY: cells synth floorplan pdn scan place cts repair grt route final check-cells-final clock-report power-sources check-cells check-cells-fails check-floorplan check-floorplan-fails FORCE
+.PHONY: cells synth floorplan pdn scan place cts repair grt route eco final check-cells-final clock-report power-sources check-cells check-cells-fails check-floorplan check-floorplan-fails FORCE
 FORCE:
 
 # Runs one stage with its log; a failed stage leaves no checkpoint behind
@@ -95,9 +95,13 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_3_grt.odb FORCE
 	@$(STAMP) $@ flow/route.tcl $(FLOW_LATE) $(SDC_FILES) \
 	    $(FLOW_DIR)/6_3_grt.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_4_route.odb FORCE
-	@$(STAMP) $@ flow/final.tcl flow/images.tcl $(FLOW_LATE) \
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_4_route.odb FORCE
+	@$(STAMP) $@ flow/eco.tcl $(FLOW_LATE) $(SDC_FILES) \
 	    $(FLOW_DIR)/6_4_route.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_5_eco.odb FORCE
+	@$(STAMP) $@ flow/final.tcl flow/images.tcl $(FLOW_LATE) \
+	    $(FLOW_DIR)/6_5_eco.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
 # ============================================================================
 # Stages
@@ -137,6 +141,9 @@ $(FLOW_DIR)/6_3_grt.odb: $(FLOW_DIR)/grt.stamp
 $(FLOW_DIR)/6_4_route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,6_4_route,$(OPENROAD) flow/route.tcl)
 
+$(FLOW_DIR)/6_5_eco.odb: $(FLOW_DIR)/eco.stamp
+	$(call run_stage,6_5_eco,$(OPENROAD) flow/eco.tcl)
+
 $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/final.stamp
 	$(call run_stage,6_final,$(OPENROAD) flow/final.tcl)
 	@IMAGE_DB=$@ IMAGE_PREFIX=$(FLOW_DIR)/reports/6_final $(OPENROAD_GUI) flow/images.tcl \
@@ -152,6 +159,7 @@ cts:       $(FLOW_DIR)/6_1_cts.odb
 repair:    $(FLOW_DIR)/6_2_repair.odb
 grt:       $(FLOW_DIR)/6_3_grt.odb
 route:     $(FLOW_DIR)/6_4_route.odb
+eco:       $(FLOW_DIR)/6_5_eco.odb
 final:     $(FLOW_DIR)/6_final.odb
 
 # ============================================================================

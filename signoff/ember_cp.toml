@@ -77,6 +77,19 @@ reason = "pin resets, asserted asynchronously outside and synchronized in their 
 workload = "test=workload"
 
 # ============================================================================
+# Scan window run
+# ============================================================================
+
+# Clocks the block with scan_en high and no shift, which only the RTL can do:
+# on the scanned netlist scan_en shifts every chain. It counts for mutants and
+# coverage, and gate-level simulation leaves it out.
+[[extra_bench]]
+top       = "ember_cp_tb"
+files     = ["model/ember_ref_pkg.sv", "tb/ember_cp_env.sv", "tb/ember_cp_bench.sv", "tb/ember_cp_tb.sv"]
+plusargs  = ["+test=scan_window"]
+timescale = "1ns/1ps"
+
+# ============================================================================
 # Counter wrap bench
 # ============================================================================
 

@@ -2012,6 +2012,21 @@ package ember_cp_env_pkg;
       wait_returns(3, returns + 1, 1000);
 
       tag_bit_sweep();
+      end_checks();
+    endtask
+
+    // ========================================================================
+    // scan_window: macro writes while scan_en is high, at RTL only
+    // ========================================================================
+
+    // Clocks the block in functional form with scan_en high and no shift,
+    // which holds only before scan insertion: on the scanned netlist scan_en
+    // shifts every chain. The run is an extra bench run, which the mutant
+    // and coverage checks count and gate-level simulation does not.
+    task test_scan_window();
+      watchdog_limit = 30000;
+      for (int q = 0; q < 4; q++)
+        configure_queue(q, 6, index_t'(q * 64));
       scan_holds_macro_writes();
       end_checks();
     endtask
@@ -3135,6 +3150,7 @@ package ember_cp_env_pkg;
         "credits":         test_credits();
         "barrier":         test_barrier();
         "signal_cache":    test_signal_cache();
+        "scan_window":     test_scan_window();
         "resets":          test_resets();
         "errors":          test_errors();
         "invalid_header":  test_invalid_header();

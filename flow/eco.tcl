@@ -1,0 +1,174 @@
+# ----------------------------------------------------------------------------
+# eco.tcl   Timing ECO on the routed database, from extracted parasitics
+# ----------------------------------------------------------------------------
+#
+# Repairs the setup and hold misses left after detailed routing, judged on
+# parasitics extracted from the routed wires rather than on estimates. Changed
+# cells are legalised with the rest held in place, only the nets whose pins
+# changed or moved lose their wires, and the router then completes them. With
+# no miss the routed database passes through unchanged.
+
+source [file dirname [info script]]/settings.tcl
+
+# Detailed routing runs alone at this stage, as in route.tcl
+set threads 14
+source [file dirname [info script]]/corners.tcl
+read_db $flow_dir/6_4_route.odb
+source [file dirname [info script]]/restrictions.tcl
+set ::clock_tree_built 1
+read_sdc constraints/ember_cp.func.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# Margins above the extracted slack, in ps, for the differences between this
+# extraction and the sign-off one
+set setup_margin_ps 5
+set hold_margin_ps  5
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+proc extract_routed {spef_file} {
+    global platform_dir
+    set rules $platform_dir/rcx_patterns.rules
+    if {![file isfile $rules]} {
+        error "eco.tcl: no extraction rules $rules"
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rules
+    write_spef $spef_file
+    # The platform gives one set of rules; it serves both corners
+    read_spef -corner slow $spef_file
+    read_spef -corner fast $spef_file
+}
+
+# Worst or total negative slack in ps, the SDC's unit
+proc slack_ps {kind min_max} {
+    if {$kind eq "worst"} {
+        return [sta::time_sta_ui [sta::worst_slack_cmd $min_max]]
+    }
+    return [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
+}
+
+proc report_slack {file label} {
+    set handle [open $file a]
+    puts $handle [format "%-28s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $label \
+        [slack_ps worst max] [slack_ps total max] [slack_ps worst min] [slack_ps total min]]
+    close $handle
+}
+
+set report $report_dir/eco_timing.txt
+file delete -force $report
+extract_routed $flow_dir/6_4_route.spef
+report_slack $report "routed, extracted"
+
+set setup_wns [slack_ps worst max]
+set hold_wns  [slack_ps worst min]
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The pins of each signal net and the places of their cells, to find the nets
+# that an edit touched
+proc net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set edited 0
+if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps} {
+    set before [net_signatures $block]
+    set insts_before [llength [$block getInsts]]
+
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $setup_margin_ps
+    repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
+    repair_timing -setup -setup_margin 0
+
+    # Only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set after [net_signatures $block]
+    set touched 0
+    dict for {name pins} $after {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            set net [$block findNet $name]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr touched
+        }
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+    set fill_cells {}
+    foreach flavour $flavours {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fill_cells ${cell}_ASAP7_75t_$flavour
+        }
+    }
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    check_antennas -report_file $report_dir/eco_antennas.txt
+    if {![design_is_routed]} {
+        error "eco.tcl: nets are left unrouted"
+    }
+
+    set handle [open $report a]
+    puts $handle [format "%-28s %d instances added, %d nets rerouted" "edits" \
+        [expr {[llength [$block getInsts]] - $insts_before}] $touched]
+    close $handle
+    set edited 1
+    extract_routed $flow_dir/6_5_eco.spef
+    report_slack $report "after ECO, extracted"
+} else {
+    set handle [open $report a]
+    puts $handle "no miss above the margins: the routed database passes unchanged"
+    close $handle
+}
+
+# ============================================================================
+# Reports and checkpoint
+# ============================================================================
+
+tee -file $report_dir/eco_worst.txt -quiet {
+    report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -digits 1
+}
+tee -file $report_dir/eco_worst.txt -append -quiet {
+    report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1
+}
+tee -file $report_dir/eco_area.txt -quiet {report_design_area}
+write_db $flow_dir/6_5_eco.odb
