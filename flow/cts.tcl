@@ -322,10 +322,14 @@ for {set bit 0} {[$block findInst scan_out_gate_$bit] ne "NULL"} {incr bit} {
         lappend order $flop
         set flop [next_in_chain [[$flop findITerm QN] getNet]]
     }
+    # The chain must reach the gate from its last flop through buffers alone.
+    # Those buffers may also carry the flop's output to functional loads, so
+    # the walk only checks the chain's end: the gate's own pin is what moves.
     set tail [$gate findITerm A]
-    while {[$tail getNet] ne [[[lindex $order end] findITerm QN] getNet]} {
+    set walk $tail
+    while {[$walk getNet] ne [[[lindex $order end] findITerm QN] getNet]} {
         set driver ""
-        foreach iterm [[$tail getNet] getITerms] {
+        foreach iterm [[$walk getNet] getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
             }
@@ -333,7 +337,7 @@ for {set bit 0} {[$block findInst scan_out_gate_$bit] ne "NULL"} {incr bit} {
         if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
             error "cts: chain $bit does not end at scan_out_gate_$bit"
         }
-        set tail [$driver findITerm A]
+        set walk [$driver findITerm A]
     }
 
     set leading {}
