@@ -434,7 +434,10 @@ tree's cells and wires scale differently between them.
   stay where they are, so that neighbouring registers keep a shared clock path.
 * Each scan chain keeps its flops but takes them leaf by leaf, in the order in
   which the chain first meets each leaf. Chain neighbours then mostly share a
-  leaf, and their shift paths lose little to on-chip variation.
+  leaf, and their shift paths lose little to on-chip variation. Only scan
+  inputs and the scan-out gate's input are reconnected: a buffer between the
+  last flop and the gate may also carry that flop's output to functional
+  loads, and stays on its net.
 * Each macro gets its own buffer beside its clock pins, on the tree net that
   puts the pins about 40 ps ahead of the register mean (section 5.3). The pins
   of four macros at the end of a tree net would otherwise arrive over 100 ps

@@ -99,9 +99,11 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps} {
 
     remove_fillers
     global_route -start_incremental
-    repair_timing -setup -setup_margin $setup_margin_ps
+    # Buffers are only added, never removed, and gates are not cloned, so the
+    # routed nets stay as they are wherever no miss is
+    repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
-    repair_timing -setup -setup_margin 0
+    repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
 
     # Only new and resized cells move
     set locked {}

@@ -60,6 +60,30 @@ stage  = "layout"
 reason = "scan flops, chain stitching and clock-gate test enables are added by the flow after synthesis"
 
 # ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (2'b00) and SLVERR (2'b10), so bit 0 of each response stays 0 (Ember-CP Interface Specification, section 2.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["wgd_disp_desc[15]"]
+reason = "descriptor bits 15:11 carry the queue number zero-extended; at the built size of 12 queues bit 15 stays 0 (Ember-CP Interface Specification, section 4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[1]", "axi_awaddr[0]", "axi_araddr[1]", "axi_araddr[0]"]
+reason = "registers are 32 bits wide and address bits 1:0 are ignored (Ember-CP Interface Specification, section 6.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["sig_upd_addr[2]", "sig_upd_addr[1]", "sig_upd_addr[0]"]
+reason = "signal handles are 8-byte aligned and the block uses bits 47:3 (Ember-CP Interface Specification, section 3.4)"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 

@@ -81,9 +81,10 @@ Weaknesses found and not yet resolved:
   read-index write met by the core reset is not tested.
 - The bench's `wait_cycles` can end one edge early under Verilator when it
   starts on a clock edge, so the reset step times its pin drop by delay.
-- The bench run `+test=signal_cache` raises `scan_en` in functional operation,
-  which shifts every chain of a scanned netlist, so it can only pass on RTL
-  and the synthesized netlist.
+- The checks that macro writes are held off while `scan_en` is high run only
+  at RTL, in the extra bench run `+test=scan_window`: on the scanned netlist
+  `scan_en` shifts every chain, so the run's functional checks cannot apply
+  there, and no gate-level run checks the macro enables under `scan_en`.
 - CI takes about 45 minutes, above the 20-minute aim.
 
 RTL freeze is declared at commit f08f01b: the RTL, the outline and the east
