@@ -67,6 +67,12 @@ report_slack $report "routed, extracted"
 set setup_wns [slack_ps worst max]
 set hold_wns  [slack_ps worst min]
 
+# Pins over the slew or capacitance limit on the extracted wires
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set handle [open $report a]
+puts $handle [format "%-28s %d pins over the slew or capacitance limit" "routed, extracted" $electrical]
+close $handle
+
 # ============================================================================
 # Repair
 # ============================================================================
@@ -93,22 +99,33 @@ proc net_signatures {block} {
 }
 
 set edited 0
-if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps} {
+if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical > 0} {
     set before [net_signatures $block]
     set insts_before [llength [$block getInsts]]
+    set masters_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set masters_before [$inst getName] [[$inst getMaster] getName]
+    }
 
     remove_fillers
     global_route -start_incremental
+    # Slew and capacitance first, 10% inside the limits, as sign-off reads
+    # them on its own extraction
+    repair_design -slew_margin 10 -cap_margin 10
+
     # Buffers are only added, never removed, and gates are not cloned, so the
     # routed nets stay as they are wherever no miss is
     repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -skip_gate_cloning
     repair_timing -hold -hold_margin $hold_margin_ps -max_buffer_percent 5
     repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
 
-    # Only new and resized cells move
+    # Only new and resized cells move: every other placed cell is locked
+    # around the legaliser and set free again after it
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+            && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
