@@ -68,3 +68,14 @@ counts fill once placed).
      - not run
      - 13,420
      - cts_r4.rst
+   * - R5
+     - 521028e
+     - 12
+     - ECO on the routed database, sign-off run
+     - R5_SETUP
+     - 0
+     - R5_HOLD
+     - 0
+     - R5_DRC
+     - R5_AREA
+     - route_r5.rst
