@@ -8,7 +8,9 @@ corner (SS, 0.63 V, 100 C) and hold slack at the fast corner (FF, 0.77 V, 0 C),
 with 5% derates, 30 ps setup and 8 ps hold uncertainty. Before the tree, clocks
 are ideal and hold is not judged. Area is the standard cell area after the
 stage, macros excluded, as the stage's design-area report gives it (which
-counts fill once placed).
+counts fill once placed). R5's figures are sign-off's, on parasitics
+extracted from the routed wires, and its DRC count is of the windows that the
+deck ran on (92 of 456); its cell area is sign-off's, without fill.
 
 .. list-table::
    :header-rows: 1
@@ -69,13 +71,13 @@ counts fill once placed).
      - 13,420
      - cts_r4.rst
    * - R5
-     - 521028e
+     - 37c0043
      - 12
-     - ECO on the routed database, sign-off run
-     - R5_SETUP
+     - detailed routing, sign-off run before the ECO
+     - +23.7
      - 0
-     - R5_HOLD
+     - -19.2
      - 0
-     - R5_DRC
-     - R5_AREA
+     - 122 (V1.S.3)
+     - 13,225
      - route_r5.rst
