@@ -109,6 +109,13 @@ Weaknesses found and not yet resolved:
   `scan_en` shifts every chain, so the run's functional checks cannot apply
   there, and no gate-level run checks the macro enables under `scan_en`.
 - CI takes about 45 minutes, above the 20-minute aim.
+- The project's scan shift simulation and four-state run compare no function:
+  both passed on a netlist whose function the scan restitch had broken
+  ([runs/route_r5.rst](runs/route_r5.rst), section 2). Only the sign-off
+  command's gatesim and equiv checks see such a fault, so a flow change is
+  judged by them before detailed routing.
+- Hold in the flow is repaired at SS and FF with both loaded; TT is judged only
+  at sign-off, where the routed database missed hold by 7.9 ps.
 
 RTL freeze is declared at commit f08f01b: the RTL, the outline and the east
 pin order ([flow/east_pin_order.txt](flow/east_pin_order.txt)) are frozen, and
