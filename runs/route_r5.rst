@@ -73,7 +73,7 @@ before detailed routing, extraction with the platform's rules after it.
      - -19.2
      - -1,036.4
      - none
-   * - ECO, before its detailed routing
+   * - ECO, before its detailed routing (routing failed)
      - not measured
      - not measured
      - not measured
@@ -104,8 +104,23 @@ hold slack matched sign-off's at FF to 0.1 ps.
 5  Final sign-off run
 =====================
 
-Not run. The ECO stage's first run failed its placement check (the new
-buffers were locked with the rest); its second was killed by the kernel's
-out-of-memory handler in detailed routing (35.5 GB resident) while the sign-off
-run of section 4 ran beside it. A third run was started alone; make final,
-make views and make signoff follow it.
+Not run. The ECO stage failed each time:
+
+* its first run failed its placement check, because the new buffers were
+  locked with the rest (fixed in commit 521028e);
+* its second and third runs were killed by the kernel's out-of-memory handler
+  in detailed routing (35 to 38 GB resident), while the sign-off run of
+  section 4 ran beside them;
+* its fourth run, alone, added 24 slew buffers and 492 hold buffers, legalised
+  464 cells with no failure, and then its detailed routing rerouted every net
+  from track assignment on (759,314 wires) over the wires already in the
+  database: the first pass ended with 3,995,354 violations and the router
+  stopped on 15,818 nets with broken connectivity, most of which the ECO had
+  not touched (log 6_5_eco.log).
+
+The router therefore does not route incrementally here: the wires kept from
+6_4_route.odb and its fresh routes overlap. The next attempt is to destroy
+every signal wire and route again from the incremental global routes, as a
+full detailed routing (about 65 minutes), or to pass detailed routing only the
+changed nets. Until then make final stops at the ECO stage, and make signoff
+with it.

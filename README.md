@@ -27,16 +27,15 @@ below come from that run unless a row names another source; the database was
 built by the flow of commit 37c0043, with sign-off files as at commit 2b3ba4e.
 Its record is [runs/signoff_r5_route.txt](runs/signoff_r5_route.txt), written
 by `flow/signoff_excerpts.py`, and [runs/route_r5.rst](runs/route_r5.rst).
-The ECO stage that follows it (commit 521028e) had not finished when these
-figures were written.
+The ECO stage that follows it (commit 521028e) fails in detailed routing.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock `clk`, setup | 1.111 ns | SS +23.7 ps, TT +196.6 ps, FF +231.7 ps | R5 routed, sign-off |
 | Control clock `ctrl_clk`, setup | 2.222 ns | met; worst `clk` to `ctrl_clk` transfer +339 ps at SS (DR-13) | R5 routed, sign-off |
-| Hold, `func` and `shift` | 0 | FF -19.2 ps (219 endpoints), TT -7.9 ps, SS -3.0 ps: **miss**, for the ECO | R5 routed, sign-off |
+| Hold, `func` and `shift` | 0 | FF -19.2 ps (219 endpoints), TT -7.9 ps, SS -3.0 ps: **miss** | R5 routed, sign-off |
 | Shift mode setup at 10 ns | 0 | +1,026 ps at SS | R5 routed, sign-off |
-| Slew at SS | 320 ps | 14 pins up to 349 ps: **miss**, for the ECO | R5 routed, sign-off |
+| Slew at SS | 320 ps | 14 pins up to 349 ps: **miss** | R5 routed, sign-off |
 | Clock-pin slew at TT | 60 ps | 90.4 ps on 8 of 16,752 pins: **miss** | R5 routed, sign-off |
 | Clock skew, port-register spread | spread within 5% of the period (55.6 ps) | skew 89 ps, port spread 52 ps as the tool reports them; `clocks` passes its spread items | R5 routed, sign-off |
 | IR drop per rail | 3% | VDD 6.1% (42.9 mV), VSS 5.9% (41.0 mV): **miss** | R5 routed, sign-off |
@@ -60,17 +59,22 @@ figures were written.
 Closed: the specification and review table, both Murphi models, the RTL at
 full size, the bench and reference model with full line and branch coverage,
 the approved-list check, constraints for `func` and `shift`, and the flow to a
-routed, filled and streamed layout: clock trees with branch and macro taps and
+routed and filled layout: clock trees with branch and macro taps and
 a balanced `ctrl_clk` ([runs/cts_r4.rst](runs/cts_r4.rst)), scan chains
 restitched along the tree, setup and hold repair at SS and FF, global routing
-with no overflow, detailed routing with no violation, an ECO on extracted
-parasitics, fill and decap, and the hand-off views (`make views`).
+with no overflow, fill and decap, and detailed routing with no violation. The
+hand-off views (`make views`) are written as stages but have run only on
+placed and global-routed databases; the GDS of the routed database was
+streamed by the same script for the sign-off run.
 
 Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
-- The ECO stage (`make eco`): its first run was stopped by a faulty lock of
-  the new buffers, its second was killed when memory ran out beside a sign-off
-  run (detailed routing peaks at 32 GB). Then `make final`, `make views` and
-  `make signoff` on its result, with `--record`.
+- The ECO stage (`make eco`) does not finish, so `make final` and `make
+  signoff` stop there. Its repair and legalisation work (24 slew and 492 hold
+  buffers, 464 cells legalised), but its detailed routing reroutes every net
+  over the wires kept in the database and stops on 15,818 broken nets
+  ([runs/route_r5.rst](runs/route_r5.rst), section 5). Two earlier runs were
+  killed when memory ran out beside a sign-off run (detailed routing needs up
+  to 38 GB of the machine's 47).
 - Hold and slew misses of the routed database, which the ECO is meant to mend.
 - Clock-pin slew at TT on 8 pins; the flow judges the trees at SS and FF only.
 - IR drop of about 6% per rail: the specification's estimate counted the
