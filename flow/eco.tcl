@@ -4,9 +4,10 @@
 #
 # Repairs the setup and hold misses left after detailed routing, judged on
 # parasitics extracted from the routed wires rather than on estimates. Changed
-# cells are legalised with the rest held in place, only the nets whose pins
-# changed or moved lose their wires, and the router then completes them. With
-# no miss the routed database passes through unchanged.
+# cells are legalised with the rest held in place, the nets whose pins
+# changed or moved are counted, every signal wire is destroyed, and the router
+# completes the block again from the global routes. With no miss the routed
+# database passes through unchanged.
 
 source [file dirname [info script]]/settings.tcl
 
@@ -139,12 +140,21 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     set touched 0
     dict for {name pins} $after {
         if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-            set net [$block findNet $name]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
             incr touched
+        }
+    }
+    # Every signal wire is destroyed, and the router completes the block
+    # again from the kept global routes. With only the touched nets' wires
+    # destroyed, track assignment routed every net a second time over its
+    # kept wires: about four million violations after the first pass and
+    # broken nets (runs/route_r5.rst, section 5).
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
         }
     }
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
@@ -167,7 +177,7 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     }
 
     set handle [open $report a]
-    puts $handle [format "%-28s %d instances added, %d nets rerouted" "edits" \
+    puts $handle [format "%-28s %d instances added, %d nets with changed pins, every signal net rerouted" "edits" \
         [expr {[llength [$block getInsts]] - $insts_before}] $touched]
     close $handle
     set edited 1
