@@ -51,6 +51,57 @@ add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 # ============================================================================
+# V1 keep-out around the rail vias
+# ============================================================================
+
+# The V1 cuts of the stacks from the M1 rails to the M5 straps have no M2
+# end-cap, and the deck's V1.S.3 then wants 30 nm corner to corner to any
+# other such cut. The router's technology LEF knows only 18 nm of V1 spacing,
+# and the last layout had 122 V1.S.3 markers, each between a stack's end cut
+# and a signal V1 on the M2 track beside the rail (runs/route_r5.rst,
+# section 4). A ring of V1 obstructions, 18 nm off the stack and 30 nm wide,
+# keeps signal V1s out of that range; it touches no supply shape.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set v1    [[ord::get_db_tech] findLayer V1]
+set gap   [expr {round(0.018 * $dbu)}]
+set ring  [expr {round(0.030 * $dbu)}]
+set keepouts 0
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[[$via getBottomLayer] getName] ne "M1"} {
+                continue
+            }
+            set x1 [$box xMin]
+            set y1 [$box yMin]
+            set x2 [$box xMax]
+            set y2 [$box yMax]
+            set outer [expr {$gap + $ring}]
+            foreach rect [list \
+                [list [expr {$x1 - $outer}] [expr {$y2 + $gap}] [expr {$x2 + $outer}] [expr {$y2 + $outer}]] \
+                [list [expr {$x1 - $outer}] [expr {$y1 - $outer}] [expr {$x2 + $outer}] [expr {$y1 - $gap}]] \
+                [list [expr {$x1 - $outer}] [expr {$y1 - $gap}] [expr {$x1 - $gap}] [expr {$y2 + $gap}]] \
+                [list [expr {$x2 + $gap}] [expr {$y1 - $gap}] [expr {$x2 + $outer}] [expr {$y2 + $gap}]]] {
+                odb::dbObstruction_create $block $v1 {*}$rect
+            }
+            incr keepouts
+        }
+    }
+}
+if {$keepouts == 0} {
+    error "pdn.tcl: no M1 rail via found for the V1 keep-out"
+}
+puts "pdn.tcl: V1 keep-out around $keepouts rail via stacks"
+
+# ============================================================================
 # Checks and checkpoint
 # ============================================================================
 
