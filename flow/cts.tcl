@@ -50,6 +50,13 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
     -sink_clustering_enable -sink_clustering_size $cluster_size \
     -sink_clustering_max_diameter $cluster_um -repair_clock_nets
 
+# Clock-pin slew is judged at TT against 60 ps, which the slow corner's Liberty
+# limit does not bind. The tree builder gives a gate's few registers one leaf
+# net however far apart they sit: in the last layout a BUFx12 drove 10 flops
+# over 83 x 89 um and their pins saw 90 ps at TT (runs/route_r5.rst,
+# section 4). Repeaters every 60 um at most bound each leaf's wire.
+repair_clock_nets -max_wire_length 60
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max

@@ -39,7 +39,10 @@ set setup_margin_ps 5
 set hold_margin_ps  5
 
 global_route -start_incremental
-repair_design
+# 10% inside the slew and capacitance limits: on the extracted wires of the
+# last layout 14 pins stood up to 9% over the slow corner's slew limit
+# (runs/route_r5.rst, section 4)
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps
 repair_timing -hold -hold_margin $hold_margin_ps
 repair_timing -setup -setup_margin 0
