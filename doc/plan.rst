@@ -812,31 +812,67 @@ have a flip-chip bump every 50 um in x and y, VDD from (25, 25) um and VSS from
 (50, 25) um, so the two rails are offset by 25 um in x. The bump map of the chip
 is not known yet, so this pitch is an assumption of the specification. It is
 close to the pitch of micro-bumps on a silicon interposer, and it gives each
-feed point a cell of 50 x 50 um. Each feed point is placed on the M9 strap of
-its net nearest the bump, which gives 20 points on VDD and 16 on VSS. The flow
-writes them from the grid database into the sign-off configuration
-(``flow/power_sources.tcl``).
+bump a feed cell of 50 x 50 um.
 
-Points are used rather than whole straps. Fed along every M9 strap, which is the
-analysis's default, the current leaves the grid within 5.4 um of every cell, and
-a grid of this kind then shows under 1% of drop. Most of the drop arises in M8
-and M9 between the bumps, and only points show it.
+A bump lands on a pad above M9, and the pad joins every M9 strap of its net
+under it. Each pad is taken as a square of 16 x 16 um centred on its bump. The
+nearest bump of the other rail is 25 um away in x, which leaves 9 um between
+neighbouring pads. The straps of one net repeat every 10.8 um, and every pad
+covers one or two of them. Each strap of the pad's net whose centre line crosses the
+pad is fed at points 2.0 um apart along that line, 1, 3, 5 and 7 um above and
+below the bump, wherever the strap extends. The analysis draws each point as a
+square of 1.6 um, and together the points span 15.6 um of the pad's 16 um. A pad that covers no strap of its net gets one point on the nearest
+strap, and the flow stops with an error when a rail has no M9 strap or no feed
+point. On this die every pad covers a strap. The straps end at y = 178.2 um, so
+the top row of pads keeps five points per strap. The feed points are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Rail
+     - Bumps
+     - Pads over two straps
+     - Feed points
+   * - VDD
+     - 20
+     - 12
+     - 232
+   * - VSS
+     - 16
+     - 4
+     - 145
+
+The flow writes the points from the grid database into the sign-off
+configuration (``flow/power_sources.tcl``). A single point for each bump would
+put the whole current of a feed cell into 1.6 um of a strap 1.6 um wide, which
+a bump does not do, and on M9 at about 0.4 ohm per square the width over which
+the current enters sets much of the drop (section 11.3).
+
+Pads are used rather than whole straps. Fed along every M9 strap, which is the
+analysis's default, the current leaves the grid within 5.4 um of every cell,
+and a grid of this kind then shows under 1% of drop. Most of the drop arises in
+M8 and M9 between the bumps, and only feeds of the bumps' own size show it.
 
 The static drop limit is 3% of the supply per rail. At the slow corner, 0.63 V,
 that is 18.9 mV. The sign-off IR analysis runs at its own corner, by default the
 typical one at 0.70 V, where the limit is 21 mV. The estimate below uses the
-slow corner, because the fixed macro powers then draw the largest current
-against the smallest limit.
+typical corner, because its powers are those that sign-off measured there.
 
 11.3  Drop estimate
 -------------------
 
-The macro powers of the specification are 3.0 mW per 256x128, 2.0 mW per 256x64
-and 1.2 mW per other macro. Of the macro rows of section 10, the ring row draws
-the most power and the signal-cache row the most per unit area. The ring row
-holds the four 256x128 macros, 12 mW over 82.9 x 84.0 um, and the signal-cache
-row the eight 128x64 register files, 9.6 mW over 98.9 x 33.6 um. Each row's
-current is its power divided by 0.63 V, spread evenly over the row, and each
+The estimate uses the power of the R5 sign-off run of the routed database, at
+the typical corner with the workload's activity. It gave 120.4 mW, of which
+98.3 mW is in the macros. Each macro's figure is its Liberty power plus the
+specification's macro power of 3.0 mW per 256x128, 2.0 mW per 256x64 and
+1.2 mW per other macro, which sign-off adds to it. Of the macro rows of
+section 10, the ring row holds the four 256x128 macros over 82.9 x 84.0 um, and
+the signal-cache row the eight 128x64 register files over 98.9 x 33.6 um. Of
+the rows, the signal-cache row draws the most power and the most per unit area.
+Each row's
+current is its power divided by 0.70 V, spread evenly over the row, and each
 feed point serves a cell of 50 x 50 um at that density. The inputs are listed
 below.
 
@@ -847,21 +883,31 @@ below.
    * - Quantity
      - Ring row
      - Signal-cache row
-   * - macro power (mW)
+   * - Liberty power, R5 sign-off run (mW)
+     - 10.43
+     - 39.74
+   * - specification's macro power (mW)
      - 12.0
      - 9.6
+   * - macro power (mW)
+     - 22.43
+     - 49.34
    * - current per rail (mA)
-     - 19.05
-     - 15.24
+     - 32.05
+     - 70.48
    * - area (um2)
      - 6,966
      - 3,324
    * - current density J (uA/um2)
-     - 2.73
-     - 4.58
+     - 4.60
+     - 21.2
    * - current per feed point I (mA)
-     - 6.84
-     - 11.46
+     - 11.50
+     - 53.0
+
+The other 22.1 mW of the run is in the standard cells, about 1.0 uA/um2 on
+average over the 30,100 um2 of core outside the macros, and is left out of both
+rows.
 
 The sheet resistances assumed are listed below. They come from the kit's wire
 resistance per unit length at minimum width. Wide straps have a lower sheet
@@ -898,12 +944,18 @@ with the resistance of one layer, ``Rs*p/w``, and of unequal layers as the
 geometric mean of the two. With 0.40 ohm per square, ``Rsheet`` is
 ``0.40 * 10.8 / 1.6 = 2.70`` ohm per square. Its drop is that of a disc of the
 feed cell's area, ``Rc = 50/sqrt(pi) = 28.2 um``, loaded uniformly and fed at
-its centre through a contact of radius ``r0 = 0.8 um``, half the strap width.
+its centre through a contact of radius ``r0``.
 
 ``dV = (Rsheet * I / (2*pi)) * (ln(Rc/r0) - 1/2)``
 
-The term ``ln(Rc/r0) - 1/2`` is 3.06. Each strap of M5, M6 and M7 is treated as
-a line fed at both ends by the layer above, which gives
+The pad feeds the sheet through the straps of its net under it, over 16 um of
+each. In a sheet, a straight feed of length ``L`` draws current as a disc of
+radius ``L/4`` does, so a pad over one strap has ``r0 = 16/4 = 4.0 um``. A pad
+over two straps 10.8 um apart has a larger radius, so the estimate takes the
+single strap and errs high for those pads. With ``r0 = 4.0 um`` the term
+``ln(Rc/r0) - 1/2`` is 1.45, against 3.06 for a single feed point, whose radius
+is half the strap width, 0.8 um. Each strap of M5, M6 and M7 is treated as a
+line fed at both ends by the layer above, which gives
 ``dV = J * p * (Rs/w) * L^2 / 8`` with ``p`` the strap's pitch and ``L`` the
 pitch of the layer above. Over the macros the M5 straps are those of the macro
 grid. Each via array carries the current ``J * A`` of the area ``A`` between
@@ -920,64 +972,118 @@ are listed below.
      - Ring row (mV)
      - Signal-cache row (mV)
    * - M8 and M9 mesh
-     - ``Rsheet`` 2.70 ohm/sq, ``r0`` 0.8 um, ``Rc`` 28.2 um
-     - 9.00
-     - 15.08
+     - ``Rsheet`` 2.70 ohm/sq, ``r0`` 4.0 um, ``Rc`` 28.2 um
+     - 7.18
+     - 33.11
    * - M7
      - ``p`` 10.8 um, ``Rs/w`` 0.735 ohm/um, ``L`` 10.8 um
-     - 0.32
      - 0.53
+     - 2.45
    * - M6
      - ``p`` 5.4 um, ``Rs/w`` 1.32 ohm/um, ``L`` 10.8 um
-     - 0.28
      - 0.48
+     - 2.20
    * - M5, macro grid
      - ``p`` 2.16 um, ``Rs/w`` 3.83 ohm/um, ``L`` 5.4 um
-     - 0.08
      - 0.14
+     - 0.64
    * - V8
      - ``I/2`` through 0.032 ohm
-     - 0.11
      - 0.18
+     - 0.85
    * - V7
      - ``A`` 10.8 x 10.8 um, 0.056 ohm
-     - 0.02
      - 0.03
+     - 0.14
    * - V6
      - ``A`` 5.4 x 10.8 um, 1.37 ohm
-     - 0.22
      - 0.37
+     - 1.69
    * - V5
      - ``A`` 2.16 x 5.4 um, 5.9 ohm
-     - 0.19
      - 0.32
+     - 1.46
    * - V4
      - ``A`` 2.16 x 0.768 um, 5.9 ohm
-     - 0.03
-     - 0.04
+     - 0.05
+     - 0.21
    * - total
      -
-     - 10.2
-     - 17.2
-   * - share of the 18.9 mV limit
+     - 9.3
+     - 42.8
+   * - share of the 21 mV limit
      -
-     - 54%
-     - 91%
+     - 44%
+     - 204%
 
-The estimate is 10.2 mV over the ring row and 17.2 mV over the signal-cache row.
-The M8 and M9 mesh carries nearly nine tenths of each, because every feed point
-gathers the current of a 50 um cell through straps 1.6 um wide. Every term grows
-with the current density, so the feed cells over the ring row could carry about
-1.8 times the macros' current, logic included, before the estimate reaches the
-limit, and those over the signal-cache row only about 1.1 times. The
-signal-cache row is 33.6 um tall and fills only part of the feed cells it
-crosses, so the disc model, which loads the whole cell at the row's density,
-errs high there. The completion row, 6.4 mW over 66.2 x 42.0 um, lies between
-the two at 13.7 mV, 72% of the limit. At the typical corner the same powers draw
-10% less current, and the estimates become 9.2 mV and 15.5 mV against 21 mV, 44%
-and 74% of the limit. These figures rest on assumed sheet resistances and on the
-macro powers alone, so they are estimates and not a result of analysis. The
-sign-off IR result is recorded beside this estimate in the run records.
+The estimate is 9.3 mV over the ring row and 42.8 mV over the signal-cache row.
+The M8 and M9 mesh carries more than three quarters of each, because every feed
+point gathers the current of a 50 um cell through at most two straps 1.6 um
+wide. With single feed points the mesh term would be 15.1 mV and 69.7 mV. Every
+term grows with the current density, so the feed cells over the ring row could
+carry about 2.3 times the row's current before the estimate reaches the limit,
+and those over the signal-cache row only about half of it. The signal-cache row
+is 33.6 um tall and fills only part of the feed cells it crosses, so the disc
+model, which loads the whole cell at the row's density, errs high there. The
+completion row, 16.6 mW over 66.2 x 42.0 um, lies between the two at 17.2 mV,
+82% of the limit. The two 32x46 register files of the intake draw 9.9 mW over
+20.2 x 16.8 um at the die's south-west corner, 42 uA/um2, the highest density
+of the die, and lie outside the first bumps at (25, 25) and (50, 25) um. The
+disc model does not hold for so small a load, and it is not applied there.
+These figures rest on assumed sheet resistances and on powers measured with
+typical-only macro models, so they are estimates and not a result of analysis.
+
+The pad feed was also checked by a static analysis of the routed database of
+run R5 in OpenROAD's own solver (psm), from a short script run outside the flow
+and sign-off. It used the per-instance power of the R5 sign-off run (120.4 mW
+in total), the layer resistances that sign-off applies and 1.6 um source
+squares at 0.70 V. With the single points of the R5 run it gave the drops of
+that run's sign-off analysis. These are figures of that script, not of
+sign-off, and the sign-off figure for the pads comes from the next sign-off run.
+The worst drop in each region is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Region
+     - VDD, single points (mV)
+     - VDD, pads (mV)
+     - VSS, single points (mV)
+     - VSS, pads (mV)
+   * - ring row
+     - 16.4
+     - 9.2
+     - 18.1
+     - 11.2
+   * - signal-cache row
+     - 42.9
+     - 23.8
+     - 38.1
+     - 27.1
+   * - completion row
+     - 22.6
+     - 10.8
+     - 20.9
+     - 12.6
+   * - intake register files
+     - 41.3
+     - 26.1
+     - 41.0
+     - 34.6
+   * - die, worst
+     - 42.9 (6.13%)
+     - 26.1 (3.72%)
+     - 41.0 (5.86%)
+     - 34.6 (4.95%)
+
+The ring row comes within 2 mV of the estimate, the completion row lies below
+it, and the signal-cache row lies well below it, as expected of the disc model
+there. The
+pads lower the worst drop by 39% on VDD and 16% on VSS, but neither rail meets
+the 3% limit. With the pads the worst drop on both rails is at the intake
+register files, and the next is over the signal-cache row. The sign-off IR
+result is recorded beside this estimate in the run records.
 
 
 12  Sizing
