@@ -712,10 +712,12 @@ The grid joins M1 rails on every row boundary to straps on M5, M6, M7, M8 and
 M9, which run in each layer's preferred direction. VDD and VSS straps alternate,
 and every pitch is given per net. On M5, M6 and M7 the two nets run as close
 pairs to leave routing room between the pairs, and on M8 and M9 they are spread
-evenly, 5.4 um apart. Over each macro the core M5 straps give way to a macro
+evenly, 2.7 um apart. M8 and M9 carry no signal, so their straps are packed
+at 5.4 um per net. That halves the sheet resistance of the top mesh, where most
+of the drop arises (section 11.3). Over each macro the core M5 straps give way to a macro
 grid of M5 straps at 2.16 um, which crosses the macro's M4 supply pins. The same
-straps cover the whole block. Its supply pins are the M9 straps, 21 of VDD and
-22 of VSS on the 233.172 x 180.360 um die. The straps are listed below.
+straps cover the whole block. Its supply pins are the M9 straps, 42 of VDD and
+43 of VSS on the 233.172 x 180.360 um die. The straps are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -760,15 +762,15 @@ straps cover the whole block. Its supply pins are the M9 straps, 21 of VDD and
    * - M8
      - horizontal
      - 1.6
-     - 10.8
-     - 3.8
-     - 30%
+     - 5.4
+     - 1.1
+     - 59%
    * - M9
      - vertical
      - 1.6
-     - 10.8
-     - 3.8
-     - 30%
+     - 5.4
+     - 1.1
+     - 59%
 
 Every crossing of one net's straps on adjacent layers carries a via array, and
 stacked vias join each rail to the M5 straps over it. The arrays from M4 upwards
@@ -817,8 +819,8 @@ bump a feed cell of 50 x 50 um.
 A bump lands on a pad above M9, and the pad joins every M9 strap of its net
 under it. Each pad is taken as a square of 16 x 16 um centred on its bump. The
 nearest bump of the other rail is 25 um away in x, which leaves 9 um between
-neighbouring pads. The straps of one net repeat every 10.8 um, and every pad
-covers one or two of them. Each strap of the pad's net whose centre line crosses the
+neighbouring pads. The straps of one net repeat every 5.4 um, and every pad
+covers two or three of them. Each strap of the pad's net whose centre line crosses the
 pad is fed at points 2.0 um apart along that line, 1, 3, 5 and 7 um above and
 below the bump, wherever the strap extends. The analysis draws each point as a
 square of 1.6 um, and together the points span 15.6 um of the pad's 16 um. A pad that covers no strap of its net gets one point on the nearest
@@ -833,16 +835,16 @@ below.
 
    * - Rail
      - Bumps
-     - Pads over two straps
+     - Pads over three straps
      - Feed points
    * - VDD
      - 20
-     - 12
-     - 232
+     - 20
+     - 435
    * - VSS
      - 16
-     - 4
-     - 145
+     - 12
+     - 319
 
 The flow writes the points from the grid database into the sign-off
 configuration (``flow/power_sources.tcl``). A single point for each bump would
@@ -942,7 +944,7 @@ M8 carries the current in x and M9 in y, so the two layers do not act in
 parallel. An orthogonal mesh of two equal layers behaves as an isotropic sheet
 with the resistance of one layer, ``Rs*p/w``, and of unequal layers as the
 geometric mean of the two. With 0.40 ohm per square, ``Rsheet`` is
-``0.40 * 10.8 / 1.6 = 2.70`` ohm per square. Its drop is that of a disc of the
+``0.40 * 5.4 / 1.6 = 1.35`` ohm per square. Its drop is that of a disc of the
 feed cell's area, ``Rc = 50/sqrt(pi) = 28.2 um``, loaded uniformly and fed at
 its centre through a contact of radius ``r0``.
 
@@ -950,9 +952,9 @@ its centre through a contact of radius ``r0``.
 
 The pad feeds the sheet through the straps of its net under it, over 16 um of
 each. In a sheet, a straight feed of length ``L`` draws current as a disc of
-radius ``L/4`` does, so a pad over one strap has ``r0 = 16/4 = 4.0 um``. A pad
-over two straps 10.8 um apart has a larger radius, so the estimate takes the
-single strap and errs high for those pads. With ``r0 = 4.0 um`` the term
+radius ``L/4`` does, so a pad over one strap has ``r0 = 16/4 = 4.0 um``. Every
+pad covers two or three straps 5.4 um apart, which gives a larger radius, so the
+estimate takes a single strap and errs high. With ``r0 = 4.0 um`` the term
 ``ln(Rc/r0) - 1/2`` is 1.45, against 3.06 for a single feed point, whose radius
 is half the strap width, 0.8 um. Each strap of M5, M6 and M7 is treated as a
 line fed at both ends by the layer above, which gives
@@ -972,9 +974,9 @@ are listed below.
      - Ring row (mV)
      - Signal-cache row (mV)
    * - M8 and M9 mesh
-     - ``Rsheet`` 2.70 ohm/sq, ``r0`` 4.0 um, ``Rc`` 28.2 um
-     - 7.18
-     - 33.11
+     - ``Rsheet`` 1.35 ohm/sq, ``r0`` 4.0 um, ``Rc`` 28.2 um
+     - 3.59
+     - 16.56
    * - M7
      - ``p`` 10.8 um, ``Rs/w`` 0.735 ohm/um, ``L`` 10.8 um
      - 0.53
@@ -992,9 +994,9 @@ are listed below.
      - 0.18
      - 0.85
    * - V7
-     - ``A`` 10.8 x 10.8 um, 0.056 ohm
-     - 0.03
-     - 0.14
+     - ``A`` 10.8 x 5.4 um, 0.056 ohm
+     - 0.02
+     - 0.07
    * - V6
      - ``A`` 5.4 x 10.8 um, 1.37 ohm
      - 0.37
@@ -1009,24 +1011,24 @@ are listed below.
      - 0.21
    * - total
      -
-     - 9.3
-     - 42.8
+     - 5.7
+     - 26.1
    * - share of the 21 mV limit
      -
-     - 44%
-     - 204%
+     - 27%
+     - 124%
 
-The estimate is 9.3 mV over the ring row and 42.8 mV over the signal-cache row.
-The M8 and M9 mesh carries more than three quarters of each, because every feed
-point gathers the current of a 50 um cell through at most two straps 1.6 um
-wide. With single feed points the mesh term would be 15.1 mV and 69.7 mV. Every
-term grows with the current density, so the feed cells over the ring row could
-carry about 2.3 times the row's current before the estimate reaches the limit,
-and those over the signal-cache row only about half of it. The signal-cache row
+The estimate is 5.7 mV over the ring row and 26.1 mV over the signal-cache row.
+The M8 and M9 mesh carries about two thirds of each, because every feed point
+gathers the current of a 50 um cell through a few straps 1.6 um wide. With
+single feed points the mesh term would be 7.6 mV and 34.9 mV. Every term grows
+with the current density, so the feed cells over the ring row could carry about
+3.7 times the row's current before the estimate reaches the limit, and those
+over the signal-cache row about four fifths of it. The signal-cache row
 is 33.6 um tall and fills only part of the feed cells it crosses, so the disc
 model, which loads the whole cell at the row's density, errs high there. The
-completion row, 16.6 mW over 66.2 x 42.0 um, lies between the two at 17.2 mV,
-82% of the limit. The two 32x46 register files of the intake draw 9.9 mW over
+completion row, 16.6 mW over 66.2 x 42.0 um, lies between the two at 10.5 mV,
+50% of the limit. The two 32x46 register files of the intake draw 9.9 mW over
 20.2 x 16.8 um at the die's south-west corner, 42 uA/um2, the highest density
 of the die, and lie outside the first bumps at (25, 25) and (50, 25) um. The
 disc model does not hold for so small a load, and it is not applied there.
@@ -1038,7 +1040,8 @@ run R5 in OpenROAD's own solver (psm), from a short script run outside the flow
 and sign-off. It used the per-instance power of the R5 sign-off run (120.4 mW
 in total), the layer resistances that sign-off applies and 1.6 um source
 squares at 0.70 V. With the single points of the R5 run it gave the drops of
-that run's sign-off analysis. These are figures of that script, not of
+that run's sign-off analysis. R5's M8 and M9 straps repeated every 10.8 um per
+net, twice the present pitch. These are figures of that script, not of
 sign-off, and the sign-off figure for the pads comes from the next sign-off run.
 The worst drop in each region is listed below.
 

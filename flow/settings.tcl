@@ -97,7 +97,10 @@ set macro_halo_um    2.0
 
 # Strap sizes follow the drop estimate in the specification's power section.
 # Each pitch is per net; on M5 to M7 the VDD and VSS straps run as close pairs to
-# leave routing room, on M8 and M9 they alternate evenly.
+# leave routing room, on M8 and M9 they alternate evenly. M8 and M9 carry no
+# signal, so their straps repeat every 5.4 um per net: the static drop of the
+# last layout arose mostly there, between the bumps (runs/route_r5.rst,
+# section 4), and 1.1 um of spacing is above the deck's 1.0 um for wide edges.
 set rail_width       0.018
 set m5_width         0.12
 set m5_pitch         5.4
@@ -110,11 +113,11 @@ set m7_width         0.544
 set m7_pitch         10.8
 set m7_spacing       0.096
 set m8_width         1.6
-set m8_pitch         10.8
-set m8_spacing       3.8
+set m8_pitch         5.4
+set m8_spacing       1.1
 set m9_width         1.6
-set m9_pitch         10.8
-set m9_spacing       3.8
+set m9_pitch         5.4
+set m9_spacing       1.1
 set cut_pitch_m6_m7  {0.34 0.08}
 set cut_pitch_m8_m9  0.114
 
