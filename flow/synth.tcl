@@ -124,4 +124,9 @@ tee -o $report_dir/synth_check.txt check -assert -mapped
 tee -o $report_dir/synth_stat.txt stat {*}$liberty_args {*}[concat {*}[lmap lib $macro_libs {list -liberty $lib}]]
 
 write_verilog -noattr -noexpr -nohex -nodec $flow_dir/1_synth.v.tmp
+
+# Array flops come out of synthesis named by widened groups of words and some
+# by the port they feed; the RTL comparison pairs registers by name
+exec python3 [file dirname [info script]]/register_names.py $flow_dir/1_synth.v.tmp \
+    --design $design_json --queues $num_queues --work $flow_dir/register_names >@ stdout 2>@ stderr
 file rename -force $flow_dir/1_synth.v.tmp $flow_dir/1_synth.v

@@ -61,7 +61,7 @@ $(FLOW_DIR)/cells.stamp: $(FLOW_DIR)/platform.stamp FORCE
 
 $(FLOW_DIR)/synth.stamp: $(FLOW_DIR)/dont_use.txt FORCE
 	@$(STAMP) $@ --design $(DESIGN_JSON) --value NUM_QUEUES=$(NUM_QUEUES) \
-	    flow/synth.tcl flow/settings.tcl $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
+	    flow/synth.tcl flow/register_names.py flow/settings.tcl $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v FORCE
 	@$(STAMP) $@ flow/floorplan.tcl flow/east_pin_order.txt $(FLOW_COMMON) $(SDC_FILES) \
