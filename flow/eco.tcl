@@ -13,6 +13,7 @@ source [file dirname [info script]]/settings.tcl
 
 # Detailed routing runs alone at this stage, as in route.tcl
 set threads 14
+set with_typical 1
 source [file dirname [info script]]/corners.tcl
 read_db $flow_dir/6_4_route.odb
 source [file dirname [info script]]/restrictions.tcl
@@ -40,9 +41,10 @@ proc extract_routed {spef_file} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rules
     write_spef $spef_file
-    # The platform gives one set of rules; it serves both corners
-    read_spef -corner slow $spef_file
-    read_spef -corner fast $spef_file
+    # The platform gives one set of rules; it serves every corner
+    foreach corner $::corner_names {
+        read_spef -corner $corner $spef_file
+    }
 }
 
 # Worst or total negative slack in ps, the SDC's unit
