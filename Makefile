@@ -7,7 +7,7 @@ NUM_QUEUES ?= 12
 THREADS    ?= 8
 CONFIG     := signoff/ember_cp.toml
 
-.PHONY: all ci test early signoff model perf wrap clean
+.PHONY: all ci test early signoff model perf wrap clean mutant-cones
 
 all: place
 
@@ -30,7 +30,7 @@ test:
 early: place
 	signoff run $(CONFIG) --early build/flow/5_place.odb -j $(THREADS) --out build/signoff/early
 
-ci: test wrap check-cells-fails place check-cells check-floorplan check-floorplan-fails early
+ci: test wrap mutant-cones check-cells-fails place check-cells check-floorplan check-floorplan-fails early
 
 # ============================================================================
 # Sign-off
@@ -50,6 +50,21 @@ signoff: final views
 
 clean:
 	rm -rf build/flow build/signoff build/model build/tb
+
+# ============================================================================
+# Mutant survivors
+# ============================================================================
+
+# Read bits of two surviving mutants that reach no output, which the sign-off
+# mutant check cannot set aside at this size; a used bit must fail the same check
+MUTANT_CONES := 'u_ring_cache.g_bank[2].u_ram.read_data' 61 'u_completion.g_bank[1].release_ram.read_data' 18
+
+mutant-cones:
+	tests/mutants/read_bit_cone.sh $(MUTANT_CONES)
+	@if tests/mutants/read_bit_cone.sh 'u_ring_cache.g_bank[2].u_ram.read_data' 0 > build/mutant_cones_used.log 2>&1; then \
+	    cat build/mutant_cones_used.log; echo "mutant-cones: a used read bit passed"; exit 1; \
+	fi; \
+	grep "^FAIL" build/mutant_cones_used.log | cut -c1-120; echo "mutant-cones: the used read bit failed as expected"
 
 # ============================================================================
 # Four-queue rate
