@@ -101,8 +101,24 @@ proc net_signatures {block} {
     return $signatures
 }
 
+# Clock gates whose output net is slow. The tree builder roots each gated
+# branch in a large buffer wherever its registers sit, and an ICGx1 driving
+# that wire delayed its branch by 70 to 135 ps against the free tree: scan
+# hold missed by 70 ps at SS on the global routes of the last run.
+set gate_slew_limit_ps 100
+set slow_gates {}
+foreach inst [$block getInsts] {
+    if {![regexp {^ICGx1_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
+        continue
+    }
+    set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
+    if {$slew > $gate_slew_limit_ps} {
+        lappend slow_gates [list $inst $flavour $slew]
+    }
+}
+
 set edited 0
-if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical > 0} {
+if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical > 0 || [llength $slow_gates]} {
     set before [net_signatures $block]
     set insts_before [llength [$block getInsts]]
     set masters_before [dict create]
@@ -112,6 +128,20 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
 
     remove_fillers
     global_route -start_incremental
+
+    set handle [open $report a]
+    foreach gate $slow_gates {
+        lassign $gate inst flavour slew
+        set master [[ord::get_db] findMaster ICGx3_ASAP7_75t_$flavour]
+        if {$master eq "NULL"} {
+            error "eco.tcl: no ICGx3_ASAP7_75t_$flavour"
+        }
+        $inst swapMaster $master
+        puts $handle [format "%-28s %s %s, GCLK slew %.1f ps at SS, now ICGx3" "clock gate" \
+            [$inst getName] $flavour $slew]
+    }
+    close $handle
+
     # Slew and capacitance first, 10% inside the limits, as sign-off reads
     # them on its own extraction
     repair_design -slew_margin 10 -cap_margin 10
