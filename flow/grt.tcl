@@ -9,6 +9,26 @@ source [file dirname [info script]]/restrictions.tcl
 set ::clock_tree_built 1
 read_sdc constraints/ember_cp.func.sdc
 
+set block [ord::get_db_block]
+
+# ============================================================================
+# V1 keep-out withdrawn
+# ============================================================================
+
+# The grid stage's V1 ring around the rail stacks also blocked the pin access
+# of cells under the M5 straps: detailed routing stalled at about 12,000
+# violations, 8,100 of them V1 shorts and cut spacing to the rings
+# (runs/route_r6.rst, section 2). The router goes without it, and the V1.S.3
+# markers it was meant to prevent stay open.
+set withdrawn 0
+foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "V1"} {
+        odb::dbObstruction_destroy $obstruction
+        incr withdrawn
+    }
+}
+puts "grt.tcl: $withdrawn V1 obstructions withdrawn"
+
 # ============================================================================
 # Layers and capacity
 # ============================================================================
@@ -35,15 +55,45 @@ tee -file $report_dir/grt_before_repair.txt -append -quiet {report_tns -min -dig
 # Repair on routed estimates
 # ============================================================================
 
+# Hold keeps 20 ps for the routed wires: the last layout lost 11 ps of hold
+# between these estimates and extraction
 set setup_margin_ps 5
-set hold_margin_ps  5
+set hold_margin_ps  20
+
+# An ICGx1 driving its gated branch's root buffer over a long wire delayed
+# that branch by up to 135 ps at SS, and scan hold into it missed by 70 ps.
+# The wire can grow when repair reroutes it, so each round looks again.
+proc upsize_slow_gates {block} {
+    set gate_slew_limit_ps 100
+    foreach inst [$block getInsts] {
+        if {![regexp {^ICGx1_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
+            continue
+        }
+        set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
+        if {$slew > $gate_slew_limit_ps} {
+            $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_$flavour]
+            puts [format "grt.tcl: clock gate %s at %.1f ps, now ICGx3" [$inst getName] $slew]
+        }
+    }
+}
 
 global_route -start_incremental
+upsize_slow_gates $block
 # 10% inside the slew and capacitance limits: on the extracted wires of the
 # last layout 14 pins stood up to 9% over the slow corner's slew limit
 # (runs/route_r5.rst, section 4)
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin_ps
+repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -setup -setup_margin 0
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
+estimate_parasitics -global_routing
+
+# A second round on the routes of the first, which moved hold by up to 75 ps
+global_route -start_incremental
+upsize_slow_gates $block
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin_ps
 repair_timing -setup -setup_margin 0
 detailed_placement
