@@ -126,9 +126,8 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
 
-    remove_fillers
-    global_route -start_incremental
-
+    # Before the incremental routing starts: a master changed inside it
+    # leaves the parasitics inconsistent (EST-0104)
     set handle [open $report a]
     foreach gate $slow_gates {
         lassign $gate inst flavour slew
@@ -141,6 +140,9 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
             [$inst getName] $flavour $slew]
     }
     close $handle
+
+    remove_fillers
+    global_route -start_incremental
 
     # Slew and capacitance first, 10% inside the limits, as sign-off reads
     # them on its own extraction
