@@ -61,27 +61,6 @@ tee -file $report_dir/grt_before_repair.txt -append -quiet {report_tns -min -dig
 set setup_margin_ps 5
 set hold_margin_ps  5
 
-# An ICGx1 driving its gated branch's root buffer over a long wire delayed
-# that branch by up to 135 ps at SS, and scan hold into it missed by 70 ps.
-# The wire can grow when repair reroutes it, so each round looks again. The
-# swap comes before the incremental routing starts, since a master changed
-# inside it leaves the parasitics inconsistent (EST-0104).
-proc upsize_slow_gates {block} {
-    set gate_slew_limit_ps 100
-    foreach inst [$block getInsts] {
-        if {![regexp {^ICGx1_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} {
-            continue
-        }
-        set slew [get_property [get_pins [$inst getName]/GCLK] slew_max]
-        if {$slew > $gate_slew_limit_ps} {
-            $inst swapMaster [[ord::get_db] findMaster ICGx3_ASAP7_75t_$flavour]
-            puts [format "grt.tcl: clock gate %s at %.1f ps, now ICGx3" [$inst getName] $slew]
-        }
-    }
-    estimate_parasitics -global_routing
-}
-
-upsize_slow_gates $block
 global_route -start_incremental
 # 10% inside the slew and capacitance limits: on the extracted wires of the
 # last layout 14 pins stood up to 9% over the slow corner's slew limit
@@ -94,8 +73,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
 estimate_parasitics -global_routing
 
-# A second round on the routes of the first, which moved hold by up to 75 ps
-upsize_slow_gates $block
+# A second round on the routes of the first, which moved hold by up to 75 ps.
+# Its clock gate with 221 ps of output slew is left to the ECO: swapping its
+# master here stopped the stage with EST-0104 (inconsistent parasitics state),
+# before and inside incremental routing alike.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $hold_margin_ps
