@@ -126,16 +126,13 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
         dict set masters_before [$inst getName] [[$inst getMaster] getName]
     }
 
-    # Before the incremental routing starts: a master changed inside it
-    # leaves the parasitics inconsistent (EST-0104)
+    # Through the resizer and before the incremental routing starts: a master
+    # swapped in the database after incremental routing left the parasitics
+    # inconsistent (EST-0104) at global routing
     set handle [open $report a]
     foreach gate $slow_gates {
         lassign $gate inst flavour slew
-        set master [[ord::get_db] findMaster ICGx3_ASAP7_75t_$flavour]
-        if {$master eq "NULL"} {
-            error "eco.tcl: no ICGx3_ASAP7_75t_$flavour"
-        }
-        $inst swapMaster $master
+        replace_cell [$inst getName] ICGx3_ASAP7_75t_$flavour
         puts $handle [format "%-28s %s %s, GCLK slew %.1f ps at SS, now ICGx3" "clock gate" \
             [$inst getName] $flavour $slew]
     }

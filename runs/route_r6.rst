@@ -70,3 +70,74 @@ rings before it routes (``flow/grt.tcl``), so detailed routing runs as in R5
 and the V1.S.3 markers stay open. A keep-out confined to the diagonal zones
 off the stack ends is not yet tried.
 
+3  Clock gate and hold at global routing
+=======================================
+
+On the first global routes of R6, hold was repaired to +5.0 ps, and then
+read -70.8 ps at SS once detailed placement and the incremental router had
+finished. The worst paths were scan shifts into one gated branch::
+
+    1   17.3  221.5  101.0  411.0 ^ _133688_/GCLK (ICGx1_ASAP7_75t_L)
+    2    8.5   22.9   70.3  481.3 ^ clkbuf_0__073180_/Y (BUFx16f_ASAP7_75t_L)
+    ...
+                             -70.8   slack (VIOLATED)
+
+The ICGx1 drove the branch's root buffer over a wire of 17.3 fF (23.9 um of
+half-perimeter), so its branch arrived about 135 ps after the free tree at SS.
+A probe on the same database swapped that gate to an ICGx3: its output slew
+fell to 80.4 ps and the worst hold miss to -25.5 ps. Of the 177 clock gates, it
+was the only one over 61 ps.
+
+Three stage changes were tried on it. Hold repair with 20 ps of margin worked
+on 10,378 endpoints for over 20 minutes without ending its first pass, and was
+stopped. Swapping the gate inside the stage, between the repair rounds, stopped
+the stage with ``EST-0104 inconsistent parasitics state``, whether the swap
+came before or inside incremental routing. The stage now repairs with 5 ps of
+margin in two rounds, the second on the routes of the first, and the ECO
+swaps every clock gate whose output slew on the extracted wires passes 100 ps.
+That swap in the ECO is not yet run, and it can meet the same EST-0104.
+
+4  Register names
+=================
+
+The rtl check of R5 failed on names, not on function. Synthesis widened each
+register array by a power of two before mapping it and named its flops by
+word group (``u_tracker.handle_addr[1][1000]``), while the check's reading of
+the RTL names each word (``u_tracker.handle_addr[54][10]``). Some group names
+also exist in the RTL as other words (``u_completion.fifo_data[1][0]`` is word
+2, bit 0 in the netlist), so the check paired those registers wrongly. Four
+arrays read at a fixed index onto a port had their flops named after the port
+(``read_index[197]`` for ``u_completion.ri[3][5]``).
+
+``flow/register_names.py`` now renames the flops at the end of synthesis from
+a second read of the RTL: 6,555 of 16,752 flops in this run. It stops on a flop
+that it cannot map, an ambiguous widening factor, or a name given twice, and
+it was run once on each of two damaged netlists, which it rejected (a spare
+flop name and a wrong group count). Two flops with tool-made names, read-port
+address copies, are kept and printed. ``signoff run --only rtl`` on a trial
+configuration gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - rtl check
+   * - floorplan, names as synthesized
+     - FAIL, 4 of 6 items: 56 of 526 outputs and 2,885 of 15,491 next states
+       differ (420 s)
+   * - floorplan, flops renamed
+     - PASS, 6 of 6 items: 526 outputs and 16,780 registers proved (312 s)
+   * - 5_place.odb of R6
+     - PASS, 6 of 6 items (301 s)
+
+5  Grid and feed
+================
+
+Each bump is now fed as a 16 um pad over the M9 straps of its net under it,
+and M8 and M9 repeat every 5.4 um per net instead of 10.8 um. M8 and M9 carry
+no signal, so the denser straps cost no routing. Every pad now covers two or
+three straps: VDD is fed at 435 points and VSS at 319. An own static analysis
+of the R5 routed database with the pad feed alone (OpenROAD's psm, not
+sign-off) gave VDD 3.72% and VSS 4.95%. The specification's estimate for the
+new grid is 26.1 mV over the signal-cache row and 5.7 mV over the ring row.
+
