@@ -10,7 +10,9 @@ are ideal and hold is not judged. Area is the standard cell area after the
 stage, macros excluded, as the stage's design-area report gives it (which
 counts fill once placed). R5's figures are sign-off's, on parasitics
 extracted from the routed wires, and its DRC count is of the windows that the
-deck ran on (92 of 456); its cell area is sign-off's, without fill.
+deck ran on (92 of 456); its cell area is sign-off's, without fill. R6's
+figures are those of its sign-off groups on the routed database, and its area
+is the routing stage's design-area report, with fill.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +83,15 @@ deck ran on (92 of 456); its cell area is sign-off's, without fill.
      - 122 (V1.S.3)
      - 13,225
      - route_r5.rst
+   * - R6
+     - 7243f7e
+     - 12
+     - detailed routing, sign-off groups run on the routed database
+     - +8.1
+     - 0
+     - -17.8
+     - 0
+     - 116 (V1.S.3)
+     - 23,490
+     - route_r6.rst
+

@@ -94,8 +94,11 @@ stopped. Swapping the gate inside the stage, between the repair rounds, stopped
 the stage with ``EST-0104 inconsistent parasitics state``, whether the swap
 came before or inside incremental routing. The stage now repairs with 5 ps of
 margin in two rounds, the second on the routes of the first, and the ECO
-swaps every clock gate whose output slew on the extracted wires passes 100 ps.
-That swap in the ECO is not yet run, and it can meet the same EST-0104.
+swaps every clock gate whose output slew on the extracted wires passes 100 ps,
+through the resizer's ``replace_cell``. In a fresh session on this run's
+global routing database, that command and a new estimate ran without EST-0104:
+the gate's slew fell from 221.5 to 80.4 ps and the worst hold read +2.8 ps.
+The ECO itself did not run in R6 (section 6).
 
 4  Register names
 =================
@@ -141,3 +144,63 @@ of the R5 routed database with the pad feed alone (OpenROAD's psm, not
 sign-off) gave VDD 3.72% and VSS 4.95%. The specification's estimate for the
 new grid is 26.1 mV over the signal-cache row and 5.7 mV over the ring row.
 
+6  Routing and sign-off of the routed database
+==============================================
+
+Global routing ended with no overflow. Its two repair rounds added 928 and 434
+hold buffers to the 3,779 of the repair stage, 5,141 in all (R5: 6,702), and
+left setup at +4.6 ps and hold at -2.2 ps on its estimates. Detailed routing
+took 73 minutes on 14 threads (peak 33.0 GB), with 31,431, 3,970, 2,550 and 95
+violations after its first four passes and 0 at the end. Wire: 851 mm, 1,076,418
+vias. check_antennas found no violation.
+
+The ECO, the final stage, the views and ``make signoff`` did not run in the
+session. Two ``signoff run --only`` runs judged the routed database through a
+copy of the sign-off file with ``[files]`` pointed at it and at a GDS streamed
+from it by ``make gds``. Their console lines are in signoff_r6_route.txt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R5 routed
+     - R6 routed
+   * - rtl
+     - FAIL, 56 outputs and 2,883 next states differ
+     - PASS, 6 of 6 items
+   * - setup, worst
+     - +23.7 ps
+     - +8.1 ps
+   * - hold, FF
+     - -19.2 ps, 219 endpoints
+     - -17.8 ps, 284 endpoints
+   * - hold, TT and SS
+     - -7.9 ps and -3.0 ps
+     - -9.3 ps and met
+   * - slew at SS
+     - 14 pins, worst 0.349 ns
+     - 8 pins, worst 0.3325 ns
+   * - clock-pin slew at TT
+     - 90.4 ps on 8 pins
+     - 70.5 ps on 25 pins
+   * - IR drop, VDD
+     - 6.13%
+     - 2.51% (17.6 mV), pass
+   * - IR drop, VSS
+     - 5.86%
+     - 3.36% (23.5 mV) at the intake's register file
+   * - DRC, V1.S.3 on 92 windows
+     - 122
+     - 116
+   * - LVS
+     - pass
+     - pass
+   * - power
+     - 120.4 mW
+     - 120.1 mW
+
+The remaining hold misses are input paths from ``mf_fill_data`` and paths into
+the ring-cache macros, which the ECO is built to repair on extracted wires. Not
+run on R6: the function groups (unchanged RTL and bench), gatesim, equiv, the
+structure, placement, macro, grid and routing groups, and the project's own
+checks on a final database.

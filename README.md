@@ -9,9 +9,9 @@ dispatcher and retires packets in order per queue. It is one flat ASAP7 block
 with 18 SRAM macros, a 900 MHz core clock and a 450 MHz register clock, built
 from the yield-approved cell list. The built size is 12 hardware queues.
 
-![Routed layout, run R5](runs/route.png)
+![Routed layout, run R6](runs/route.png)
 
-Routed layout of run R5 before its ECO (6_4_route.odb, M2 to M7 signal wires;
+Routed layout of run R6 before its ECO (6_4_route.odb, M2 to M7 signal wires;
 the M8 and M9 grid is not drawn): ring cache on the south edge, completion
 table and signal cache on the north edge, descriptor files in the south-west
 corner.
@@ -19,36 +19,38 @@ corner.
 ## Status
 
 The design is **not signed off**, and `make signoff` has not yet run to a
-verdict on a final database. The one full `signoff run` so far judged the
-routed database of run R5 before its ECO (every group, both modes, SS, TT and
-FF), through a copy of the sign-off file with `[files]` pointed at
-`6_4_route.odb` and a GDS streamed from it; it ended in SIGNOFF FAIL. Figures
-below come from that run unless a row names another source; the database was
-built by the flow of commit 37c0043, with sign-off files as at commit 2b3ba4e.
-Its record is [runs/signoff_r5_route.txt](runs/signoff_r5_route.txt), written
-by `flow/signoff_excerpts.py`, and [runs/route_r5.rst](runs/route_r5.rst).
-The ECO stage that follows it (commit 521028e) fails in detailed routing.
+verdict on a final database. Run R6 rebuilt the block from an empty build
+folder with the flow of commit 7243f7e (the stages through detailed routing are
+unchanged since) to a routed layout with no router violation. Its ECO and
+final stages did not run in the session. Two `signoff run --only` runs judged
+its routed database (rtl, slack, clocks, electrical, ir, power, drc and lvs)
+through a copy of the sign-off file with `[files]` pointed at `6_4_route.odb`
+and a GDS streamed from it; both ended in SIGNOFF FAIL. Rows naming R6 come
+from those runs ([runs/signoff_r6_route.txt](runs/signoff_r6_route.txt),
+[runs/route_r6.rst](runs/route_r6.rst)); the other rows come from the full
+sign-off run of R5's routed database (flow of commit 37c0043,
+[runs/signoff_r5_route.txt](runs/signoff_r5_route.txt)).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.111 ns | SS +23.7 ps, TT +196.6 ps, FF +231.7 ps | R5 routed, sign-off |
+| Core clock `clk`, setup | 1.111 ns | +8.1 ps worst (R5: SS +23.7 ps, TT +196.6 ps, FF +231.7 ps) | R6 routed, sign-off groups |
 | Control clock `ctrl_clk`, setup | 2.222 ns | met; worst `clk` to `ctrl_clk` transfer +339 ps at SS (DR-13) | R5 routed, sign-off |
-| Hold, `func` and `shift` | 0 | FF -19.2 ps (219 endpoints), TT -7.9 ps, SS -3.0 ps: **miss** | R5 routed, sign-off |
+| Hold, `func` and `shift` | 0 | FF -17.8 ps (284 endpoints), TT -9.3 ps, SS met: **miss**, ECO not run | R6 routed, sign-off groups |
 | Shift mode setup at 10 ns | 0 | +1,026 ps at SS | R5 routed, sign-off |
-| Slew at SS | 320 ps | 14 pins up to 349 ps: **miss** | R5 routed, sign-off |
-| Clock-pin slew at TT | 60 ps | 90.4 ps on 8 of 16,752 pins: **miss** | R5 routed, sign-off |
+| Slew at SS | 320 ps | 8 pins up to 332.5 ps: **miss**, ECO not run | R6 routed, sign-off groups |
+| Clock-pin slew at TT | 60 ps | 70.5 ps on 25 of 16,752 pins: **miss** | R6 routed, sign-off groups |
 | Clock skew, port-register spread | spread within 5% of the period (55.6 ps) | skew 89 ps, port spread 52 ps as the tool reports them; `clocks` passes its spread items | R5 routed, sign-off |
-| IR drop per rail | 3% | VDD 6.1% (42.9 mV), VSS 5.9% (41.0 mV): **miss** | R5 routed, sign-off |
-| Power, workload at 1.111 ns | none stated | 120.4 mW, of which macros 98.3 mW | R5 routed, sign-off |
-| DRC | no marker | 122 markers of V1.S.3 on 92 of 456 windows: **miss** | R5 routed, sign-off |
-| LVS, routing, antennas, grid, placement, macros | clean | pass (antenna: no rule in the kit) | R5 routed, sign-off |
+| IR drop per rail | 3% | VDD 2.51% (17.6 mV); VSS 3.36% (23.5 mV): **miss** on VSS | R6 routed, sign-off groups |
+| Power, workload at 1.111 ns | none stated | 120.1 mW | R6 routed, sign-off groups |
+| DRC | no marker | 116 markers of V1.S.3 on 92 of 456 windows: **miss** | R6 routed, sign-off groups |
+| LVS, routing, antennas, grid, placement, macros | clean | LVS pass (R6); the others pass on R5 (antenna: no rule in the kit) | R6 and R5 routed, sign-off |
 | Gate-level simulation | 11 runs, both netlists | 22 of 22 | R5 routed, sign-off |
-| Equivalence to synthesis; RTL match | proved | equiv passes; rtl fails (2,204 registers unmatched by name): **miss** | R5 routed, sign-off |
-| Routing overflow; router violations | 0 | 0; 0 after 7 passes | R5 |
+| Equivalence to synthesis; RTL match | proved | rtl passes, 6 of 6 items (R6); equiv passes (R5) | R6 and R5 routed, sign-off |
+| Routing overflow; router violations | 0 | 0; 0 after the last pass | R6 |
 | Throughput, all queues | <= 2.0 cycles per packet | 2.00 | bench `+test=workload` |
 | Throughput, four and eight queues | <= 2.0 | 2.02 to 2.03 and 2.01 to 2.02 | `make perf`, listed miss |
 | Release path, ack to decrement | <= 6 cycles | 3 | bench `+test=workload` |
-| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized, 86,426 placed logic cells; 6,702 hold buffers | R5 |
+| Instances | planned 48,000, ceiling 96,000 | 77,299 synthesized; 5,141 hold buffers | R6 |
 | Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list and 0.19% SLVT through placement | `make check-cells`, R5 |
 | Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1 | R5 |
 | Utilization | 53% at start | 58.6% routed | R5 routed, sign-off |
@@ -68,29 +70,31 @@ placed and global-routed databases; the GDS of the routed database was
 streamed by the same script for the sign-off run.
 
 Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
-- The ECO stage (`make eco`) does not finish, so `make final` and `make
-  signoff` stop there. Its repair and legalisation work (24 slew and 492 hold
-  buffers, 464 cells legalised), but its detailed routing reroutes every net
-  over the wires kept in the database and stops on 15,818 broken nets
-  ([runs/route_r5.rst](runs/route_r5.rst), section 5). Two earlier runs were
-  killed when memory ran out beside a sign-off run (detailed routing needs up
-  to 38 GB of the machine's 47).
-- Hold and slew misses of the routed database, which the ECO is meant to mend.
-- Clock-pin slew at TT on 8 pins; the flow judges the trees at SS and FF only.
-- IR drop of about 6% per rail: the specification's estimate counted the
-  macros' 30 mW of the locked limits, while the power analysis gives 120 mW, 98
-  of it in macros. The grid above M7, or the feed, needs to be stronger.
-- DRC rule V1.S.3 at the M1-to-M5 via stacks under the M5 straps, next to
-  signal vias; the router does not know the rule. The stock grid, with M2
-  rails, shows none.
-- The rtl check cannot match 2,204 of the netlist's registers to the RTL by
-  name, so its random runs start from different states; register names at
-  synthesis are to follow the RTL.
+- The ECO stage has not run on R6, so `make final` and `make signoff` have not
+  reached a final database. It now destroys every signal wire and routes the
+  block again from the kept global routes (about 70 minutes), since with kept
+  wires R5's ECO stopped on 15,818 broken nets
+  ([runs/route_r5.rst](runs/route_r5.rst), section 5). It also repairs hold
+  at TT and upsizes slow clock gates, and none of that has run yet.
+- Hold misses of 17.8 ps at FF and 9.3 ps at TT and 8 slew pins on the routed
+  database, which the ECO is meant to mend.
+- Clock-pin slew at TT on 25 pins, up to 70.5 ps; the trees are built at SS
+  and FF only.
+- IR drop on VSS of 3.36% at the intake's register files in the south-west
+  corner, 42 um from the nearest VSS bump; VDD passes at 2.51%.
+- DRC rule V1.S.3 at the M1-to-M5 via stacks beside signal vias (116 markers
+  on the windows drawn). The router does not know the rule, and a V1 keep-out
+  ring around the stacks stopped detailed routing from converging
+  ([runs/route_r6.rst](runs/route_r6.rst), section 2).
 - The four- and eight-queue rates miss 2.0 cycles per packet
   ([runs/throughput.rst](runs/throughput.rst)).
-- Five mutants of the all-modules draw survive (see the pending list).
-- Macro clock leads range from -44 to +43 ps, not the 40 ps aimed at, and the
-  hold buffers (6,702 before the ECO) exceed the 5,000 budgeted.
+- Five mutants of the all-modules draw survive. The check notes that it could
+  not try them for differences no output uses at this size, so the row is the
+  tool's; `make mutant-cones` shows two of them unobservable, and three rest
+  on reading the RTL.
+- Macro clock leads range from -41.7 to +43.0 ps after the tree (R6), not the 40 ps
+  aimed at. The hold buffers before the ECO are 5,141 against 5,000
+  budgeted.
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
 
 Weaknesses found and not yet resolved:
@@ -118,8 +122,11 @@ Weaknesses found and not yet resolved:
   ([runs/route_r5.rst](runs/route_r5.rst), section 2). Only the sign-off
   command's gatesim and equiv checks see such a fault, so a flow change is
   judged by them before detailed routing.
-- Hold in the flow is repaired at SS and FF with both loaded; TT is judged only
-  at sign-off, where the routed database missed hold by 7.9 ps.
+- Before the ECO, hold in the flow is repaired at SS and FF with both loaded;
+  TT is judged only by the ECO and at sign-off.
+- Register names follow the RTL only through a rename after synthesis, which
+  derives each array's widening factor from the flop names; it stops on any
+  flop it cannot place.
 
 RTL freeze is declared at commit f08f01b: the RTL, the outline and the east
 pin order ([flow/east_pin_order.txt](flow/east_pin_order.txt)) are frozen, and
@@ -137,7 +144,7 @@ OpenROAD, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform under
 
 The test command is `make ci`, which `.ci/run` calls. It runs the function
 checks of `signoff` (lock, design, bench, mutants, coverage, goals), the wrap bench at 16
-and 24 queues, the approved-cell check and its failing cases, the flow through
+and 24 queues, the mutant cone check, the approved-cell check and its failing cases, the flow through
 placement, the floorplan and scan check and its failing cases, and
 `signoff run --early` on the placed database.
 
@@ -145,6 +152,7 @@ placement, the floorplan and scan check and its failing cases, and
 |---|---|
 | `make test` | `signoff run --only lock,design,bench,mutants,coverage,goals` |
 | `make wrap` | counter-wrap bench at 16 and 24 queues |
+| `make mutant-cones` | structural check of two surviving mutants, and its failing case |
 | `make perf` | four- and eight-queue rate (listed miss) |
 | `make model` | both Murphi models (outside CI) |
 | `make synth floorplan pdn scan place` | flow stages, one checkpoint each under `build/flow/` |
