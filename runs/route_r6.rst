@@ -1,12 +1,13 @@
-==========================================
-Full run with ECO and sign-off, R6
-==========================================
+=============================================================
+Detailed routing and sign-off groups on the routed layout, R6
+=============================================================
 
 1  Run
 ======
 
-R6 rebuilt the flow from an empty build folder at commit 3507b09, at 8 threads
-(detailed routing and the ECO at 14), with the RTL frozen at f08f01b. It
+R6 rebuilt the flow from an empty build folder, ending with the stages of
+commit 7243f7e, at 8 threads (detailed routing at 14), with the RTL frozen
+at f08f01b. It
 carries the fixes of the misses of R5 listed below; each was found by reading
 R5's sign-off report, its paths and its layout, or by a probe of this run's
 global routes.
