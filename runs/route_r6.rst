@@ -48,7 +48,7 @@ global routes.
        straps every 5.4 um per net
 
 2  V1 keep-out withdrawn
-=======================
+========================
 
 The first detailed routing of R6 ran with the V1 keep-out of the grid stage:
 an obstruction ring on V1, 18 to 48 nm off every one of the 19,507 M1-to-M5
@@ -72,7 +72,7 @@ and the V1.S.3 markers stay open. A keep-out confined to the diagonal zones
 off the stack ends is not yet tried.
 
 3  Clock gate and hold at global routing
-=======================================
+========================================
 
 On the first global routes of R6, hold was repaired to +5.0 ps, and then
 read -70.8 ps at SS once detailed placement and the incremental router had
