@@ -65,6 +65,11 @@ proc report_slack {file label} {
 set report $report_dir/eco_timing.txt
 file delete -force $report
 extract_routed $flow_dir/6_4_route.spef
+
+# Port budgets as strict as sign-off's one-corner sessions read them; every
+# slack below is judged against the moved budgets
+source [file dirname [info script]]/port_reference.tcl
+align_port_references $report_dir/eco_session.sdc $report
 report_slack $report "routed, extracted"
 
 set setup_wns [slack_ps worst max]
@@ -117,8 +122,26 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock nets whose register clock pins are slow at their far end. Sign-off
+# holds register clock pins to 60 ps at TT; on the R6 routed database 25 pins
+# missed it, up to 70.5 ps, all at the ends of two 24-sink leaf nets whose
+# drivers' own output slew was under 40 ps: the wire, not the driver, is slow
+# (runs/route_r6.rst, section 6). SS slew read 1.07 times TT there, so a net
+# with a register clock pin over 58 ps at SS is split: the sinks over 45 ps
+# move to a second buffer of the driver's kind at their centroid.
+set clock_slew_limit_ps 58
+set clock_split_from_ps 45
+set slow_clock_nets [dict create]
+foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $clock_slew_limit_ps} {
+        set net [get_nets -of_objects $pin]
+        dict set slow_clock_nets [get_full_name $net] 1
+    }
+}
+
 set edited 0
-if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical > 0 || [llength $slow_gates]} {
+if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical > 0 || [llength $slow_gates]
+    || [dict size $slow_clock_nets]} {
     set before [net_signatures $block]
     set insts_before [llength [$block getInsts]]
     set masters_before [dict create]
@@ -140,6 +163,46 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
 
     remove_fillers
     global_route -start_incremental
+
+    set handle [open $report a]
+    foreach name [dict keys $slow_clock_nets] {
+        set net [get_nets $name]
+        set driver [get_pins -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            error "eco.tcl: clock net $name has [llength $driver] drivers"
+        }
+        set master [get_property [get_cells -of_objects $driver] ref_name]
+        set sinks [llength [get_pins -of_objects $net -filter "direction == input"]]
+        set far {}
+        set sum_x 0.0
+        set sum_y 0.0
+        set worst 0.0
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set slew [get_property $load slew_max]
+            if {$slew <= $clock_split_from_ps} {
+                continue
+            }
+            lappend far $load
+            set worst [expr {max($worst, $slew)}]
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+            lassign [$inst getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [llength $far]
+        if {$count < 2} {
+            error "eco.tcl: clock net $name has $count sinks over $clock_split_from_ps ps to split off"
+        }
+        set units [$block getDbUnitsPerMicron]
+        set x [expr {$sum_x / $count / $units}]
+        set y [expr {$sum_y / $count / $units}]
+        # Named here: without a base name the command crashed in makeNewInstName
+        insert_buffer -buffer_cell $master -net $net -load_pins $far -location [list $x $y] \
+            -buffer_name eco_clock_split -net_name eco_clock_split_net
+        puts $handle [format "%-28s %s: %d of %d sinks, worst %.1f ps at SS, to a new %s at (%.1f, %.1f) um" \
+            "clock net split" $name $count $sinks $worst $master $x $y]
+    }
+    close $handle
 
     # Slew and capacitance first, 10% inside the limits, as sign-off reads
     # them on its own extraction

@@ -96,7 +96,7 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_3_grt.odb FORCE
 	    $(FLOW_DIR)/6_3_grt.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_4_route.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl $(FLOW_LATE) $(SDC_FILES) \
+	@$(STAMP) $@ flow/eco.tcl flow/port_reference.tcl $(FLOW_LATE) $(SDC_FILES) \
 	    $(FLOW_DIR)/6_4_route.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_5_eco.odb FORCE
