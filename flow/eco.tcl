@@ -133,6 +133,13 @@ set clock_slew_limit_ps 58
 set clock_split_from_ps 45
 set slow_clock_nets [dict create]
 foreach pin [all_registers -clock_pins] {
+    # Registers only, as sign-off counts them: a buffer added ahead of the
+    # signal-cache macros' clock taps in the first ECO of R6 delayed them past
+    # what hold repair had seen once the buffers were legalised, and hold at
+    # their inputs read -36.3 ps after routing (runs/route_r6.rst, section 7)
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        continue
+    }
     if {[get_property $pin slew_max] > $clock_slew_limit_ps} {
         set net [get_nets -of_objects $pin]
         dict set slow_clock_nets [get_full_name $net] 1
@@ -178,6 +185,9 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
         set sum_y 0.0
         set worst 0.0
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            if {[[[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster] isBlock]} {
+                continue
+            }
             set slew [get_property $load slew_max]
             if {$slew <= $clock_split_from_ps} {
                 continue

@@ -116,7 +116,7 @@ Weaknesses found and not yet resolved:
   at RTL, in the extra bench run `+test=scan_window`: on the scanned netlist
   `scan_en` shifts every chain, so the run's functional checks cannot apply
   there, and no gate-level run checks the macro enables under `scan_en`.
-- CI takes about 45 minutes, above the 20-minute aim.
+- CI took 1,723 s (about 29 minutes) on its last run, above the 20-minute aim.
 - The project's scan shift simulation and four-state run compare no function:
   both passed on a netlist whose function the scan restitch had broken
   ([runs/route_r5.rst](runs/route_r5.rst), section 2). Only the sign-off
