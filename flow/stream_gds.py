@@ -41,6 +41,7 @@ def read_def(path, lef_vias):
     via_names = set(lef_vias)
     section = None
     previous = []
+    previous_flags = []
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -52,6 +53,7 @@ def read_def(path, lef_vias):
             if words[0] in ("VIAS", "COMPONENTS", "PINS", "SPECIALNETS", "NETS") and words[-1] == ";":
                 section = words[0]
                 previous = []
+                previous_flags = []
                 continue
             if section == "VIAS" and words[0] == "-":
                 via_names.add(words[1])
@@ -62,23 +64,31 @@ def read_def(path, lef_vias):
                 pins.add(words[1])
             elif section in ("NETS", "SPECIALNETS"):
                 # A via follows a point, as in '( x y ) VIA12', '( x y ) MASK 1 VIA12'
-                # or '( x y ) VIA12 DO 2 BY 1 STEP ...'
+                # or '( x y ) VIA12 DO 2 BY 1 STEP ...', or another via at the
+                # same point, as in '( x y ) VIA23 VIA12' (a stack that the
+                # router ends on, written so by OpenDB)
                 tokens = previous + words
+                flags = previous_flags + [False] * len(words)
                 for index in range(len(previous), len(tokens)):
                     after_point = index >= 1 and tokens[index - 1] == ")"
                     after_mask = index >= 3 and tokens[index - 2] == "MASK" and tokens[index - 3] == ")"
-                    if not after_point and not after_mask:
+                    after_via = index >= 1 and flags[index - 1]
+                    if not after_point and not after_mask and not after_via:
                         continue
                     name = tokens[index]
                     if name in ROUTE_WORDS or name.startswith("("):
                         continue
                     if name not in via_names:
+                        if after_via and not after_point and not after_mask:
+                            continue
                         fail(f"{path} places via {name}, which no LEF given and no DEF VIAS entry defines")
+                    flags[index] = True
                     count = 1
                     if index + 4 < len(tokens) and tokens[index + 1] == "DO" and tokens[index + 3] == "BY":
                         count = int(tokens[index + 2]) * int(tokens[index + 4])
                     vias[name] += count
                 previous = tokens[-3:]
+                previous_flags = flags[-3:]
     return components, masters, pins, vias
 
 
