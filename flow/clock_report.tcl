@@ -125,18 +125,18 @@ foreach {interface patterns} $interfaces {
     set outputs [get_ports -quiet -filter "direction == output" $patterns]
     set clock_pins {}
     if {[llength $inputs]} {
-        foreach pin [all_fanout -from $inputs -endpoints_only -flat] {
+        foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
             if {[get_property $pin is_port]} {
                 continue
             }
-            set inst [get_property $pin instance]
+            set inst [get_cells -of_objects $pin]
             foreach clock_pin [get_pins -quiet -of_objects $inst -filter "is_clock == 1"] {
                 lappend clock_pins $clock_pin
             }
         }
     }
     if {[llength $outputs]} {
-        foreach pin [all_fanin -to $outputs -startpoints_only -flat] {
+        foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
             if {![get_property $pin is_port] && [get_property $pin is_clock]} {
                 lappend clock_pins $pin
             }

@@ -279,6 +279,11 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     if {![design_is_routed]} {
         error "eco.tcl: nets are left unrouted"
     }
+    # Written before the extraction below: extract_parasitics re-encodes the
+    # wires and drops the router's patches. The final database of R6, written
+    # after it, lost them, and sign-off read 19,137 M2 minimum-area and 28,656
+    # V1 enclosure misses (runs/route_r6.rst, section 8)
+    write_db $flow_dir/6_5_eco.odb
 
     set handle [open $report a]
     puts $handle [format "%-28s %d instances added, %d nets with changed pins, every signal net rerouted" "edits" \
@@ -291,6 +296,9 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     set handle [open $report a]
     puts $handle "no miss above the margins: the routed database passes unchanged"
     close $handle
+    # The routed database itself, since this session's extraction has
+    # re-encoded its wires
+    file copy -force $flow_dir/6_4_route.odb $flow_dir/6_5_eco.odb
 }
 
 # ============================================================================
@@ -304,4 +312,3 @@ tee -file $report_dir/eco_worst.txt -append -quiet {
     report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 1
 }
 tee -file $report_dir/eco_area.txt -quiet {report_design_area}
-write_db $flow_dir/6_5_eco.odb
