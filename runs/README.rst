@@ -11,8 +11,9 @@ stage, macros excluded, as the stage's design-area report gives it (which
 counts fill once placed). R5's figures are sign-off's, on parasitics
 extracted from the routed wires, and its DRC count is of the windows that the
 deck ran on (92 of 456); its cell area is sign-off's, without fill. R6's
-figures are those of its sign-off groups on the routed database, and its area
-is the routing stage's design-area report, with fill.
+first row gives its sign-off groups on the routed database, with the routing
+stage's design-area report (fill included); its second row gives make
+signoff on the final database after the ECO, with sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -94,4 +95,14 @@ is the routing stage's design-area report, with fill.
      - 116 (V1.S.3)
      - 23,490
      - route_r6.rst
-
+   * - R6
+     - 1626093
+     - 12
+     - ECO and final database, make signoff (SIGNOFF FAIL)
+     - -8.3
+     - -8.3
+     - -10.3
+     - 0
+     - 123 (V1.S.3), and patches lost after the ECO's extraction
+     - 13,180
+     - route_r6.rst, signoff_r6_final.txt

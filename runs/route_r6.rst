@@ -1,6 +1,6 @@
-=============================================================
-Detailed routing and sign-off groups on the routed layout, R6
-=============================================================
+=======================================================
+Detailed routing, ECO and make signoff, R6
+=======================================================
 
 1  Run
 ======
@@ -205,3 +205,208 @@ the ring-cache macros, which the ECO is built to repair on extracted wires. Not
 run on R6: the function groups (unchanged RTL and bench), gatesim, equiv, the
 structure, placement, macro, grid and routing groups, and the project's own
 checks on a final database.
+
+7  ECO
+======
+
+The ECO stage (``flow/eco.tcl``, commit 1626093) ran on R6's routed database
+in one session with SS, TT and FF loaded and parasitics extracted from the
+routed wires (OpenRCX, the platform's rules). It was started five times: the
+first start was stopped, two stopped on script errors, the fourth ran to the
+end and was set aside, and the fifth made the final database.
+
+Port budgets. The first start repaired hold to its 5 ps margin against
+-2.9 ps, where sign-off had read -17.8 ps at FF on the same database; it was
+stopped in its second routing pass (its first had 30,964 violations, against
+the routing stage's 31,431), once the cause below was found. A probe
+on the same database and extraction read the worst sign-off path,
+``mf_fill_data[21]`` to ``u_intake.fill_data_in[21]_reg/D``, at -0.5 ps at
+FF. The SDC measures each port budget from the register nearest the mean
+clock arrival. With three corners loaded that is the register nearest the
+mean at all of them, while sign-off, one corner to a session, takes the one
+nearest that corner's mean. The session's register arrived 20.7 to 24.8 ps
+later than sign-off's for ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Sign-off's register
+     - Session's register later by
+   * - clk, SS
+     - ``u_completion.ri[11][24]_reg``
+     - 24.8 ps
+   * - clk, FF
+     - ``u_completion.bank_signal[1][27]_reg``
+     - 20.7 ps
+   * - clk, TT
+     - ``u_picker.head_slot_reg[0][3]_reg``
+     - 21.7 ps
+   * - ctrl_clk, SS, FF, TT
+     - ``axi_rdata[27]_reg``, ``u_ctrl_reset_sync.pin_synced_n_reg``,
+       ``axi_rdata[18]_reg``
+     - -2.9, -4.1, -4.4 ps
+
+The three sign-off registers are the ones named in the constraints that the
+sign-off runs of section 6 wrote, corner by corner. ``flow/port_reference.tcl``
+now finds them in the ECO session and moves its budgets by the largest
+difference, in the direction that makes each check at least as strict as
+sign-off's: for ``clk``, input minimum and output maximum by 24.8 ps; for
+``ctrl_clk``, input maximum and output minimum by 4.4 ps. The same path then
+read -25.3 ps at FF, and the stage's hold repair started from -25.3 ps (TNS
+-4,297.9 ps) instead of -2.9 ps. It stops on a line of the session's SDC that
+it cannot read; its first version did so on ``ctrl_rst_n``, whose input delay
+has no reference register and is now left as it is. Only the ECO session
+does this: the stages before it still repair against the session's own
+register.
+
+Clock-pin slew. The 25 register clock pins over 60 ps at TT (section 6) sit
+at the far ends of two 24-sink leaf nets whose drivers' own output slew was
+under 40 ps: the wire is slow, not the driver. The ECO now splits every net
+with a register clock pin over 58 ps at SS: the sinks over 45 ps go to a
+second buffer of the driver's kind at their centroid. Its first version also
+split the eight signal-cache macro clock taps (2 sinks each, 67 to 68 ps at
+SS, pins that sign-off leaves out of its count). Those buffers were
+legalised away from the place that hold repair had timed, and after routing
+hold at the macros' inputs read -36.3 ps at FF on 299 of the 300 worst
+endpoints, and their clock pins up to 159.6 ps of slew. That run's routing
+converged (31,775, 4,154, 2,663, 104 and 0 violations, 68.5 minutes), and
+its database was kept only as a probe. Macro clock pins are now skipped;
+three register nets were split:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Sinks moved
+     - Worst at SS before
+     - New buffer
+   * - ``clknet_3_0_0__073062_`` (``u_completion.fifo_data[3]``)
+     - 20 of 24
+     - 74.7 ps
+     - BUFx12 at (127.7, 29.7) um
+   * - ``clknet_leaf_8__073075_`` (``u_tracker.handle_addr[25..29]``)
+     - 21 of 24
+     - 75.4 ps
+     - BUFx12 at (199.2, 15.8) um
+   * - ``clknet_3_0__leaf__073063_`` (``u_completion.fifo_data[2]``)
+     - 16 of 24
+     - 59.6 ps
+     - BUFx16f at (130.5, 28.6) um
+
+Two starts stopped before repair: a lookup of the sinks by name found no
+instance for escaped names, and ``insert_buffer`` without a base name crashed
+in ``makeNewInstName``. Both are fixed in the script.
+
+Clock gate. ``_133688_`` (ICGx1, 170.9 ps of output slew at SS on the routed
+wires) became an ICGx3 through ``replace_cell``, with no EST-0104.
+
+Repair. After the swap and the splits: 5 slew buffers, no setup miss, and hold
+on 588 endpoints mended by 1,025 hold buffers to +5.0 ps on the session's
+view. The repair times new and changed nets without parasitics (EST-0027:
+wire-load models, which the platform leaves empty), so it does not see the
+wires of the split buffers and the hold buffers.
+
+Routing. Every signal wire was destroyed and the block routed again from the
+kept global routes: 31,520, 3,886, 2,503, 85, 12, 11 and 11 violations after
+its passes and 0 at the end, in 74.3 minutes on 14 threads (peak 36.4 GB).
+Wire: 857 mm, 1,086,021 vias. check_antennas found no violation. The stage's
+own reading on the new extraction, with the moved budgets::
+
+    routed, extracted      setup WNS   8.1 ps  TNS     0.0 ps  hold WNS -25.3 ps  TNS -4297.9 ps
+    after ECO, extracted   setup WNS  -8.3 ps  TNS    -8.3 ps  hold WNS -10.3 ps  TNS   -19.9 ps
+
+The hold misses left are all on the split nets' registers
+(``u_completion.fifo_data[3][44]_reg`` -10.3 ps, ``fifo_data[3][52]`` -4.2,
+``fifo_data[2][47]`` -2.6, ``u_tracker.handle_addr[26][19]`` -2.0,
+``fifo_data[3][45]`` -0.8), where the repair had no wires for the split nets
+to time. The setup miss is ``side_write_slot[1]_reg`` to
+``u_ring_cache.side_code[573]_reg`` (+8.1 ps before), on the new routes. The
+"edits" line of the report counts instances net of the fill that the new
+cells displaced (794), not the 1,033 cells added.
+
+8  make signoff on the final database
+=====================================
+
+``make signoff`` ran on the final database of the fifth ECO start: the views
+(DEF, GDS, LEF, Liberty for SS, TT and FF one corner to a session, netlist,
+SPEF, SDC by mode), the project's own checks, and ``signoff run
+signoff/ember_cp.toml -j 8 --record`` with every group, both modes and the
+SS, TT and FF corners. The verdict is SIGNOFF FAIL: 20 groups passed; failed
+routing, drc, lvs, slack, clocks, electrical and record; open mutants and ir.
+Its console lines are in signoff_r6_final.txt, and its figures in
+signoff.csv.
+
+The GDS stream stopped once on the project's own count of vias: the final
+DEF writes a via stacked on another at one point as ``( x y ) VIA23 VIA12``,
+which the count did not read (217,066 VIA12 counted against 267,291 in the
+GDS). With the fix (commit dd00021) it reads 267,291, and make signoff was
+started again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed database, before the ECO
+     - Final database
+   * - setup, worst
+     - +8.1 ps
+     - SS -8.3 ps, 1 endpoint (``side_write_slot[1]_reg`` to
+       ``u_ring_cache.side_code[573]_reg/D``)
+   * - hold, FF
+     - -17.8 ps, 284 endpoints
+     - -10.3 ps, 5 endpoints
+   * - hold, TT and SS
+     - -9.3 ps (54 endpoints) and met
+     - -6.0 ps (1 endpoint) and met
+   * - slew at SS
+     - 8 pins, worst 0.3325 ns
+     - pass
+   * - clock-pin slew at TT
+     - 70.5 ps on 25 pins
+     - pass
+   * - IR drop, VSS
+     - 3.36%
+     - 3.36% (23.5 mV)
+   * - DRC, V1.S.3 on 92 windows
+     - 116
+     - 123, with six further rules and 18 shapes missing from the GDS
+   * - LVS
+     - pass
+     - fail on the same 18 shapes
+   * - routing
+     - not run
+     - fail: 19,137 M2 minimum-area, 11,019 M3 corner-spacing and others
+   * - power
+     - 120.1 mW
+     - 120.3 mW
+   * - rtl, equiv, gatesim (22 runs), bench, coverage
+     - rtl pass; the others not run
+     - pass
+
+All the hold misses are on registers of the split clock nets
+(``u_completion.fifo_data[3][42]`` to ``fifo_data[3][44]/SI`` is the worst,
+in func and shift): the split moved the far sinks' clock later by a buffer,
+and the repair that followed timed the new nets without wires (section 7).
+The setup miss is one path on the ECO's new routes.
+
+The routing, drc and lvs failures have one cause, which the routing check
+names in a note: ``extract_parasitics`` re-encodes the wires and drops the
+router's patches, and the ECO wrote its database after its last extraction.
+A probe on the routed database confirmed it: ``write_def`` gave 168,568
+``RECT`` patches before ``extract_parasitics`` and 13 after, and the stacked
+via form appeared only after it. The ECO now writes its database right after
+detailed routing (commit 8d6243e); that has not been rerun. The other
+groups do not depend on the patches, and their results stand for the
+database as routed.
+
+Own checks: check-cells and check-cells-final passed at all 11 checkpoints
+(SLVT 0.49% of the final cells), check-floorplan passed, and the scan shift
+through all 16 chains and the four-state run passed on the final netlist.
+``make clock-report`` stopped on commands that this OpenROAD lacks; once
+fixed (commit 8d6243e) it ran on the same database with parasitics
+estimated from placement and failed: macro clock leads -41.1 to +60.9 ps at
+SS against 25 to 55 ps, and the registers behind the north, west and south
+ports up to 109.0 ps early against the mean of all registers. Sign-off's own
+port-skew items, which take the port registers' mean on extracted wires,
+pass.

@@ -9,92 +9,99 @@ dispatcher and retires packets in order per queue. It is one flat ASAP7 block
 with 18 SRAM macros, a 900 MHz core clock and a 450 MHz register clock, built
 from the yield-approved cell list. The built size is 12 hardware queues.
 
-![Routed layout, run R6](runs/route.png)
+![Final layout, run R6](runs/route.png)
 
-Routed layout of run R6 before its ECO (6_4_route.odb, M2 to M7 signal wires;
+Final layout of run R6 after its ECO (6_final.odb, M2 to M7 signal wires;
 the M8 and M9 grid is not drawn): ring cache on the south edge, completion
 table and signal cache on the north edge, descriptor files in the south-west
 corner.
 
 ## Status
 
-The design is **not signed off**, and `make signoff` has not yet run to a
-verdict on a final database. Run R6 rebuilt the block from an empty build
-folder with the flow of commit 7243f7e (the stages through detailed routing are
-unchanged since) to a routed layout with no router violation. Its ECO and
-final stages did not run in the session. Two `signoff run --only` runs judged
-its routed database (rtl, slack, clocks, electrical, ir, power, drc and lvs)
-through a copy of the sign-off file with `[files]` pointed at `6_4_route.odb`
-and a GDS streamed from it; both ended in SIGNOFF FAIL. Rows naming R6 come
-from those runs ([runs/signoff_r6_route.txt](runs/signoff_r6_route.txt),
-[runs/route_r6.rst](runs/route_r6.rst)); the other rows come from the full
-sign-off run of R5's routed database (flow of commit 37c0043,
-[runs/signoff_r5_route.txt](runs/signoff_r5_route.txt)).
+The design is **not signed off**. `make signoff` ran to a verdict on the
+final database of run R6: **SIGNOFF FAIL**, with 20 groups passed; routing,
+drc, lvs, slack, clocks, electrical and record failed; mutants and ir open.
+R6 was built from an empty build folder with the stages through detailed
+routing of commit 7243f7e, and its ECO, final stage, views and sign-off with
+the scripts of commit 1626093 (GDS stream check of commit dd00021). Every
+figure below comes from that `make signoff` run
+([runs/signoff_r6_final.txt](runs/signoff_r6_final.txt),
+[runs/signoff.csv](runs/signoff.csv),
+[runs/route_r6.rst](runs/route_r6.rst), sections 7 and 8) unless its row
+names another run.
+
+The routing, drc and lvs failures, and the clocks, electrical and record
+failures, are not misses of the design as routed. The ECO wrote its database
+after its last parasitic extraction, which re-encodes the wires and drops the
+router's patches; the ECO now writes it before (commit 8d6243e), not yet
+rerun. The clocks, electrical and record groups failed only because pending
+rows for clock-pin slew, slew and the record had nothing left to fail under;
+those rows are removed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.111 ns | +8.1 ps worst (R5: SS +23.7 ps, TT +196.6 ps, FF +231.7 ps) | R6 routed, sign-off groups |
-| Control clock `ctrl_clk`, setup | 2.222 ns | met; worst `clk` to `ctrl_clk` transfer +339 ps at SS (DR-13) | R5 routed, sign-off |
-| Hold, `func` and `shift` | 0 | FF -17.8 ps (284 endpoints), TT -9.3 ps, SS met: **miss**, ECO not run | R6 routed, sign-off groups |
-| Shift mode setup at 10 ns | 0 | +1,026 ps at SS | R5 routed, sign-off |
-| Slew at SS | 320 ps | 8 pins up to 332.5 ps: **miss**, ECO not run | R6 routed, sign-off groups |
-| Clock-pin slew at TT | 60 ps | 70.5 ps on 25 of 16,752 pins: **miss** | R6 routed, sign-off groups |
-| Clock skew, port-register spread | spread within 5% of the period (55.6 ps) | skew 89 ps, port spread 52 ps as the tool reports them; `clocks` passes its spread items | R5 routed, sign-off |
-| IR drop per rail | 3% | VDD 2.51% (17.6 mV); VSS 3.36% (23.5 mV): **miss** on VSS | R6 routed, sign-off groups |
-| Power, workload at 1.111 ns | none stated | 120.1 mW | R6 routed, sign-off groups |
-| DRC | no marker | 116 markers of V1.S.3 on 92 of 456 windows: **miss** | R6 routed, sign-off groups |
-| LVS, routing, antennas, grid, placement, macros | clean | LVS pass (R6); the others pass on R5 (antenna: no rule in the kit) | R6 and R5 routed, sign-off |
-| Gate-level simulation | 11 runs, both netlists | 22 of 22 | R5 routed, sign-off |
-| Equivalence to synthesis; RTL match | proved | rtl passes, 6 of 6 items (R6); equiv passes (R5) | R6 and R5 routed, sign-off |
+| Core clock `clk`, setup | 1.111 ns | SS -8.3 ps on 1 endpoint: **miss** (TT and FF met) | R6 final, sign-off |
+| Control clock `ctrl_clk`, setup | 2.222 ns | met | R6 final, sign-off |
+| Hold, `func` and `shift` | 0 | FF -10.3 ps on 5 endpoints, TT -6.0 ps on 1, SS met: **miss** | R6 final, sign-off |
+| Slew at SS | 320 ps | pass | R6 final, sign-off |
+| Clock-pin slew at TT | 60 ps | pass | R6 final, sign-off |
+| Port-register spread | 5% of the period (55.6 ps) | sign-off's port skew passes (clk 26.5 ps at SS); the project's report reads up to 109.0 ps against the mean of all registers: **miss** | R6 final, sign-off; `make clock-report` |
+| Macro clock lead | 25 to 55 ps | -41.1 to +60.9 ps at SS: **miss** | R6 final, `make clock-report` |
+| IR drop per rail | 3% | VDD passes; VSS 3.36% (23.5 mV): **miss** | R6 final, sign-off |
+| Power, workload at 1.111 ns | none stated | 120.3 mW | R6 final, sign-off |
+| DRC | no marker | V1.S.3 123 markers on 92 of 456 windows: **miss**; six more rules and 18 missing shapes from the dropped patches: **miss** | R6 final, sign-off |
+| LVS | clean | 18 M2 shapes of the database missing from the GDS (dropped patches): **miss**; passed on the routed database before the ECO | R6 final and R6 routed, sign-off |
+| Routing rules | clean | 19,137 M2 minimum-area, 11,019 M3 corner-spacing and others (dropped patches): **miss**; the router ended with 0 violations | R6 final, sign-off |
+| Grid, placement, macros, parasitics, corners | clean | pass | R6 final, sign-off |
+| Gate-level simulation | 11 runs, both netlists | 22 of 22 | R6 final, sign-off |
+| Equivalence to synthesis; RTL match | proved | equiv 6 of 6, rtl 6 of 6 | R6 final, sign-off |
+| Scan shift and four-state run | every chain; no unknown control output | 16 chains pass; 14 outputs known | R6 final, own checks |
 | Routing overflow; router violations | 0 | 0; 0 after the last pass | R6 |
-| Throughput, all queues | <= 2.0 cycles per packet | 2.00 | bench `+test=workload` |
+| Throughput, all queues | <= 2.0 cycles per packet | 2.00 | R6 final, sign-off (bench) |
 | Throughput, four and eight queues | <= 2.0 | 2.02 to 2.03 and 2.01 to 2.02 | `make perf`, listed miss |
-| Release path, ack to decrement | <= 6 cycles | 3 | bench `+test=workload` |
-| Instances | planned 48,000, ceiling 96,000 | 77,299 synthesized; 5,141 hold buffers | R6 |
-| Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list and 0.19% SLVT through placement | `make check-cells`, R5 |
-| Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1 | R5 |
-| Utilization | 53% at start | 58.6% routed | R5 routed, sign-off |
-| Scan | 16 chains, longest <= 10% over mean | 16 chains, longest 1,105 | R4 scan report; shift simulation not rerun on R5 |
-| Coverage | 90% lines and branches | 100% and 100% | R5 routed, sign-off |
-| Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20 | listed miss |
+| Release path, ack to decrement | <= 6 cycles | 3 | R6 final, sign-off (bench) |
+| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized; 6,166 hold buffers (5,141 before the ECO, 1,025 in it) | R6 |
+| Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list at every checkpoint; 0.49% SLVT | R6 final, `make check-cells-final` |
+| Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1 | R6 final, `make check-floorplan` |
+| Utilization | 53% at start | 52.4% from synthesis, 58.5% final | R6, `make check-floorplan`, `make clock-report` |
+| Scan | 16 chains, longest <= 10% over mean | 16 chains, longest 1,105, mean 1,047 | R6 final, `make check-floorplan` |
+| Coverage | 90% lines and branches | 100% and 100% | R6 final, sign-off |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20 | listed miss ('tool:') |
 
 Closed: the specification and review table, both Murphi models, the RTL at
 full size, the bench and reference model with full line and branch coverage,
 the approved-list check, constraints for `func` and `shift`, and the flow to a
-routed and filled layout: clock trees with branch and macro taps and
-a balanced `ctrl_clk` ([runs/cts_r4.rst](runs/cts_r4.rst)), scan chains
-restitched along the tree, setup and hold repair at SS and FF, global routing
-with no overflow, fill and decap, and detailed routing with no violation. The
-hand-off views (`make views`) are written as stages but have run only on
-placed and global-routed databases; the GDS of the routed database was
-streamed by the same script for the sign-off run.
+routed, filled and streamed layout with every hand-off view: clock trees with
+branch and macro taps and a balanced `ctrl_clk`
+([runs/cts_r4.rst](runs/cts_r4.rst)), scan chains restitched along the tree,
+setup and hold repair at SS and FF, global routing with no overflow, fill and
+decap, detailed routing with no violation, an ECO on extracted parasitics at
+SS, TT and FF with sign-off's port references, and `make signoff` to a
+verdict.
 
 Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
-- The ECO stage has not run on R6, so `make final` and `make signoff` have not
-  reached a final database. It now destroys every signal wire and routes the
-  block again from the kept global routes (about 70 minutes), since with kept
-  wires R5's ECO stopped on 15,818 broken nets
-  ([runs/route_r5.rst](runs/route_r5.rst), section 5). It also repairs hold
-  at TT and upsizes slow clock gates, and none of that has run yet.
-- Hold misses of 17.8 ps at FF and 9.3 ps at TT and 8 slew pins on the routed
-  database, which the ECO is meant to mend.
-- Clock-pin slew at TT on 25 pins, up to 70.5 ps; the trees are built at SS
-  and FF only.
+- The ECO and final stages must run again with the ECO writing its database
+  before its last extraction (about 80 minutes), then `make signoff`; the
+  routing, drc and lvs failures of the dropped patches are expected to go with
+  it, which is not yet shown.
+- Hold: 5 endpoints at FF (-10.3 ps) and 1 at TT (-6.0 ps), all on registers of
+  the three clock nets that the ECO split for clock-pin slew, since its hold
+  repair timed the split nets without wires. Setup: one path at SS (-8.3 ps).
 - IR drop on VSS of 3.36% at the intake's register files in the south-west
-  corner, 42 um from the nearest VSS bump; VDD passes at 2.51%.
-- DRC rule V1.S.3 at the M1-to-M5 via stacks beside signal vias (116 markers
+  corner, 42 um from the nearest VSS bump.
+- DRC rule V1.S.3 at the M1-to-M5 via stacks beside signal vias (123 markers
   on the windows drawn). The router does not know the rule, and a V1 keep-out
   ring around the stacks stopped detailed routing from converging
   ([runs/route_r6.rst](runs/route_r6.rst), section 2).
+- Macro clock leads of -41.1 to +60.9 ps at SS, and the project's
+  port-register spread, both on parasitics estimated from placement.
 - The four- and eight-queue rates miss 2.0 cycles per packet
   ([runs/throughput.rst](runs/throughput.rst)).
 - Five mutants of the all-modules draw survive. The check notes that it could
   not try them for differences no output uses at this size, so the row is the
   tool's; `make mutant-cones` shows two of them unobservable, and three rest
   on reading the RTL.
-- Macro clock leads range from -41.7 to +43.0 ps after the tree (R6), not the 40 ps
-  aimed at. The hold buffers before the ECO are 5,141 against 5,000
-  budgeted.
+- Hold buffers: 6,166 in the final database against 5,000 budgeted.
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
 
 Weaknesses found and not yet resolved:
@@ -122,6 +129,15 @@ Weaknesses found and not yet resolved:
   ([runs/route_r5.rst](runs/route_r5.rst), section 2). Only the sign-off
   command's gatesim and equiv checks see such a fault, so a flow change is
   judged by them before detailed routing.
+- Only the ECO measures port budgets from the reference registers that
+  sign-off picks one corner at a time (`flow/port_reference.tcl`); the stages
+  before it repair against the three-corner session's register, which arrived
+  about 21 ps later at FF on R6, so input hold is left to the ECO.
+- The ECO's repairs time new and changed nets without wires (EST-0027, empty
+  wire-load models), so buffers it adds on clock nets are timed short; the
+  final hold misses of R6 come from that.
+- `make clock-report` reads parasitics estimated from placement unless
+  `CLOCK_SPEF` is given, and `make signoff` gives none.
 - Before the ECO, hold in the flow is repaired at SS and FF with both loaded;
   TT is judged only by the ECO and at sign-off.
 - Register names follow the RTL only through a rename after synthesis, which
