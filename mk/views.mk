@@ -121,3 +121,13 @@ netlist: $(FINAL_NETLIST) $(FINAL_POWER_NETLIST)
 spef:    $(VIEW_SPEF)
 sdc:     $(VIEW_SDC)
 views:   gds lef liberty netlist spef sdc
+
+# ============================================================================
+# Cases of the stream's via count
+# ============================================================================
+
+# A DEF with stacked vias, a masked via and a via array must count exactly,
+# and one with an undefined via must stop the count
+.PHONY: stream-cases
+stream-cases:
+	$(KLAYOUT_PYTHON) tests/stream/via_count_cases.py

@@ -177,6 +177,7 @@ placement, the floorplan and scan check and its failing cases, and
 | `make early` | `signoff run --early` on the placed database |
 | `make cts repair grt route eco final` | stages after placement, to `build/flow/6_final.odb`; `eco` repairs timing and slew on extracted parasitics |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode |
+| `make stream-cases` | via count of the GDS stream on a good and a bad DEF (outside CI) |
 | `make gatesim-scan gatesim-xprop` | scan shift through every chain, four-state reset run |
 | `make clock-report` | insertion, skew, port-register spread, utilization |
 | `make signoff` | the layout, views, own checks and the full `signoff run` |
