@@ -197,3 +197,4 @@ and `THREADS` can be set on the command line.
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table, run records, layout picture |
 | `tests/cases/` | inputs that must fail the project's own checks |
+| `tests/gatesim/`, `tests/mutants/`, `tests/stream/` | scan shift and four-state runs, mutant cone check, stream via-count cases |
