@@ -99,7 +99,8 @@ swaps every clock gate whose output slew on the extracted wires passes 100 ps,
 through the resizer's ``replace_cell``. In a fresh session on this run's
 global routing database, that command and a new estimate ran without EST-0104:
 the gate's slew fell from 221.5 to 80.4 ps and the worst hold read +2.8 ps.
-The ECO itself did not run in R6 (section 6).
+The ECO did not run in that session; it ran later on this routed database
+(section 7), where the swap worked as in the probe.
 
 4  Register names
 =================
@@ -156,8 +157,9 @@ violations after its first four passes and 0 at the end. Wire: 851 mm, 1,076,418
 vias. check_antennas found no violation.
 
 The ECO, the final stage, the views and ``make signoff`` did not run in the
-session. Two ``signoff run --only`` runs judged the routed database through a
-copy of the sign-off file with ``[files]`` pointed at it and at a GDS streamed
+session that routed the block; they ran in the next (sections 7 and 8).
+Two ``signoff run --only`` runs judged the routed database through a copy
+of the sign-off file with ``[files]`` pointed at it and at a GDS streamed
 from it by ``make gds``. Their console lines are in signoff_r6_route.txt.
 
 .. list-table::
@@ -202,9 +204,9 @@ from it by ``make gds``. Their console lines are in signoff_r6_route.txt.
 
 The remaining hold misses are input paths from ``mf_fill_data`` and paths into
 the ring-cache macros, which the ECO is built to repair on extracted wires. Not
-run on R6: the function groups (unchanged RTL and bench), gatesim, equiv, the
-structure, placement, macro, grid and routing groups, and the project's own
-checks on a final database.
+run on the routed database: the function groups (unchanged RTL and bench),
+gatesim, equiv, the structure, placement, macro, grid and routing groups, and
+the project's own checks; section 8 runs them all on the final database.
 
 7  ECO
 ======
