@@ -23,10 +23,23 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# Margins above the extracted slack, in ps, for the differences between this
-# extraction and the sign-off one
-set setup_margin_ps 5
+# Margins above the extracted slack, in ps. Hold: for the differences between
+# this extraction and the sign-off one. Setup: every signal net is rerouted
+# after the repair, and on the R6 ECO the worst setup path fell from +8.1 to
+# -8.3 ps on its new wires (side_write_slot[1] to u_ring_cache.side_code[573],
+# runs/route_r6.rst, section 8); paths launched from the registers of a split
+# clock net also start up to 10.7 ps later at SS than modelled (see below).
+set setup_margin_ps 20
 set hold_margin_ps  5
+
+# Extra hold uncertainty, in ps, on the clock pins of the sinks that a clock
+# net split moves to a new buffer. The new net has no wires until the router
+# runs, so this session times its sinks without wire delay. On R6 the moved
+# sinks arrived 0.2 to 10.9 ps later on the routed and extracted wires than
+# the ECO had modelled them (FF up to 10.9, TT 10.5, SS 10.7), and all six
+# hold misses after that ECO were at such sinks, down to -10.3 ps at FF
+# (runs/route_r6.rst, section 9).
+set split_hold_extra_ps 12
 
 # ============================================================================
 # Extraction
@@ -60,6 +73,27 @@ proc report_slack {file label} {
     puts $handle [format "%-28s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $label \
         [slack_ps worst max] [slack_ps total max] [slack_ps worst min] [slack_ps total min]]
     close $handle
+}
+
+# The largest hold uncertainty that a written SDC gives a clock, in the
+# session's time unit (the flow's SDC and the written one are both in ps)
+proc session_hold_uncertainty {sdc_file} {
+    set handle [open $sdc_file]
+    set text [read $handle]
+    close $handle
+    set found {}
+    foreach line [split $text "\n"] {
+        if {[string match "set_clock_uncertainty*-hold*" $line]} {
+            if {![regexp {^set_clock_uncertainty -hold (\S+) \S+$} $line -> value] || ![string is double -strict $value]} {
+                error "eco.tcl: cannot read the hold uncertainty in '$line' of $sdc_file"
+            }
+            lappend found $value
+        }
+    }
+    if {![llength $found]} {
+        error "eco.tcl: $sdc_file sets no hold uncertainty"
+    }
+    return [tcl::mathfunc::max {*}$found]
 }
 
 set report $report_dir/eco_timing.txt
@@ -172,6 +206,7 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     global_route -start_incremental
 
     set handle [open $report a]
+    set split_sinks {}
     foreach name [dict keys $slow_clock_nets] {
         set net [get_nets $name]
         set driver [get_pins -of_objects $net -filter "direction == output"]
@@ -211,6 +246,17 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
             -buffer_name eco_clock_split -net_name eco_clock_split_net
         puts $handle [format "%-28s %s: %d of %d sinks, worst %.1f ps at SS, to a new %s at (%.1f, %.1f) um" \
             "clock net split" $name $count $sinks $worst $master $x $y]
+        foreach load $far {
+            lappend split_sinks [get_full_name $load]
+        }
+    }
+    # A pin's clock uncertainty replaces the clock's own, so the pins get the
+    # largest hold uncertainty of the session's constraints plus the extra
+    if {[llength $split_sinks]} {
+        set split_hold_ps [expr {[session_hold_uncertainty $report_dir/eco_session.sdc] + $split_hold_extra_ps}]
+        set_clock_uncertainty -hold $split_hold_ps [get_pins $split_sinks]
+        puts $handle [format "%-28s %d moved sinks timed for hold with %.1f ps of clock uncertainty" \
+            "clock net split" [llength $split_sinks] $split_hold_ps]
     }
     close $handle
 
@@ -290,6 +336,11 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
         [expr {[llength [$block getInsts]] - $insts_before}] $touched]
     close $handle
     set edited 1
+    # The routed wires of the split nets are extracted now: the moved sinks
+    # are reported with the constraints' own uncertainty
+    if {[llength $split_sinks]} {
+        unset_clock_uncertainty -hold [get_pins $split_sinks]
+    }
     extract_routed $flow_dir/6_5_eco.spef
     report_slack $report "after ECO, extracted"
 } else {
