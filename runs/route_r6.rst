@@ -412,3 +412,61 @@ SS against 25 to 55 ps, and the registers behind the north, west and south
 ports up to 109.0 ps early against the mean of all registers. Sign-off's own
 port-skew items, which take the port registers' mean on extracted wires,
 pass.
+
+9  Split-net sinks: modelled against routed
+===========================================
+
+A probe measured what the ECO of section 7 could not see. It loaded the
+routed database (``6_4_route.odb``) with its extraction at SS, TT and FF,
+split the same three clock nets with the ECO's own rules (the same 57 sinks
+moved) and read each moved sink's clock arrival, with no wires on the new
+nets, as the ECO's repair had timed them. A second session read the same
+sinks on the final database of section 8 with its own extraction
+(``6_5_eco.spef``). Arrivals are the mid of rise min and max, from the
+sign-off SDC's clock-arrival helper; the difference is routed minus
+modelled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Split net (new buffer)
+     - Sinks
+     - FF (ps)
+     - TT (ps)
+     - SS (ps)
+   * - ``clknet_3_0__leaf__073063_``
+     - 16
+     - +6.3 to +8.8
+     - +6.5 to +8.9
+     - +6.9 to +9.5
+   * - ``clknet_3_0_0__073062_``
+     - 20
+     - +4.3 to +10.9
+     - +4.2 to +10.5
+     - +4.2 to +10.7
+   * - ``clknet_leaf_8__073075_``
+     - 21
+     - +1.9 to +7.2
+     - +1.1 to +6.4
+     - +0.2 to +5.7
+
+The new buffers' outputs arrived from 1.5 ps earlier to 4.6 ps later than
+modelled (their inputs moved by the same amounts); the rest is the new nets' wire,
+which the model leaves out: 9.6 ps at FF from the buffer to
+``u_completion.fifo_data[3][44]_reg/CLK``, the worst hold endpoint of
+section 8. On the model that path read +5.4 ps, just above the ECO's 5 ps
+margin, so it got no hold buffer; routed, it read -10.3 ps.
+
+A pin's clock uncertainty reaches the hold checks in this OpenROAD and
+replaces the clock's own: with 20 ps on that sink's clock pin (8 ps from the
+constraints and 12 more) the path read 15 ps less, and
+``unset_clock_uncertainty`` restored it. ``set_annotated_delay``, which
+would have let the session carry a wire delay, is not a command of this
+OpenROAD, and ``estimate_parasitics`` replaces every net's extraction (a
+``read_spef`` after it dropped the new nets' estimates again).
+
+The ECO therefore now times the moved sinks for hold with 12 ps of extra
+clock uncertainty, above the largest difference measured (10.9 ps), and
+takes the uncertainty off before its own extraction of the routed result.
+Setup is repaired to 20 ps, for the 16.4 ps lost by section 7's worst path
+on its new routes and the moved sinks' later launch at SS (up to 10.7 ps).
