@@ -13,7 +13,8 @@ extracted from the routed wires, and its DRC count is of the windows that the
 deck ran on (92 of 456); its cell area is sign-off's, without fill. R6's
 first row gives its sign-off groups on the routed database, with the routing
 stage's design-area report (fill included); its second row gives make
-signoff on the final database after the ECO, with sign-off's cell area.
+signoff on the final database after the first ECO, and its third the same
+after the second ECO, both with sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +107,14 @@ signoff on the final database after the ECO, with sign-off's cell area.
      - 123 (V1.S.3), and patches lost after the ECO's extraction
      - 13,180
      - route_r6.rst, signoff_r6_final.txt
+   * - R6
+     - 7388714
+     - 12
+     - second ECO and final database, make signoff (SIGNOFF OPEN)
+     - +26.9
+     - 0
+     - +2.7
+     - 0
+     - 124 (V1.S.3)
+     - 13,182
+     - route_r6.rst, signoff_r6_eco2.txt

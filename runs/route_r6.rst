@@ -470,3 +470,96 @@ clock uncertainty, above the largest difference measured (10.9 ps), and
 takes the uncertainty off before its own extraction of the routed result.
 Setup is repaired to 20 ps, for the 16.4 ps lost by section 7's worst path
 on its new routes and the moved sinks' later launch at SS (up to 10.7 ps).
+
+10  Second ECO on the routed database
+=====================================
+
+``make final`` with the ECO of commit 7388714 on the same routed database
+(``6_4_route.odb``, stages through detailed routing of commit 7243f7e); only
+the ECO and final stages ran again, since no other stage's inputs changed.
+Its changes from section 7: the database is written right after detailed
+routing (commit 8d6243e), the 57 moved sinks of the clock-net splits are
+timed for hold with 20 ps of clock uncertainty (8 ps from the constraints
+and 12 ps for their missing wires, section 9) until the routed result is
+extracted, and setup is repaired to 20 ps.
+
+The stage's report (``build/flow/reports/eco_timing.txt``)::
+
+    routed, extracted            setup WNS      8.1 ps  TNS        0.0 ps  hold WNS    -25.3 ps  TNS    -4297.9 ps
+    clock gate                   _133688_ L, GCLK slew 170.9 ps at SS, now ICGx3
+    clock net split              clknet_3_0__leaf__073063_: 16 of 24 sinks, worst 59.6 ps at SS, to a new BUFx16f_ASAP7_75t_L at (130.5, 28.6) um
+    clock net split              clknet_3_0_0__073062_: 20 of 24 sinks, worst 74.7 ps at SS, to a new BUFx12_ASAP7_75t_L at (127.7, 29.7) um
+    clock net split              clknet_leaf_8__073075_: 21 of 24 sinks, worst 75.4 ps at SS, to a new BUFx12_ASAP7_75t_L at (199.2, 15.8) um
+    clock net split              57 moved sinks timed for hold with 20.0 ps of clock uncertainty
+    edits                        836 instances added, 2115 nets with changed pins, every signal net rerouted
+    after ECO, extracted         setup WNS     26.9 ps  TNS        0.0 ps  hold WNS      2.7 ps  TNS        0.0 ps
+
+Repair: 5 slew buffers; setup below 20 ps on 3 endpoints
+(``u_ring_cache.side_code[573]_reg/D`` the worst, +8.1 ps), lifted to
++20.3 ps by 3 Vt swaps and 1 pin swap; hold on 611 endpoints (-25.3 ps)
+mended by 1,052 hold buffers (1,025 in section 7). Hold buffers in the final
+database: 6,193 (5,141 before the ECO).
+
+Routing: 31,539, 3,919, 2,600, 73, 5, 5 and 0 violations after its passes,
+62.2 minutes on 14 threads, peak 36.3 GB; 856,755 um of wire and 1,086,358
+vias; no antenna violation.
+
+11  make signoff after the second ECO
+=====================================
+
+``make signoff`` rebuilt the views from the new final database and ran the
+own checks and ``signoff run signoff/ember_cp.toml -j 8 --record``. Its
+verdict was SIGNOFF FAIL, but only because ten pending rows had nothing left
+to fail under: hold, setup, the routing rules, five DRC rules and the DRC
+and LVS ``gds/wires`` items all passed. With those rows removed (commit
+eacd653), ``signoff run`` on the same database gave **SIGNOFF OPEN**: 25
+groups passed; open mutants (the 'tool:' row), ir and drc. Its record is
+signoff_r6_eco2.txt, and its figures are in signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Final database, first ECO (section 8)
+     - Final database, second ECO
+   * - setup, worst
+     - SS -8.3 ps, 1 endpoint
+     - SS +26.9 ps (``u_intake.db_queue_in[1]_reg`` to
+       ``u_intake.db_ahead_write[15]_reg``); TT +192.4, FF +233.9
+   * - hold, worst
+     - FF -10.3 ps, 5 endpoints; TT -6.0 ps
+     - FF +2.7 ps (``ring_read_data[259]_reg`` to ``desc_data[19]_reg``),
+       TT +8.2, SS +15.1; the same in shift
+   * - routing rules
+     - 19,137 M2 minimum-area, 11,019 M3 corner-spacing and others
+     - pass, 0 router violations
+   * - DRC on 92 windows
+     - V1.S.3 123, six further rules, 18 missing shapes
+     - V1.S.3 124; nothing else
+   * - LVS
+     - fail on the 18 missing shapes
+     - pass
+   * - IR drop
+     - VSS 3.36%
+     - VSS 3.36% (23.5 mV), VDD 2.51%
+   * - power
+     - 120.3 mW
+     - 120.3 mW
+   * - cell area
+     - 13,180 um2
+     - 13,182 um2
+   * - hold buffers
+     - 6,166
+     - 6,193
+
+The split nets' sinks, which held every hold miss of section 8, are no
+longer among the worst endpoints. The own checks gave the same results as in
+section 8 (the clock tree is unchanged): check-cells and check-cells-final
+pass at all 11 checkpoints (SLVT 0.49%), check-floorplan passes, scan shift
+through 16 chains and the four-state run pass, and make clock-report fails
+on macro leads (-41.1 to +60.9 ps at SS) and port spread against the mean
+of all registers, on parasitics estimated from placement.
+
+What is left is the VSS drop at the intake's register files, V1.S.3 at the
+via stacks under the M5 straps, and the mutant row; each needs a run from
+the power grid or the routing onward, not an ECO.

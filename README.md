@@ -11,47 +11,43 @@ from the yield-approved cell list. The built size is 12 hardware queues.
 
 ![Final layout, run R6](runs/route.png)
 
-Final layout of run R6 after its ECO (6_final.odb, M2 to M7 signal wires;
+Final layout of run R6 after its second ECO (6_final.odb, M2 to M7 signal wires;
 the M8 and M9 grid is not drawn): ring cache on the south edge, completion
 table and signal cache on the north edge, descriptor files in the south-west
 corner.
 
 ## Status
 
-The design is **not signed off**. `make signoff` ran to a verdict on the
-final database of run R6: **SIGNOFF FAIL**, with 20 groups passed; routing,
-drc, lvs, slack, clocks, electrical and record failed; mutants and ir open.
-R6 was built from an empty build folder with the stages through detailed
-routing of commit 7243f7e, and its ECO, final stage, views and sign-off with
-the scripts of commit 1626093 (GDS stream check of commit dd00021). Every
-figure below comes from that `make signoff` run
-([runs/signoff_r6_final.txt](runs/signoff_r6_final.txt),
+The design is **not signed off**. `signoff run` on the final database of run
+R6 after its second ECO gives **SIGNOFF OPEN**: 25 groups passed, with slack,
+routing, LVS, electrical, clocks, power and gate-level simulation among them;
+three stay open, each under a row of [signoff/pending](signoff/pending): ir
+(VSS 3.36%), drc (V1.S.3, 124 markers) and mutants (a 'tool:' row). R6 was
+built from an empty build folder with the stages through detailed routing of
+commit 7243f7e; its second ECO and final stage ran with the scripts of commit
+7388714, and `make signoff` then rebuilt the views and ran the own checks and
+`signoff run` on them. That run failed only on ten pending rows with nothing
+left under them; with those removed (commit eacd653), `signoff run` on the
+same database gave the verdict above. Every figure below comes from that run
+([runs/signoff_r6_eco2.txt](runs/signoff_r6_eco2.txt),
 [runs/signoff.csv](runs/signoff.csv),
-[runs/route_r6.rst](runs/route_r6.rst), sections 7 and 8) unless its row
+[runs/route_r6.rst](runs/route_r6.rst), sections 9 to 11) unless its row
 names another run.
-
-The routing, drc and lvs failures, and the clocks, electrical and record
-failures, are not misses of the design as routed. The ECO wrote its database
-after its last parasitic extraction, which re-encodes the wires and drops the
-router's patches; the ECO now writes it before (commit 8d6243e), not yet
-rerun. The clocks, electrical and record groups failed only because pending
-rows for clock-pin slew, slew and the record had nothing left to fail under;
-those rows are removed.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.111 ns | SS -8.3 ps on 1 endpoint: **miss** (TT and FF met) | R6 final, sign-off |
-| Control clock `ctrl_clk`, setup | 2.222 ns | met | R6 final, sign-off |
-| Hold, `func` and `shift` | 0 | FF -10.3 ps on 5 endpoints, TT -6.0 ps on 1, SS met: **miss** | R6 final, sign-off |
+| Core clock `clk`, setup | 1.111 ns | SS +26.9 ps, TT +192.4 ps, FF +233.9 ps | R6 final, sign-off |
+| Control clock `ctrl_clk`, setup | 2.222 ns | met (SS +352.8 ps) | R6 final, sign-off |
+| Hold, `func` and `shift` | 0 | FF +2.7 ps, TT +8.2 ps, SS +15.1 ps | R6 final, sign-off |
 | Slew at SS | 320 ps | pass | R6 final, sign-off |
-| Clock-pin slew at TT | 60 ps | pass | R6 final, sign-off |
-| Port-register spread | 5% of the period (55.6 ps) | sign-off's port skew passes (clk 26.5 ps at SS); the project's report reads up to 109.0 ps against the mean of all registers: **miss** | R6 final, sign-off; `make clock-report` |
+| Clock-pin slew at TT | 60 ps | pass (52.96 ps) | R6 final, sign-off |
+| Port-register spread | 5% of the period (55.6 ps) | sign-off's port skew passes in both modes (func at SS: clk 29.8 ps against 55.6, ctrl_clk 13.2 ps against 111.1); the project's report reads up to 109.0 ps against the mean of all registers: **miss** | R6 final, sign-off; `make clock-report` |
 | Macro clock lead | 25 to 55 ps | -41.1 to +60.9 ps at SS: **miss** | R6 final, `make clock-report` |
-| IR drop per rail | 3% | VDD passes; VSS 3.36% (23.5 mV): **miss** | R6 final, sign-off |
+| IR drop per rail | 3% | VDD 2.51%; VSS 3.36% (23.5 mV): **miss** | R6 final, sign-off |
 | Power, workload at 1.111 ns | none stated | 120.3 mW | R6 final, sign-off |
-| DRC | no marker | V1.S.3 123 markers on 92 of 456 windows: **miss**; six more rules and 18 missing shapes from the dropped patches: **miss** | R6 final, sign-off |
-| LVS | clean | 18 M2 shapes of the database missing from the GDS (dropped patches): **miss**; passed on the routed database before the ECO | R6 final and R6 routed, sign-off |
-| Routing rules | clean | 19,137 M2 minimum-area, 11,019 M3 corner-spacing and others (dropped patches): **miss**; the router ended with 0 violations | R6 final, sign-off |
+| DRC | no marker | V1.S.3 124 markers on 92 of 456 windows: **miss**; no other rule | R6 final, sign-off |
+| LVS | clean | pass | R6 final, sign-off |
+| Routing rules | clean | pass; the router ended with 0 violations | R6 final, sign-off |
 | Grid, placement, macros, parasitics, corners | clean | pass | R6 final, sign-off |
 | Gate-level simulation | 11 runs, both netlists | 22 of 22 | R6 final, sign-off |
 | Equivalence to synthesis; RTL match | proved | equiv 6 of 6, rtl 6 of 6 | R6 final, sign-off |
@@ -60,7 +56,7 @@ those rows are removed.
 | Throughput, all queues | <= 2.0 cycles per packet | 2.00 | R6 final, sign-off (bench) |
 | Throughput, four and eight queues | <= 2.0 | 2.02 to 2.03 and 2.01 to 2.02 | `make perf`, listed miss |
 | Release path, ack to decrement | <= 6 cycles | 3 | R6 final, sign-off (bench) |
-| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized; 6,166 hold buffers (5,141 before the ECO, 1,025 in it) | R6 |
+| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized; 6,193 hold buffers (5,141 before the ECO, 1,052 in it) | R6 |
 | Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list at every checkpoint; 0.49% SLVT | R6 final, `make check-cells-final` |
 | Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1 | R6 final, `make check-floorplan` |
 | Utilization | 53% at start | 52.4% from synthesis, 58.5% final | R6, `make check-floorplan`, `make clock-report` |
@@ -77,19 +73,13 @@ branch and macro taps and a balanced `ctrl_clk`
 setup and hold repair at SS and FF, global routing with no overflow, fill and
 decap, detailed routing with no violation, an ECO on extracted parasitics at
 SS, TT and FF with sign-off's port references, and `make signoff` to a
-verdict.
+verdict. Setup and hold in both modes at SS, TT and FF, slew, routing rules
+and LVS pass on the final database.
 
 Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
-- The ECO and final stages must run again with the ECO writing its database
-  before its last extraction (about 80 minutes), then `make signoff`; the
-  routing, drc and lvs failures of the dropped patches are expected to go with
-  it, which is not yet shown.
-- Hold: 5 endpoints at FF (-10.3 ps) and 1 at TT (-6.0 ps), all on registers of
-  the three clock nets that the ECO split for clock-pin slew, since its hold
-  repair timed the split nets without wires. Setup: one path at SS (-8.3 ps).
 - IR drop on VSS of 3.36% at the intake's register files in the south-west
   corner, 42 um from the nearest VSS bump.
-- DRC rule V1.S.3 at the M1-to-M5 via stacks beside signal vias (123 markers
+- DRC rule V1.S.3 at the M1-to-M5 via stacks beside signal vias (124 markers
   on the windows drawn). The router does not know the rule, and a V1 keep-out
   ring around the stacks stopped detailed routing from converging
   ([runs/route_r6.rst](runs/route_r6.rst), section 2).
@@ -101,7 +91,7 @@ Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
   not try them for differences no output uses at this size, so the row is the
   tool's; `make mutant-cones` shows two of them unobservable, and three rest
   on reading the RTL.
-- Hold buffers: 6,166 in the final database against 5,000 budgeted.
+- Hold buffers: 6,193 in the final database against 5,000 budgeted.
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
 
 Weaknesses found and not yet resolved:
@@ -123,7 +113,14 @@ Weaknesses found and not yet resolved:
   at RTL, in the extra bench run `+test=scan_window`: on the scanned netlist
   `scan_en` shifts every chain, so the run's functional checks cannot apply
   there, and no gate-level run checks the macro enables under `scan_en`.
-- CI took 1,723 s (about 29 minutes) on its last run, above the 20-minute aim.
+- CI took 1,341 s (about 22 minutes) on its last run, above the 20-minute aim.
+- Hold at FF ends 2.7 ps above zero on the final database. Flat timing at a
+  top level may read hold inside a block a few ps worse than the block alone,
+  and no margin for that is kept.
+- The final database of R6 comes from stages reused by content: its stages
+  through detailed routing ran at commit 7243f7e from an empty build folder,
+  and only the ECO, final stage, views and sign-off ran again at 7388714. A
+  rebuild of every stage from the current commit has not been run.
 - The project's scan shift simulation and four-state run compare no function:
   both passed on a netlist whose function the scan restitch had broken
   ([runs/route_r5.rst](runs/route_r5.rst), section 2). Only the sign-off
@@ -134,8 +131,11 @@ Weaknesses found and not yet resolved:
   before it repair against the three-corner session's register, which arrived
   about 21 ps later at FF on R6, so input hold is left to the ECO.
 - The ECO's repairs time new and changed nets without wires (EST-0027, empty
-  wire-load models), so buffers it adds on clock nets are timed short; the
-  final hold misses of R6 come from that.
+  wire-load models). For the clock nets that it splits, the moved sinks get
+  12 ps of extra hold uncertainty, sized from one measurement on R6 (up to
+  10.9 ps of missing wire delay, [runs/route_r6.rst](runs/route_r6.rst),
+  section 9); a split with longer new wires would need more, and nothing
+  checks that before routing.
 - `make clock-report` reads parasitics estimated from placement unless
   `CLOCK_SPEF` is given, and `make signoff` gives none.
 - Before the ECO, hold in the flow is repaired at SS and FF with both loaded;
