@@ -560,6 +560,15 @@ through 16 chains and the four-state run pass, and make clock-report fails
 on macro leads (-41.1 to +60.9 ps at SS) and port spread against the mean
 of all registers, on parasitics estimated from placement.
 
+``make signoff`` ran once more at commit f4fb9b0, with the cleaned pending
+list, on the same database (the views were current and not rebuilt). Its own
+checks gave the same results. Its ``signoff run`` reported an error in the
+rtl group: Yosys's ``read_slang`` ended on signal 11 a minute into the run,
+while four probe sessions of the power grid beside it had taken all of the
+machine's 47 GB. ``signoff run signoff/ember_cp.toml -j 8 --record`` was
+then run again alone on the same database and gave SIGNOFF OPEN with the
+same 25 groups passed and the same figures; the record is that run's.
+
 What is left is the VSS drop at the intake's register files, V1.S.3 at the
 via stacks under the M5 straps, and the mutant row; each needs a run from
 the power grid or the routing onward, not an ECO.

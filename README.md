@@ -28,7 +28,7 @@ commit 7243f7e; its second ECO and final stage ran with the scripts of commit
 7388714, and `make signoff` then rebuilt the views and ran the own checks and
 `signoff run` on them. That run failed only on ten pending rows with nothing
 left under them; with those removed (commit eacd653), `signoff run` on the
-same database gave the verdict above. Every figure below comes from that run
+same database gave the verdict above; `make signoff` at commit f4fb9b0 gave the same own-check results, and its sign-off run, repeated alone after an rtl error under memory exhaustion by probe sessions beside it, the same verdict and figures. Every figure below comes from that run
 ([runs/signoff_r6_eco2.txt](runs/signoff_r6_eco2.txt),
 [runs/signoff.csv](runs/signoff.csv),
 [runs/route_r6.rst](runs/route_r6.rst), sections 9 to 11) unless its row
