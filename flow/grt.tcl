@@ -9,26 +9,6 @@ source [file dirname [info script]]/restrictions.tcl
 set ::clock_tree_built 1
 read_sdc constraints/ember_cp.func.sdc
 
-set block [ord::get_db_block]
-
-# ============================================================================
-# V1 keep-out withdrawn
-# ============================================================================
-
-# The grid stage's V1 ring around the rail stacks also blocked the pin access
-# of cells under the M5 straps: detailed routing stalled at about 12,000
-# violations, 8,100 of them V1 shorts and cut spacing to the rings
-# (runs/route_r6.rst, section 2). The router goes without it, and the V1.S.3
-# markers it was meant to prevent stay open.
-set withdrawn 0
-foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] eq "V1"} {
-        odb::dbObstruction_destroy $obstruction
-        incr withdrawn
-    }
-}
-puts "grt.tcl: $withdrawn V1 obstructions withdrawn"
-
 # ============================================================================
 # Layers and capacity
 # ============================================================================

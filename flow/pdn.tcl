@@ -42,64 +42,85 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # ============================================================================
 
 # The macros bring their supplies up as M4 stripes; M5 straps cross them
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
+set other_masters [lsearch -all -inline -not -exact $macro_masters fakeregfile_32x46]
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $other_masters \
     -halo "$macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um"
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -spacing $m5_spacing -pitch $macro_m5_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
+# The descriptor register files in the south-west corner draw the densest
+# load of the die, farthest from a VSS bump, so their grid carries its own
+# M6 and M7 straps down to wide M5 straps
+define_pdn_grid -name descriptor_files -voltage_domains CORE -macro -cells fakeregfile_32x46 \
+    -halo "$macro_halo_um $macro_halo_um $macro_halo_um $macro_halo_um"
+add_pdn_stripe -grid descriptor_files -layer M5 -width $file_m5_width -spacing $file_m5_spacing -pitch $file_m5_pitch -offset 1.0
+add_pdn_stripe -grid descriptor_files -layer M6 -width $m6_width -spacing $m6_spacing -pitch $file_upper_pitch -offset 0.5
+add_pdn_stripe -grid descriptor_files -layer M7 -width $m7_width -spacing $m7_spacing -pitch $file_upper_pitch -offset 0.5
+add_pdn_connect -grid descriptor_files -layers {M4 M5}
+add_pdn_connect -grid descriptor_files -layers {M5 M6}
+add_pdn_connect -grid descriptor_files -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid descriptor_files -layers {M7 M8}
+
 pdngen
 
 # ============================================================================
-# V1 keep-out around the rail vias
+# M2 end-caps on the rail via stacks
 # ============================================================================
 
-# The V1 cuts of the stacks from the M1 rails to the M5 straps have no M2
-# end-cap, and the deck's V1.S.3 then wants 30 nm corner to corner to any
-# other such cut. The router's technology LEF knows only 18 nm of V1 spacing,
-# and the last layout had 122 V1.S.3 markers, each between a stack's end cut
-# and a signal V1 on the M2 track beside the rail (runs/route_r5.rst,
-# section 4). A ring of V1 obstructions, 18 nm off the stack and 30 nm wide,
-# keeps signal V1s out of that range; it touches no supply shape.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set v1    [[ord::get_db_tech] findLayer V1]
-set gap   [expr {round(0.018 * $dbu)}]
-set ring  [expr {round(0.030 * $dbu)}]
-set keepouts 0
+# The M2 pad of each M1-to-M5 stack ends 2 to 5 nm past its outer V1 cuts.
+# The deck counts an end-cap only from 5.5 nm, so those cuts fall under
+# V1.S.3 (30 nm corner to corner) against signal V1s on the next M2 track,
+# a rule that the router's technology LEF does not carry (runs/route_r6.rst,
+# section 2). Extending the pad along the rail gives every cut an end-cap,
+# and the pair then falls under V1.S.4 (27 nm), which the track pitch meets.
+set block  [ord::get_db_block]
+set endcap [expr {round($rail_m2_endcap * [$block getDbUnitsPerMicron])}]
+set m2     [[ord::get_db_tech] findLayer M2]
+set endcaps 0
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
+        set stacks {}
         foreach box [$swire getWires] {
             if {![$box isVia]} {
                 continue
             }
             set via [$box getBlockVia]
-            if {$via eq "NULL"} {
-                set via [$box getTechVia]
-            }
-            if {[[$via getBottomLayer] getName] ne "M1"} {
+            if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
                 continue
             }
-            set x1 [$box xMin]
-            set y1 [$box yMin]
-            set x2 [$box xMax]
-            set y2 [$box yMax]
-            set outer [expr {$gap + $ring}]
-            foreach rect [list \
-                [list [expr {$x1 - $outer}] [expr {$y2 + $gap}] [expr {$x2 + $outer}] [expr {$y2 + $outer}]] \
-                [list [expr {$x1 - $outer}] [expr {$y1 - $outer}] [expr {$x2 + $outer}] [expr {$y1 - $gap}]] \
-                [list [expr {$x1 - $outer}] [expr {$y1 - $gap}] [expr {$x1 - $gap}] [expr {$y2 + $gap}]] \
-                [list [expr {$x2 + $gap}] [expr {$y1 - $gap}] [expr {$x2 + $outer}] [expr {$y2 + $gap}]]] {
-                odb::dbObstruction_create $block $v1 {*}$rect
+            lappend stacks [list $box $via]
+        }
+        foreach stack $stacks {
+            lassign $stack box via
+            lassign [$box getViaXY] x y
+            set cut_low  ""
+            set cut_high ""
+            set pad_low  ""
+            set pad_high ""
+            foreach shape [$via getBoxes] {
+                set layer [[$shape getTechLayer] getName]
+                if {$layer eq "V1"} {
+                    if {$cut_low eq "" || [$shape xMin] < $cut_low} { set cut_low [$shape xMin] }
+                    if {$cut_high eq "" || [$shape xMax] > $cut_high} { set cut_high [$shape xMax] }
+                } elseif {$layer eq "M2"} {
+                    set pad_low  [$shape yMin]
+                    set pad_high [$shape yMax]
+                }
             }
-            incr keepouts
+            if {$cut_low eq "" || $pad_low eq ""} {
+                error "pdn.tcl: rail via [$via getName] has no V1 cut or M2 pad"
+            }
+            odb::dbSBox_create $swire $m2 [expr {$x + $cut_low - $endcap}] [expr {$y + $pad_low}] \
+                [expr {$x + $cut_high + $endcap}] [expr {$y + $pad_high}] STRIPE
+            incr endcaps
         }
     }
 }
-if {$keepouts == 0} {
-    error "pdn.tcl: no M1 rail via found for the V1 keep-out"
+if {$endcaps == 0} {
+    error "pdn.tcl: no M1 rail via found for the M2 end-caps"
 }
-puts "pdn.tcl: V1 keep-out around $keepouts rail via stacks"
+puts "pdn.tcl: M2 end-caps on $endcaps rail via stacks"
 
 # ============================================================================
 # Checks and checkpoint

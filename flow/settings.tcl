@@ -101,6 +101,8 @@ set macro_halo_um    2.0
 # signal, so their straps repeat every 5.4 um per net: the static drop of the
 # last layout arose mostly there, between the bumps (runs/route_r5.rst,
 # section 4), and 1.1 um of spacing is above the deck's 1.0 um for wide edges.
+# The descriptor register files get wide M5 straps and M6 and M7 straps of
+# their own at file_upper_pitch, since their corner had the largest drop.
 set rail_width       0.018
 set m5_width         0.12
 set m5_pitch         5.4
@@ -118,6 +120,11 @@ set m8_spacing       1.1
 set m9_width         1.6
 set m9_pitch         5.4
 set m9_spacing       1.1
+set file_m5_width    0.312
+set file_m5_spacing  0.096
+set file_m5_pitch    1.08
+set file_upper_pitch 2.7
+set rail_m2_endcap   0.010
 set cut_pitch_m6_m7  {0.34 0.08}
 set cut_pitch_m8_m9  0.114
 
