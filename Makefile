@@ -20,8 +20,11 @@ include model/murphi/model.mk
 # Function
 # ============================================================================
 
-test:
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,goals -j $(THREADS) --out build/signoff/function
+# The die-area goal is measured by the placement group, here on the placed
+# database, since CI builds no further
+test: place
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,placement,goals -D layout=5_place \
+	    -j $(THREADS) --out build/signoff/function
 
 # ============================================================================
 # Continuous integration
@@ -30,7 +33,7 @@ test:
 early: place
 	signoff run $(CONFIG) --early build/flow/5_place.odb -j $(THREADS) --out build/signoff/early
 
-ci: test wrap mutant-cones check-cells-fails place check-cells check-floorplan check-floorplan-fails early
+ci: wrap mutant-cones check-cells-fails place check-cells check-floorplan check-floorplan-fails test early
 
 # ============================================================================
 # Sign-off

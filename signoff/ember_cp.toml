@@ -8,9 +8,13 @@ patience = 4
 
 related_clocks = [["clk", "ctrl_clk"]]
 
+# CI judges the placed database, a whole run the final one
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/1_synth.v"
-odb   = "build/flow/6_final.odb"
+odb   = "build/flow/$layout.odb"
 gds   = "build/flow/6_final.gds"
 
 # ============================================================================

@@ -9,59 +9,54 @@ dispatcher and retires packets in order per queue. It is one flat ASAP7 block
 with 18 SRAM macros, a 900 MHz core clock and a 450 MHz register clock, built
 from the yield-approved cell list. The built size is 12 hardware queues.
 
-![Final layout, run R6](runs/route.png)
+![Final layout, run R7](runs/route.png)
 
-Final layout of run R6 after its second ECO (6_final.odb, M2 to M7 signal wires;
-the M8 and M9 grid is not drawn): ring cache on the south edge, completion
-table and signal cache on the north edge, descriptor files in the south-west
-corner.
+Final layout of run R7 (6_final.odb, M2 to M7 signal wires; the M8 and M9
+grid is not drawn): ring cache on the south edge, completion table and signal
+cache on the north edge, descriptor files in the south-west corner.
 
 ## Status
 
-The design is **not signed off**. `signoff run` on the final database of run
-R6 after its second ECO gives **SIGNOFF OPEN**: 25 groups passed, with slack,
-routing, LVS, electrical, clocks, power and gate-level simulation among them;
-three stay open, each under a row of [signoff/pending](signoff/pending): ir
-(VSS 3.36%), drc (V1.S.3, 124 markers) and mutants (a 'tool:' row). R6 was
-built from an empty build folder with the stages through detailed routing of
-commit 7243f7e; its second ECO and final stage ran with the scripts of commit
-7388714, and `make signoff` then rebuilt the views and ran the own checks and
-`signoff run` on them. That run failed only on ten pending rows with nothing
-left under them; with those removed (commit eacd653), `signoff run` on the
-same database gave the verdict above; `make signoff` at commit f4fb9b0 gave the same own-check results, and its sign-off run, repeated alone after an rtl error under memory exhaustion by probe sessions beside it, the same verdict and figures. Every figure below comes from that run
-([runs/signoff_r6_eco2.txt](runs/signoff_r6_eco2.txt),
+The design is **not signed off**. Run R7 rebuilt every stage from an empty
+build folder at commit 3eeea70, and `make signoff` at commit 87440ab (whose
+flow inputs are those of 3eeea70) gave **SIGNOFF OPEN**: 27 groups passed,
+with slack, IR drop, DRC, LVS, routing, electrical, clocks, power and
+gate-level simulation among them, and only mutants stays open, under a
+'tool:' row of [signoff/pending](signoff/pending). The project's
+`make clock-report` fails on macro clock leads and port-register spread, so
+`make signoff` exits with an error. Every figure below comes from that run
+([runs/signoff_r7.txt](runs/signoff_r7.txt),
 [runs/signoff.csv](runs/signoff.csv),
-[runs/route_r6.rst](runs/route_r6.rst), sections 9 to 11) unless its row
-names another run.
+[runs/route_r7.rst](runs/route_r7.rst)) unless its row names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.111 ns | SS +26.9 ps, TT +192.4 ps, FF +233.9 ps | R6 final, sign-off |
-| Control clock `ctrl_clk`, setup | 2.222 ns | met (SS +352.8 ps) | R6 final, sign-off |
-| Hold, `func` and `shift` | 0 | FF +2.7 ps, TT +8.2 ps, SS +15.1 ps | R6 final, sign-off |
-| Slew at SS | 320 ps | pass | R6 final, sign-off |
-| Clock-pin slew at TT | 60 ps | pass (52.96 ps) | R6 final, sign-off |
-| Port-register spread | 5% of the period (55.6 ps) | sign-off's port skew passes in both modes (func at SS: clk 29.8 ps against 55.6, ctrl_clk 13.2 ps against 111.1); the project's report reads up to 109.0 ps against the mean of all registers: **miss** | R6 final, sign-off; `make clock-report` |
-| Macro clock lead | 25 to 55 ps | -41.1 to +60.9 ps at SS: **miss** | R6 final, `make clock-report` |
-| IR drop per rail | 3% | VDD 2.51%; VSS 3.36% (23.5 mV): **miss** | R6 final, sign-off |
-| Power, workload at 1.111 ns | none stated | 120.3 mW | R6 final, sign-off |
-| DRC | no marker | V1.S.3 124 markers on 92 of 456 windows: **miss**; no other rule | R6 final, sign-off |
-| LVS | clean | pass | R6 final, sign-off |
-| Routing rules | clean | pass; the router ended with 0 violations | R6 final, sign-off |
-| Grid, placement, macros, parasitics, corners | clean | pass | R6 final, sign-off |
-| Gate-level simulation | 11 runs, both netlists | 22 of 22 | R6 final, sign-off |
-| Equivalence to synthesis; RTL match | proved | equiv 6 of 6, rtl 6 of 6 | R6 final, sign-off |
-| Scan shift and four-state run | every chain; no unknown control output | 16 chains pass; 14 outputs known | R6 final, own checks |
-| Routing overflow; router violations | 0 | 0; 0 after the last pass | R6 |
-| Throughput, all queues | <= 2.0 cycles per packet | 2.00 | R6 final, sign-off (bench) |
+| Core clock `clk`, setup | 1.111 ns | SS +6.0 ps, TT +179.0 ps, FF +225.3 ps | R7 final, sign-off |
+| Control clock `ctrl_clk`, setup | 2.222 ns | met (SS +348.7 ps) | R7 final, sign-off |
+| Hold, `func` and `shift` | 0 | FF +2.7 ps, TT +9.6 ps, SS +20.5 ps | R7 final, sign-off |
+| Slew at SS | 320 ps | pass (289.2 ps) | R7 final, sign-off |
+| Clock-pin slew at TT | 60 ps | pass (53.3 ps) | R7 final, sign-off |
+| Port-register spread | 5% of the period (55.6 ps) | sign-off's port skew passes in both modes (func at SS: clk 27.9 ps against 55.6, ctrl_clk 12.7 ps against 111.1); the project's report reads up to 109.3 ps against the mean of all registers: **miss** | R7 final, sign-off; `make clock-report` |
+| Macro clock lead | 25 to 55 ps | -40.8 to +61.3 ps at SS, 20 of 28 pins outside: **miss** | R7 final, `make clock-report` |
+| IR drop per rail | 3% | VDD 2.26% (15.8 mV); VSS 2.47% (17.3 mV) | R7 final, sign-off |
+| Power, workload at 1.111 ns | none stated | 120.2 mW | R7 final, sign-off |
+| DRC | no marker outside the classes of a stock block | 0 on 92 of 456 windows | R7 final, sign-off |
+| LVS | clean | pass | R7 final, sign-off |
+| Routing rules | clean | pass; the router ended with 0 violations | R7 final, sign-off |
+| Grid, placement, macros, parasitics, corners | clean | pass | R7 final, sign-off |
+| Gate-level simulation | 11 runs, both netlists | 22 of 22 | R7 final, sign-off |
+| Equivalence to synthesis; RTL match | proved | equiv 6 of 6, rtl 6 of 6 | R7 final, sign-off |
+| Scan shift and four-state run | every chain; no unknown control output | 16 chains pass; 14 outputs known | R7 final, own checks |
+| Routing overflow; router violations | 0 | 0; 0 after the last pass | R7 |
+| Throughput, all queues | <= 2.0 cycles per packet | 2.00 | R7 final, sign-off (bench) |
 | Throughput, four and eight queues | <= 2.0 | 2.02 to 2.03 and 2.01 to 2.02 | `make perf`, listed miss |
-| Release path, ack to decrement | <= 6 cycles | 3 | R6 final, sign-off (bench) |
-| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized; 6,193 hold buffers (5,141 before the ECO, 1,052 in it) | R6 |
-| Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list at every checkpoint; 0.49% SLVT | R6 final, `make check-cells-final` |
-| Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1 | R6 final, `make check-floorplan` |
-| Utilization | 53% at start | 52.4% from synthesis, 58.5% final | R6, `make check-floorplan`, `make clock-report` |
-| Scan | 16 chains, longest <= 10% over mean | 16 chains, longest 1,105, mean 1,047 | R6 final, `make check-floorplan` |
-| Coverage | 90% lines and branches | 100% and 100% | R6 final, sign-off |
+| Release path, ack to decrement | <= 6 cycles | 3 | R7 final, sign-off (bench) |
+| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized; 5,969 hold buffers (4,873 before the ECO, 1,096 in it) | R7 |
+| Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list at every checkpoint; 0.49% SLVT | R7 final, `make check-cells-final` |
+| Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1; die 42,055 um2 | R7 final, `make check-floorplan`, sign-off |
+| Utilization | 53% at start | 52.4% from synthesis, 58.5% final | R7, `make check-floorplan`, `make clock-report` |
+| Scan | 16 chains, longest <= 10% over mean | 16 chains, longest 1,105, mean 1,047 | R7 final, `make check-floorplan` |
+| Coverage | 90% lines and branches | 100% and 100% | R7 final, sign-off |
 | Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20 | listed miss ('tool:') |
 
 Closed: the specification and review table, both Murphi models, the RTL at
@@ -73,25 +68,25 @@ branch and macro taps and a balanced `ctrl_clk`
 setup and hold repair at SS and FF, global routing with no overflow, fill and
 decap, detailed routing with no violation, an ECO on extracted parasitics at
 SS, TT and FF with sign-off's port references, and `make signoff` to a
-verdict. Setup and hold in both modes at SS, TT and FF, slew, routing rules
-and LVS pass on the final database.
+verdict. A power grid with its own M5 to M7 straps over the descriptor
+register files brought the VSS drop from 3.36% to 2.47%, and M2 end-caps on
+the rail via stacks cleared DRC rule V1.S.3
+([runs/route_r7.rst](runs/route_r7.rst), specification section 11.4). Setup
+and hold in both modes at SS, TT and FF, slew, IR drop, DRC, routing rules
+and LVS pass on the final database of a clean rebuild.
 
 Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
-- IR drop on VSS of 3.36% at the intake's register files in the south-west
-  corner, 42 um from the nearest VSS bump.
-- DRC rule V1.S.3 at the M1-to-M5 via stacks beside signal vias (124 markers
-  on the windows drawn). The router does not know the rule, and a V1 keep-out
-  ring around the stacks stopped detailed routing from converging
-  ([runs/route_r6.rst](runs/route_r6.rst), section 2).
-- Macro clock leads of -41.1 to +60.9 ps at SS, and the project's
-  port-register spread, both on parasitics estimated from placement.
-- The four- and eight-queue rates miss 2.0 cycles per packet
-  ([runs/throughput.rst](runs/throughput.rst)).
 - Five mutants of the all-modules draw survive. The check notes that it could
   not try them for differences no output uses at this size, so the row is the
   tool's; `make mutant-cones` shows two of them unobservable, and three rest
   on reading the RTL.
-- Hold buffers: 6,193 in the final database against 5,000 budgeted.
+- Macro clock leads of -40.8 to +61.3 ps at SS, and the project's
+  port-register spread (up to 109.3 ps against the mean of all registers),
+  both on parasitics estimated from placement. The clock-tree stage of R7 is
+  that of R4 to R6, and no different method has been tried since R4.
+- The four- and eight-queue rates miss 2.0 cycles per packet
+  ([runs/throughput.rst](runs/throughput.rst)).
+- Hold buffers: 5,969 in the final database against 5,000 budgeted.
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
 
 Weaknesses found and not yet resolved:
@@ -113,14 +108,17 @@ Weaknesses found and not yet resolved:
   at RTL, in the extra bench run `+test=scan_window`: on the scanned netlist
   `scan_en` shifts every chain, so the run's functional checks cannot apply
   there, and no gate-level run checks the macro enables under `scan_en`.
-- CI took 1,341 s (about 22 minutes) on its last run, above the 20-minute aim.
-- Hold at FF ends 2.7 ps above zero on the final database. Flat timing at a
-  top level may read hold inside a block a few ps worse than the block alone,
-  and no margin for that is kept.
-- The final database of R6 comes from stages reused by content: its stages
-  through detailed routing ran at commit 7243f7e from an empty build folder,
-  and only the ECO, final stage, views and sign-off ran again at 7388714. A
-  rebuild of every stage from the current commit has not been run.
+- CI took 1,426 s (about 24 minutes) on its last run, above the 20-minute aim.
+- Hold at FF ends 2.7 ps above zero and setup at SS 6.0 ps above zero on the
+  final database. The ECO's rerouting of every signal net took 15.4 ps from
+  the worst setup path, which its 20 ps margin did not trigger a repair for.
+  Flat timing at a top level may read hold inside a block a few ps worse than
+  the block alone, and no margin for that is kept.
+- Sign-off's DRC ran its deck on 92 of the die's 456 windows, the draw of its
+  default seed; the other windows were not checked.
+- The chosen power grid was compared with its variants by an own psm script
+  run outside the flow, not by sign-off; only the chosen grid has a sign-off
+  figure.
 - The project's scan shift simulation and four-state run compare no function:
   both passed on a netlist whose function the scan restitch had broken
   ([runs/route_r5.rst](runs/route_r5.rst), section 2). Only the sign-off
@@ -158,15 +156,16 @@ OpenROAD, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform under
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the function
-checks of `signoff` (lock, design, bench, mutants, coverage, goals), the wrap bench at 16
-and 24 queues, the mutant cone check, the approved-cell check and its failing cases, the flow through
-placement, the floorplan and scan check and its failing cases, and
-`signoff run --early` on the placed database.
+The test command is `make ci`, which `.ci/run` calls. It runs the wrap bench
+at 16 and 24 queues, the mutant cone check, the approved-cell check and its
+failing cases, the flow through placement, the floorplan and scan check and
+its failing cases, the function checks of `signoff` with its placement and
+goals groups on the placed database (lock, design, bench, mutants, coverage,
+placement, goals), and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
-| `make test` | `signoff run --only lock,design,bench,mutants,coverage,goals` |
+| `make test` | `signoff run --only lock,design,bench,mutants,coverage,placement,goals` on the placed database |
 | `make wrap` | counter-wrap bench at 16 and 24 queues |
 | `make mutant-cones` | structural check of two surviving mutants, and its failing case |
 | `make perf` | four- and eight-queue rate (listed miss) |
