@@ -715,7 +715,9 @@ pairs to leave routing room between the pairs, and on M8 and M9 they are spread
 evenly, 2.7 um apart. M8 and M9 carry no signal, so their straps are packed
 at 5.4 um per net. That halves the sheet resistance of the top mesh, where most
 of the drop arises (section 11.3). Over each macro the core M5 straps give way to a macro
-grid of M5 straps at 2.16 um, which crosses the macro's M4 supply pins. The same
+grid of M5 straps at 2.16 um, which crosses the macro's M4 supply pins. The two
+descriptor register files in the south-west corner have a denser grid of their
+own, with wide M5 straps and M6 and M7 straps at 2.7 um (section 11.4). The same
 straps cover the whole block. Its supply pins are the M9 straps, 42 of VDD and
 43 of VSS on the 233.172 x 180.360 um die. The straps are listed below.
 
@@ -747,18 +749,36 @@ straps cover the whole block. Its supply pins are the M9 straps, 42 of VDD and
      - 2.16
      - 0.072
      - 11%
+   * - M5, descriptor files
+     - vertical
+     - 0.312
+     - 1.08
+     - 0.096
+     - 58%
    * - M6
      - horizontal
      - 0.288
      - 5.4
      - 0.096
      - 11%
+   * - M6, descriptor files
+     - horizontal
+     - 0.288
+     - 2.7
+     - 0.096
+     - 21%
    * - M7
      - vertical
      - 0.544
      - 10.8
      - 0.096
      - 10%
+   * - M7, descriptor files
+     - vertical
+     - 0.544
+     - 2.7
+     - 0.096
+     - 40%
    * - M8
      - horizontal
      - 1.6
@@ -773,7 +793,12 @@ straps cover the whole block. Its supply pins are the M9 straps, 42 of VDD and
      - 59%
 
 Every crossing of one net's straps on adjacent layers carries a via array, and
-stacked vias join each rail to the M5 straps over it. The arrays from M4 upwards
+stacked vias join each rail to the M5 straps over it. The M2 pad of each such
+stack is extended to 10 nm past its outer V1 cuts. The deck counts an M2
+end-cap only from 5.5 nm, and with the 2 to 5 nm of the generated via the outer
+cuts fell under the 30 nm corner rule (V1.S.3) against signal vias on the next
+M2 track, which lie 27 nm away. With an end-cap the 27 nm rule (V1.S.4)
+applies instead, and the track pitch meets it. The arrays from M4 upwards
 are listed below. The V6 and V8 arrays are given cut pitches of 0.34 x 0.08 um
 and 0.114 um, because the default arrays break the deck's cut spacing.
 
@@ -1087,6 +1112,62 @@ pads lower the worst drop by 39% on VDD and 16% on VSS, but neither rail meets
 the 3% limit. With the pads the worst drop on both rails is at the intake
 register files, and the next is over the signal-cache row. The sign-off IR
 result is recorded beside this estimate in the run records.
+
+11.4  Descriptor register files
+-------------------------------
+
+Sign-off's analysis of run R6, with the pads and M8 and M9 at 5.4 um, gave
+VDD 2.51% and VSS 3.36%. Its worst VSS node was the intake's base file at
+23.5 mV, with the size file beside it at 22.9 mV and the cells between them at
+18.6 mV, while almost all of the die stayed below 12 mV. Each file counts
+4.97 mW there, its Liberty power of 3.77 mW at the workload plus the
+specification's 1.2 mW. Over the files, the core grid's M6 and M7 straps give
+way to the macro grid, which had only M5 straps 0.12 um wide, so the current of
+both files reached M7 through a few M6 straps and a VSS M7 strap every 10.8 um,
+none of which crossed the size file.
+
+Grid variants were compared by the same kind of psm script as in section 11.3,
+on the cell placement and instance powers of the R6 sign-off run, with each
+variant's grid built on the floorplan database. The script reproduced
+sign-off's 23.5 mV for the R6 grid. Its results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Grid variant
+     - VSS, worst (mV)
+     - VSS, share of 0.70 V
+   * - R6 grid
+     - 23.5
+     - 3.36%
+   * - R6 grid, macro power left out
+     - 10.3
+     - 1.47%
+   * - core M7 every 5.4 um instead of 10.8 um
+     - 21.3
+     - 3.05%
+   * - descriptor files' M5 at 0.312 um every 1.08 um
+     - 20.6
+     - 2.94%
+   * - the same, with core M7 every 5.4 um
+     - 18.4
+     - 2.63%
+   * - descriptor files' M5 as above, with own M6 and M7 every 2.7 um
+     - 17.3
+     - 2.47%
+   * - the same, with core M7 every 5.4 um
+     - 16.6
+     - 2.38%
+
+The grid keeps the core M7 pitch and gives the descriptor files the M5, M6 and
+M7 straps of the sixth row, because a denser core M7 takes routing tracks over
+the whole die for 0.7 mV. VDD reads 15.8 mV (2.26%) on the same grid. The worst
+VSS node then lies at the macro clock buffers in the channel between the two
+files, and the base file itself reads 17.0 mV. These are figures of the probe
+script. Sign-off's analysis of the rebuilt layout, run R7, gave VSS 2.47%
+(17.3 mV at the same clock buffers) and VDD 2.26% (15.8 mV at a signal-cache
+value file), both within the 3% limit.
 
 
 12  Sizing

@@ -14,7 +14,9 @@ deck ran on (92 of 456); its cell area is sign-off's, without fill. R6's
 first row gives its sign-off groups on the routed database, with the routing
 stage's design-area report (fill included); its second row gives make
 signoff on the final database after the first ECO, and its third the same
-after the second ECO, both with sign-off's cell area.
+after the second ECO, both with sign-off's cell area. R7 rebuilt every stage
+from an empty build folder, and its row gives make signoff's sign-off run
+with sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -118,3 +120,14 @@ after the second ECO, both with sign-off's cell area.
      - 124 (V1.S.3)
      - 13,182
      - route_r6.rst, signoff_r6_eco2.txt
+   * - R7
+     - 3eeea70
+     - 12
+     - clean rebuild of every stage, make signoff at 87440ab (SIGNOFF OPEN)
+     - +6.0
+     - 0
+     - +2.7
+     - 0
+     - 0
+     - 13,165
+     - route_r7.rst, signoff_r7.txt
