@@ -161,6 +161,10 @@ spread against the mean of all registers of up to 109.3 ps (north, SS).
 The setup margin fell from +26.9 to +6.0 ps. The worst path was at +21.4 ps
 on the routed database, above the ECO's 20 ps margin, so the ECO repaired no
 setup, and its rerouting of every signal net cost the 15.4 ps. The ECO's
-setup margin is not yet raised to cover that loss. Sign-off drew the DRC
-windows with its default seed, and the other 364 windows were not checked by
-this run.
+setup margin is not yet raised to cover that loss.
+
+Sign-off's DRC runs its deck on 92 of the 456 windows. Two further draws on
+the same database, ``signoff run signoff/ember_cp.toml --only drc --seed 2``
+and ``--seed 3``, each passed (478 and 455 s; 82,140 and 83,441 markers in
+the classes of stock blocks, which are not judged). How far the three draws
+overlap was not read.

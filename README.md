@@ -114,8 +114,10 @@ Weaknesses found and not yet resolved:
   the worst setup path, which its 20 ps margin did not trigger a repair for.
   Flat timing at a top level may read hold inside a block a few ps worse than
   the block alone, and no margin for that is kept.
-- Sign-off's DRC ran its deck on 92 of the die's 456 windows, the draw of its
-  default seed; the other windows were not checked.
+- Sign-off's DRC runs its deck on 92 of the die's 456 windows. Besides the
+  default draw, two further draws (`signoff run --only drc --seed 2` and
+  `--seed 3` on the R7 database) passed; how far the three draws overlap was
+  not read, so part of the die may still be unchecked.
 - The chosen power grid was compared with its variants by an own psm script
   run outside the flow, not by sign-off; only the chosen grid has a sign-off
   figure.
