@@ -108,7 +108,7 @@ Weaknesses found and not yet resolved:
   at RTL, in the extra bench run `+test=scan_window`: on the scanned netlist
   `scan_en` shifts every chain, so the run's functional checks cannot apply
   there, and no gate-level run checks the macro enables under `scan_en`.
-- CI took 1,426 s (about 24 minutes) on its last run, above the 20-minute aim.
+- CI took 1,426 s (about 24 minutes) on its last landing, and `.ci/run` in a clean clone of commit 9d32eb8 took 1,672 s with sign-off DRC runs beside it, above the 20-minute aim.
 - Hold at FF ends 2.7 ps above zero and setup at SS 6.0 ps above zero on the
   final database. The ECO's rerouting of every signal net took 15.4 ps from
   the worst setup path, which its 20 ps margin did not trigger a repair for.
