@@ -42,7 +42,7 @@ ci: wrap mutant-cones check-cells-fails place check-cells check-floorplan check-
 # The layout, the hand-off views and the project's own checks, then the full
 # run. Every own check runs even when an earlier one fails, and the target
 # fails at the end if any did; misses stand in signoff/pending.
-OWN_CHECKS := check-cells check-cells-final check-floorplan clock-report gatesim-scan gatesim-xprop
+OWN_CHECKS := check-cells check-cells-final cell-usage check-floorplan clock-report gatesim-scan gatesim-xprop
 
 signoff: final views
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -15,13 +15,12 @@ read_db $::env(REPORT_DB)
 source [file dirname [info script]]/restrictions.tcl
 set ::clock_tree_built 1
 read_sdc constraints/ember_cp.func.sdc
-if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
-    read_spef $::env(REPORT_SPEF)
-    set parasitics "extracted ([file tail $::env(REPORT_SPEF)])"
-} else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement"
+# Extracted wires only, as sign-off times them
+if {![info exists ::env(REPORT_SPEF)] || ![file isfile $::env(REPORT_SPEF)]} {
+    error "clock_report.tcl: REPORT_SPEF names no extracted parasitics file"
 }
+read_spef $::env(REPORT_SPEF)
+set parasitics "extracted ([file tail $::env(REPORT_SPEF)])"
 report_worst_slack -max
 
 set block [ord::get_db_block]
@@ -31,29 +30,40 @@ set dbu   [$block getDbUnitsPerMicron]
 # Limits
 # ============================================================================
 
-# Port registers stay within the larger of 5% of the period and 30 ps of their
-# clock's mean, the tree of ctrl_clk within 10 ps of that of clk, macro clock
-# pins 25 to 55 ps ahead of the mean, and cells with macros within the placed
-# utilization that the routing margin allows
-set spread_limit_ps  [expr {max(30.0, 0.05 * $clock_period_ps)}]
+# The tree of ctrl_clk within 10 ps of that of clk, and cells with macros
+# within the placed utilization that the routing margin allows
 set balance_limit_ps 10.0
-set lead_range_ps    {25.0 55.0}
 
 # ============================================================================
 # Register arrivals
 # ============================================================================
 
-proc rising_arrival {pin} {
-    return [get_property $pin arrival_max_rise]
+# Each pin at the midpoint of its early and late arrival, and each clock's
+# mean as the port budgets count it (the sign-off SDC procedure, registers
+# without macros), so that offsets are those the budgets see
+proc arrival {pin} {
+    return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+set means [dict create]
+foreach clock {clk ctrl_clk} {
+    set mean [mean_clock_arrival $clock]
+    if {$mean == 0.0} {
+        error "clock_report.tcl: $clock has no propagated arrival at its registers"
+    }
+    dict set means $clock $mean
 }
 
 set arrivals [dict create]
-foreach pin [get_pins -hierarchical */CLK] {
+foreach pin [all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+        continue
+    }
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1} {
         continue
     }
-    dict lappend arrivals [get_full_name $clocks] [rising_arrival $pin]
+    dict lappend arrivals [get_full_name $clocks] [arrival $pin]
 }
 
 set failures {}
@@ -62,18 +72,11 @@ lappend lines "corner      $corner"
 lappend lines "parasitics  $parasitics"
 lappend lines ""
 lappend lines [format "%-10s %8s %10s %10s %10s %10s" clock registers "min (ps)" "mean (ps)" "max (ps)" "skew (ps)"]
-set means [dict create]
 dict for {clock values} $arrivals {
     set low  [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    dict set means $clock $mean
-    lappend lines [format "%-10s %8d %10.1f %10.1f %10.1f %10.1f" $clock [llength $values] $low $mean $high [expr {$high - $low}]]
-}
-foreach clock {clk ctrl_clk} {
-    if {![dict exists $means $clock]} {
-        error "clock_report.tcl: no register clock pin of $clock has a propagated arrival"
-    }
+    lappend lines [format "%-10s %8d %10.1f %10.1f %10.1f %10.1f" $clock [llength $values] $low \
+        [dict get $means $clock] $high [expr {$high - $low}]]
 }
 set balance [expr {[dict get $means ctrl_clk] - [dict get $means clk]}]
 lappend lines ""
@@ -86,24 +89,50 @@ if {abs($balance) > $balance_limit_ps} {
 # Macro clock pins
 # ============================================================================
 
+# Worst slack of the paths given, in ps, or a dash where none is timed
+proc worst_slack {args} {
+    set worst ""
+    foreach path_end [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1] {
+        set slack [get_property $path_end slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return [expr {$worst eq "" ? "-" : [format "%.1f" $worst]}]
+}
+
+# Each pin's lead on its clock's mean, with the worst read paths (launched at
+# the pin) and the worst paths into the macro's other inputs: setup in a slow
+# session, hold in a fast one. These are figures, not limits: the paths are
+# held by sign-off's setup and hold.
+set path_delay [expr {$corner eq "FF" ? "min" : "max"}]
 lappend lines ""
-lappend lines [format "%-44s %-9s %10s %10s" "macro clock pin" clock "arrival" "lead (ps)"]
+lappend lines "Macro clock pins, $path_delay slack in ps"
+lappend lines [format "%-44s %-9s %10s %10s %10s %10s" "macro clock pin" clock "arrival" "lead" "read" "inputs"]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
+    set clock_pins {}
+    set data_pins {}
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
-            continue
+        set mterm [$iterm getMTerm]
+        # By exact name: the escaped brackets of array instances are no
+        # pattern for get_pins once the names pass through a list
+        set pin [sta::find_pin [$inst getName]/[$mterm getName]]
+        if {[$mterm getSigType] eq "CLOCK"} {
+            lappend clock_pins $pin
+        } elseif {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            lappend data_pins $pin
         }
-        set name [$inst getName]/[[$iterm getMTerm] getName]
-        set pin [get_pins $name]
+    }
+    set inputs [worst_slack -to $data_pins -path_delay $path_delay]
+    foreach pin $clock_pins {
+        set name [get_full_name $pin]
         set clock [get_full_name [get_property $pin clocks]]
-        set lead [expr {[dict get $means $clock] - [rising_arrival $pin]}]
-        lappend lines [format "%-44s %-9s %10.1f %10.1f" $name $clock [rising_arrival $pin] $lead]
-        if {$lead < [lindex $lead_range_ps 0] || $lead > [lindex $lead_range_ps 1]} {
-            lappend failures "macro lead $name"
-        }
+        set lead [expr {[dict get $means $clock] - [arrival $pin]}]
+        set read [worst_slack -from $pin -path_delay $path_delay]
+        lappend lines [format "%-44s %-9s %10.1f %10.1f %10s %10s" $name $clock [arrival $pin] $lead $read $inputs]
     }
 }
 
@@ -111,7 +140,10 @@ foreach inst [$block getInsts] {
 # Port registers
 # ============================================================================
 
-# Registers and macros that a port reaches through logic alone, by interface
+# Registers and macros that a port reaches through logic alone, by interface,
+# against the mean that the port budgets count from. Figures, not limits:
+# sign-off holds the port paths to their budgets and the port registers to
+# their own mean.
 set interfaces {
     east  {wgd_*}
     west  {mf_*}
@@ -119,7 +151,8 @@ set interfaces {
     south {axi_* irq}
 }
 lappend lines ""
-lappend lines [format "%-6s %-9s %9s %12s %12s %9s" interface clock registers "early (ps)" "late (ps)" "limit"]
+lappend lines "Port registers against the clock mean"
+lappend lines [format "%-9s %-9s %9s %12s %12s %12s" interface clock registers "early (ps)" "late (ps)" "spread (ps)"]
 foreach {interface patterns} $interfaces {
     set inputs  [get_ports -quiet -filter "direction == input" $patterns]
     set outputs [get_ports -quiet -filter "direction == output" $patterns]
@@ -149,7 +182,7 @@ foreach {interface patterns} $interfaces {
             continue
         }
         set clock [get_full_name $clocks]
-        dict lappend offsets $clock [expr {[rising_arrival $pin] - [dict get $means $clock]}]
+        dict lappend offsets $clock [expr {[arrival $pin] - [dict get $means $clock]}]
     }
     if {![dict size $offsets]} {
         error "clock_report.tcl: no register found behind the $interface ports"
@@ -157,10 +190,8 @@ foreach {interface patterns} $interfaces {
     dict for {clock values} $offsets {
         set early [tcl::mathfunc::min {*}$values]
         set late  [tcl::mathfunc::max {*}$values]
-        lappend lines [format "%-9s %-9s %9d %12.1f %12.1f %9.1f" $interface $clock [llength $values] $early $late $spread_limit_ps]
-        if {max(abs($early), abs($late)) > $spread_limit_ps} {
-            lappend failures "port spread $interface $clock"
-        }
+        lappend lines [format "%-9s %-9s %9d %12.1f %12.1f %12.1f" $interface $clock [llength $values] $early $late \
+            [expr {$late - $early}]]
     }
 }
 

@@ -179,18 +179,6 @@ check-cells-final: $(FLOW_DIR)/6_final.odb check-cells
 	        --report $(FLOW_DIR)/reports/cells_$${checkpoint%%.*}.txt || exit 1; \
 	done
 
-# Insertion, skew, port-register spread and utilization, one corner a session
-CLOCK_CORNERS := SS FF
-CLOCK_SPEF    ?=
-clock-report: $(FLOW_DIR)/6_final.odb
-	@status=0; for corner in $(CLOCK_CORNERS); do \
-	    REPORT_DB=$(FLOW_DIR)/6_final.odb REPORT_CORNER=$$corner REPORT_SPEF=$(CLOCK_SPEF) \
-	    REPORT_OUT=$(FLOW_DIR)/reports/clocks_$$corner.txt $(OPENROAD) flow/clock_report.tcl \
-	        > $(FLOW_DIR)/logs/clocks_$$corner.log 2>&1 || status=1; \
-	    grep "^clock_report" $(FLOW_DIR)/reports/clocks_$$corner.txt 2>/dev/null || \
-	        { echo "clock-report: $$corner wrote no verdict, see $(FLOW_DIR)/logs/clocks_$$corner.log"; status=1; }; \
-	done; exit $$status
-
 # Supply feed points for IR analysis, from the power grid
 power-sources: $(FLOW_DIR)/3_pdn.odb
 	SOURCES_DB=$(FLOW_DIR)/3_pdn.odb SOURCES_OUT=signoff/ember_cp.power.toml $(OPENROAD) flow/power_sources.tcl
@@ -205,7 +193,19 @@ check-cells-fails: $(FLOW_DIR)/approved.txt
 	        echo "check-cells-fails: $$file did not fail with '$$reason'"; exit 1; \
 	    fi; \
 	done; \
-	echo "check-cells-fails: both bad netlists failed as expected"
+	echo "check-cells-fails: both bad netlists failed as expected"; \
+	for case in "cells_bad_netlist.v cells_report_clean.txt:masters off the approved list" \
+	            "cells_slvt_netlist.v cells_report_clean.txt:final netlist: SLVT share" \
+	            "cells_slvt_netlist.v cells_report_off_list.txt:6_4_route.odb: 2 instances off the approved list"; do \
+	    inputs=$${case%%:*}; reason=$${case#*:}; \
+	    output=$$(python3 flow/cell_usage.py tests/cases/$${inputs%% *} --approved $(FLOW_DIR)/approved.txt \
+	        --reports tests/cases/$${inputs#* } --out $(FLOW_DIR)/reports/cell_usage_case.txt 2>&1); status=$$?; \
+	    printf '%s\n' "$$output" | tail -1; \
+	    if [ $$status -ne 1 ] || ! printf '%s\n' "$$output" | grep -q "FAIL.*$$reason"; then \
+	        echo "check-cells-fails: cell usage of $$inputs did not fail with '$$reason'"; exit 1; \
+	    fi; \
+	done; \
+	echo "check-cells-fails: the cell-usage report failed on each bad input as expected"
 
 check-floorplan: $(FLOW_DIR)/5_place.odb
 	@CHECK_DB=$(FLOW_DIR)/5_place.odb $(OPENROAD) flow/check_floorplan.tcl > $(FLOW_DIR)/reports/check_floorplan.txt 2>&1; \

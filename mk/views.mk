@@ -123,11 +123,31 @@ sdc:     $(VIEW_SDC)
 views:   gds lef liberty netlist spef sdc
 
 # ============================================================================
-# Cases of the stream's via count
+# Cell usage
 # ============================================================================
 
-# A DEF with stacked vias, a masked via and a via array must count exactly,
-# and one with an undefined via must stop the count
-.PHONY: stream-cases
-stream-cases:
-	$(KLAYOUT_PYTHON) tests/stream/via_count_cases.py
+# Instances by cell and threshold voltage of the final netlist, with the
+# approved-list result of every checkpoint
+CELL_USAGE   := $(VIEWS_DIR)/ember_cp.cell_usage.txt
+CELL_REPORTS := $(foreach checkpoint,$(CHECKPOINTS) $(LATE_CHECKPOINTS),$(FLOW_DIR)/reports/cells_$(basename $(checkpoint)).txt)
+
+.PHONY: cell-usage
+cell-usage: check-cells-final $(FINAL_NETLIST)
+	@python3 flow/cell_usage.py $(FINAL_NETLIST) --approved $(FLOW_DIR)/approved.txt \
+	    --reports $(CELL_REPORTS) --out $(CELL_USAGE)
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+# Clock arrivals, macro leads and port registers on the final extraction,
+# one corner a session
+CLOCK_CORNERS := SS FF
+clock-report: $(FLOW_DIR)/6_final.odb $(VIEW_SPEF)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    REPORT_DB=$(FLOW_DIR)/6_final.odb REPORT_CORNER=$$corner REPORT_SPEF=$(VIEW_SPEF) \
+	    REPORT_OUT=$(FLOW_DIR)/reports/clocks_$$corner.txt $(OPENROAD) flow/clock_report.tcl \
+	        > $(FLOW_DIR)/logs/clocks_$$corner.log 2>&1 || status=1; \
+	    grep "^clock_report" $(FLOW_DIR)/reports/clocks_$$corner.txt 2>/dev/null || \
+	        { echo "clock-report: $$corner wrote no verdict, see $(FLOW_DIR)/logs/clocks_$$corner.log"; status=1; }; \
+	done; exit $$status

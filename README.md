@@ -159,8 +159,8 @@ OpenROAD, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform under
 ## Use
 
 The test command is `make ci`, which `.ci/run` calls. It runs the wrap bench
-at 16 and 24 queues, the mutant cone check, the approved-cell check and its
-failing cases, the flow through placement, the floorplan and scan check and
+at 16 and 24 queues, the mutant cone check, the approved-cell check and the
+cell-usage report with their failing cases, the flow through placement, the floorplan and scan check and
 its failing cases, the function checks of `signoff` with its placement and
 goals groups on the placed database (lock, design, bench, mutants, coverage,
 placement, goals), and `signoff run --early` on the placed database.
@@ -178,9 +178,9 @@ placement, goals), and `signoff run --early` on the placed database.
 | `make early` | `signoff run --early` on the placed database |
 | `make cts repair grt route eco final` | stages after placement, to `build/flow/6_final.odb`; `eco` repairs timing and slew on extracted parasitics |
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode |
-| `make stream-cases` | via count of the GDS stream on a good and a bad DEF (outside CI) |
+| `make cell-usage` | cell-usage report of the final netlist: instances by cell and threshold voltage, approved-list result at every checkpoint |
 | `make gatesim-scan gatesim-xprop` | scan shift through every chain, four-state reset run |
-| `make clock-report` | insertion, skew, port-register spread, utilization |
+| `make clock-report` | on the final extraction: clock means and tree balance, macro clock leads with their worst paths, port-register offsets, utilization |
 | `make signoff` | the layout, views, own checks and the full `signoff run` |
 
 Stages rerun when the content of their inputs changes. `NUM_QUEUES` (12 to 24)
@@ -198,4 +198,4 @@ and `THREADS` can be set on the command line.
 | `signoff/` | sign-off configuration, locked limits, pending list |
 | `runs/` | run table, run records, layout picture |
 | `tests/cases/` | inputs that must fail the project's own checks |
-| `tests/gatesim/`, `tests/mutants/`, `tests/stream/` | scan shift and four-state runs, mutant cone check, stream via-count cases |
+| `tests/gatesim/`, `tests/mutants/` | scan shift and four-state runs, mutant cone check |
