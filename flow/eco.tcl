@@ -25,11 +25,12 @@ set block [ord::get_db_block]
 
 # Margins above the extracted slack, in ps. Hold: for the differences between
 # this extraction and the sign-off one. Setup: every signal net is rerouted
-# after the repair, and on the R6 ECO the worst setup path fell from +8.1 to
-# -8.3 ps on its new wires (side_write_slot[1] to u_ring_cache.side_code[573],
-# runs/route_r6.rst, section 8); paths launched from the registers of a split
-# clock net also start up to 10.7 ps later at SS than modelled (see below).
-set setup_margin_ps 20
+# after the repair, and the worst setup path lost 16.4 ps to its new wires on
+# the R6 ECO (+8.1 to -8.3 ps) and 15.4 ps on R7 (+21.4 to +6.0), both on
+# side_write_slot[1] to u_ring_cache.side_code[573] (runs/route_r6.rst,
+# section 8, runs/route_r7.rst, section 4). On R7 the 20 ps margin left the
+# repair idle at +21.4 ps.
+set setup_margin_ps 30
 set hold_margin_ps  5
 
 # Extra hold uncertainty, in ps, on the clock pins of the sinks that a clock
@@ -343,6 +344,27 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     }
     extract_routed $flow_dir/6_5_eco.spef
     report_slack $report "after ECO, extracted"
+
+    # The moved sinks' registers on their routed wires, to judge the extra
+    # hold uncertainty they were repaired with
+    if {[llength $split_sinks]} {
+        set worst_moved ""
+        foreach name $split_sinks {
+            foreach pin [get_pins -of_objects [get_cells -of_objects [get_pins $name]] -filter "direction == input"] {
+                set slack [get_property $pin slack_min]
+                if {[string is double -strict $slack] && ($worst_moved eq "" || $slack < $worst_moved)} {
+                    set worst_moved $slack
+                }
+            }
+        }
+        if {$worst_moved eq ""} {
+            error "eco.tcl: no hold slack found at the moved sinks' registers"
+        }
+        set handle [open $report a]
+        puts $handle [format "%-28s %d moved sinks, worst hold slack at their registers %.1f ps" \
+            "after ECO, extracted" [llength $split_sinks] $worst_moved]
+        close $handle
+    }
 } else {
     set handle [open $report a]
     puts $handle "no miss above the margins: the routed database passes unchanged"
