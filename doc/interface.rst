@@ -895,7 +895,8 @@ returns 0. The cases are listed below.
      - bits 4:0 are below 4 or above 16
    * - RING_BASE_LO, RING_BASE_HI, RING_SIZE, READ_INDEX_LO and READ_INDEX_HI
        accesses
-     - the core is in reset, or enters reset before the access completes
+     - the register block sees the core in reset when it decides the response
+       (section 9)
 
 6.5  Interrupt
 --------------
@@ -932,7 +933,8 @@ empty. While the core is in reset the ``mf_*``, ``l2_*``, ``sig_*`` and
 ``wgd_*`` ports are in their reset state, and the register block clears every
 ENABLE and HALT, holds them at 0 and sets CORE_RESET_SEEN. The AXI port stays
 live. Accesses to RING_BASE, RING_SIZE and READ_INDEX get SLVERR (section 6.4),
-and accesses to block registers are served. Every queue reads IDLE. After the
+and accesses to block registers are served. An access that the reset meets in
+flight is answered as section 9 states. Every queue reads IDLE. After the
 reset ends the queues stay disabled until the driver enables them. The
 descriptor register files are not reset and keep their contents.
 
@@ -1049,6 +1051,21 @@ order.
    * - AXI descriptor read and fetch reads
      - The AXI read takes the read port ahead of the fetches. Their order is
        free.
+   * - AXI access to RING_BASE, RING_SIZE or READ_INDEX and core reset
+     - The register block decides the response at the ``ctrl_clk`` edge at
+       which BVALID or RVALID rises, and sees the core reset one ``clk`` cycle
+       after the reset takes effect. If the reset took effect two or more
+       ``clk`` cycles before that edge and had not ended two cycles before it,
+       the access gets SLVERR and a read returns 0. A reset that takes effect
+       in the last ``clk`` cycle before that edge, or later, is not seen. The
+       access is then answered as without the reset, and a read returns the
+       value from before the reset.
+   * - AXI READ_INDEX write and core reset
+     - The response follows the row above. The reset clears RI whatever the
+       response, also after a write answered OKAY in the last ``clk`` cycle
+       before the reset is seen, so READ_INDEX reads 0 after the reset. A
+       RING_BASE or RING_SIZE write answered OKAY stays in the descriptor
+       register file, which the reset does not clear.
    * - AXI ENABLE write and core reset
      - If the register block sees the core in reset when it takes the write,
        the write gets SLVERR. ENABLE is cleared by the reset in every case.

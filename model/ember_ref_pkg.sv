@@ -70,6 +70,11 @@ package ember_ref_pkg;
   // Allowances at the ports
   // ==========================================================================
 
+  // Core reset against an access to a core register
+  localparam int RESET_APART  = 0;
+  localparam int RESET_ERROR  = 1;
+  localparam int RESET_UNSEEN = 2;
+
   // The core keeps acting for a few cycles after a control reset or a
   // disable write, because both reach it through the register block.
   localparam int CONTROL_GRACE = 12;
@@ -408,6 +413,7 @@ package ember_ref_pkg;
     bit               core_in_reset;
     longint           core_change_cycle;
     longint           core_reset_effect_cycle;
+    longint           core_reset_end_cycle;
     bit               ctrl_in_reset;
     longint           ctrl_release_cycle;
 
@@ -1172,11 +1178,17 @@ package ember_ref_pkg;
       core_in_reset = 1;
       core_change_cycle = cycle;
       core_reset_effect_cycle = cycle + 1;
+      core_reset_end_cycle = longint'(64'h7FFF_FFFF_FFFF_FFFF);
       core_reset_seen.set_event(cycle);
       foreach (queues[q]) begin
         queues[q].enabled = 0;
         queues[q].disable_cycle = cycle;
       end
+    endfunction
+
+    // The bench sees the pin rise at this edge, and the reset ends at the next
+    function void core_reset_pin_released();
+      core_reset_end_cycle = cycle + 1;
     endfunction
 
     // Called once the core's readies are back
@@ -1333,23 +1345,23 @@ package ember_ref_pkg;
       endcase
     endfunction
 
-    // Outcome of an access to a core register that the core reset may meet
-    // in flight, from the edge that took the address to the edge that raised
-    // the response. It returns 1 for SLVERR with read data 0, 2 where the
-    // outcome is open and 0 where the reset did not meet the access. The
-    // register block sees the reset one cycle after it takes effect, so a
-    // reset in the last cycle before the response is left open.
-    function int core_reset_in_flight(bit [11:0] address, longint taken, longint answered);
+    // Outcome of an access to a core register whose response rose at the
+    // ctrl_clk edge `answered`. The register block sees the core reset one
+    // clk cycle after it takes effect. If it sees the reset at that edge the
+    // access gets SLVERR (RESET_ERROR). A reset that takes effect later, in
+    // the last clk cycle before that edge or after it, leaves the response
+    // as predicted before the reset (RESET_UNSEEN).
+    function int core_reset_outcome(bit [11:0] address, longint answered);
       int        q;
       bit [11:0] offset;
       address[1:0] = 0;
       if (!queue_register(address, q, offset) || offset < Q_RING_BASE_LO)
-        return 0;
-      if (core_reset_effect_cycle <= taken || core_reset_effect_cycle >= answered)
-        return 0;
-      if (core_reset_effect_cycle <= answered - 2)
-        return 1;
-      return 2;
+        return RESET_APART;
+      if (core_reset_effect_cycle <= answered - 2 && core_reset_end_cycle >= answered - 2)
+        return RESET_ERROR;
+      if (core_reset_effect_cycle >= answered - 1)
+        return RESET_UNSEEN;
+      return RESET_APART;
     endfunction
 
     function void predict_queue_read(int q, bit [11:0] offset, ref bit [31:0] data, ref bit [31:0] mask,

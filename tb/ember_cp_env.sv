@@ -550,9 +550,15 @@ package ember_cp_env_pkg;
       // Core reset: pin low, then readies back
       if (!rst_n && !core_resetting) begin
         core_resetting = 1;
+        core_pin_released = 0;
         core_reset_cycle = cycle;
         model.core_reset_asserted();
         flush_port_models();
+      end
+
+      if (core_resetting && rst_n && !core_pin_released) begin
+        core_pin_released = 1;
+        model.core_reset_pin_released();
       end
 
       if (core_resetting) begin
@@ -621,6 +627,8 @@ package ember_cp_env_pkg;
     bit           axi_read_answered;
     longint       axi_read_taken_cycle;
     longint       axi_read_answer_cycle;
+    bit           axi_write_answered;
+    longint       axi_write_answer_cycle;
 
     // The clk cycle of this ctrl_clk edge, whichever of the two edge
     // processes runs first
@@ -690,6 +698,10 @@ package ember_cp_env_pkg;
           axi_read_answered = 1;
           axi_read_answer_cycle = ctrl_edge_cycle() - 2;
         end
+        if (control_port.axi_bvalid && !axi_write_answered) begin
+          axi_write_answered = 1;
+          axi_write_answer_cycle = ctrl_edge_cycle() - 2;
+        end
         if (control_port.axi_bvalid && control_drive.axi_bready && !axi_write_done) begin
           if (!(axi_address_done && axi_data_done))
             model.fail("axi_b", "response after address and data", "early response");
@@ -723,6 +735,7 @@ package ember_cp_env_pkg;
         axi_write_done = 0;
         axi_read_done = 0;
         axi_read_answered = 0;
+        axi_write_answered = 0;
         axi_taken = 0;
         control_drive.axi_awvalid = axi_current.kind != AXI_READ;
         control_drive.axi_wvalid  = axi_current.kind != AXI_READ;
@@ -1022,6 +1035,7 @@ package ember_cp_env_pkg;
     // ========================================================================
 
     bit     core_resetting;
+    bit     core_pin_released;
     longint core_reset_cycle;
     bit     ctrl_resetting;
 
@@ -1084,6 +1098,10 @@ package ember_cp_env_pkg;
       bit [1:0] response;
       model.predict_write(address, data, strobe, expected, known);
       axi_write(address, data, strobe, response);
+      if (response != 2'b11 && model.core_reset_outcome(address, axi_write_answer_cycle) == RESET_ERROR) begin
+        expected = RESP_SLVERR;
+        known = 1;
+      end
       if (known && response != expected)
         model.fail("axi_b", $sformatf("write %h <= %h response %0d", address, data, expected), $sformatf("%0d", response));
       model.commit_write(address, data, strobe, response);
@@ -1114,16 +1132,23 @@ package ember_cp_env_pkg;
       axi_read(address, data, response);
 
       // Core reset in flight
-      in_flight = response == 2'b11 ? 0 : model.core_reset_in_flight(address, axi_read_taken_cycle, axi_read_answer_cycle);
+      in_flight = response == 2'b11 ? RESET_APART : model.core_reset_outcome(address, axi_read_answer_cycle);
       case (in_flight)
-        1: begin
+        RESET_ERROR: begin
           if (response != RESP_SLVERR || data != 0)
             model.fail("axi_r", $sformatf("read %h met by the core reset: response %0d, data 0", address, RESP_SLVERR),
                        $sformatf("response %0d, data %h", response, data));
           return;
         end
-        2:
+        RESET_UNSEEN: begin
+          if (known && response != expected_response)
+            model.fail("axi_r", $sformatf("read %h before the core reset is seen: response %0d", address, expected_response),
+                       $sformatf("%0d", response));
+          else if (response == expected_response && (data & mask) != (expected & mask))
+            model.fail("axi_r", $sformatf("read %h before the core reset is seen: data %h (mask %h)", address, expected, mask),
+                       $sformatf("%h", data));
           return;
+        end
       endcase
 
       model.predict_read(address, expected_after, mask_after, response_after, known_after);
@@ -2211,11 +2236,79 @@ package ember_cp_env_pkg;
       set_core_reset(0);
       while (!done)
         @(ctrl_edge);
-      if (model.core_reset_in_flight(address, axi_read_taken_cycle, axi_read_answer_cycle) != 1)
+      if (model.core_reset_outcome(address, axi_read_answer_cycle) != RESET_ERROR)
         model.fail("reset", $sformatf("core reset in flight of the read of %h", address),
                    $sformatf("taken %0d, reset %0d, answered %0d", axi_read_taken_cycle,
                              model.core_reset_effect_cycle, axi_read_answer_cycle));
       reg_read_expect(REG_ID, id_value(), '1, RESP_OKAY);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core register access met by the core reset
+    // ------------------------------------------------------------------------
+
+    // One access to a core register of queue 3, idle and disabled, with the
+    // core reset pin falling half a clk cycle past `delay` cycles after the
+    // access is presented. reg_read and reg_write check the response against
+    // the model. After the reset the read index reads 0 in every case, and
+    // the descriptor file keeps what the access left in it.
+    task core_reset_meets_access(bit write, bit [11:0] offset, int delay, output int position);
+      bit [11:0] address;
+      bit [31:0] data;
+      bit        done;
+      address = queue_address(3, offset);
+      reg_write(address, 32'h0000_1200 + 32'(delay));
+      done = 0;
+      fork
+        begin
+          if (write)
+            reg_write(address, 32'h5A00_0000 + 32'(delay));
+          else
+            reg_read(address, data);
+          done = 1;
+        end
+      join_none
+      do
+        @(ctrl_edge);
+      while (!axi_active);
+      #(period_ns * (real'(delay) + 0.5));
+      set_core_reset(0);
+      wait_cycles(8);
+      while (!done)
+        @(ctrl_edge);
+      position = int'(model.core_reset_effect_cycle - (write ? axi_write_answer_cycle : axi_read_answer_cycle));
+      #(period_ns * 0.61);
+      set_core_reset(1);
+      while (core_resetting)
+        @(core_edge);
+      wait_cycles(SETTLE + 8);
+      reg_read_expect(queue_address(3, Q_READ_INDEX_LO), 0, '1, RESP_OKAY);
+      reg_read_expect(queue_address(3, Q_READ_INDEX_HI), 0, '1, RESP_OKAY);
+      reg_check(queue_address(3, Q_RING_BASE_LO));
+    endtask
+
+    // Every position of the reset from before the access is taken to after
+    // its response, for reads and writes of the read index and the ring base.
+    // The sweep must reach the reset taking effect two cycles, one cycle and
+    // zero cycles before the ctrl_clk edge that raises the response.
+    bit reset_reached [int];
+
+    task core_reset_access_sweep();
+      const bit        write [4]  = '{0, 0, 1, 1};
+      const bit [11:0] offset [4] = '{Q_READ_INDEX_LO, Q_RING_BASE_LO, Q_READ_INDEX_LO, Q_RING_BASE_LO};
+      for (int kind = 0; kind < 4; kind++) begin
+        reset_reached.delete();
+        for (int delay = 0; delay < 16; delay++) begin
+          int position;
+          core_reset_meets_access(write[kind], offset[kind], delay, position);
+          reset_reached[position] = 1;
+        end
+        for (int position = -2; position <= 0; position++)
+          if (!reset_reached.exists(position))
+            model.fail("reset", $sformatf("%s of %h met by a core reset taking effect %0d cycles from the response",
+                                          write[kind] ? "write" : "read", offset[kind], position),
+                       "not reached");
+      end
     endtask
 
     task test_resets();
@@ -2232,6 +2325,7 @@ package ember_cp_env_pkg;
         @(core_edge);
       reg_read_expect(REG_ID, id_value(), '1, RESP_OKAY);
       wait_cycles(SETTLE + 8);
+      core_reset_access_sweep();
 
       mix_barrier = 16;
       mix_acquire = 16;
