@@ -553,7 +553,9 @@ moves WI forward inside the ring window. The conditions are listed below.
 * ``(v - RI[15:0]) mod 2^16 > (WI - RI[15:0]) mod 2^16``.
 
 WI then becomes ``v``. Any other doorbell is ignored without an error, including
-a value behind WI that lies inside the ring window.
+a value behind WI that lies inside the ring window. RI here counts every retire
+that the block has decided, also one whose ``mf_rdidx`` has not yet transferred
+(section 9).
 
 5.4  Fetch and fill
 -------------------
@@ -1010,8 +1012,15 @@ order.
    * - doorbell and fetch of one queue in one cycle
      - The fetch uses WI before the doorbell. Packets added by the doorbell are
        fetched in later cycles. No fetch goes beyond the accepted WI.
-   * - doorbell and retire of one queue in one cycle
-     - The doorbell window is judged against RI before the retire.
+   * - doorbell and retire of one queue
+     - The doorbell window is judged against RI as advanced at the retire
+       decision, not at the ``mf_rdidx`` transfer. While a release entry waits
+       for its acknowledge, or a read index waits on ``mf_rdidx``, a doorbell
+       ``2^RING_SIZE`` ahead of the advanced RI is accepted and one a packet
+       further is ignored. A retire without a release is decided after its
+       entry is done and before its ``mf_rdidx_valid`` rises, in a cycle that
+       the ports do not show. A doorbell at the window edge in that interval
+       may be accepted or ignored.
    * - doorbell and enable of one queue
      - A doorbell presented after the enabling write's response is judged against
        the new indices. One presented earlier may be ignored.

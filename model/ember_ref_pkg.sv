@@ -216,6 +216,7 @@ package ember_ref_pkg;
     longint      decrement_cycle;
     bit          returned;
     longint      return_cycle;
+    bit          return_presented;
     bit          late_reported;
 
     function bit needs_release();
@@ -320,6 +321,9 @@ package ember_ref_pkg;
     index_t        read_index;
     index_t        write_index;
     index_t        previous_write_index;
+    bit            write_open;
+    index_t        open_write_index;
+    int            open_doorbells;
     longint        doorbell_cycle;
     index_t        fetch_index;
     index_t        head_index;
@@ -536,29 +540,106 @@ package ember_ref_pkg;
       queues[q].published[index] = packet;
     endfunction
 
+    // Read index after the retires that the block has decided, the RI that
+    // the doorbell window is judged against. A release entry is decided
+    // before its flush is requested, and any entry before its read index is
+    // presented. An entry that is done may be decided already, which the
+    // ports do not show, so the lowest and highest possible RI are returned.
+    function void decided_read_index(ember_queue_model queue, output index_t lowest, output index_t highest);
+      index_t position;
+      lowest = queue.read_index;
+      highest = queue.read_index;
+      position = queue.read_index;
+      foreach (queue.records[i]) begin
+        ember_record record;
+        bit          decided;
+        record = queue.records[i];
+        if (record.returned)
+          continue;
+        position++;
+        decided = record.return_presented || (record.needs_release() && record.release_issued);
+        if (decided)
+          lowest = position;
+        else if (!record_done(record))
+          break;
+        highest = position;
+
+        // Entries behind a release are decided only after its acknowledge
+        if (record.needs_release() && !(record.release_acked && record.release_ack_cycle < cycle))
+          break;
+      end
+    endfunction
+
     // A doorbell must move WI forward and stay within the ring from RI. A
     // value behind WI also passes the window test on its own, yet taking it
     // would leave FI beyond WI, so it is ignored like any value that does not
     // advance WI within the window.
-    function bit doorbell(int q, bit [15:0] value);
-      ember_queue_model queue;
+    function bit doorbell_taken(ember_queue_model queue, index_t write_index, index_t read_index, bit [15:0] value);
       bit [15:0] ahead;
       bit [15:0] window;
       bit [15:0] span;
+      ahead  = value - write_index[15:0];
+      window = value - read_index[15:0];
+      span   = write_index[15:0] - read_index[15:0];
+      return !(ahead == 0 || 32'(window) > queue.ring_size() || window <= span);
+    endfunction
+
+    // A doorbell whose outcome rests on a retire that the ports do not show
+    // leaves WI open between two values, and the first fetch past the lower
+    // one settles it. Returns 1 when WI may have moved.
+    function bit doorbell(int q, bit [15:0] value);
+      ember_queue_model queue;
+      index_t           lowest;
+      index_t           highest;
+      index_t           outcome [$];
+      index_t           low;
+      index_t           high;
       if (q >= num_queues)
         return 0;
       queue = queues[q];
       if (!queue.enabled)
         return 0;
-      ahead  = value - queue.write_index[15:0];
-      window = value - queue.read_index[15:0];
-      span   = queue.write_index[15:0] - queue.read_index[15:0];
-      if (ahead == 0 || 32'(window) > queue.ring_size() || window <= span)
+      decided_read_index(queue, lowest, highest);
+      for (int branch = 0; branch < (queue.write_open ? 2 : 1); branch++) begin
+        index_t write_index;
+        write_index = branch == 0 ? queue.write_index : queue.open_write_index;
+        for (int r = 0; r < 2; r++) begin
+          index_t read_index;
+          read_index = r == 0 ? lowest : highest;
+          if (doorbell_taken(queue, write_index, read_index, value))
+            outcome.push_back(write_index + index_t'(16'(value - write_index[15:0])));
+          else
+            outcome.push_back(write_index);
+        end
+      end
+      low = outcome[0];
+      high = outcome[0];
+      foreach (outcome[i]) begin
+        if (outcome[i] - queue.read_index < low - queue.read_index)
+          low = outcome[i];
+        if (outcome[i] - queue.read_index > high - queue.read_index)
+          high = outcome[i];
+      end
+      foreach (outcome[i])
+        if (outcome[i] != low && outcome[i] != high)
+          fail("mf_db", $sformatf("queue %0d WI open between at most two values (bench)", q),
+               $sformatf("%0d, %0d and %0d", low, outcome[i], high));
+      if (low == queue.write_index && high == (queue.write_open ? queue.open_write_index : low))
         return 0;
+      if (high != low)
+        queue.open_doorbells++;
       queue.previous_write_index = queue.write_index;
       queue.doorbell_cycle = cycle;
-      queue.write_index = queue.write_index + index_t'(ahead);
+      queue.write_index = low;
+      queue.open_write_index = high;
+      queue.write_open = high != low;
       return 1;
+    endfunction
+
+    // The open doorbell was ignored: the bench calls this once the block has
+    // had time to fetch past the lower WI and did not
+    function void close_doorbell(int q);
+      queues[q].write_open = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -598,6 +679,10 @@ package ember_ref_pkg;
         fail("mf_fetch", $sformatf("re-fetch of tag %0d ahead of new fetches", queue.refetches[0].tag),
              $sformatf("new fetch tag %0d", tag));
 
+      if (queue.write_open && queue.fetch_index == queue.write_index) begin
+        queue.write_index = queue.open_write_index;
+        queue.write_open = 0;
+      end
       expected_line = queue.ring_line(queue.fetch_index);
       expected_tag  = q * slots_per_queue + queue.slot_counter;
       if (queue.write_index - queue.fetch_index == 0 || queue.write_index - queue.fetch_index >= index_t'(1) << 63)
@@ -1091,6 +1176,17 @@ package ember_ref_pkg;
       drop_retired(queue);
     endfunction
 
+    // Read index held on mf_rdidx, so its retire is decided
+    function void read_index_presented(int q);
+      if (q >= num_queues)
+        return;
+      foreach (queues[q].records[i])
+        if (!queues[q].records[i].returned) begin
+          queues[q].records[i].return_presented = 1;
+          return;
+        end
+    endfunction
+
     function void read_index_return(int q, index_t value);
       ember_queue_model queue;
       ember_record      record;
@@ -1131,7 +1227,7 @@ package ember_ref_pkg;
         bit recent;
         bit reached;
         bit recorded;
-        recent = cycle <= queue.doorbell_cycle + DOORBELL_LAG;
+        recent = cycle <= queue.doorbell_cycle + DOORBELL_LAG || queue.write_open;
         reached = queue.read_index[15:0] == queue.write_index[15:0];
         recorded = !ctrl_in_reset && cycle > ctrl_release_cycle + CONTROL_GRACE;
         if (reached && !recent && recorded)
@@ -1214,6 +1310,7 @@ package ember_ref_pkg;
         queue.read_index = 0;
         queue.write_index = 0;
         queue.previous_write_index = 0;
+        queue.write_open = 0;
         queue.fetch_index = 0;
         queue.head_index = 0;
         queue.slot_counter = 0;
@@ -1574,6 +1671,7 @@ package ember_ref_pkg;
       queue.epoch++;
       queue.write_index = queue.read_index;
       queue.previous_write_index = queue.read_index;
+      queue.write_open = 0;
       queue.fetch_index = queue.read_index;
       queue.head_index = queue.read_index;
       queue.slot_counter = 0;

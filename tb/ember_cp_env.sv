@@ -334,6 +334,8 @@ package ember_cp_env_pkg;
       end
 
       stall_check(4, "mf_rdidx", port.mf_rdidx_valid, drive.mf_rdidx_ready, 128'({port.mf_rdidx_queue, port.mf_rdidx_index}));
+      if (port.mf_rdidx_valid)
+        model.read_index_presented(port.mf_rdidx_queue);
       if (port.mf_rdidx_valid && drive.mf_rdidx_ready) begin
         model.read_index_return(port.mf_rdidx_queue, port.mf_rdidx_index);
         if (port.mf_rdidx_queue < num_queues)
@@ -491,7 +493,7 @@ package ember_cp_env_pkg;
 
       drive.mf_fetch_ready = !fetch_hold && random_ready();
       drive.mf_inv_ready   = !inv_hold && random_ready();
-      drive.mf_rdidx_ready = random_ready();
+      drive.mf_rdidx_ready = !rdidx_hold && random_ready();
       drive.l2_fence_ready = random_ready();
       drive.sig_req_ready  = random_ready();
     endfunction
@@ -1022,6 +1024,7 @@ package ember_cp_env_pkg;
 
     bit backpressure;
     bit inv_hold;
+    bit rdidx_hold;
     int ready_percent;
 
     function bit random_ready();
@@ -2670,6 +2673,154 @@ package ember_cp_env_pkg;
     // read_index_wrap: read indices across 2^16, 2^32, 2^48 and 2^64
     // ========================================================================
 
+    // ------------------------------------------------------------------------
+    // Doorbells at the edge of the ring window while a retire is in progress
+    // ------------------------------------------------------------------------
+
+    // Rings one doorbell and checks that WI and the fetches stop at the value
+    // when it is taken, and stay where they were when it is ignored
+    task window_doorbell(int q, index_t value, bit taken);
+      index_t expected;
+      longint limit;
+      expected = taken ? value : model.queues[q].write_index;
+      ring_doorbell(q, value[15:0]);
+      while (doorbells.size() > 0)
+        @(core_edge);
+      wait_cycles(40);
+
+      // With fewer ring slots than packets the fetches wait for picks
+      limit = cycle + 1000;
+      while (model.queues[q].fetch_index != expected && cycle < limit)
+        @(core_edge);
+      if (model.queues[q].write_index != expected)
+        model.fail("mf_db", $sformatf("queue %0d doorbell %0d %s, WI %0d", q, value, taken ? "taken" : "ignored", expected),
+                   $sformatf("WI %0d", model.queues[q].write_index));
+      if (model.queues[q].fetch_index != expected)
+        model.fail("mf_fetch", $sformatf("queue %0d fetched up to WI %0d", q, expected),
+                   $sformatf("FI %0d", model.queues[q].fetch_index));
+    endtask
+
+    // The window is judged against RI as advanced at the retire decision, so
+    // a doorbell exactly one ring (16 packets) ahead of the decided RI is
+    // taken and one beyond it is ignored. Read-index returns are held back by
+    // a release acknowledge in one step and by mf_rdidx_ready in the other.
+    task doorbell_window_edge(int q);
+      const index_t start = 64'h0000_0002_0000_FFF6;
+      int           picks;
+      int           fences;
+      l2_set(completion_signal(q, 0), 64'd1_000_000);
+      configure_queue(q, 4, start);
+      producer_on[q] = 0;
+
+      // Nothing decided: RI is the returned one
+      ack_manual[OP_RELEASE][q] = 1;
+      completion_hold = 1;
+      host_write_packet(q, start, with_release(dispatch_packet(q, start), SCOPE_AGENT, completion_signal(q, 0)), 1);
+      for (index_t i = start + 1; i < start + 16; i++)
+        host_write_packet(q, i, dispatch_packet(q, i), 1);
+      picks = pick_count[q];
+      ring_doorbell(q, 16'(start + 1));
+      wait_picks(q, picks + 1, 1000);
+      window_doorbell(q, start + 17, 0);
+      window_doorbell(q, start + 16, 1);
+
+      // Release entry decided, its acknowledge held
+      fences = fence_count[OP_RELEASE][q];
+      completion_hold = 0;
+      wait_fence(OP_RELEASE, q, fences + 1, 1000);
+      host_write_packet(q, start + 16, dispatch_packet(q, start + 16), 1);
+      window_doorbell(q, start + 18, 0);
+      window_doorbell(q, start + 17, 1);
+      if (model.queues[q].read_index != start)
+        model.fail("mf_rdidx", $sformatf("queue %0d read index %0d held by the release", q, start),
+                   $sformatf("%0d", model.queues[q].read_index));
+      ack_manual[OP_RELEASE][q] = 0;
+      ack_at(fence_id(OP_RELEASE, q), cycle + 4);
+      wait_read_index(q, start + 17, 3000);
+
+      // Read index presented on mf_rdidx and held there
+      rdidx_hold = 1;
+      for (index_t i = start + 17; i < start + 33; i++)
+        host_write_packet(q, i, dispatch_packet(q, i), 1);
+      ring_doorbell(q, 16'(start + 18));
+      begin
+        longint limit;
+        limit = cycle + 1000;
+        while (!(model.queues[q].records.size() > 0 && model.queues[q].records[0].return_presented) && cycle < limit)
+          @(core_edge);
+      end
+      host_write_packet(q, start + 33, dispatch_packet(q, start + 33), 1);
+      window_doorbell(q, start + 35, 0);
+      window_doorbell(q, start + 34, 1);
+      if (model.queues[q].read_index != start + 17)
+        model.fail("mf_rdidx", $sformatf("queue %0d read index %0d held by mf_rdidx_ready", q, start + 17),
+                   $sformatf("%0d", model.queues[q].read_index));
+      rdidx_hold = 0;
+      wait_read_index(q, start + 34, 3000);
+    endtask
+
+    // A retire without a release is decided in a cycle that the ports do not
+    // show, between its completion event and its read-index return. The
+    // doorbell one ring ahead of the decided RI follows the completion event
+    // by 0 to 13 cycles. It must be ignored at first and taken at the end,
+    // and the model must leave it open at some delay in between.
+    int edge_ignored;
+    int edge_taken;
+
+    task doorbell_window_sweep(int q);
+      int opened;
+      opened = model.queues[q].open_doorbells;
+      edge_ignored = 0;
+      edge_taken = 0;
+      for (int delay = 0; delay < 14; delay++) begin
+        index_t start;
+        int     picks;
+        start = model.queues[q].read_index;
+        completion_hold = 1;
+        for (index_t i = start; i < start + 16; i++)
+          host_write_packet(q, i, dispatch_packet(q, i), 1);
+        picks = pick_count[q];
+        ring_doorbell(q, 16'(start + 1));
+        wait_picks(q, picks + 1, 1000);
+        wait_descriptors(model.descriptors + 1, 1000);
+        host_write_packet(q, start + 16, dispatch_packet(q, start + 16), 1);
+
+        // The completion job is due by now, so the event follows the hold
+        // release by two edges
+        wait_cycles(completion_latency_max + 2);
+        completion_hold = 0;
+        wait_cycles(delay);
+        ring_doorbell(q, 16'(start + 17));
+        while (doorbells.size() > 0)
+          @(core_edge);
+        wait_cycles(40);
+        if (model.queues[q].write_open)
+          model.close_doorbell(q);
+        if (model.queues[q].write_index == start + 17)
+          edge_taken++;
+        else
+          edge_ignored++;
+        if (delay == 0 && model.queues[q].write_index != start + 1)
+          model.fail("mf_db", $sformatf("queue %0d doorbell %0d with the completion event ignored", q, start + 17), "taken");
+        if (delay == 13 && model.queues[q].write_index != start + 17)
+          model.fail("mf_db", $sformatf("queue %0d doorbell %0d 13 cycles after the completion event taken", q, start + 17),
+                     "ignored");
+        window_doorbell(q, start + 17, 1);
+        wait_read_index(q, start + 17, 3000);
+      end
+      if (model.queues[q].open_doorbells == opened)
+        model.fail("mf_db", $sformatf("queue %0d doorbell left open by an undecided retire", q), "none");
+      check_edge_outcomes();
+    endtask
+
+    // A function of its own, because version 5.046 of the simulator folds
+    // this test to true when it is written inline after the loop
+    function void check_edge_outcomes();
+      if (edge_ignored == 0 || edge_taken == 0)
+        model.fail("mf_db", "doorbells at the window edge both ignored and taken across the sweep",
+                   $sformatf("%0d ignored, %0d taken", edge_ignored, edge_taken));
+    endfunction
+
     task test_read_index_wrap();
       const int     ring_log2 [6] = '{4, 6, 8, 5, 16, 6};
       const index_t start [6] = '{index_t'(65536 - 20), index_t'(64'h1_0000_0000 - 20), index_t'(64'h1_0000_FFF6),
@@ -2704,6 +2855,9 @@ package ember_cp_env_pkg;
         end
         wait_drained('1, 8000);
       end
+      disable_all();
+      doorbell_window_edge(4);
+      doorbell_window_sweep(4);
       end_checks();
     endtask
 
