@@ -553,7 +553,9 @@ moves WI forward inside the ring window. The conditions are listed below.
 * ``(v - RI[15:0]) mod 2^16 > (WI - RI[15:0]) mod 2^16``.
 
 WI then becomes ``v``. Any other doorbell is ignored without an error, including
-a value behind WI that lies inside the ring window.
+a value behind WI that lies inside the ring window. RI here counts every retire
+that the block has decided, also one whose ``mf_rdidx`` has not yet transferred
+(section 9).
 
 5.4  Fetch and fill
 -------------------
@@ -895,7 +897,8 @@ returns 0. The cases are listed below.
      - bits 4:0 are below 4 or above 16
    * - RING_BASE_LO, RING_BASE_HI, RING_SIZE, READ_INDEX_LO and READ_INDEX_HI
        accesses
-     - the core is in reset, or enters reset before the access completes
+     - the register block sees the core in reset when it decides the response
+       (section 9)
 
 6.5  Interrupt
 --------------
@@ -932,7 +935,8 @@ empty. While the core is in reset the ``mf_*``, ``l2_*``, ``sig_*`` and
 ``wgd_*`` ports are in their reset state, and the register block clears every
 ENABLE and HALT, holds them at 0 and sets CORE_RESET_SEEN. The AXI port stays
 live. Accesses to RING_BASE, RING_SIZE and READ_INDEX get SLVERR (section 6.4),
-and accesses to block registers are served. Every queue reads IDLE. After the
+and accesses to block registers are served. An access that the reset meets in
+flight is answered as section 9 states. Every queue reads IDLE. After the
 reset ends the queues stay disabled until the driver enables them. The
 descriptor register files are not reset and keep their contents.
 
@@ -1008,8 +1012,15 @@ order.
    * - doorbell and fetch of one queue in one cycle
      - The fetch uses WI before the doorbell. Packets added by the doorbell are
        fetched in later cycles. No fetch goes beyond the accepted WI.
-   * - doorbell and retire of one queue in one cycle
-     - The doorbell window is judged against RI before the retire.
+   * - doorbell and retire of one queue
+     - The doorbell window is judged against RI as advanced at the retire
+       decision, not at the ``mf_rdidx`` transfer. While a release entry waits
+       for its acknowledge, or a read index waits on ``mf_rdidx``, a doorbell
+       ``2^RING_SIZE`` ahead of the advanced RI is accepted and one a packet
+       further is ignored. A retire without a release is decided after its
+       entry is done and before its ``mf_rdidx_valid`` rises, in a cycle that
+       the ports do not show. A doorbell at the window edge in that interval
+       may be accepted or ignored.
    * - doorbell and enable of one queue
      - A doorbell presented after the enabling write's response is judged against
        the new indices. One presented earlier may be ignored.
@@ -1049,6 +1060,21 @@ order.
    * - AXI descriptor read and fetch reads
      - The AXI read takes the read port ahead of the fetches. Their order is
        free.
+   * - AXI access to RING_BASE, RING_SIZE or READ_INDEX and core reset
+     - The register block decides the response at the ``ctrl_clk`` edge at
+       which BVALID or RVALID rises, and sees the core reset one ``clk`` cycle
+       after the reset takes effect. If the reset took effect two or more
+       ``clk`` cycles before that edge and had not ended two cycles before it,
+       the access gets SLVERR and a read returns 0. A reset that takes effect
+       in the last ``clk`` cycle before that edge, or later, is not seen. The
+       access is then answered as without the reset, and a read returns the
+       value from before the reset.
+   * - AXI READ_INDEX write and core reset
+     - The response follows the row above. The reset clears RI whatever the
+       response, also after a write answered OKAY in the last ``clk`` cycle
+       before the reset is seen, so READ_INDEX reads 0 after the reset. A
+       RING_BASE or RING_SIZE write answered OKAY stays in the descriptor
+       register file, which the reset does not clear.
    * - AXI ENABLE write and core reset
      - If the register block sees the core in reset when it takes the write,
        the write gets SLVERR. ENABLE is cleared by the reset in every case.

@@ -70,6 +70,11 @@ package ember_ref_pkg;
   // Allowances at the ports
   // ==========================================================================
 
+  // Core reset against an access to a core register
+  localparam int RESET_APART  = 0;
+  localparam int RESET_ERROR  = 1;
+  localparam int RESET_UNSEEN = 2;
+
   // The core keeps acting for a few cycles after a control reset or a
   // disable write, because both reach it through the register block.
   localparam int CONTROL_GRACE = 12;
@@ -211,6 +216,7 @@ package ember_ref_pkg;
     longint      decrement_cycle;
     bit          returned;
     longint      return_cycle;
+    bit          return_presented;
     bit          late_reported;
 
     function bit needs_release();
@@ -315,6 +321,9 @@ package ember_ref_pkg;
     index_t        read_index;
     index_t        write_index;
     index_t        previous_write_index;
+    bit            write_open;
+    index_t        open_write_index;
+    int            open_doorbells;
     longint        doorbell_cycle;
     index_t        fetch_index;
     index_t        head_index;
@@ -408,6 +417,7 @@ package ember_ref_pkg;
     bit               core_in_reset;
     longint           core_change_cycle;
     longint           core_reset_effect_cycle;
+    longint           core_reset_end_cycle;
     bit               ctrl_in_reset;
     longint           ctrl_release_cycle;
 
@@ -530,29 +540,106 @@ package ember_ref_pkg;
       queues[q].published[index] = packet;
     endfunction
 
+    // Read index after the retires that the block has decided, the RI that
+    // the doorbell window is judged against. A release entry is decided
+    // before its flush is requested, and any entry before its read index is
+    // presented. An entry that is done may be decided already, which the
+    // ports do not show, so the lowest and highest possible RI are returned.
+    function void decided_read_index(ember_queue_model queue, output index_t lowest, output index_t highest);
+      index_t position;
+      lowest = queue.read_index;
+      highest = queue.read_index;
+      position = queue.read_index;
+      foreach (queue.records[i]) begin
+        ember_record record;
+        bit          decided;
+        record = queue.records[i];
+        if (record.returned)
+          continue;
+        position++;
+        decided = record.return_presented || (record.needs_release() && record.release_issued);
+        if (decided)
+          lowest = position;
+        else if (!record_done(record))
+          break;
+        highest = position;
+
+        // Entries behind a release are decided only after its acknowledge
+        if (record.needs_release() && !(record.release_acked && record.release_ack_cycle < cycle))
+          break;
+      end
+    endfunction
+
     // A doorbell must move WI forward and stay within the ring from RI. A
     // value behind WI also passes the window test on its own, yet taking it
     // would leave FI beyond WI, so it is ignored like any value that does not
     // advance WI within the window.
-    function bit doorbell(int q, bit [15:0] value);
-      ember_queue_model queue;
+    function bit doorbell_taken(ember_queue_model queue, index_t write_index, index_t read_index, bit [15:0] value);
       bit [15:0] ahead;
       bit [15:0] window;
       bit [15:0] span;
+      ahead  = value - write_index[15:0];
+      window = value - read_index[15:0];
+      span   = write_index[15:0] - read_index[15:0];
+      return !(ahead == 0 || 32'(window) > queue.ring_size() || window <= span);
+    endfunction
+
+    // A doorbell whose outcome rests on a retire that the ports do not show
+    // leaves WI open between two values, and the first fetch past the lower
+    // one settles it. Returns 1 when WI may have moved.
+    function bit doorbell(int q, bit [15:0] value);
+      ember_queue_model queue;
+      index_t           lowest;
+      index_t           highest;
+      index_t           outcome [$];
+      index_t           low;
+      index_t           high;
       if (q >= num_queues)
         return 0;
       queue = queues[q];
       if (!queue.enabled)
         return 0;
-      ahead  = value - queue.write_index[15:0];
-      window = value - queue.read_index[15:0];
-      span   = queue.write_index[15:0] - queue.read_index[15:0];
-      if (ahead == 0 || 32'(window) > queue.ring_size() || window <= span)
+      decided_read_index(queue, lowest, highest);
+      for (int branch = 0; branch < (queue.write_open ? 2 : 1); branch++) begin
+        index_t write_index;
+        write_index = branch == 0 ? queue.write_index : queue.open_write_index;
+        for (int r = 0; r < 2; r++) begin
+          index_t read_index;
+          read_index = r == 0 ? lowest : highest;
+          if (doorbell_taken(queue, write_index, read_index, value))
+            outcome.push_back(write_index + index_t'(16'(value - write_index[15:0])));
+          else
+            outcome.push_back(write_index);
+        end
+      end
+      low = outcome[0];
+      high = outcome[0];
+      foreach (outcome[i]) begin
+        if (outcome[i] - queue.read_index < low - queue.read_index)
+          low = outcome[i];
+        if (outcome[i] - queue.read_index > high - queue.read_index)
+          high = outcome[i];
+      end
+      foreach (outcome[i])
+        if (outcome[i] != low && outcome[i] != high)
+          fail("mf_db", $sformatf("queue %0d WI open between at most two values (bench)", q),
+               $sformatf("%0d, %0d and %0d", low, outcome[i], high));
+      if (low == queue.write_index && high == (queue.write_open ? queue.open_write_index : low))
         return 0;
+      if (high != low)
+        queue.open_doorbells++;
       queue.previous_write_index = queue.write_index;
       queue.doorbell_cycle = cycle;
-      queue.write_index = queue.write_index + index_t'(ahead);
+      queue.write_index = low;
+      queue.open_write_index = high;
+      queue.write_open = high != low;
       return 1;
+    endfunction
+
+    // The open doorbell was ignored: the bench calls this once the block has
+    // had time to fetch past the lower WI and did not
+    function void close_doorbell(int q);
+      queues[q].write_open = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -592,6 +679,10 @@ package ember_ref_pkg;
         fail("mf_fetch", $sformatf("re-fetch of tag %0d ahead of new fetches", queue.refetches[0].tag),
              $sformatf("new fetch tag %0d", tag));
 
+      if (queue.write_open && queue.fetch_index == queue.write_index) begin
+        queue.write_index = queue.open_write_index;
+        queue.write_open = 0;
+      end
       expected_line = queue.ring_line(queue.fetch_index);
       expected_tag  = q * slots_per_queue + queue.slot_counter;
       if (queue.write_index - queue.fetch_index == 0 || queue.write_index - queue.fetch_index >= index_t'(1) << 63)
@@ -1085,6 +1176,17 @@ package ember_ref_pkg;
       drop_retired(queue);
     endfunction
 
+    // Read index held on mf_rdidx, so its retire is decided
+    function void read_index_presented(int q);
+      if (q >= num_queues)
+        return;
+      foreach (queues[q].records[i])
+        if (!queues[q].records[i].returned) begin
+          queues[q].records[i].return_presented = 1;
+          return;
+        end
+    endfunction
+
     function void read_index_return(int q, index_t value);
       ember_queue_model queue;
       ember_record      record;
@@ -1125,7 +1227,7 @@ package ember_ref_pkg;
         bit recent;
         bit reached;
         bit recorded;
-        recent = cycle <= queue.doorbell_cycle + DOORBELL_LAG;
+        recent = cycle <= queue.doorbell_cycle + DOORBELL_LAG || queue.write_open;
         reached = queue.read_index[15:0] == queue.write_index[15:0];
         recorded = !ctrl_in_reset && cycle > ctrl_release_cycle + CONTROL_GRACE;
         if (reached && !recent && recorded)
@@ -1172,11 +1274,17 @@ package ember_ref_pkg;
       core_in_reset = 1;
       core_change_cycle = cycle;
       core_reset_effect_cycle = cycle + 1;
+      core_reset_end_cycle = longint'(64'h7FFF_FFFF_FFFF_FFFF);
       core_reset_seen.set_event(cycle);
       foreach (queues[q]) begin
         queues[q].enabled = 0;
         queues[q].disable_cycle = cycle;
       end
+    endfunction
+
+    // The bench sees the pin rise at this edge, and the reset ends at the next
+    function void core_reset_pin_released();
+      core_reset_end_cycle = cycle + 1;
     endfunction
 
     // Called once the core's readies are back
@@ -1202,6 +1310,7 @@ package ember_ref_pkg;
         queue.read_index = 0;
         queue.write_index = 0;
         queue.previous_write_index = 0;
+        queue.write_open = 0;
         queue.fetch_index = 0;
         queue.head_index = 0;
         queue.slot_counter = 0;
@@ -1333,23 +1442,23 @@ package ember_ref_pkg;
       endcase
     endfunction
 
-    // Outcome of an access to a core register that the core reset may meet
-    // in flight, from the edge that took the address to the edge that raised
-    // the response. It returns 1 for SLVERR with read data 0, 2 where the
-    // outcome is open and 0 where the reset did not meet the access. The
-    // register block sees the reset one cycle after it takes effect, so a
-    // reset in the last cycle before the response is left open.
-    function int core_reset_in_flight(bit [11:0] address, longint taken, longint answered);
+    // Outcome of an access to a core register whose response rose at the
+    // ctrl_clk edge `answered`. The register block sees the core reset one
+    // clk cycle after it takes effect. If it sees the reset at that edge the
+    // access gets SLVERR (RESET_ERROR). A reset that takes effect later, in
+    // the last clk cycle before that edge or after it, leaves the response
+    // as predicted before the reset (RESET_UNSEEN).
+    function int core_reset_outcome(bit [11:0] address, longint answered);
       int        q;
       bit [11:0] offset;
       address[1:0] = 0;
       if (!queue_register(address, q, offset) || offset < Q_RING_BASE_LO)
-        return 0;
-      if (core_reset_effect_cycle <= taken || core_reset_effect_cycle >= answered)
-        return 0;
-      if (core_reset_effect_cycle <= answered - 2)
-        return 1;
-      return 2;
+        return RESET_APART;
+      if (core_reset_effect_cycle <= answered - 2 && core_reset_end_cycle >= answered - 2)
+        return RESET_ERROR;
+      if (core_reset_effect_cycle >= answered - 1)
+        return RESET_UNSEEN;
+      return RESET_APART;
     endfunction
 
     function void predict_queue_read(int q, bit [11:0] offset, ref bit [31:0] data, ref bit [31:0] mask,
@@ -1562,6 +1671,7 @@ package ember_ref_pkg;
       queue.epoch++;
       queue.write_index = queue.read_index;
       queue.previous_write_index = queue.read_index;
+      queue.write_open = 0;
       queue.fetch_index = queue.read_index;
       queue.head_index = queue.read_index;
       queue.slot_counter = 0;

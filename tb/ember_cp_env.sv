@@ -334,6 +334,8 @@ package ember_cp_env_pkg;
       end
 
       stall_check(4, "mf_rdidx", port.mf_rdidx_valid, drive.mf_rdidx_ready, 128'({port.mf_rdidx_queue, port.mf_rdidx_index}));
+      if (port.mf_rdidx_valid)
+        model.read_index_presented(port.mf_rdidx_queue);
       if (port.mf_rdidx_valid && drive.mf_rdidx_ready) begin
         model.read_index_return(port.mf_rdidx_queue, port.mf_rdidx_index);
         if (port.mf_rdidx_queue < num_queues)
@@ -491,7 +493,7 @@ package ember_cp_env_pkg;
 
       drive.mf_fetch_ready = !fetch_hold && random_ready();
       drive.mf_inv_ready   = !inv_hold && random_ready();
-      drive.mf_rdidx_ready = random_ready();
+      drive.mf_rdidx_ready = !rdidx_hold && random_ready();
       drive.l2_fence_ready = random_ready();
       drive.sig_req_ready  = random_ready();
     endfunction
@@ -550,9 +552,15 @@ package ember_cp_env_pkg;
       // Core reset: pin low, then readies back
       if (!rst_n && !core_resetting) begin
         core_resetting = 1;
+        core_pin_released = 0;
         core_reset_cycle = cycle;
         model.core_reset_asserted();
         flush_port_models();
+      end
+
+      if (core_resetting && rst_n && !core_pin_released) begin
+        core_pin_released = 1;
+        model.core_reset_pin_released();
       end
 
       if (core_resetting) begin
@@ -621,6 +629,8 @@ package ember_cp_env_pkg;
     bit           axi_read_answered;
     longint       axi_read_taken_cycle;
     longint       axi_read_answer_cycle;
+    bit           axi_write_answered;
+    longint       axi_write_answer_cycle;
 
     // The clk cycle of this ctrl_clk edge, whichever of the two edge
     // processes runs first
@@ -690,6 +700,10 @@ package ember_cp_env_pkg;
           axi_read_answered = 1;
           axi_read_answer_cycle = ctrl_edge_cycle() - 2;
         end
+        if (control_port.axi_bvalid && !axi_write_answered) begin
+          axi_write_answered = 1;
+          axi_write_answer_cycle = ctrl_edge_cycle() - 2;
+        end
         if (control_port.axi_bvalid && control_drive.axi_bready && !axi_write_done) begin
           if (!(axi_address_done && axi_data_done))
             model.fail("axi_b", "response after address and data", "early response");
@@ -723,6 +737,7 @@ package ember_cp_env_pkg;
         axi_write_done = 0;
         axi_read_done = 0;
         axi_read_answered = 0;
+        axi_write_answered = 0;
         axi_taken = 0;
         control_drive.axi_awvalid = axi_current.kind != AXI_READ;
         control_drive.axi_wvalid  = axi_current.kind != AXI_READ;
@@ -1009,6 +1024,7 @@ package ember_cp_env_pkg;
 
     bit backpressure;
     bit inv_hold;
+    bit rdidx_hold;
     int ready_percent;
 
     function bit random_ready();
@@ -1022,6 +1038,7 @@ package ember_cp_env_pkg;
     // ========================================================================
 
     bit     core_resetting;
+    bit     core_pin_released;
     longint core_reset_cycle;
     bit     ctrl_resetting;
 
@@ -1084,6 +1101,10 @@ package ember_cp_env_pkg;
       bit [1:0] response;
       model.predict_write(address, data, strobe, expected, known);
       axi_write(address, data, strobe, response);
+      if (response != 2'b11 && model.core_reset_outcome(address, axi_write_answer_cycle) == RESET_ERROR) begin
+        expected = RESP_SLVERR;
+        known = 1;
+      end
       if (known && response != expected)
         model.fail("axi_b", $sformatf("write %h <= %h response %0d", address, data, expected), $sformatf("%0d", response));
       model.commit_write(address, data, strobe, response);
@@ -1114,16 +1135,23 @@ package ember_cp_env_pkg;
       axi_read(address, data, response);
 
       // Core reset in flight
-      in_flight = response == 2'b11 ? 0 : model.core_reset_in_flight(address, axi_read_taken_cycle, axi_read_answer_cycle);
+      in_flight = response == 2'b11 ? RESET_APART : model.core_reset_outcome(address, axi_read_answer_cycle);
       case (in_flight)
-        1: begin
+        RESET_ERROR: begin
           if (response != RESP_SLVERR || data != 0)
             model.fail("axi_r", $sformatf("read %h met by the core reset: response %0d, data 0", address, RESP_SLVERR),
                        $sformatf("response %0d, data %h", response, data));
           return;
         end
-        2:
+        RESET_UNSEEN: begin
+          if (known && response != expected_response)
+            model.fail("axi_r", $sformatf("read %h before the core reset is seen: response %0d", address, expected_response),
+                       $sformatf("%0d", response));
+          else if (response == expected_response && (data & mask) != (expected & mask))
+            model.fail("axi_r", $sformatf("read %h before the core reset is seen: data %h (mask %h)", address, expected, mask),
+                       $sformatf("%h", data));
           return;
+        end
       endcase
 
       model.predict_read(address, expected_after, mask_after, response_after, known_after);
@@ -2211,11 +2239,79 @@ package ember_cp_env_pkg;
       set_core_reset(0);
       while (!done)
         @(ctrl_edge);
-      if (model.core_reset_in_flight(address, axi_read_taken_cycle, axi_read_answer_cycle) != 1)
+      if (model.core_reset_outcome(address, axi_read_answer_cycle) != RESET_ERROR)
         model.fail("reset", $sformatf("core reset in flight of the read of %h", address),
                    $sformatf("taken %0d, reset %0d, answered %0d", axi_read_taken_cycle,
                              model.core_reset_effect_cycle, axi_read_answer_cycle));
       reg_read_expect(REG_ID, id_value(), '1, RESP_OKAY);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Core register access met by the core reset
+    // ------------------------------------------------------------------------
+
+    // One access to a core register of queue 3, idle and disabled, with the
+    // core reset pin falling half a clk cycle past `delay` cycles after the
+    // access is presented. reg_read and reg_write check the response against
+    // the model. After the reset the read index reads 0 in every case, and
+    // the descriptor file keeps what the access left in it.
+    task core_reset_meets_access(bit write, bit [11:0] offset, int delay, output int position);
+      bit [11:0] address;
+      bit [31:0] data;
+      bit        done;
+      address = queue_address(3, offset);
+      reg_write(address, 32'h0000_1200 + 32'(delay));
+      done = 0;
+      fork
+        begin
+          if (write)
+            reg_write(address, 32'h5A00_0000 + 32'(delay));
+          else
+            reg_read(address, data);
+          done = 1;
+        end
+      join_none
+      do
+        @(ctrl_edge);
+      while (!axi_active);
+      #(period_ns * (real'(delay) + 0.5));
+      set_core_reset(0);
+      wait_cycles(8);
+      while (!done)
+        @(ctrl_edge);
+      position = int'(model.core_reset_effect_cycle - (write ? axi_write_answer_cycle : axi_read_answer_cycle));
+      #(period_ns * 0.61);
+      set_core_reset(1);
+      while (core_resetting)
+        @(core_edge);
+      wait_cycles(SETTLE + 8);
+      reg_read_expect(queue_address(3, Q_READ_INDEX_LO), 0, '1, RESP_OKAY);
+      reg_read_expect(queue_address(3, Q_READ_INDEX_HI), 0, '1, RESP_OKAY);
+      reg_check(queue_address(3, Q_RING_BASE_LO));
+    endtask
+
+    // Every position of the reset from before the access is taken to after
+    // its response, for reads and writes of the read index and the ring base.
+    // The sweep must reach the reset taking effect two cycles, one cycle and
+    // zero cycles before the ctrl_clk edge that raises the response.
+    bit reset_reached [int];
+
+    task core_reset_access_sweep();
+      const bit        write [4]  = '{0, 0, 1, 1};
+      const bit [11:0] offset [4] = '{Q_READ_INDEX_LO, Q_RING_BASE_LO, Q_READ_INDEX_LO, Q_RING_BASE_LO};
+      for (int kind = 0; kind < 4; kind++) begin
+        reset_reached.delete();
+        for (int delay = 0; delay < 16; delay++) begin
+          int position;
+          core_reset_meets_access(write[kind], offset[kind], delay, position);
+          reset_reached[position] = 1;
+        end
+        for (int position = -2; position <= 0; position++)
+          if (!reset_reached.exists(position))
+            model.fail("reset", $sformatf("%s of %h met by a core reset taking effect %0d cycles from the response",
+                                          write[kind] ? "write" : "read", offset[kind], position),
+                       "not reached");
+      end
     endtask
 
     task test_resets();
@@ -2232,6 +2328,7 @@ package ember_cp_env_pkg;
         @(core_edge);
       reg_read_expect(REG_ID, id_value(), '1, RESP_OKAY);
       wait_cycles(SETTLE + 8);
+      core_reset_access_sweep();
 
       mix_barrier = 16;
       mix_acquire = 16;
@@ -2576,6 +2673,154 @@ package ember_cp_env_pkg;
     // read_index_wrap: read indices across 2^16, 2^32, 2^48 and 2^64
     // ========================================================================
 
+    // ------------------------------------------------------------------------
+    // Doorbells at the edge of the ring window while a retire is in progress
+    // ------------------------------------------------------------------------
+
+    // Rings one doorbell and checks that WI and the fetches stop at the value
+    // when it is taken, and stay where they were when it is ignored
+    task window_doorbell(int q, index_t value, bit taken);
+      index_t expected;
+      longint limit;
+      expected = taken ? value : model.queues[q].write_index;
+      ring_doorbell(q, value[15:0]);
+      while (doorbells.size() > 0)
+        @(core_edge);
+      wait_cycles(40);
+
+      // With fewer ring slots than packets the fetches wait for picks
+      limit = cycle + 1000;
+      while (model.queues[q].fetch_index != expected && cycle < limit)
+        @(core_edge);
+      if (model.queues[q].write_index != expected)
+        model.fail("mf_db", $sformatf("queue %0d doorbell %0d %s, WI %0d", q, value, taken ? "taken" : "ignored", expected),
+                   $sformatf("WI %0d", model.queues[q].write_index));
+      if (model.queues[q].fetch_index != expected)
+        model.fail("mf_fetch", $sformatf("queue %0d fetched up to WI %0d", q, expected),
+                   $sformatf("FI %0d", model.queues[q].fetch_index));
+    endtask
+
+    // The window is judged against RI as advanced at the retire decision, so
+    // a doorbell exactly one ring (16 packets) ahead of the decided RI is
+    // taken and one beyond it is ignored. Read-index returns are held back by
+    // a release acknowledge in one step and by mf_rdidx_ready in the other.
+    task doorbell_window_edge(int q);
+      const index_t start = 64'h0000_0002_0000_FFF6;
+      int           picks;
+      int           fences;
+      l2_set(completion_signal(q, 0), 64'd1_000_000);
+      configure_queue(q, 4, start);
+      producer_on[q] = 0;
+
+      // Nothing decided: RI is the returned one
+      ack_manual[OP_RELEASE][q] = 1;
+      completion_hold = 1;
+      host_write_packet(q, start, with_release(dispatch_packet(q, start), SCOPE_AGENT, completion_signal(q, 0)), 1);
+      for (index_t i = start + 1; i < start + 16; i++)
+        host_write_packet(q, i, dispatch_packet(q, i), 1);
+      picks = pick_count[q];
+      ring_doorbell(q, 16'(start + 1));
+      wait_picks(q, picks + 1, 1000);
+      window_doorbell(q, start + 17, 0);
+      window_doorbell(q, start + 16, 1);
+
+      // Release entry decided, its acknowledge held
+      fences = fence_count[OP_RELEASE][q];
+      completion_hold = 0;
+      wait_fence(OP_RELEASE, q, fences + 1, 1000);
+      host_write_packet(q, start + 16, dispatch_packet(q, start + 16), 1);
+      window_doorbell(q, start + 18, 0);
+      window_doorbell(q, start + 17, 1);
+      if (model.queues[q].read_index != start)
+        model.fail("mf_rdidx", $sformatf("queue %0d read index %0d held by the release", q, start),
+                   $sformatf("%0d", model.queues[q].read_index));
+      ack_manual[OP_RELEASE][q] = 0;
+      ack_at(fence_id(OP_RELEASE, q), cycle + 4);
+      wait_read_index(q, start + 17, 3000);
+
+      // Read index presented on mf_rdidx and held there
+      rdidx_hold = 1;
+      for (index_t i = start + 17; i < start + 33; i++)
+        host_write_packet(q, i, dispatch_packet(q, i), 1);
+      ring_doorbell(q, 16'(start + 18));
+      begin
+        longint limit;
+        limit = cycle + 1000;
+        while (!(model.queues[q].records.size() > 0 && model.queues[q].records[0].return_presented) && cycle < limit)
+          @(core_edge);
+      end
+      host_write_packet(q, start + 33, dispatch_packet(q, start + 33), 1);
+      window_doorbell(q, start + 35, 0);
+      window_doorbell(q, start + 34, 1);
+      if (model.queues[q].read_index != start + 17)
+        model.fail("mf_rdidx", $sformatf("queue %0d read index %0d held by mf_rdidx_ready", q, start + 17),
+                   $sformatf("%0d", model.queues[q].read_index));
+      rdidx_hold = 0;
+      wait_read_index(q, start + 34, 3000);
+    endtask
+
+    // A retire without a release is decided in a cycle that the ports do not
+    // show, between its completion event and its read-index return. The
+    // doorbell one ring ahead of the decided RI follows the completion event
+    // by 0 to 13 cycles. It must be ignored at first and taken at the end,
+    // and the model must leave it open at some delay in between.
+    int edge_ignored;
+    int edge_taken;
+
+    task doorbell_window_sweep(int q);
+      int opened;
+      opened = model.queues[q].open_doorbells;
+      edge_ignored = 0;
+      edge_taken = 0;
+      for (int delay = 0; delay < 14; delay++) begin
+        index_t start;
+        int     picks;
+        start = model.queues[q].read_index;
+        completion_hold = 1;
+        for (index_t i = start; i < start + 16; i++)
+          host_write_packet(q, i, dispatch_packet(q, i), 1);
+        picks = pick_count[q];
+        ring_doorbell(q, 16'(start + 1));
+        wait_picks(q, picks + 1, 1000);
+        wait_descriptors(model.descriptors + 1, 1000);
+        host_write_packet(q, start + 16, dispatch_packet(q, start + 16), 1);
+
+        // The completion job is due by now, so the event follows the hold
+        // release by two edges
+        wait_cycles(completion_latency_max + 2);
+        completion_hold = 0;
+        wait_cycles(delay);
+        ring_doorbell(q, 16'(start + 17));
+        while (doorbells.size() > 0)
+          @(core_edge);
+        wait_cycles(40);
+        if (model.queues[q].write_open)
+          model.close_doorbell(q);
+        if (model.queues[q].write_index == start + 17)
+          edge_taken++;
+        else
+          edge_ignored++;
+        if (delay == 0 && model.queues[q].write_index != start + 1)
+          model.fail("mf_db", $sformatf("queue %0d doorbell %0d with the completion event ignored", q, start + 17), "taken");
+        if (delay == 13 && model.queues[q].write_index != start + 17)
+          model.fail("mf_db", $sformatf("queue %0d doorbell %0d 13 cycles after the completion event taken", q, start + 17),
+                     "ignored");
+        window_doorbell(q, start + 17, 1);
+        wait_read_index(q, start + 17, 3000);
+      end
+      if (model.queues[q].open_doorbells == opened)
+        model.fail("mf_db", $sformatf("queue %0d doorbell left open by an undecided retire", q), "none");
+      check_edge_outcomes();
+    endtask
+
+    // A function of its own, because version 5.046 of the simulator folds
+    // this test to true when it is written inline after the loop
+    function void check_edge_outcomes();
+      if (edge_ignored == 0 || edge_taken == 0)
+        model.fail("mf_db", "doorbells at the window edge both ignored and taken across the sweep",
+                   $sformatf("%0d ignored, %0d taken", edge_ignored, edge_taken));
+    endfunction
+
     task test_read_index_wrap();
       const int     ring_log2 [6] = '{4, 6, 8, 5, 16, 6};
       const index_t start [6] = '{index_t'(65536 - 20), index_t'(64'h1_0000_0000 - 20), index_t'(64'h1_0000_FFF6),
@@ -2610,6 +2855,9 @@ package ember_cp_env_pkg;
         end
         wait_drained('1, 8000);
       end
+      disable_all();
+      doorbell_window_edge(4);
+      doorbell_window_sweep(4);
       end_checks();
     endtask
 
