@@ -289,6 +289,28 @@ foreach pass {1 2} {
 }
 
 # ============================================================================
+# Balance after the branch moves
+# ============================================================================
+
+# The root chain stops up to 4 ps short, and the branch moves then shift both
+# means: on the first R8 tree ctrl_clk ended 12 ps early on this blend and
+# 22 ps early at SS and at FF alone. The chain grows again while the tree of
+# ctrl_clk is more than 8 ps early.
+set trim_limit_ps 8.0
+while {$balance_buffers < 40} {
+    set offset [expr {[mean_of $clk_sinks] - ([mean_of $ctrl_sinks] - $source_offset)}]
+    if {$early ne "ctrl_clk" || $offset <= $trim_limit_ps} {
+        break
+    }
+    set chain_y [expr {[$port_box yMax] / double($dbu) + 1.0 + $balance_buffers * 0.3}]
+    insert_buffer -net [[clock_root_net ctrl_clk] getName] -buffer_cell $delay_buffer \
+        -location [list $chain_x $chain_y] -buffer_name clock_balance_$balance_buffers -net_name clock_balance_net
+    incr balance_buffers
+    estimate_parasitics -placement
+}
+puts [format "cts: %d delay buffers after the branch moves, ctrl_clk %.1f ps early" $balance_buffers $offset]
+
+# ============================================================================
 # Scan chains along the tree
 # ============================================================================
 
