@@ -131,3 +131,59 @@ views:   gds lef liberty netlist spef sdc
 .PHONY: stream-cases
 stream-cases:
 	$(KLAYOUT_PYTHON) tests/stream/via_count_cases.py
+
+# ============================================================================
+# Views as the chip reads them
+# ============================================================================
+
+.PHONY: check-views check-views-fails
+
+VIEW_CHECK := python3 flow/check_views.py --settings flow/settings.tcl
+
+check-views: $(FINAL_NETLIST) $(VIEW_LEF) $(VIEW_LIBERTY) $(VIEW_SDC)
+	@mkdir -p $(FLOW_DIR)/reports
+	@$(VIEW_CHECK) --rtl rtl/ember_cp.sv --num-queues $(NUM_QUEUES) --east-order flow/east_pin_order.txt \
+	    --floorplan $(FLOW_DIR)/reports/floorplan.txt --netlist $(FINAL_NETLIST) --lef $(VIEW_LEF) \
+	    --liberty $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/ember_cp_$(corner).lib) \
+	    --sdc $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_DIR)/ember_cp.$(mode).sdc) \
+	    --report $(FLOW_DIR)/reports/check_views.txt
+
+# The good case set must pass. Each bad case replaces one view of it and must
+# fail with exactly the listed checks, so that no fault hides another.
+VIEW_CASES      := tests/cases
+VIEW_CASE_GOOD  := netlist=views_good.v lef=views_good.lef ss=views_good_ss.lib tt=views_good_tt.lib ff=views_good_ff.lib \
+    func=views_good.func.sdc shift=views_good.shift.sdc
+VIEW_CASE_FAULTS := \
+    lef=views_bad.lef:lef_macro,lef_size,lef_pins,lef_direction,lef_side,lef_layer,lef_east_order,lef_supply,lef_obs \
+    lef=views_unparsed.lef:lef_parse \
+    ss=views_bad_ss.lib:lib_pins_ss,lib_direction_ss,lib_clock_ss,lib_arcs_ss,lib_budget_east_ss \
+    ff=views_bad_ff.lib:lib_insertion_ff,lib_arcs_ff,lib_budget_west_ff,lib_budget_south_ff,lib_budget_reset_ff \
+    tt=views_bad_tt.lib:lib_cell_tt \
+    ff=views_unparsed.lib:lib_parse_ff,lib_budget_east_ff,lib_budget_west_ff,lib_budget_north_ff,lib_budget_south_ff,lib_budget_reset_ff \
+    func=views_bad.func.sdc:sdc_objects_func,sdc_clocks_func,sdc_port_delays_func,sdc_loads_func,sdc_reasons_func \
+    shift=views_unparsed.sdc:sdc_parse_shift \
+    netlist=views_bad.v:lib_arcs_ss,lib_arcs_tt,lib_arcs_ff
+
+check-views-fails:
+	@mkdir -p $(FLOW_DIR)/tests
+	@run_case() { \
+	    local $(VIEW_CASE_GOOD) $$1; \
+	    python3 flow/check_views.py --settings flow/settings.tcl --rtl $(VIEW_CASES)/views_case.sv --num-queues 4 \
+	        --east-order $(VIEW_CASES)/views_east_order.txt --floorplan $(VIEW_CASES)/views_floorplan.txt \
+	        --netlist $(VIEW_CASES)/$$netlist --lef $(VIEW_CASES)/$$lef --liberty ss=$(VIEW_CASES)/$$ss tt=$(VIEW_CASES)/$$tt ff=$(VIEW_CASES)/$$ff \
+	        --sdc func=$(VIEW_CASES)/$$func shift=$(VIEW_CASES)/$$shift --report $(FLOW_DIR)/tests/check_views_case.txt; \
+	}; \
+	output=$$(run_case "" 2>&1); status=$$?; \
+	if [ $$status -ne 0 ]; then printf '%s\n' "$$output"; echo "check-views-fails: the good case set failed"; exit 1; fi; \
+	echo "check-views-fails: good case set: $$(printf '%s\n' "$$output" | tail -1)"; \
+	for case in $(VIEW_CASE_FAULTS); do \
+	    view=$${case%%:*}; expected=$$(tr ',' '\n' <<< "$${case#*:}" | sort | tr '\n' ' '); \
+	    output=$$(run_case "$$view" 2>&1); status=$$?; \
+	    verdict=$$(printf '%s\n' "$$output" | tail -1); \
+	    found=$$(tr ' ' '\n' <<< "$${verdict#check_views: FAIL }" | sort | tr '\n' ' '); \
+	    echo "check-views-fails: $$view: $$verdict"; \
+	    if [ $$status -ne 1 ] || [ "$${verdict%% *}" != "check_views:" ] || [ "$$found" != "$$expected" ]; then \
+	        printf '%s\n' "$$output"; echo "check-views-fails: $$view did not fail with exactly: $$expected"; exit 1; \
+	    fi; \
+	done; \
+	echo "check-views-fails: every bad case failed as listed"
