@@ -33,7 +33,7 @@ test: place
 early: place
 	signoff run $(CONFIG) --early build/flow/5_place.odb -j $(THREADS) --out build/signoff/early
 
-ci: wrap mutant-cones check-cells-fails place check-cells check-floorplan check-floorplan-fails test early
+ci: wrap mutant-cones check-cells-fails check-views-fails place check-cells check-floorplan check-floorplan-fails test early
 
 # ============================================================================
 # Sign-off
@@ -42,7 +42,7 @@ ci: wrap mutant-cones check-cells-fails place check-cells check-floorplan check-
 # The layout, the hand-off views and the project's own checks, then the full
 # run. Every own check runs even when an earlier one fails, and the target
 # fails at the end if any did; misses stand in signoff/pending.
-OWN_CHECKS := check-cells check-cells-final cell-usage check-floorplan clock-report gatesim-scan gatesim-xprop
+OWN_CHECKS := check-cells check-cells-final cell-usage check-floorplan clock-report check-views gatesim-scan gatesim-xprop
 
 signoff: final views
 	@failed=""; for check in $(OWN_CHECKS); do \
