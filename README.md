@@ -158,7 +158,7 @@ OpenROAD, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform under
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the wrap bench
+The test command is `make -j 3 ci`, which `.ci/run` calls. It runs the wrap bench
 at 16 and 24 queues, the mutant cone check, the approved-cell check and the
 cell-usage report with their failing cases, the flow through placement, the floorplan and scan check and
 its failing cases, the function checks of `signoff` with its placement and
