@@ -952,7 +952,59 @@ complete and retire with their fences, decrements and read-index returns. Events
 from the core that occur while the register block is in reset are not recorded.
 Read indices and the descriptor register files keep their values.
 
-7.4  After reset
+7.4  Both resets
+----------------
+
+The two resets may be asserted in the same cycle or overlap in either order.
+While both are in effect every port is in its reset state, a transaction in
+progress on the AXI port is abandoned without a response, and the core loses
+all queue state as in section 7.2. Between the end of the first reset and the
+end of the second, the port behind the reset that ended is live and the other
+is still in its reset state. The outcome at the ports and registers depends on
+which reset ends first, and is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Item
+     - Control reset ends first
+     - Core reset ends first
+   * - ports until the second reset ends
+     - AXI port and ``irq`` live. ``mf_*``, ``l2_*``, ``sig_*`` and ``wgd_*``
+       in their reset state.
+     - ``mf_*``, ``l2_*``, ``sig_*`` and ``wgd_*`` live with every queue
+       disabled. AXI port and ``irq`` in their reset state.
+   * - first AXI access after the control reset ends
+     - served. A RING_BASE, RING_SIZE or READ_INDEX access gets SLVERR and a
+       read returns 0. A CONTROL write with ENABLE 1 gets SLVERR.
+     - served as without a reset. READ_INDEX reads 0.
+   * - STATUS
+     - 0x3 while the core is in reset, then 0x1 until CORE_RESET_SEEN is
+       cleared
+     - 0x0
+   * - ERROR, IRQ_ENABLE, QUEUE_ERROR, QUEUE_DONE, ``irq``
+     - 0
+     - 0
+   * - CONTROL and queue STATUS of every queue
+     - 0 and 0x1
+     - 0 and 0x1
+   * - read indices
+     - 0 once the core reset ends
+     - 0
+   * - descriptor register files
+     - values written before the resets
+     - values written before the resets
+
+CORE_RESET_SEEN is set only when the register block sees the core in reset
+after its own reset has ended. It reads 1 when the core reset ends at the same
+edge as the control reset or later, and 0 when the core reset ends earlier.
+Pins that rise in the same ``clk`` cycle therefore leave it at 0. A core reset
+that ends first is not shown in STATUS and raises no interrupt, but every read
+index reads 0 after it. In both orders the queues stay disabled until the
+driver enables them, and a doorbell before the enable is ignored.
+
+7.5  After reset
 ----------------
 
 An access in the first cycle after a reset ends is served. The first AXI

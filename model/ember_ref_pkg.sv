@@ -1335,14 +1335,17 @@ package ember_ref_pkg;
       end
     endfunction
 
-    function void ctrl_reset_released();
+    // The register block sees the core in reset after its own reset ends
+    // only if the core pin was still low at the edge that saw the control
+    // pin rise, since then the core reset ends at the same edge or later.
+    function void ctrl_reset_released(bit core_pin_low);
       ctrl_in_reset = 0;
       ctrl_release_cycle = cycle;
       irq_enable = 0;
       foreach (block_error[i])
         block_error[i].clear();
       core_reset_seen.clear();
-      if (core_in_reset)
+      if (core_in_reset && core_pin_low)
         core_reset_seen.set_event(cycle);
       foreach (queues[q]) begin
         queues[q].halt_written = 0;

@@ -26,6 +26,11 @@ package ember_cp_env_pkg;
   localparam int AXI_READ       = 1;
   localparam int AXI_WRITE_READ = 2;
 
+  // Order in which both resets end
+  localparam int CONTROL_ENDS_FIRST = 0;
+  localparam int CORE_ENDS_FIRST    = 1;
+  localparam int BOTH_END_TOGETHER  = 2;
+
   // ==========================================================================
   // Pins as the environment sees and drives them
   // ==========================================================================
@@ -222,6 +227,7 @@ package ember_cp_env_pkg;
     // ========================================================================
 
     bit          inv_presented;
+    longint      fetch_transfers;
     longint      pick_cycle [MAX_QUEUES];
     int          pick_count [MAX_QUEUES];
     int          descriptor_count [MAX_QUEUES];
@@ -270,6 +276,7 @@ package ember_cp_env_pkg;
 
       stall_check(1, "mf_fetch", port.mf_fetch_valid, drive.mf_fetch_ready, 128'({port.mf_fetch_tag, port.mf_fetch_addr}));
       if (port.mf_fetch_valid && drive.mf_fetch_ready) begin
+        fetch_transfers++;
         if (fetch_log_on)
           fetch_log.push_back(port.mf_fetch_tag / slots_per_queue);
         model.fetch(port.mf_fetch_addr, port.mf_fetch_tag);
@@ -660,13 +667,14 @@ package ember_cp_env_pkg;
           control_drive.axi_arvalid = 0;
         end
         if (ctrl_reset_edges > 3 && (control_port.axi_awready || control_port.axi_wready || control_port.axi_arready ||
-                                     control_port.axi_bvalid || control_port.axi_rvalid))
-          model.fail("axi", "readies and responses low in control reset",
-                     $sformatf("aw %b w %b ar %b b %b r %b", control_port.axi_awready, control_port.axi_wready,
-                               control_port.axi_arready, control_port.axi_bvalid, control_port.axi_rvalid));
+                                     control_port.axi_bvalid || control_port.axi_rvalid || control_port.irq))
+          model.fail("axi", "readies, responses and irq low in control reset",
+                     $sformatf("aw %b w %b ar %b b %b r %b irq %b", control_port.axi_awready, control_port.axi_wready,
+                               control_port.axi_arready, control_port.axi_bvalid, control_port.axi_rvalid,
+                               control_port.irq));
       end else if (ctrl_resetting) begin
         ctrl_resetting = 0;
-        model.ctrl_reset_released();
+        model.ctrl_reset_released(!rst_n);
       end
 
       if (control_port.scan_out != 0 && !drive.scan_en && cycle > scan_fall_cycle + 2)
@@ -2314,6 +2322,174 @@ package ember_cp_env_pkg;
       end
     endtask
 
+    // ------------------------------------------------------------------------
+    // Both resets
+    // ------------------------------------------------------------------------
+
+    // Reads that the outcome of both resets fixes, against the values
+    // themselves and against the model. STATUS bit 1 tells whether the core
+    // is still in reset.
+    task check_after_both_resets(bit [31:0] status, bit [31:0] queue_mask);
+      reg_read_expect(REG_STATUS, status, '1, RESP_OKAY);
+      reg_read_expect(REG_ERROR, 0, '1, RESP_OKAY);
+      reg_read_expect(REG_IRQ_ENABLE, 0, '1, RESP_OKAY);
+      reg_read_expect(REG_QUEUE_ERROR, 0, '1, RESP_OKAY);
+      reg_read_expect(REG_QUEUE_DONE, 0, '1, RESP_OKAY);
+      check_block_registers();
+      for (int q = 0; q < num_queues; q++) begin
+        if (!queue_mask[q])
+          continue;
+        reg_read_expect(queue_address(q, Q_CONTROL), 0, '1, RESP_OKAY);
+        reg_read_expect(queue_address(q, Q_STATUS), 1, '1, RESP_OKAY);
+        reg_check(queue_address(q, Q_CONTROL));
+        reg_check(queue_address(q, Q_STATUS));
+        if (status[1]) begin
+          reg_read_expect(queue_address(q, Q_READ_INDEX_LO), 0, '1, RESP_SLVERR);
+          reg_read_expect(queue_address(q, Q_RING_BASE_LO), 0, '1, RESP_SLVERR);
+          reg_read_expect(queue_address(q, Q_RING_SIZE), 0, '1, RESP_SLVERR);
+        end else begin
+          reg_read_expect(queue_address(q, Q_READ_INDEX_LO), 0, '1, RESP_OKAY);
+          reg_read_expect(queue_address(q, Q_READ_INDEX_HI), 0, '1, RESP_OKAY);
+          reg_check(queue_address(q, Q_RING_BASE_LO));
+          reg_check(queue_address(q, Q_RING_BASE_HI));
+          reg_check(queue_address(q, Q_RING_SIZE));
+        end
+      end
+      if (status[1]) begin
+        reg_write_expect(queue_address(0, Q_CONTROL), 1, RESP_SLVERR);
+        reg_write_expect(queue_address(0, Q_RING_SIZE), 9, RESP_SLVERR);
+      end
+    endtask
+
+    // Both resets with traffic on queues 0 to 7. Both pins fall in one cycle,
+    // except for CORE_ENDS_FIRST, where the core pin falls three ctrl_clk
+    // cycles after the control pin. A read of the read index waits at the AXI
+    // port across the control reset, so it is taken in the first cycle after
+    // that reset ends. Each queue is then restarted from the read index the
+    // host last saw.
+    task both_resets(int order);
+      bit [31:0] data;
+      bit [1:0]  response;
+      bit        done;
+      int        busy;
+      longint    fetches;
+      longint    retires;
+      index_t    last_index [MAX_QUEUES];
+
+      for (int q = 0; q < 8; q++)
+        start_mix(q, 48);
+      wait_cycles(400);
+      busy = 0;
+      for (int q = 0; q < 8; q++)
+        if (model.queues[q].records.size() > 0)
+          busy++;
+      if (busy < 2)
+        model.fail("reset", "entries outstanding on two or more queues as both resets fall", $sformatf("%0d queues", busy));
+      for (int q = 0; q < 8; q++) begin
+        host_read_index[q] = model.queues[q].read_index;
+        last_index[q] = producer_index[q];
+        producer_on[q] = 0;
+      end
+
+      // Assert
+      #(period_ns * 0.37);
+      if (order == CORE_ENDS_FIRST) begin
+        set_control_reset(0);
+        repeat (3)
+          @(ctrl_edge);
+        #(period_ns * 0.52);
+        set_core_reset(0);
+      end else begin
+        set_core_reset(0);
+        set_control_reset(0);
+      end
+      repeat (8)
+        @(ctrl_edge);
+      done = 0;
+      fork
+        begin
+          axi_read(queue_address(0, Q_READ_INDEX_LO), data, response);
+          done = 1;
+        end
+      join_none
+      repeat (4)
+        @(ctrl_edge);
+
+      // Release
+      case (order)
+        CONTROL_ENDS_FIRST: begin
+          #(period_ns * 0.33);
+          set_control_reset(1);
+          while (!done)
+            @(ctrl_edge);
+          if (response != RESP_SLVERR || data != 0)
+            model.fail("axi_r", "read index in the first cycle after the control reset, core in reset: response 2, data 0",
+                       $sformatf("response %0d, data %h", response, data));
+          reg_read_expect(REG_ID, id_value(), '1, RESP_OKAY);
+          wait_cycles(SETTLE + 8);
+          check_after_both_resets(32'h3, 32'hFF);
+          #(period_ns * 0.61);
+          set_core_reset(1);
+          while (core_resetting)
+            @(core_edge);
+          wait_cycles(SETTLE + 8);
+          check_after_both_resets(32'h1, 32'hFF);
+        end
+        CORE_ENDS_FIRST: begin
+          #(period_ns * 0.61);
+          set_core_reset(1);
+          while (core_resetting)
+            @(core_edge);
+          fetches = fetch_transfers;
+          for (int q = 0; q < 8; q++)
+            ring_doorbell(q, 16'd4);
+          wait_cycles(60);
+          expect_count("fetches between the end of the core reset and the end of the control reset",
+                       fetches, fetch_transfers);
+          #(period_ns * 0.33);
+          set_control_reset(1);
+        end
+        default: begin
+          #(period_ns * 0.33);
+          set_core_reset(1);
+          set_control_reset(1);
+        end
+      endcase
+      if (order != CONTROL_ENDS_FIRST) begin
+        while (!done)
+          @(ctrl_edge);
+        if (response != RESP_OKAY || data != 0)
+          model.fail("axi_r", "read index in the first cycle after the control reset, core out of reset: response 0, data 0",
+                     $sformatf("response %0d, data %h", response, data));
+        while (core_resetting)
+          @(core_edge);
+        wait_cycles(SETTLE + 8);
+        check_after_both_resets(32'h0, 32'hFF);
+      end
+
+      // Queues stay disabled until enabled
+      fetches = fetch_transfers;
+      for (int q = 0; q < 8; q++)
+        ring_doorbell(q, 16'd4);
+      wait_cycles(100);
+      expect_count("fetches before the queues are enabled again", fetches, fetch_transfers);
+      for (int q = 0; q < 8; q++)
+        reg_read_expect(queue_address(q, Q_CONTROL), 0, '1, RESP_OKAY);
+      reg_write(REG_STATUS, 32'h1);
+
+      // Restart from the read index the host last saw
+      retires = model.retires;
+      for (int q = 0; q < 8; q++) begin
+        configure_queue(q, 6, host_read_index[q]);
+        republish(q, host_read_index[q], last_index[q]);
+        producer_on[q] = 1;
+      end
+      wait_cycles(600);
+      if (model.retires < retires + 8)
+        model.fail("reset", "traffic after both resets: 8 retires or more in 600 cycles",
+                   $sformatf("%0d", model.retires - retires));
+    endtask
+
     task test_resets();
       bit [31:0] data;
       bit [1:0]  response;
@@ -2426,6 +2602,11 @@ package ember_cp_env_pkg;
       wait_cycles(SETTLE + 8);
       reg_check(REG_IRQ_ENABLE);
       reenable_after_control_reset(32'hFF);
+
+      // Both resets, with each release order and in one cycle
+      both_resets(CONTROL_ENDS_FIRST);
+      both_resets(CORE_ENDS_FIRST);
+      both_resets(BOTH_END_TOGETHER);
 
       queue_state_cases(8, 9, 10);
 
