@@ -2263,17 +2263,25 @@ package ember_cp_env_pkg;
     // access is presented. reg_read and reg_write check the response against
     // the model. After the reset the read index reads 0 in every case, and
     // the descriptor file keeps what the access left in it.
+    // Legal and distinct values for the write before the reset and the one
+    // it meets
+    function bit [31:0] sweep_value(bit [11:0] offset, int delay, bit met);
+      if (offset == Q_RING_SIZE)
+        return met ? 32'(10 + delay % 7) : 32'(4 + delay % 6);
+      return met ? 32'h5A00_0000 + 32'(delay) : 32'h0000_1200 + 32'(delay);
+    endfunction
+
     task core_reset_meets_access(bit write, bit [11:0] offset, int delay, output int position);
       bit [11:0] address;
       bit [31:0] data;
       bit        done;
       address = queue_address(3, offset);
-      reg_write(address, 32'h0000_1200 + 32'(delay));
+      reg_write(address, sweep_value(offset, delay, 0));
       done = 0;
       fork
         begin
           if (write)
-            reg_write(address, 32'h5A00_0000 + 32'(delay));
+            reg_write(address, sweep_value(offset, delay, 1));
           else
             reg_read(address, data);
           done = 1;
@@ -2296,18 +2304,21 @@ package ember_cp_env_pkg;
       reg_read_expect(queue_address(3, Q_READ_INDEX_LO), 0, '1, RESP_OKAY);
       reg_read_expect(queue_address(3, Q_READ_INDEX_HI), 0, '1, RESP_OKAY);
       reg_check(queue_address(3, Q_RING_BASE_LO));
+      reg_check(queue_address(3, Q_RING_SIZE));
     endtask
 
     // Every position of the reset from before the access is taken to after
-    // its response, for reads and writes of the read index and the ring base.
-    // The sweep must reach the reset taking effect two cycles, one cycle and
-    // zero cycles before the ctrl_clk edge that raises the response.
+    // its response, for reads and writes of the read index, the ring base and
+    // the ring size. The sweep must reach the reset taking effect two cycles,
+    // one cycle and zero cycles before the ctrl_clk edge that raises the
+    // response.
     bit reset_reached [int];
 
     task core_reset_access_sweep();
-      const bit        write [4]  = '{0, 0, 1, 1};
-      const bit [11:0] offset [4] = '{Q_READ_INDEX_LO, Q_RING_BASE_LO, Q_READ_INDEX_LO, Q_RING_BASE_LO};
-      for (int kind = 0; kind < 4; kind++) begin
+      const bit        write [6]  = '{0, 0, 0, 1, 1, 1};
+      const bit [11:0] offset [6] = '{Q_READ_INDEX_LO, Q_RING_BASE_LO, Q_RING_SIZE,
+                                      Q_READ_INDEX_LO, Q_RING_BASE_LO, Q_RING_SIZE};
+      for (int kind = 0; kind < 6; kind++) begin
         reset_reached.delete();
         for (int delay = 0; delay < 16; delay++) begin
           int position;
