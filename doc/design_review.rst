@@ -5,7 +5,8 @@ Ember-CP Design Review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and fixed after each finding below. DR-1 to DR-20
 come from the first review and DR-21 to DR-23 from a second review of the
-revised plan.
+revised plan. DR-24 and DR-25 come from the project's clock report on run R7,
+and change the plan where its figures were a means, not a target.
 
 Testbench runs are named by their plusargs. The sign-off bench runs
 ``ember_cp_tb`` at 12 queues with ``+test=workload``, ``release_order``,
@@ -216,8 +217,9 @@ perf`` and are a listed miss. The findings are listed below.
        for 33.6 to 42 um.
      - They sit just below the macro row, and the 631 ps inside budget leaves
        about 50 ps for the wire.
-     - Not run yet. Sign-off port budgets and port-register skew, and a
-       port-register placement report in the run records, are to cover it.
+     - Sign-off's port budgets (slack) and port skew (clocks), which passed
+       on run R7, and the port-register offsets of ``make clock-report``
+       (DR-25).
    * - DR-21
      - serious
      - Nothing set a consumed packet's header back to INVALID. With two
@@ -248,3 +250,26 @@ perf`` and are a listed miss. The findings are listed below.
        IDLE, else SLVERR.
      - ``+test=axi`` and ``+test=resets`` writing the read index while the
        queue is enabled and while entries are retiring.
+   * - DR-24
+     - minor
+     - The plan held each macro's clock pins 25 to 55 ps ahead of the register
+       mean. The tree nets within reach of a macro give other leads: -40.8 to
+       +61.3 ps at SS on run R7, on wires estimated from placement.
+     - The lead is a result of the macro taps, aimed at 40 ps. The macro read
+       paths and the paths into the macros, which the lead served, are held
+       by sign-off's setup and hold checks (specification, section 6.2).
+     - ``make clock-report`` lists each macro's lead with its worst read path
+       and input path on the final extraction; sign-off's slack group, which
+       passed on run R7.
+   * - DR-25
+     - minor
+     - The plan kept the port registers of each interface close to the mean
+       clock arrival, without a measure. Against the mean that the port
+       budgets count from they sat up to 109.3 ps early on run R7 (north, SS,
+       wires estimated from placement).
+     - The offset is spent from each port path's own slack, which sign-off
+       checks against the budget at every corner, and sign-off's port skew
+       holds each interface's registers within 55.6 ps of their own mean
+       (specification, section 6.2).
+     - Sign-off's slack and clocks groups, which passed on run R7; ``make
+       clock-report`` lists the offsets by interface and corner.

@@ -35,10 +35,31 @@ The Makefile builds the views listed below from the block's final database.
    * - SDC
      - constraints for ``func`` and for ``shift``
    * - cell-usage report
-     - the approved-list check and the SLVT share at the final checkpoint
+     - instances by cell and threshold voltage of the final netlist, the
+       approved-list result at every checkpoint and the SLVT share against 28%
 
-The views describe the block as built at the final run. Whether that run passed
-sign-off is stated in the block's run records.
+The kit has one extraction rule set, so one SPEF serves every corner. The
+views describe the block as built at the closing run. Whether that run passed
+sign-off is stated in the block's README and run records.
+
+``make check-views`` reads the LEF, the three Liberty models and both SDC files
+as the chip would, against the RTL's ports, the floorplan and the frozen east
+pin order. The list below gives what it holds each view to.
+The check was written after the views of run R7 were built, and it has run
+only on its own good and bad case sets so far. Its result on the closing
+views belongs in the run records.
+
+* LEF: one block macro of the die's size, a pin for every port on its
+  interface's edge and layer, east pins in the frozen order, VDD and VSS on M9
+  only, and obstructions over M1 to M7.
+* Liberty: a pin for every port, ``clk`` and ``ctrl_clk`` as clocks with their
+  insertion delays, setup and hold arcs on inputs and clock-to-output arcs on
+  outputs, on the clock of each interface. At SS and FF each arc must fit the
+  inside part of its port budget. Arcs through the SRAMs rest on the macros'
+  typical-only views with a 10% derate, so they are estimates.
+* SDC: one file a mode, ports and clocks only but for the reference register
+  of the port budgets (section 4), the clocks and port delays of the
+  specification, and a written reason above every exception.
 
 
 2  Clocks
@@ -64,7 +85,10 @@ The clocks the chip must deliver are listed below.
 
 In ``shift`` both pins carry the 10 ns test clock in phase. Both pins are on the
 south edge, and each feeds a separate tree. The insertion delay of each tree is in
-the Liberty models. The chip balances its clock to those delays.
+the Liberty models. The chip balances its clock to those delays. The block's
+timing assumes a pin slew of a BUFx2 driving the pin, and 30 ps of setup and
+8 ps of hold uncertainty, of which the chip's jitter and skew to the block
+must stay inside.
 
 
 3  Resets
@@ -76,6 +100,24 @@ reset. ``ctrl_rst_n`` resets the register block alone and may be asserted
 independently. Both are active low and may be asserted asynchronously. The block
 synchronizes each in its domain, and the least time a pin must stay low is
 given in the Ember-CP Interface Specification, section 7.1.
+
+The core reset alone clears all queue state and every read index, holds the
+``mf_*``, ``l2_*``, ``sig_*`` and ``wgd_*`` ports in their reset state, and
+leaves the AXI port live. Accesses to core registers then get SLVERR. The
+control reset alone resets the register block, its AXI port and ``irq``,
+stops new fetches and picks, and lets packets already picked complete and
+retire. After either reset the queues stay disabled until the driver enables
+them, and the descriptor register files keep their contents.
+Both resets may be asserted together or overlap in either order. While both
+are in effect every port is in its reset state. Between the two ends, the port
+behind the reset that ended is live and the other is still held, and the
+queues stay disabled until the driver enables them. The outcome for each order
+is given in the Ember-CP Interface Specification, section 7.4. Note that
+CORE_RESET_SEEN is set only when the register block sees the core in reset
+after its own reset has ended, so a core reset that ends before the control
+reset, or in the same cycle, is not shown in STATUS and raises no interrupt.
+A chip that needs the driver to see every core reset must release the control
+reset first.
 
 
 4  Pins
@@ -109,10 +151,20 @@ listed below.
      - 144
      - register bus, interrupt controller, scan controller
 
-The block team writes the east pin order. It freezes with the outline at RTL
-freeze, and the chip's route to the dispatcher must follow it. The outside
-delays that the block assumes are listed below, against the clock at the block
-pins.
+The east pin order is frozen with the outline and the chip's route to the
+dispatcher must follow it. The order, south to north, is in the block's
+``flow/east_pin_order.txt``. Signal pins are on M4 on the east and west edges
+and on M5 on the north and south edges.
+
+The outside delays that the block assumes are listed below. They count from
+the mean clock arrival at the block's registers, which the chip's own
+registers on the other side of each interface must match: the chip's tree
+delivers its edge there when it delivers it to the block's registers. The
+mean is taken over every register clock pin of the block at the midpoint of
+its early and late arrival, in each corner. In the SDC each budget names the
+register nearest that mean as its reference pin.
+The Liberty models carry the same reference, so the chip's timing of the
+block's ports needs no further offset.
 
 .. list-table::
    :header-rows: 1
@@ -174,17 +226,21 @@ The block relies on its neighbours for the rules listed below.
 6  Power and IR drop
 ====================
 
-The block's supply pins are its M9 straps, VDD and VSS. The chip feeds them at
-points no farther apart than 50 um, which is the feed grid the block's IR
-analysis assumes. A sparser feed raises the block's drop.
+The block's supply pins are its M9 straps, VDD and VSS. The block's IR
+analysis assumes the chip's bumps on a 50 um grid, the VDD and VSS grids offset
+by 25 um, each bump a 16 um pad over the straps it covers. The feed points are
+listed in the block's ``signoff/ember_cp.power.toml``, written from the grid.
+A sparser feed raises the block's drop.
 
 The block's static drop limit is 3% of the supply per rail, 18.9 mV at 0.63 V,
 measured from its M9 pins to every cell. The drop of the chip's grid up to those
 pins adds to it, so the chip's share of the drop budget must leave 3% for
-the block. The block's analysis uses 3.0 mW for each 256x128 macro, 2.0 mW for
-each 256x64 and 1.2 mW for every other macro. The estimate for the densest row,
-the ring cache, is 5.3 mV. It is an estimate, and the sign-off figure is in the
-block's run records.
+the block. The block's analysis adds 3.0 mW for each 256x128 macro, 2.0 mW for
+each 256x64 and 1.2 mW for every other macro to the power that each macro's
+Liberty gives for its clock pins.
+On run R7 the block's own drop was 2.47% (17.3 mV) on VSS, worst between the
+descriptor register files in the south-west corner, and 2.26% (15.8 mV) on
+VDD, worst at a signal-cache register file on the north edge.
 
 
 7  Scan
@@ -213,3 +269,28 @@ Each of the 16 chains stays within one clock domain and shifts at 10 ns with
 both clock pins in phase. Every flop is on a chain and the macros are not. The
 macro chip enables are held off while ``scan_en`` is high, so shifting leaves
 their contents unchanged.
+
+
+8  Estimates
+============
+
+The figures below rest on models that the kit gives only in part, and the
+chip should treat them as estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Basis
+   * - arcs through the SRAMs
+     - typical-only macro views, derated by 10% at every corner
+   * - macro power in the IR analysis
+     - the specification's per-macro figures added to the Liberty clock-pin
+       power, since the kit's SRAM models carry no internal power
+   * - power and IR drop
+     - switching activity of the sign-off workload on the final netlist (the
+       testbench's packet mix), not of a chip application
+   * - SRAM layout
+     - the kit's SRAMs have no layout; each is an empty cell of its name in
+       the GDS, and sign-off reads it as a black box

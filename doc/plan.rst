@@ -427,7 +427,9 @@ tree's cells and wires scale differently between them.
 * The tree of ``ctrl_clk`` gets a chain of BUFx16f cells at its root until its
   mean insertion equals that of ``clk``, so that transfers between the domains
   need little hold repair. The 20 ps source latency of ``ctrl_clk`` is left out
-  of the comparison.
+  of the comparison. The chain stops up to 4 ps short, and the branch moves
+  below shift both means, so the chain grows again after them while the tree
+  of ``ctrl_clk`` is more than 8 ps early.
 * Each branch (a clock gate, or a leaf buffer of a free tree) whose registers
   arrive more than 25 ps from the mean is moved to the tree net whose driver
   lands them on the mean, among drivers within 60 um. Branches closer than that
@@ -443,8 +445,27 @@ tree's cells and wires scale differently between them.
   of four macros at the end of a tree net would otherwise arrive over 100 ps
   late.
 
-The port budgets are counted from the mean clock arrival at the registers, so
-the port registers of each interface are kept close to that mean.
+The tree nets within reach of a macro seldom give exactly 40 ps, so the lead
+that each macro reaches is a result, not a limit. What the lead serves is
+held by the macro paths themselves: the read paths launched at the macro
+clock and the paths into the macro inputs must meet setup at SS and hold at
+FF, which sign-off checks on every path.
+On the final database of run R7 the leads ranged from -40.8 to +61.3 ps at
+SS (estimated wires), and every macro path met setup and hold at every corner
+in sign-off.
+
+The port budgets are counted from the mean clock arrival at the registers, as
+the sign-off SDC procedure measures it. That mean is taken over every register
+clock pin, macros left out, at the midpoint of the early and the late arrival,
+in each corner. The port registers of an interface can arrive away from that
+mean, because they lie at the block edge, far from the tree's centre. Such an
+offset is spent from the port path's own slack, which sign-off checks against
+the budget at every corner, and sign-off also holds each interface's registers
+within 5% of the period (55.6 ps) of their own mean. ``make clock-report``
+gives the offsets on the final extraction.
+On run R7 the port registers sat up to 109.3 ps early against the mean of all
+registers (north, SS, estimated wires), while every port path met its budget
+and sign-off's port skew passed (clk 27.9 ps at SS).
 
 6.3  Resets
 -----------
@@ -662,8 +683,9 @@ The regions at the plan estimate are listed below.
 10.3  Pins
 ----------
 
-Pins follow the data flow. They are placed on M4 and M6 on the east and west
-edges and on M5 and M7 on the north and south edges. Their counts at 12 queues
+Pins follow the data flow. They are placed on M4 on the east and west edges
+and on M5 on the north and south edges, one layer each, which the pitches
+below allow. Their counts at 12 queues
 are listed below with the spans of the plan estimate. The counts are the same at
 16 queues, because ``QW`` is 4 at both sizes. At 24 queues the west and north
 edges gain two pins each.
