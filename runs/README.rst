@@ -16,7 +16,9 @@ stage's design-area report (fill included); its second row gives make
 signoff on the final database after the first ECO, and its third the same
 after the second ECO, both with sign-off's cell area. R7 rebuilt every stage
 from an empty build folder, and its row gives make signoff's sign-off run
-with sign-off's cell area.
+with sign-off's cell area. R8 rebuilt from an empty build folder in a clean
+clone through detailed routing; its slack is that of the routed database on
+an extraction of its own, before any ECO.
 
 .. list-table::
    :header-rows: 1
@@ -131,3 +133,14 @@ with sign-off's cell area.
      - 0
      - 13,165
      - route_r7.rst, signoff_r7.txt
+   * - R8
+     - 9fb9f94
+     - 12
+     - clean rebuild through detailed routing; the ECO was stopped for time
+     - +0.9
+     - 0
+     - -21.6
+     - 0
+     - not run
+     - not run
+     - route_r8.rst
