@@ -39,16 +39,21 @@ ci: wrap mutant-cones check-cells-fails check-views-fails place check-cells chec
 # Sign-off
 # ============================================================================
 
-# The layout, the hand-off views and the project's own checks, then the full
-# run. Every own check runs even when an earlier one fails, and the target
-# fails at the end if any did; misses stand in signoff/pending.
+# The layout and the hand-off views, then the full run beside the project's
+# own checks, which read only the built database and views. Every own check
+# runs even when an earlier one fails, and the target fails at the end if any
+# check or the run did; misses stand in signoff/pending. The run's output
+# goes to its own log, printed when it ends.
 OWN_CHECKS := check-cells check-cells-final cell-usage check-floorplan clock-report check-views gatesim-scan gatesim-xprop
+SIGNOFF_LOG := build/signoff/ember_cp.log
 
 signoff: final views
-	@failed=""; for check in $(OWN_CHECKS); do \
+	@mkdir -p $(dir $(SIGNOFF_LOG)); \
+	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/ember_cp > $(SIGNOFF_LOG) 2>&1 & run=$$!; \
+	failed=""; for check in $(OWN_CHECKS); do \
 	    echo "signoff: $$check"; $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run $(CONFIG) -j $(THREADS) --record --out build/signoff/ember_cp || failed="$$failed signoff"; \
+	wait $$run || failed="$$failed signoff"; cat $(SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
 
 clean:

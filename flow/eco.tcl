@@ -4,10 +4,10 @@
 #
 # Repairs the setup and hold misses left after detailed routing, judged on
 # parasitics extracted from the routed wires rather than on estimates. Changed
-# cells are legalised with the rest held in place, the nets whose pins
-# changed or moved are counted, every signal wire is destroyed, and the router
-# completes the block again from the global routes. With no miss the routed
-# database passes through unchanged.
+# cells are legalised with the rest held in place, the wires of the nets whose
+# pins changed or moved are destroyed, and the router completes those nets
+# around the kept wires of the rest. With no miss the routed database passes
+# through unchanged.
 
 source [file dirname [info script]]/settings.tcl
 
@@ -24,12 +24,13 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Margins above the extracted slack, in ps. Hold: for the differences between
-# this extraction and the sign-off one. Setup: every signal net is rerouted
-# after the repair, and the worst setup path lost 16.4 ps to its new wires on
-# the R6 ECO (+8.1 to -8.3 ps) and 15.4 ps on R7 (+21.4 to +6.0), both on
+# this extraction and the sign-off one. Setup: when the ECO rerouted every
+# signal net, the worst setup path lost 16.4 ps to its new wires on the R6 ECO
+# (+8.1 to -8.3 ps) and 15.4 ps on R7 (+21.4 to +6.0), both on
 # side_write_slot[1] to u_ring_cache.side_code[573] (runs/route_r6.rst,
-# section 8, runs/route_r7.rst, section 4). On R7 the 20 ps margin left the
-# repair idle at +21.4 ps.
+# section 8, runs/route_r7.rst, section 4); on R7 the 20 ps margin left the
+# repair idle at +21.4 ps. Only the touched nets are rerouted now, and the
+# margin stays until a run has measured what that rerouting takes.
 set setup_margin_ps 30
 set hold_margin_ps  5
 
@@ -99,7 +100,18 @@ proc session_hold_uncertainty {sdc_file} {
 
 set report $report_dir/eco_timing.txt
 file delete -force $report
-extract_routed $flow_dir/6_4_route.spef
+
+# The routed wires were extracted in a session of their own (make's rule for
+# 6_4_route.spef): extraction re-encodes the wires in the database and drops
+# the router's patches (runs/route_r6.rst, section 8), and this session keeps
+# the wires of every net that the repair leaves alone
+set route_spef $flow_dir/6_4_route.spef
+if {![file isfile $route_spef] || [file size $route_spef] == 0} {
+    error "eco.tcl: no extraction of the routed database at $route_spef"
+}
+foreach corner $::corner_names {
+    read_spef -corner $corner $route_spef
+}
 
 # Port budgets as strict as sign-off's one-corner sessions read them; every
 # slack below is judged against the moved budgets
@@ -120,8 +132,9 @@ close $handle
 # Repair
 # ============================================================================
 
-# The pins of each signal net and the places of their cells, to find the nets
-# that an edit touched
+# The pins of each signal net with the places and masters of their cells, to
+# find the nets that an edit touched: a resized cell keeps its place, but its
+# pins' shapes are the new master's
 proc net_signatures {block} {
     set signatures [dict create]
     foreach net [$block getNets] {
@@ -131,7 +144,7 @@ proc net_signatures {block} {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
         }
         foreach bterm [$net getBTerms] {
             lappend pins [$bterm getName]
@@ -288,24 +301,31 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     }
 
     set after [net_signatures $block]
-    set touched 0
+    set touched_nets {}
     dict for {name pins} $after {
         if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-            incr touched
+            lappend touched_nets $name
         }
     }
-    # Every signal wire is destroyed, and the router completes the block
-    # again from the kept global routes. With only the touched nets' wires
-    # destroyed, track assignment routed every net a second time over its
-    # kept wires: about four million violations after the first pass and
-    # broken nets (runs/route_r5.rst, section 5).
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
+    set touched [llength $touched_nets]
+    # Only the touched nets lose their wires; the router completes them around
+    # the kept wires of the rest. Until R8 every signal wire was destroyed,
+    # because on R5 an ECO that kept the untouched nets' wires saw track
+    # assignment route every net again and stopped on broken nets
+    # (runs/route_r5.rst, section 5). That ECO had extracted its own database,
+    # which re-encodes the wires; this one reads the extraction of a separate
+    # session, so its kept wires are the router's own (runs/route_r8.rst,
+    # section 3).
+    set destroyed 0
+    foreach name $touched_nets {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco.tcl: touched net $name is not in the database"
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
+            incr destroyed
         }
     }
     global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
@@ -320,8 +340,57 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     global_connect
     check_placement -verbose
 
+    # The router can stop at pin access (DRT-1231) on a pin of an untouched
+    # net whose kept wire leaves it no access point next to a new cell. The
+    # nets it names lose their wires too, and the router runs again, at most
+    # three times; any other stop, or a stop that names no net, is an error.
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    set attempt 0
+    set access_nets {}
+    while 1 {
+        incr attempt
+        set route_log $report_dir/eco_route_$attempt.log
+        # tee runs the command in a scope of its own, so it is given with
+        # its arguments already substituted
+        set route_command [list detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+        if {![catch {tee -file $route_log $route_command} message]} {
+            break
+        }
+        set handle [open $route_log]
+        set lines [split [read $handle] "\n"]
+        close $handle
+        set named {}
+        foreach line $lines {
+            if {![string match "*DRT-1231*" $line]} {
+                continue
+            }
+            foreach token [regexp -all -inline {[^\s(),]+} $line] {
+                set token [string trimright $token .:]
+                set iterm [$block findITerm $token]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                    lappend named [[$iterm getNet] getName]
+                } elseif {[$block findNet $token] ne "NULL"} {
+                    lappend named $token
+                }
+            }
+        }
+        set named [lsort -unique $named]
+        if {![llength $named] || $attempt >= 3} {
+            error "eco.tcl: detailed routing stopped (attempt $attempt, [llength $named] nets named by DRT-1231): $message"
+        }
+        set handle [open $report a]
+        puts $handle [format "%-28s attempt %d stopped at pin access on %d nets: %s" "routing" $attempt \
+            [llength $named] [join [lrange $named 0 9] " "]]
+        close $handle
+        foreach name $named {
+            set wire [[$block findNet $name] getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr destroyed
+            }
+            lappend access_nets $name
+        }
+    }
     check_antennas -report_file $report_dir/eco_antennas.txt
     if {![design_is_routed]} {
         error "eco.tcl: nets are left unrouted"
@@ -333,8 +402,8 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     write_db $flow_dir/6_5_eco.odb
 
     set handle [open $report a]
-    puts $handle [format "%-28s %d instances added, %d nets with changed pins, every signal net rerouted" "edits" \
-        [expr {[llength [$block getInsts]] - $insts_before}] $touched]
+    puts $handle [format "%-28s %d instances added, %d nets with changed pins, %d wires destroyed and rerouted (%d more for pin access), %d routing attempts" "edits" \
+        [expr {[llength [$block getInsts]] - $insts_before}] $touched $destroyed [llength [lsort -unique $access_nets]] $attempt]
     close $handle
     set edited 1
     # The routed wires of the split nets are extracted now: the moved sinks

@@ -95,8 +95,11 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_3_grt.odb FORCE
 	@$(STAMP) $@ flow/route.tcl $(FLOW_LATE) $(SDC_FILES) \
 	    $(FLOW_DIR)/6_3_grt.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
-$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_4_route.odb FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/port_reference.tcl $(FLOW_LATE) $(SDC_FILES) \
+$(FLOW_DIR)/route_spef.stamp: $(FLOW_DIR)/6_4_route.odb FORCE
+	@$(STAMP) $@ flow/extract.tcl flow/views.tcl flow/settings.tcl $(FLOW_DIR)/6_4_route.odb $(FLOW_DIR)/platform.stamp
+
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_4_route.odb $(FLOW_DIR)/6_4_route.spef FORCE
+	@$(STAMP) $@ flow/eco.tcl flow/port_reference.tcl $(FLOW_LATE) $(SDC_FILES) $(FLOW_DIR)/6_4_route.spef \
 	    $(FLOW_DIR)/6_4_route.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_5_eco.odb FORCE
@@ -140,6 +143,11 @@ $(FLOW_DIR)/6_3_grt.odb: $(FLOW_DIR)/grt.stamp
 
 $(FLOW_DIR)/6_4_route.odb: $(FLOW_DIR)/route.stamp
 	$(call run_stage,6_4_route,$(OPENROAD) flow/route.tcl)
+
+# The routed wires extracted in a session of their own, which writes no
+# database: extraction re-encodes the wires that the ECO keeps
+$(FLOW_DIR)/6_4_route.spef: $(FLOW_DIR)/route_spef.stamp
+	$(call run_stage,6_4_route_spef,VIEWS_DB=$(FLOW_DIR)/6_4_route.odb VIEWS_SPEF=$@ THREADS=14 $(OPENROAD) flow/extract.tcl)
 
 $(FLOW_DIR)/6_5_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(call run_stage,6_5_eco,$(OPENROAD) flow/eco.tcl)
