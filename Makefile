@@ -20,11 +20,18 @@ include model/murphi/model.mk
 # Function
 # ============================================================================
 
-# The die-area goal is measured by the placement group, here on the placed
-# database, since CI builds no further
-test: place
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage,placement,goals -D layout=5_place \
-	    -j $(THREADS) --out build/signoff/function
+# Two runs: the groups that read only the RTL and bench run beside the flow,
+# and the bench with the placement group after it, since the goals take both
+# the bench's rates and the die area, measured here on the placed database
+# because CI builds no further
+.PHONY: test-function test-layout
+test: test-function test-layout
+
+test-function:
+	signoff run $(CONFIG) --only lock,design,mutants,coverage -j $(THREADS) --out build/signoff/function
+
+test-layout: place
+	signoff run $(CONFIG) --only bench,placement,goals -D layout=5_place -j $(THREADS) --out build/signoff/layout
 
 # ============================================================================
 # Continuous integration

@@ -157,13 +157,13 @@ OpenROAD, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform under
 The test command is `make -j 3 ci`, which `.ci/run` calls. It runs the wrap bench
 at 16 and 24 queues, the mutant cone check, the approved-cell check and the
 cell-usage report with their failing cases, the flow through placement, the floorplan and scan check and
-its failing cases, the function checks of `signoff` with its placement and
-goals groups on the placed database (lock, design, bench, mutants, coverage,
-placement, goals), and `signoff run --early` on the placed database.
+its failing cases, the function checks of `signoff` in two runs (lock,
+design, mutants and coverage beside the flow; bench, placement and goals on
+the placed database), and `signoff run --early` on the placed database.
 
 | Target | What it does |
 |---|---|
-| `make test` | `signoff run --only lock,design,bench,mutants,coverage,placement,goals` on the placed database |
+| `make test` | `make test-function` (`signoff run --only lock,design,mutants,coverage`, no layout) and `make test-layout` (`--only bench,placement,goals` on the placed database) |
 | `make wrap` | counter-wrap bench at 16 and 24 queues |
 | `make mutant-cones` | structural check of two surviving mutants, and its failing case |
 | `make perf` | four- and eight-queue rate (listed miss) |
