@@ -119,6 +119,13 @@ source [file dirname [info script]]/port_reference.tcl
 align_port_references $report_dir/eco_session.sdc $report
 report_slack $report "routed, extracted"
 
+# The hold misses on the routed wires by start and end point, for the run
+# record: which paths lose hold between the global-route estimates, on which
+# the stage before repaired hold to its margin, and the extracted wires
+tee -file $report_dir/eco_hold_before.txt -quiet {
+    report_checks -path_delay min -group_path_count 2000 -endpoint_path_count 1 -format summary -slack_max 0
+}
+
 set setup_wns [slack_ps worst max]
 set hold_wns  [slack_ps worst min]
 
