@@ -4,9 +4,9 @@
 #
 # Repairs the setup and hold misses left after detailed routing, judged on
 # parasitics extracted from the routed wires rather than on estimates. Changed
-# cells are legalised with the rest held in place, the wires of the nets whose
-# pins changed or moved are destroyed, and the router completes those nets
-# around the kept wires of the rest. With no miss the routed database passes
+# cells are legalised with the rest held in place, the signal wires are
+# destroyed (every one, or those of the nets whose pins changed or moved), and
+# the router completes the block. With no miss the routed database passes
 # through unchanged.
 
 source [file dirname [info script]]/settings.tcl
@@ -29,8 +29,7 @@ set block [ord::get_db_block]
 # (+8.1 to -8.3 ps) and 15.4 ps on R7 (+21.4 to +6.0), both on
 # side_write_slot[1] to u_ring_cache.side_code[573] (runs/route_r6.rst,
 # section 8, runs/route_r7.rst, section 4); on R7 the 20 ps margin left the
-# repair idle at +21.4 ps. Only the touched nets are rerouted now, and the
-# margin stays until a run has measured what that rerouting takes.
+# repair idle at +21.4 ps.
 set setup_margin_ps 30
 set hold_margin_ps  5
 
@@ -315,19 +314,36 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
         }
     }
     set touched [llength $touched_nets]
-    # Only the touched nets lose their wires; the router completes them around
-    # the kept wires of the rest. Until R8 every signal wire was destroyed,
-    # because on R5 an ECO that kept the untouched nets' wires saw track
-    # assignment route every net again and stopped on broken nets
-    # (runs/route_r5.rst, section 5). That ECO had extracted its own database,
-    # which re-encodes the wires; this one reads the extraction of a separate
-    # session, so its kept wires are the router's own (runs/route_r8.rst,
-    # section 3).
+    # Which wires are destroyed: every signal wire (all), and the router
+    # completes the block again from the kept global routes; or the touched
+    # nets' wires alone (touched), and the router completes them around the
+    # kept wires of the rest. The touched mode reads the extraction of a
+    # separate session, so its kept wires are the router's own. On R9 it
+    # stopped twice in its third routing pass on scan inputs of untouched
+    # flops without an access point (DRT-1231), each time 35 minutes in
+    # (runs/route_r9.rst, section 4), so every wire is destroyed until that
+    # is understood. ECO_REROUTE=touched selects the other mode.
+    set reroute all
+    if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
+        set reroute $::env(ECO_REROUTE)
+    }
+    if {$reroute ni {all touched}} {
+        error "eco.tcl: ECO_REROUTE is '$reroute', not all or touched"
+    }
     set destroyed 0
-    foreach name $touched_nets {
+    set destroy_nets $touched_nets
+    if {$reroute eq "all"} {
+        set destroy_nets {}
+        foreach net [$block getNets] {
+            if {![$net isSpecial]} {
+                lappend destroy_nets [$net getName]
+            }
+        }
+    }
+    foreach name $destroy_nets {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
-            error "eco.tcl: touched net $name is not in the database"
+            error "eco.tcl: net $name is not in the database"
         }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -347,10 +363,10 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     global_connect
     check_placement -verbose
 
-    # The router can stop at pin access (DRT-1231) on a pin of an untouched
-    # net whose kept wire leaves it no access point next to a new cell. The
-    # nets it names lose their wires too, and the router runs again, at most
-    # three times; any other stop, or a stop that names no net, is an error.
+    # In the touched mode the router can stop (DRT-1231) on a pin of an
+    # untouched net that it finds without an access point. The nets it names
+    # lose their wires too, and the router runs again, at most three times;
+    # any other stop, or a stop that names no net, is an error.
     set_routing_layers -signal $signal_layers -clock $clock_layers
     set attempt 0
     set access_nets {}
@@ -382,7 +398,8 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
             }
         }
         set named [lsort -unique $named]
-        if {![llength $named] || $attempt >= 3} {
+        # With every wire destroyed, the named nets have none to lose
+        if {![llength $named] || $attempt >= 3 || $reroute eq "all"} {
             error "eco.tcl: detailed routing stopped (attempt $attempt, [llength $named] nets named by DRT-1231): $message"
         }
         set handle [open $report a]

@@ -98,8 +98,12 @@ $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_3_grt.odb FORCE
 $(FLOW_DIR)/route_spef.stamp: $(FLOW_DIR)/6_4_route.odb FORCE
 	@$(STAMP) $@ flow/extract.tcl flow/views.tcl flow/settings.tcl $(FLOW_DIR)/6_4_route.odb $(FLOW_DIR)/platform.stamp
 
+# Which wires the ECO destroys: all, or touched (see flow/eco.tcl)
+ECO_REROUTE ?= all
+export ECO_REROUTE
+
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_4_route.odb $(FLOW_DIR)/6_4_route.spef FORCE
-	@$(STAMP) $@ flow/eco.tcl flow/port_reference.tcl $(FLOW_LATE) $(SDC_FILES) $(FLOW_DIR)/6_4_route.spef \
+	@$(STAMP) $@ --value ECO_REROUTE=$(ECO_REROUTE) flow/eco.tcl flow/port_reference.tcl $(FLOW_LATE) $(SDC_FILES) $(FLOW_DIR)/6_4_route.spef \
 	    $(FLOW_DIR)/6_4_route.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
 $(FLOW_DIR)/final.stamp: $(FLOW_DIR)/6_5_eco.odb FORCE
