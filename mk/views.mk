@@ -193,3 +193,19 @@ check-views-fails:
 	    fi; \
 	done; \
 	echo "check-views-fails: every bad case failed as listed"
+
+# ============================================================================
+# Clock report
+# ============================================================================
+
+# Clock arrivals, macro leads and port registers on the final extraction,
+# one corner a session
+CLOCK_CORNERS := SS FF
+clock-report: $(FLOW_DIR)/6_final.odb $(VIEW_SPEF)
+	@status=0; for corner in $(CLOCK_CORNERS); do \
+	    REPORT_DB=$(FLOW_DIR)/6_final.odb REPORT_CORNER=$$corner REPORT_SPEF=$(VIEW_SPEF) \
+	    REPORT_OUT=$(FLOW_DIR)/reports/clocks_$$corner.txt $(OPENROAD) flow/clock_report.tcl \
+	        > $(FLOW_DIR)/logs/clocks_$$corner.log 2>&1 || status=1; \
+	    grep "^clock_report" $(FLOW_DIR)/reports/clocks_$$corner.txt 2>/dev/null || \
+	        { echo "clock-report: $$corner wrote no verdict, see $(FLOW_DIR)/logs/clocks_$$corner.log"; status=1; }; \
+	done; exit $$status

@@ -18,7 +18,9 @@ after the second ECO, both with sign-off's cell area. R7 rebuilt every stage
 from an empty build folder, and its row gives make signoff's sign-off run
 with sign-off's cell area. R8 rebuilt from an empty build folder in a clean
 clone through detailed routing; its slack is that of the routed database on
-an extraction of its own, before any ECO.
+an extraction of its own, before any ECO. R9 rebuilt every stage from an
+empty build folder in a clean clone (stages through routing at 3332207, with
+the inputs of 583141b) and its row gives make signoff's sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +146,14 @@ an extraction of its own, before any ECO.
      - not run
      - not run
      - route_r8.rst
+   * - R9
+     - 583141b
+     - 12
+     - clean rebuild of every stage, ECO with full reroute, make signoff (SIGNOFF OPEN)
+     - +27.8
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 13,153
+     - route_r9.rst, signoff_r9.txt

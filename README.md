@@ -9,60 +9,53 @@ dispatcher and retires packets in order per queue. It is one flat ASAP7 block
 with 18 SRAM macros, a 900 MHz core clock and a 450 MHz register clock, built
 from the yield-approved cell list. The built size is 12 hardware queues.
 
-![Final layout, run R7](runs/route.png)
+![Final layout, run R9](runs/route.png)
 
-Final layout of run R7 (6_final.odb, M2 to M7 signal wires; the M8 and M9
-grid is not drawn): ring cache on the south edge, completion table and signal
-cache on the north edge, descriptor files in the south-west corner.
+Final layout of run R9 (6_final.odb): ring cache on the south edge,
+completion table and signal cache on the north edge, descriptor files in the
+south-west corner.
 
 ## Status
 
-The design is **not signed off**. The best database is still that of run R7,
-which rebuilt every stage from an empty build folder at commit 3eeea70;
-`make signoff` at commit 87440ab (whose flow inputs are those of 3eeea70)
-gave **SIGNOFF OPEN**: 27 groups passed, with slack, IR drop, DRC, LVS,
-routing, electrical, clocks, power and gate-level simulation among them, and
-only mutants stays open, under a 'tool:' row of
-[signoff/pending](signoff/pending). Every figure below comes from that run
-([runs/signoff_r7.txt](runs/signoff_r7.txt),
-[runs/signoff.csv](runs/signoff.csv), [runs/route_r7.rst](runs/route_r7.rst))
-unless its row names another run.
-
-The closing rebuild R8 (commit 9fb9f94, with the clock-tree balance step, the
-ECO's 30 ps setup margin and the clock report on the final extraction) was
-started from an empty build folder in a clean clone and had not finished its
-detailed routing when this record was written; it gave no sign-off figure
-([runs/route_r8.rst](runs/route_r8.rst)). The clock report's macro-lead and
-port-register windows were restated in the specification (review table, DR-24
-and DR-25) and are reported, not judged.
+The design is **not signed off**: `make signoff` gives **SIGNOFF OPEN**.
+Run R9 rebuilt every stage from an empty build folder in a clean clone; its
+stages through detailed routing were built at commit 3332207, whose inputs
+to them equal those of commit 583141b, and `make -j 4 signoff` at 583141b
+built the ECO, the final database and the views and ran sign-off. 27 groups
+passed, with slack, IR drop, DRC, LVS, routing, electrical, clocks, power
+and gate-level simulation among them, and only mutants stays open, under a
+'tool:' row of [signoff/pending](signoff/pending). One own check failed:
+`make check-views` on the Liberty views (see Open). Every figure below is
+from R9 ([runs/signoff_r9.txt](runs/signoff_r9.txt),
+[runs/signoff.csv](runs/signoff.csv), [runs/route_r9.rst](runs/route_r9.rst))
+unless its row names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.111 ns | SS +6.0 ps, TT +179.0 ps, FF +225.3 ps | R7 final, sign-off |
-| Control clock `ctrl_clk`, setup | 2.222 ns | met (SS +348.7 ps) | R7 final, sign-off |
-| Hold, `func` and `shift` | 0 | FF +2.7 ps, TT +9.6 ps, SS +20.5 ps | R7 final, sign-off |
-| Slew at SS | 320 ps | pass (289.2 ps) | R7 final, sign-off |
-| Clock-pin slew at TT | 60 ps | pass (53.3 ps) | R7 final, sign-off |
-| Port-register spread | 5% of the period (55.6 ps) | pass: func at SS clk 27.9 ps, ctrl_clk 12.7 ps against 111.1 | R7 final, sign-off |
-| IR drop per rail | 3% | VDD 2.26% (15.8 mV); VSS 2.47% (17.3 mV) | R7 final, sign-off |
-| Power, workload at 1.111 ns | none stated | 120.2 mW | R7 final, sign-off |
-| DRC | no marker outside the classes of a stock block | 0 on 92 of 456 windows; two further draws pass | R7 final, sign-off |
-| LVS | clean | pass | R7 final, sign-off |
-| Routing rules | clean | pass; the router ended with 0 violations | R7 final, sign-off |
-| Grid, placement, macros, parasitics, corners | clean | pass | R7 final, sign-off |
-| Gate-level simulation | 11 runs, both netlists | 22 of 22 | R7 final, sign-off |
-| Equivalence to synthesis; RTL match | proved | equiv 6 of 6, rtl 6 of 6 | R7 final, sign-off |
-| Scan shift and four-state run | every chain; no unknown control output | 16 chains pass; 14 outputs known | R7 final, own checks |
-| Throughput, all queues | <= 2.0 cycles per packet | 2.00 | sign-off bench, R7 and commit e540ff3 |
+| Core clock `clk`, setup | 1.111 ns | SS +27.8 ps, TT +175.9 ps, FF +224.9 ps | R9 final, sign-off |
+| Control clock `ctrl_clk`, setup | 2.222 ns | met (SS +345.7 ps) | R9 final, sign-off |
+| Hold, `func` and `shift` | 0 | FF +2.9 ps, TT +9.9 ps, SS +17.3 ps | R9 final, sign-off |
+| Clock-pin slew at TT | 60 ps | pass (52.7 ps) | R9 final, sign-off |
+| Port-register spread | 5% of the period (55.6 ps) | pass (port skew 50.3 ps) | R9 final, sign-off |
+| IR drop per rail | 3% | 2.47% (17.3 mV) worst rail | R9 final, sign-off |
+| Power, workload at 1.111 ns | none stated | 120.2 mW | R9 final, sign-off |
+| DRC | no marker outside the classes of a stock block | 0 | R9 final, sign-off |
+| LVS | clean | pass | R9 final, sign-off |
+| Routing rules | clean | pass; the router ended with 0 violations | R9 final, sign-off |
+| Grid, placement, macros, parasitics, corners | clean | pass | R9 final, sign-off |
+| Gate-level simulation | 11 runs, both netlists | 22 of 22 | R9 final, sign-off |
+| Equivalence to synthesis; RTL match | proved | equiv 6 of 6, rtl 6 of 6 | R9 final, sign-off |
+| Scan shift and four-state run | every chain; no unknown control output | 16 chains pass; 14 outputs known | R9 final, own checks |
+| Clock-tree balance | means within 10 ps | 9.5 ps SS, 5.3 ps FF | R9 final, `make clock-report` |
+| Throughput, all queues | <= 2.0 cycles per packet | 2.00 | R9, sign-off bench |
 | Throughput, four and eight queues | <= 2.0 | 2.02 to 2.03 and 2.01 to 2.02; three attempts on record | `make perf`, listed miss |
-| Release path, ack to decrement | <= 6 cycles | 3 | sign-off bench |
-| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized; 5,969 hold buffers | R7 |
-| Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list at every checkpoint; 0.49% SLVT | R7 final, `make check-cells-final` |
-| Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1; die 42,055 um2 | R7 final, sign-off |
-| Utilization | 53% at start | 52.4% from synthesis, 58.5% final | R7 |
-| Scan | 16 chains, longest <= 10% over mean | 16 chains, longest 1,105, mean 1,047 | R7 final, `make check-floorplan` |
-| Coverage | 90% lines and branches | 100% and 100% | sign-off, R7 and commit e540ff3 |
-| Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20 | listed miss ('tool:'), R7 and commit e540ff3 |
+| Release path, ack to decrement | <= 6 cycles | 3 | R9, sign-off bench |
+| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized; 85,551 placed | R9 |
+| Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list at every checkpoint | R9 final, `make check-cells-final` |
+| Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1; die 42,055 um2 | R9 final, sign-off |
+| Utilization | 53% at start | 58.4% final | R9 final, sign-off |
+| Coverage | 90% lines and branches | 100% and 100% | R9, sign-off |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20 | listed miss ('tool:'), R9 |
 
 Closed: the specification and review table, both Murphi models, the RTL at
 full size, the bench and reference model with full line and branch coverage
@@ -77,20 +70,27 @@ ECO on extracted parasitics at SS, TT and FF with sign-off's port
 references, and runs `make signoff` to a verdict.
 
 Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
-- The closing rebuild: R8 did not reach sign-off in its session, because
-  detailed routing on this machine took longer than on R7 (section 2 of
-  [runs/route_r8.rst](runs/route_r8.rst)). The clock report on the final
-  extraction, the cell-usage report and the view check have run only on
-  test inputs and earlier databases.
 - Five mutants of the all-modules draw survive. The check notes that it could
   not try them for differences no output uses at this size, also with four
   times the patience, so the row is the tool's; `make mutant-cones` shows two
   of them unobservable, and three rest on reading the RTL.
 - The four- and eight-queue rates miss 2.0 cycles per packet after three
   attempts ([runs/throughput.rst](runs/throughput.rst)).
-- Hold buffers: 5,969 in the R7 database against 5,000 budgeted.
+- `make check-views` fails on the three Liberty views (37 items): it reads no
+  insertion delay from the models' clock-tree arcs of `clk` and `ctrl_clk`,
+  so it does not judge the port budgets, and `axi_bresp[0]`, `axi_rresp[0]`
+  and `wgd_disp_desc[15]` have no clock-to-output arc. Whether the models or
+  the check are at fault was not settled (section 5 of
+  [runs/route_r9.rst](runs/route_r9.rst)). The LEF and SDC views pass it.
+- Input hold is repaired only by the ECO (1,071 hold buffers on R9): the
+  stages before it repair input hold against a reference register up to
+  23.7 ps later than sign-off's, and 407 of the 420 hold misses of the routed
+  database were inputs from ports (section 3 of
+  [runs/route_r9.rst](runs/route_r9.rst)). Aligning the port references in
+  the repair and global-routing stages is the fix, not yet made.
+- Hold buffers: 5,814 through the ECO against 5,000 budgeted.
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
-- Release 1.0 is not made: it waits for the closing database.
+- Release 1.0 is not made: the release run has not been made on R9's database.
 
 Weaknesses found and not yet resolved:
 - After CONTROL is written 0 on a queue halted by an unsupported packet, HALT
@@ -111,34 +111,41 @@ Weaknesses found and not yet resolved:
   both passed on a netlist whose function the scan restitch had broken
   ([runs/route_r5.rst](runs/route_r5.rst), section 2). Only the sign-off
   command's gatesim and equiv checks see such a fault.
-- The ECO destroys every signal wire and routes the whole block again. With
-  only the touched nets' wires destroyed, the router rerouted every net from
-  track assignment over the kept wires and stopped on 15,818 broken nets
-  ([runs/route_r5.rst](runs/route_r5.rst), section 5). A trial on R8 showed
-  that the in-session extraction is not the cause: with the database's own
-  wire encoding, track assignment again took every net
-  ([runs/route_r8.rst](runs/route_r8.rst), section 3). Until the cause is
-  found, a metal ECO after release also reroutes untouched nets.
+- The ECO destroys every signal wire and routes the whole block again (85
+  minutes on R9). Its touched-nets mode (`ECO_REROUTE=touched`), which keeps
+  untouched nets' wires, stopped twice on R9 in its third routing pass on
+  scan inputs of untouched flops that the router found without an access
+  point (DRT-1231), although pin access had found one for every pin; the
+  cause was not found ([runs/route_r9.rst](runs/route_r9.rst), section 4).
+  Until it is, a metal ECO after release also reroutes untouched nets.
 - Sign-off's DRC runs its deck on 92 of the die's 456 windows; on R7 two
   further draws passed, and how far the draws overlap was not read.
 - The ECO's repairs time new and changed nets without wires. For the clock
   nets that it splits, the moved sinks get 12 ps of extra hold uncertainty,
-  sized on R6. The ECO now reports the moved sinks' hold after routing, but
-  no run has given that figure yet.
+  sized on R6; on R9 their worst hold after routing was +3.0 ps.
 - Before the ECO, hold in the flow is repaired at SS and FF with both loaded;
   TT is judged only by the ECO and at sign-off.
 - The project's clock-tree balance is judged on a blend of SS and FF in one
   session, which read the trees 12 to 15 ps apart from the one-corner
   sessions of `make clock-report`.
-- CI took 1,707 s on its last landing, above the 20-minute aim. The largest
-  step is the flow through placement: 26 minutes on this machine with
-  nothing beside it (synthesis 5.5, placement 19, most of it timing repair). `make ci` now runs its other
-  checks beside the flow with three jobs; a clean-clone run of `.ci/run` at
-  commit 677c457, beside run R8, took 2,012 s, so the gain alone is not
-  measured.
+- CI took 2,295 s on its last landing, above the 20-minute aim. The largest
+  step is the flow through placement (about 16 minutes on R9's machine).
+  `make test` now runs its groups without layout beside the flow and only
+  bench, placement and goals (70 s) after it; no CI run has measured the gain
+  yet.
+- `make clock-report` had no rule from commit 48ce365 until this record, and
+  `make signoff` counted it as passed; on R9 it was restored and run by hand
+  after the sign-off run.
 - Register names follow the RTL only through a rename after synthesis, which
   derives each array's widening factor from the flop names; it stops on any
   flop it cannot place.
+
+## Release
+
+Release 1.0 is not made. Its database would be R9's (commit 583141b), whose
+`make signoff` is SIGNOFF OPEN with the mutants row open under 'tool:'. The
+release run (`signoff run signoff/ember_cp.toml --release`, which allows no
+open item) has not been made on it, and the Liberty view check fails.
 
 RTL freeze is declared at commit f08f01b: the RTL, the outline and the east
 pin order ([flow/east_pin_order.txt](flow/east_pin_order.txt)) are frozen, and
@@ -177,7 +184,7 @@ the placed database), and `signoff run --early` on the placed database.
 | `make cell-usage` | cell-usage report of the final netlist: instances by cell and threshold voltage, approved-list result at every checkpoint |
 | `make gatesim-scan gatesim-xprop` | scan shift through every chain, four-state reset run |
 | `make clock-report` | on the final extraction: clock means and tree balance, macro clock leads with their worst paths, port-register offsets, utilization |
-| `make signoff` | the layout, views, own checks and the full `signoff run` |
+| `make signoff` | the layout, views, and the full `signoff run` beside the own checks |
 
 Stages rerun when the content of their inputs changes. `NUM_QUEUES` (12 to 24)
 and `THREADS` can be set on the command line.
