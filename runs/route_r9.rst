@@ -1,6 +1,6 @@
-========================================
-Closing rebuild with incremental ECO, R9
-========================================
+=====================
+Closing rebuild, R9
+=====================
 
 1  Run
 ======
