@@ -276,6 +276,9 @@ def read_east_order(path):
 
 TIE_CELL = re.compile(r"^TIE(HI|LO)")
 CONSTANT = re.compile(r"^\d*'[bBhHdD][0-9a-fA-F]+$")
+# Cells with one input A and one output Y that pass a constant on
+TIE_FOLLOWER = re.compile(r"^(BUF|HB\dx|INV)")
+MAX_TIE_DEPTH = 4
 
 
 def net_terms(expression):
@@ -296,6 +299,7 @@ def read_netlist(path, top, ports):
         raise ViewError(f"{path}: no module {top}")
     connections = {}
     assigned = {}
+    instances = {}
     read = set()
     for statement in match.group(1).split(";")[1:]:
         statement = " ".join(statement.split())
@@ -312,17 +316,41 @@ def read_netlist(path, top, ports):
         instance = re.match(r"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\((.*)\)$", statement)
         if not instance:
             raise ViewError(f"{path}: unparsed statement '{statement[:80]}'")
-        cell = instance.group(1)
+        cell, label = instance.group(1), instance.group(2)
         for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", instance.group(3)):
             for term in net_terms(expression):
-                connections.setdefault(term, []).append(cell)
+                connections.setdefault(term, []).append((cell, label, pin))
+                instances.setdefault(label, {}).setdefault(pin, []).append(term)
+
+    def constant(net, depth):
+        # Driven only by tie cells and constants, also through buffers and
+        # inverters (the ECO buffers a tied output from its tie cell); any
+        # other cell on the net leaves it undecided, which is not tied
+        if depth > MAX_TIE_DEPTH:
+            return False
+        terms = connections.get(net, [])
+        sources = assigned.get(net, [])
+        if not (terms or sources) or not all(CONSTANT.match(source) for source in sources):
+            return False
+        driven = bool(sources)
+        for cell, label, pin in terms:
+            if TIE_CELL.match(cell):
+                driven = True
+            elif TIE_FOLLOWER.match(cell) and pin == "A":
+                continue
+            elif TIE_FOLLOWER.match(cell) and pin == "Y":
+                inputs = instances[label].get("A", [])
+                if len(inputs) != 1 or not constant(inputs[0], depth + 1):
+                    return False
+                driven = True
+            else:
+                return False
+        return driven
+
     tied, unloaded = set(), set()
     for name, _, direction in ports:
         if direction == "output":
-            cells = connections.get(name, [])
-            sources = assigned.get(name, [])
-            if (cells or sources) and all(TIE_CELL.match(cell) for cell in cells) \
-                    and all(CONSTANT.match(source) for source in sources):
+            if constant(name, 0):
                 tied.add(name)
         elif direction == "input" and name not in connections and name not in read:
             unloaded.add(name)
@@ -1055,7 +1083,10 @@ def check_liberty(report, corner, path, top, ports, margins, tied, unloaded):
             except ViewError as error:
                 arc_problems.append(f"{name}: {error}")
                 continue
-            if kind not in CLOCK_TYPES or related != [name]:
+            # A clock-tree arc sits on the clock pin and has no related pin,
+            # as write_timing_model writes it; one naming the pin itself says
+            # the same. Any other related pin is a fault.
+            if kind not in CLOCK_TYPES or related not in ([], [name]):
                 arc_problems.append(f"{name} has a {kind} arc from {' '.join(related) or 'no pin'}")
                 continue
             if "cell_rise" not in tables:

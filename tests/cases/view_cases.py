@@ -138,7 +138,10 @@ def load_table(kind, value, unit):
 
 
 def timing(related, kind, tables):
-    lines = ["      timing() {", f'        related_pin : "{related}";', f"        timing_type : {kind};"]
+    lines = ["      timing() {"]
+    if related:
+        lines.append(f'        related_pin : "{related}";')
+    lines.append(f"        timing_type : {kind};")
     for table in tables:
         lines += ["  " + line for line in table]
     return lines + ["      }"]
@@ -156,14 +159,17 @@ def pin_lines(port, corner, unit, faults):
     lines.append("      capacitance : 0.6000;")
     if group == "clock":
         low, high = INSERTION[port]
-        lines += timing(port, "min_clock_tree_path",
+        # write_timing_model puts the clock-tree arcs on the clock pin with no
+        # related pin; a fault relates one to the other clock
+        related = "ctrl_clk" if "insertion_related" in faults and port == "clk" else None
+        lines += timing(related, "min_clock_tree_path",
                         [scalar("cell_rise", low * scale, unit), scalar("cell_fall", low * scale, unit)])
         if not ("no_insertion" in faults and port == "ctrl_clk"):
-            lines += timing(port, "max_clock_tree_path",
+            lines += timing(None, "max_clock_tree_path",
                             [scalar("cell_rise", high * scale, unit), scalar("cell_fall", high * scale, unit)])
         return lines + ["    }"]
     clock = check_views.clock_of(port.split("[")[0])
-    if port in (TIED, UNLOADED):
+    if port in (TIED, TIED_BUFFERED, UNLOADED):
         return lines + ["    }"]
     if group == "scan":
         if port == "scan_in[0]":
@@ -322,10 +328,12 @@ def sdc(mode, name, description, faults=()):
 # Netlist
 # ============================================================================
 
-# A flop on every port, except a tied output and an unloaded input, which the
-# models carry without arcs
-TIED     = "sig_req_addr[3]"
-UNLOADED = "mf_db_queue[1]"
+# A flop on every port, except two tied outputs and an unloaded input, which
+# the models carry without arcs. One tie drives its port through a buffer and
+# an inverter, as the final netlist buffers a tied output.
+TIED          = "sig_req_addr[3]"
+TIED_BUFFERED = "wgd_disp_desc[1]"
+UNLOADED      = "mf_db_queue[1]"
 
 
 def netlist(name, description, faults=()):
@@ -355,6 +363,15 @@ def netlist(name, description, faults=()):
         if port == TIED and "tied_driven" not in faults:
             lines.append(f"  TIELOx1_ASAP7_75t_L tie_{index} (.L({port}));")
             continue
+        if port == TIED_BUFFERED:
+            # With the fault, the buffer's input comes from a flop, not a tie
+            if "tied_driven" in faults:
+                lines.append(f"  DFFHQNx1_ASAP7_75t_L \\out_{index}_reg  (.CLK(clk), .D(out_{index}), .QN(tie_{index}_net));")
+            else:
+                lines.append(f"  TIEHIx1_ASAP7_75t_L tie_{index} (.H(tie_{index}_net));")
+            lines.append(f"  INVx1_ASAP7_75t_L tie_{index}_inverter (.A(tie_{index}_net), .Y(tie_{index}_inverted));")
+            lines.append(f"  BUFx2_ASAP7_75t_L tie_{index}_buffer (.A(tie_{index}_inverted), .Y({port}));")
+            continue
         clock = "clk" if GROUP[port] != "south" else "ctrl_clk"
         lines.append(f"  DFFHQNx1_ASAP7_75t_L \\out_{index}_reg  (.CLK({clock}), .D(out_{index}), .QN({port}));")
     lines += ["endmodule", ""]
@@ -367,7 +384,7 @@ def netlist(name, description, faults=()):
 
 def main():
     write("views_good.v", netlist("views_good.v", "Good netlist, written by view_cases.py"))
-    write("views_bad.v", netlist("views_bad.v", "Netlist driving the tied output, from view_cases.py",
+    write("views_bad.v", netlist("views_bad.v", "Netlist driving the tied outputs, from view_cases.py",
                                  ("tied_driven",)))
     write("views_good.lef", lef())
     write("views_bad.lef", lef(("east_swap", "supply_layer", "north_layer", "west_on_south", "missing_pin",
@@ -379,7 +396,7 @@ def main():
                                       ("setup_over", "missing_pin", "direction", "clock_flag", "wrong_clock",
                                        "no_hold")))
     write("views_bad_ff.lib", liberty("ff", "views_bad_ff.lib", "Fast model with faults, from view_cases.py",
-                                      ("hold_over", "no_insertion", "falling")))
+                                      ("hold_over", "no_insertion", "falling", "insertion_related")))
     write("views_bad_tt.lib", liberty("tt", "views_bad_tt.lib", "Typical model of another cell, from view_cases.py",
                                       ("cell_name",)))
     write("views_unparsed.lib", liberty("ff", "views_unparsed.lib", "Fast model left unclosed, from view_cases.py",

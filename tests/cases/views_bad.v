@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// views_bad.v   Netlist driving the tied output, from view_cases.py
+// views_bad.v   Netlist driving the tied outputs, from view_cases.py
 // ----------------------------------------------------------------------------
 
 module views_case (clk, rst_n, ctrl_clk, ctrl_rst_n, axi_awvalid, axi_awready, axi_wdata, irq, scan_en, scan_in, scan_out, mf_db_valid, mf_db_ready, mf_db_queue, l2_ack_valid, l2_fence_valid, sig_req_addr, wgd_disp_valid, wgd_disp_desc, wgd_credit_valid, wgd_cpl_id);
@@ -49,6 +49,8 @@ module views_case (clk, rst_n, ctrl_clk, ctrl_rst_n, axi_awvalid, axi_awready, a
   DFFHQNx1_ASAP7_75t_L \out_7_reg  (.CLK(clk), .D(out_7), .QN(sig_req_addr[3]));
   DFFHQNx1_ASAP7_75t_L \out_8_reg  (.CLK(clk), .D(out_8), .QN(wgd_disp_valid));
   DFFHQNx1_ASAP7_75t_L \out_9_reg  (.CLK(clk), .D(out_9), .QN(wgd_disp_desc[2]));
-  DFFHQNx1_ASAP7_75t_L \out_10_reg  (.CLK(clk), .D(out_10), .QN(wgd_disp_desc[1]));
+  DFFHQNx1_ASAP7_75t_L \out_10_reg  (.CLK(clk), .D(out_10), .QN(tie_10_net));
+  INVx1_ASAP7_75t_L tie_10_inverter (.A(tie_10_net), .Y(tie_10_inverted));
+  BUFx2_ASAP7_75t_L tie_10_buffer (.A(tie_10_inverted), .Y(wgd_disp_desc[1]));
   DFFHQNx1_ASAP7_75t_L \out_11_reg  (.CLK(clk), .D(out_11), .QN(wgd_disp_desc[0]));
 endmodule
