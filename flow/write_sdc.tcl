@@ -27,8 +27,10 @@ write_sdc -no_timestamp $sdc_file
 # Exception reasons
 # ============================================================================
 
-# write_sdc drops comments, so each exception gets its reason back from this
-# table, matched on the whole command; an exception without one stops the view
+# write_sdc drops comments, so each exception gets its reasons back from this
+# table, matched on the whole command; an exception without one stops the view.
+# write_sdc merges exceptions of equal value (ctrl_rst_n's bound and scan_in's
+# are both one ctrl_clk period), so every reason that matches is written.
 set exception_reasons {
     {^set_max_delay .*scan_in}
     "scan_in starts no functional path while scan_en is low. It is bound to one ctrl_clk period, and the shift mode times it against its own period."
@@ -53,17 +55,16 @@ foreach line $lines {
         continue
     }
     if {[regexp {^(set_false_path|set_multicycle_path|set_max_delay|set_min_delay|set_disable_timing|set_clock_groups)} $command]} {
-        set reason ""
+        set reasons {}
         foreach {pattern text} $exception_reasons {
             if {[regexp -- $pattern $command]} {
-                set reason $text
-                break
+                lappend reasons "# $text"
             }
         }
-        if {$reason eq ""} {
+        if {![llength $reasons]} {
             error "write_sdc.tcl: no written reason for the exception '[string trim $command]'"
         }
-        set output [linsert $output $first_line "# $reason"]
+        set output [linsert $output $first_line {*}$reasons]
     }
     set command ""
 }
