@@ -45,9 +45,6 @@ sign-off is stated in the block's README and run records.
 ``make check-views`` reads the LEF, the three Liberty models and both SDC files
 as the chip would, against the RTL's ports, the floorplan and the frozen east
 pin order. The list below gives what it holds each view to.
-The check was written after the views of run R7 were built, and it has run
-only on its own good and bad case sets so far. Its result on the closing
-views belongs in the run records.
 
 * LEF: one block macro of the die's size, a pin for every port on its
   interface's edge and layer, east pins in the frozen order, VDD and VSS on M9
@@ -60,6 +57,146 @@ views belongs in the run records.
 * SDC: one file a mode, ports and clocks only but for the reference register
   of the port budgets (section 4), the clocks and port delays of the
   specification, and a written reason above every exception.
+
+
+1.1  Views of run R9 as read
+----------------------------
+
+``make check-views`` passed every item on the views of run R9, read with the
+check of commit 8fbef96. Before that commit the check took the clock-tree
+arcs for faults, because ``write_timing_model`` writes them on the clock pin
+with no related pin, and it missed three outputs that the netlist ties low
+through a buffer. What it read is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - View
+     - Read on R9
+   * - LEF
+     - macro ``ember_cp``, class BLOCK, 233.172 by 180.36 um. 1,050 signal
+       pins, 463 west and 268 east on M4, 175 north and 144 south on M5, each
+       on its interface's edge. The 268 east pins follow the frozen order.
+       VDD (POWER) and VSS (GROUND) on M9 only. Obstructions close M1 to M7
+       over the die except within 1.0 um of a pin on its layer.
+   * - Liberty
+     - one cell, 1,050 pins and VDD and VSS without arcs, at each corner.
+       ``clk`` and ``ctrl_clk`` are the only clock pins. Every input has
+       setup and hold arcs and every output a rising-edge arc, on its
+       interface's clock, except the outputs and inputs listed below.
+   * - netlist
+     - ``axi_bresp[0]`` and ``axi_rresp[0]`` are tied low (OKAY and SLVERR
+       both have bit 0 low), as is ``wgd_disp_desc[15]`` (the queue number
+       needs four bits at 12 queues). ``axi_araddr[1:0]``,
+       ``axi_awaddr[1:0]`` and ``sig_upd_addr[2:0]`` have no load, because
+       registers are word-aligned and signals eight-byte aligned. The models
+       carry no arc on these pins.
+   * - SDC
+     - ``func`` with ``clk`` at 1,111 ps and ``ctrl_clk`` at 2,222 ps and
+       ``scan_en`` held at 0, ``shift`` with both clocks at 10 ns and
+       ``scan_en`` held at 1. Each has 5 fF on every port, 5% OCV and a 10%
+       derate on the macros, and three exceptions, each with its reason
+       written above it: the reset pins bounded to one period of their clock,
+       ``scan_in`` bounded to one ``ctrl_clk`` period in ``func``, and no hold
+       on the reset pins. The 2,092 port delays of each file name an internal
+       register clock pin as reference (section 4), so the files serve the
+       block's own timing and the chip times the block through the Liberty
+       models.
+
+On R9's SDC views ``ctrl_rst_n``'s bound was merged by ``write_sdc`` into
+the ``scan_in`` exception of equal value and carried only the ``scan_in``
+reason. From commit 81b568d every reason that matches is written above it.
+
+The insertion delays of the models, from the clock pin to the earliest and
+latest register, are listed below in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Pin
+     - SS
+     - TT
+     - FF
+   * - ``clk``
+     - 311.8 to 444.5
+     - 235.5 to 340.2
+     - 193.0 to 284.1
+   * - ``ctrl_clk``
+     - 368.6 to 439.6
+     - 278.8 to 329.5
+     - 227.7 to 267.4
+
+The check refers each arc to the midpoint of the insertion delays and holds it
+to the inside part of its port budget (section 4), with 30 ps of setup and
+8 ps of hold uncertainty. The worst margins at SS and FF are listed below in
+ps, with the port that sets them. TT is read and not judged, and the scan
+ports are not judged, because the models are written in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 8 20 20 20 20
+
+   * - Edge
+     - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - east
+     - SS
+     - 195.7 ``wgd_cpl_valid``
+     - 44.6 ``wgd_credit_valid``
+     - 122.7 ``wgd_disp_desc[248]``
+     - 96.6 ``wgd_disp_desc[133]``
+   * - east
+     - FF
+     - 275.2 ``wgd_cpl_valid``
+     - 26.1 ``wgd_credit_valid``
+     - 239.8 ``wgd_disp_valid``
+     - 39.6 ``wgd_disp_desc[133]``
+   * - west
+     - SS
+     - 184.7 ``mf_rdidx_ready``
+     - 61.6 ``mf_fetch_ready``
+     - 97.8 ``mf_fetch_addr[13]``
+     - 132.5 ``mf_fetch_valid``
+   * - west
+     - FF
+     - 362.0 ``mf_rdidx_ready``
+     - 31.6 ``mf_fetch_ready``
+     - 286.6 ``mf_fetch_addr[42]``
+     - 64.0 ``mf_inv_addr[19]``
+   * - north
+     - SS
+     - 189.3 ``sig_req_ready``
+     - 71.4 ``sig_upd_addr[22]``
+     - 412.1 ``l2_fence_id[3]``
+     - 121.7 ``l2_fence_id[4]``
+   * - north
+     - FF
+     - 388.2 ``sig_req_ready``
+     - 33.8 ``sig_upd_addr[17]``
+     - 520.2 ``l2_fence_id[0]``
+     - 56.1 ``l2_fence_id[4]``
+   * - south
+     - SS
+     - 647.4 ``axi_wvalid``
+     - 181.7 ``axi_araddr[2]``
+     - 941.9 ``axi_wready``
+     - 95.8 ``axi_rdata[31]``
+   * - south
+     - FF
+     - 857.6 ``axi_wvalid``
+     - 84.6 ``axi_araddr[2]``
+     - 1,012.0 ``axi_awready``
+     - 50.3 ``axi_rdata[31]``
+
+The resets are held to one period of their clock as a maximum delay, with
+1,074.9 ps of margin at SS and 1,089.0 ps at FF (``rst_n``). The GDS, the
+netlists and the SPEF are read by sign-off (layout, LVS, equivalence, gate-level
+simulation and parasitics all passed on R9) and not by this check.
 
 
 2  Clocks
@@ -238,9 +375,10 @@ pins adds to it, so the chip's share of the drop budget must leave 3% for
 the block. The block's analysis adds 3.0 mW for each 256x128 macro, 2.0 mW for
 each 256x64 and 1.2 mW for every other macro to the power that each macro's
 Liberty gives for its clock pins.
-On run R7 the block's own drop was 2.47% (17.3 mV) on VSS, worst between the
-descriptor register files in the south-west corner, and 2.26% (15.8 mV) on
-VDD, worst at a signal-cache register file on the north edge.
+On run R9 the block's own drop was 2.47% (17.3 mV) on VSS, worst at a macro
+clock buffer between the descriptor register files in the south-west corner,
+and 2.26% (15.8 mV) on VDD, worst at a signal-cache register file on the north
+edge.
 
 
 7  Scan

@@ -393,6 +393,10 @@ The flop's clock-to-output at the fast corner then covers most of the 50 ps.
 The remaining hold buffers are budgeted at 5,000 cells and 400 um2 and are
 placed beside the macro pins. These figures rest on the typical-only views and
 are estimates.
+On run R9 the flow placed 5,814 hold buffers, 4,743 up to global routing and
+1,071 in the ECO, over the budget. They repair register and port paths as
+well as the macro inputs, and 407 of the 420 hold misses on R9's routed wires
+were paths from input ports.
 
 
 6  Clocks and resets
@@ -450,9 +454,9 @@ that each macro reaches is a result, not a limit. What the lead serves is
 held by the macro paths themselves: the read paths launched at the macro
 clock and the paths into the macro inputs must meet setup at SS and hold at
 FF, which sign-off checks on every path.
-On the final database of run R7 the leads ranged from -40.8 to +61.3 ps at
-SS (estimated wires), and every macro path met setup and hold at every corner
-in sign-off.
+On the final extraction of run R9 the leads ranged from -34.7 to +38.3 ps at
+SS (``make clock-report``), and every macro path met setup and hold at every
+corner in sign-off.
 
 The port budgets are counted from the mean clock arrival at the registers, as
 the sign-off SDC procedure measures it. That mean is taken over every register
@@ -463,9 +467,9 @@ offset is spent from the port path's own slack, which sign-off checks against
 the budget at every corner, and sign-off also holds each interface's registers
 within 5% of the period (55.6 ps) of their own mean. ``make clock-report``
 gives the offsets on the final extraction.
-On run R7 the port registers sat up to 109.3 ps early against the mean of all
-registers (north, SS, estimated wires), while every port path met its budget
-and sign-off's port skew passed (clk 27.9 ps at SS).
+On the final extraction of run R9 the port registers sat up to 104.8 ps early
+against the mean of all registers (north, SS), while every port path met its
+budget and sign-off's port skew passed (50.3 ps).
 
 6.3  Resets
 -----------
@@ -1187,9 +1191,9 @@ M7 straps of the sixth row, because a denser core M7 takes routing tracks over
 the whole die for 0.7 mV. VDD reads 15.8 mV (2.26%) on the same grid. The worst
 VSS node then lies at the macro clock buffers in the channel between the two
 files, and the base file itself reads 17.0 mV. These are figures of the probe
-script. Sign-off's analysis of the rebuilt layout, run R7, gave VSS 2.47%
-(17.3 mV at the same clock buffers) and VDD 2.26% (15.8 mV at a signal-cache
-value file), both within the 3% limit.
+script. Sign-off's analysis of the rebuilt layouts, runs R7 and R9, gave VSS
+2.47% (17.3 mV at the same clock buffers) and VDD 2.26% (15.8 mV at a
+signal-cache value file), both within the 3% limit.
 
 
 12  Sizing

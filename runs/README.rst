@@ -20,7 +20,11 @@ with sign-off's cell area. R8 rebuilt from an empty build folder in a clean
 clone through detailed routing; its slack is that of the routed database on
 an extraction of its own, before any ECO. R9 rebuilt every stage from an
 empty build folder in a clean clone (stages through routing at 3332207, with
-the inputs of 583141b) and its row gives make signoff's sign-off run.
+the inputs of 583141b) and its row gives make signoff's sign-off run; its
+second row gives make signoff at 30fd395 on the same database, with the
+release run beside it. R10 reused R9's stages through the trees and its
+row gives the routed database on its own extraction, with sign-off's port
+references, before any ECO.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +161,25 @@ the inputs of 583141b) and its row gives make signoff's sign-off run.
      - 0
      - 13,153
      - route_r9.rst, signoff_r9.txt
+   * - R9
+     - 30fd395
+     - 12
+     - R9's final database signed off again (SIGNOFF OPEN, every own check passed) and the release run (SIGNOFF FAIL, mutants)
+     - +27.8
+     - 0
+     - +2.9
+     - 0
+     - 0
+     - 13,153
+     - release_r9.rst, signoff_r9.txt, signoff_r9_release.txt
+   * - R10
+     - bf35cfd
+     - 12
+     - repair to detailed routing with the port references aligned, stopped at the start of the ECO
+     - +9.9
+     - 0
+     - -3.7
+     - 0
+     - 0 (router)
+     - not recorded
+     - route_r10.rst

@@ -17,18 +17,23 @@ south-west corner.
 
 ## Status
 
-The design is **not signed off**: `make signoff` gives **SIGNOFF OPEN**.
+The design is **not signed off**: `make signoff` gives **SIGNOFF OPEN**, and
+the release run gives **SIGNOFF FAIL** on mutants.
 Run R9 rebuilt every stage from an empty build folder in a clean clone; its
 stages through detailed routing were built at commit 3332207, whose inputs
 to them equal those of commit 583141b, and `make -j 4 signoff` at 583141b
-built the ECO, the final database and the views and ran sign-off. 27 groups
+built the ECO, the final database and the views and ran sign-off.
+`make -j 4 signoff` then ran again in the same clone at commit 30fd395. It
+rebuilt only the two SDC views, whose writer changed, and nothing through the
+final database, because no other input had changed in content. 27 groups
 passed, with slack, IR drop, DRC, LVS, routing, electrical, clocks, power
 and gate-level simulation among them, and only mutants stays open, under a
-'tool:' row of [signoff/pending](signoff/pending). One own check failed:
-`make check-views` on the Liberty views (see Open). Every figure below is
-from R9 ([runs/signoff_r9.txt](runs/signoff_r9.txt),
-[runs/signoff.csv](runs/signoff.csv), [runs/route_r9.rst](runs/route_r9.rst))
-unless its row names another source.
+'tool:' row of [signoff/pending](signoff/pending). Every own check passed,
+`make check-views` among them. Every figure below is from R9 at 30fd395
+([runs/signoff_r9.txt](runs/signoff_r9.txt),
+[runs/signoff.csv](runs/signoff.csv), [runs/route_r9.rst](runs/route_r9.rst),
+[runs/release_r9.rst](runs/release_r9.rst)) unless its row names another
+source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -55,7 +60,7 @@ unless its row names another source.
 | Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1; die 42,055 um2 | R9 final, sign-off |
 | Utilization | 53% at start | 58.4% final | R9 final, sign-off |
 | Coverage | 90% lines and branches | 100% and 100% | R9, sign-off |
-| Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20 | listed miss ('tool:'), R9 |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20; at the release run 22 of 30, 18 of 20 | listed miss ('tool:'), R9 |
 
 Closed: the specification and review table, both Murphi models, the RTL at
 full size, the bench and reference model with full line and branch coverage
@@ -76,21 +81,23 @@ Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
   of them unobservable, and three rest on reading the RTL.
 - The four- and eight-queue rates miss 2.0 cycles per packet after three
   attempts ([runs/throughput.rst](runs/throughput.rst)).
-- `make check-views` fails on the three Liberty views (37 items): it reads no
-  insertion delay from the models' clock-tree arcs of `clk` and `ctrl_clk`,
-  so it does not judge the port budgets, and `axi_bresp[0]`, `axi_rresp[0]`
-  and `wgd_disp_desc[15]` have no clock-to-output arc. Whether the models or
-  the check are at fault was not settled (section 5 of
-  [runs/route_r9.rst](runs/route_r9.rst)). The LEF and SDC views pass it.
 - Input hold is repaired only by the ECO (1,071 hold buffers on R9): the
   stages before it repair input hold against a reference register up to
   23.7 ps later than sign-off's, and 407 of the 420 hold misses of the routed
   database were inputs from ports (section 3 of
   [runs/route_r9.rst](runs/route_r9.rst)). Aligning the port references in
-  the repair and global-routing stages is the fix, not yet made.
+  the repair and global-routing stages was tried in run R10. On its routed
+  database hold read -3.7 ps with 23 misses (4 from ports) and setup +9.9 ps,
+  against R9's -21.6 ps with 420 misses and +0.9 ps. R10 was stopped at the
+  start of the ECO for time, and the change is not in the flow
+  ([runs/route_r10.rst](runs/route_r10.rst)).
 - Hold buffers: 5,814 through the ECO against 5,000 budgeted.
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
-- Release 1.0 is not made: the release run has not been made on R9's database.
+- The release run fails on mutants: 22 of 30 of the all-modules draw and 18
+  of 20 of the control draw. At a release the extra benches (the scan-window
+  run and the counter-wrap bench) do not count, and survivors 3, 5 and 8 and
+  control survivor 108 are caught only by them
+  ([runs/release_r9.rst](runs/release_r9.rst)).
 
 Weaknesses found and not yet resolved:
 - After CONTROL is written 0 on a queue halted by an unsupported packet, HALT
@@ -128,24 +135,30 @@ Weaknesses found and not yet resolved:
 - The project's clock-tree balance is judged on a blend of SS and FF in one
   session, which read the trees 12 to 15 ps apart from the one-corner
   sessions of `make clock-report`.
-- CI took 2,295 s on its last landing, above the 20-minute aim. The largest
-  step is the flow through placement (about 16 minutes on R9's machine).
-  `make test` now runs its groups without layout beside the flow and only
-  bench, placement and goals (70 s) after it; no CI run has measured the gain
-  yet.
-- `make clock-report` had no rule from commit 48ce365 until this record, and
-  `make signoff` counted it as passed; on R9 it was restored and run by hand
-  after the sign-off run.
+- CI took 1,391 s on the landing of commit b1b8eaf (2,295 s before `make
+  test` ran its groups without layout beside the flow), above the 20-minute
+  aim. The largest step is the flow through placement (about 16 minutes on
+  R9's machine).
+- Four mutants are caught only by the extra benches, which a release does
+  not count: 3 (a macro write enable while `scan_en` is high, seen only in
+  the RTL scan-window run) and 5, 8 and control 108 (caught by the
+  counter-wrap test). The main bench gives them no test of its own.
 - Register names follow the RTL only through a rename after synthesis, which
   derives each array's widening factor from the flop names; it stops on any
   flop it cannot place.
 
 ## Release
 
-Release 1.0 is not made. Its database would be R9's (commit 583141b), whose
-`make signoff` is SIGNOFF OPEN with the mutants row open under 'tool:'. The
+Release 1.0 is the design and flow of commit 30fd395, with run R9's final
+database (later commits change only records), whose GDS,
+netlists, LEF, Liberty, SPEF and SDC are the hand-off views
+([doc/integration.rst](doc/integration.rst)). Its sign-off state is OPEN for
+`make signoff`, with the mutants row open under 'tool:', and FAIL for the
 release run (`signoff run signoff/ember_cp.toml --release`, which allows no
-open item) has not been made on it, and the Liberty view check fails.
+open item and counts no extra bench). Only the mutants group failed there:
+22 of 30 (85% needed) and 18 of 20 (70% needed, passed). Every other group
+passed. The four- and eight-queue rate miss of signoff/pending is a target
+that sign-off does not measure, and it stands as listed.
 
 RTL freeze is declared at commit f08f01b: the RTL, the outline and the east
 pin order ([flow/east_pin_order.txt](flow/east_pin_order.txt)) are frozen, and
