@@ -84,8 +84,8 @@ The alignment moved 1,031 hold buffers ahead of detailed routing and cost
 The first detailed route stopped at 15:32 in its second pass, with 30,976
 violations after the first (R9 30,588). The kernel's out-of-memory killer
 ended it at 30.2 GB resident, while the release run and ``make signoff`` of
-R9 ran beside it on the 47 GB machine. Those runs were started beside it
-against the rule of this work to keep a run's memory free, and the route was
+R9 ran beside it on the 47 GB machine. Detailed routing needs its 33 GB
+free, so those runs should not have been started beside it. The route was
 started again alone at 16:07.
 
 The second route ended with 0 violations after eight passes (30,976, 3,679,
