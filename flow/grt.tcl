@@ -26,6 +26,12 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $report_dir/grt_congestion.rpt -verbose
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
+
+# Port budgets against sign-off's reference registers, on the routed clock
+# nets (flow/port_reference.tcl and the repair stage)
+source [file dirname [info script]]/port_reference.tcl
+file delete -force $report_dir/grt_port_reference.txt
+align_port_references $report_dir/grt_session.sdc $report_dir/grt_port_reference.txt
 tee -file $report_dir/grt_before_repair.txt -quiet {report_worst_slack -max -digits 1}
 tee -file $report_dir/grt_before_repair.txt -append -quiet {report_worst_slack -min -digits 1}
 tee -file $report_dir/grt_before_repair.txt -append -quiet {report_tns -max -digits 1}

@@ -14,6 +14,14 @@ set ::clock_tree_built 1
 read_sdc constraints/ember_cp.func.sdc
 estimate_parasitics -placement
 
+# Input hold and output budgets as strict as sign-off's one-corner sessions
+# read them (flow/port_reference.tcl). Without this the stage repaired input
+# hold against a reference register up to 23.7 ps later than sign-off's, and
+# 407 of the 420 hold misses on R9's routed wires were inputs from ports.
+source [file dirname [info script]]/port_reference.tcl
+file delete -force $report_dir/repair_port_reference.txt
+align_port_references $report_dir/repair_session.sdc $report_dir/repair_port_reference.txt
+
 # ============================================================================
 # Repair
 # ============================================================================

@@ -84,11 +84,11 @@ $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/5_place.odb FORCE
 	    $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
 $(FLOW_DIR)/repair.stamp: $(FLOW_DIR)/6_1_cts.odb FORCE
-	@$(STAMP) $@ flow/repair.tcl $(FLOW_LATE) $(SDC_FILES) \
+	@$(STAMP) $@ flow/repair.tcl flow/port_reference.tcl $(FLOW_LATE) $(SDC_FILES) \
 	    $(FLOW_DIR)/6_1_cts.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
 $(FLOW_DIR)/grt.stamp: $(FLOW_DIR)/6_2_repair.odb FORCE
-	@$(STAMP) $@ flow/grt.tcl flow/congestion.tcl $(FLOW_LATE) $(SDC_FILES) \
+	@$(STAMP) $@ flow/grt.tcl flow/congestion.tcl flow/port_reference.tcl $(FLOW_LATE) $(SDC_FILES) \
 	    $(FLOW_DIR)/6_2_repair.odb $(FLOW_DIR)/dont_use.txt $(FLOW_DIR)/platform.stamp
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_3_grt.odb FORCE
