@@ -132,3 +132,24 @@ endpoints to repair in place of 687.
   then adds.
 * The change is not in the flow. A closing rebuild with it needs about four
   and a half hours from an empty build folder on this machine.
+
+5  Touched-nets ECO on R10's routed database
+============================================
+
+With R10's routed database needing about 23 hold endpoints and 12 slew or
+capacitance pins repaired, the ECO's touched-nets mode
+(``ECO_REROUTE=touched``, which destroys only the wires of nets whose pins
+changed or moved) was tried once more, in R10's clone at fd47303 with the
+ECO's router threads cut from 14 to 6 (a change to the trial copy only, not
+committed), while the closing rebuild R11 ran its first stages beside it.
+
+The session repeated section 3's figures on the routed wires (setup +9.9 ps,
+hold -3.7 ps, 12 pins), upsized one clock gate and split six clock leaf nets
+(122 sinks moved), as R9's ECO had. Pin access took 5 min 8 s. The
+router's first pass then covered 90% of the block in 32 min 49 s with 1,686
+violations and 32.0 GB resident: in this mode it still visits every region
+of the block and holds the memory of a full route. The run was stopped at
+19:21 by a watcher when R11 reached detailed routing, which needs the
+memory to itself (section 3). No DRT-1231 stop had come by then; on R9 the
+stops came in the third pass. The cause of those stops is still not found,
+and the mode is not shown to be faster than the full reroute.
