@@ -59,21 +59,22 @@ pin order. The list below gives what it holds each view to.
   specification, and a written reason above every exception.
 
 
-1.1  Views of run R9 as read
-----------------------------
+1.1  Views of run R11 as read
+-----------------------------
 
-``make check-views`` passed every item on the views of run R9, read with the
-check of commit 8fbef96. Before that commit the check took the clock-tree
-arcs for faults, because ``write_timing_model`` writes them on the clock pin
-with no related pin, and it missed three outputs that the netlist ties low
-through a buffer. What it read is listed below.
+``make check-views`` passed every item on the views of run R11, the closing
+rebuild at commit aeed55f (runs/route_r11.rst). From commit 8fbef96 on, the
+check reads the clock-tree arcs on the clock pin with no related pin, as
+``write_timing_model`` writes them, and follows the three outputs that the
+netlist ties low through a buffer to their tie cell. What it read is listed
+below.
 
 .. list-table::
    :header-rows: 1
    :widths: 18 82
 
    * - View
-     - Read on R9
+     - Read on R11
    * - LEF
      - macro ``ember_cp``, class BLOCK, 233.172 by 180.36 um. 1,050 signal
        pins, 463 west and 268 east on M4, 175 north and 144 south on M5, each
@@ -104,9 +105,9 @@ through a buffer. What it read is listed below.
        block's own timing and the chip times the block through the Liberty
        models.
 
-On R9's SDC views ``ctrl_rst_n``'s bound was merged by ``write_sdc`` into
-the ``scan_in`` exception of equal value and carried only the ``scan_in``
-reason. From commit 81b568d every reason that matches is written above it.
+``write_sdc`` merges ``ctrl_rst_n``'s bound into the ``scan_in`` exception
+of equal value. From commit 81b568d every reason that matches is written
+above the merged exception, and R11's ``func`` view carries both.
 
 The insertion delays of the models, from the clock pin to the earliest and
 latest register, are listed below in ps.
@@ -120,13 +121,13 @@ latest register, are listed below in ps.
      - TT
      - FF
    * - ``clk``
-     - 311.8 to 444.5
-     - 235.5 to 340.2
-     - 193.0 to 284.1
+     - 313.1 to 437.2
+     - 236.5 to 334.1
+     - 193.6 to 278.3
    * - ``ctrl_clk``
-     - 368.6 to 439.6
-     - 278.8 to 329.5
-     - 227.7 to 267.4
+     - 368.4 to 440.7
+     - 278.6 to 330.4
+     - 227.6 to 268.4
 
 The check refers each arc to the midpoint of the insertion delays and holds it
 to the inside part of its port budget (section 4), with 30 ps of setup and
@@ -146,57 +147,57 @@ ports are not judged, because the models are written in ``func``.
      - Output hold
    * - east
      - SS
-     - 195.7 ``wgd_cpl_valid``
-     - 44.6 ``wgd_credit_valid``
-     - 122.7 ``wgd_disp_desc[248]``
-     - 96.6 ``wgd_disp_desc[133]``
+     - 192.7 ``wgd_cpl_id[1]``
+     - 43.1 ``wgd_credit_valid``
+     - 106.5 ``wgd_disp_desc[248]``
+     - 102.5 ``wgd_disp_desc[133]``
    * - east
      - FF
-     - 275.2 ``wgd_cpl_valid``
-     - 26.1 ``wgd_credit_valid``
-     - 239.8 ``wgd_disp_valid``
-     - 39.6 ``wgd_disp_desc[133]``
+     - 273.8 ``wgd_cpl_id[1]``
+     - 25.0 ``wgd_credit_valid``
+     - 238.2 ``wgd_disp_desc[248]``
+     - 44.5 ``wgd_disp_desc[133]``
    * - west
      - SS
-     - 184.7 ``mf_rdidx_ready``
-     - 61.6 ``mf_fetch_ready``
-     - 97.8 ``mf_fetch_addr[13]``
-     - 132.5 ``mf_fetch_valid``
+     - 218.8 ``mf_rdidx_ready``
+     - 70.2 ``mf_rdidx_ready``
+     - 122.3 ``mf_fetch_addr[40]``
+     - 134.3 ``mf_fetch_valid``
    * - west
      - FF
-     - 362.0 ``mf_rdidx_ready``
-     - 31.6 ``mf_fetch_ready``
-     - 286.6 ``mf_fetch_addr[42]``
-     - 64.0 ``mf_inv_addr[19]``
+     - 380.1 ``mf_rdidx_ready``
+     - 31.6 ``mf_fill_data[146]``
+     - 295.4 ``mf_fetch_addr[35]``
+     - 66.7 ``mf_inv_addr[19]``
    * - north
      - SS
-     - 189.3 ``sig_req_ready``
-     - 71.4 ``sig_upd_addr[22]``
-     - 412.1 ``l2_fence_id[3]``
-     - 121.7 ``l2_fence_id[4]``
+     - 167.5 ``sig_req_ready``
+     - 77.4 ``l2_fence_ready``
+     - 410.8 ``l2_fence_valid``
+     - 126.3 ``sig_req_addr[21]``
    * - north
      - FF
-     - 388.2 ``sig_req_ready``
-     - 33.8 ``sig_upd_addr[17]``
-     - 520.2 ``l2_fence_id[0]``
-     - 56.1 ``l2_fence_id[4]``
+     - 380.1 ``sig_req_ready``
+     - 34.0 ``l2_fence_ready``
+     - 518.5 ``l2_fence_valid``
+     - 59.5 ``sig_req_addr[21]``
    * - south
      - SS
-     - 647.4 ``axi_wvalid``
-     - 181.7 ``axi_araddr[2]``
-     - 941.9 ``axi_wready``
-     - 95.8 ``axi_rdata[31]``
+     - 652.8 ``axi_wvalid``
+     - 186.6 ``axi_araddr[2]``
+     - 940.3 ``axi_wready``
+     - 94.8 ``axi_rdata[29]``
    * - south
      - FF
-     - 857.6 ``axi_wvalid``
-     - 84.6 ``axi_araddr[2]``
-     - 1,012.0 ``axi_awready``
-     - 50.3 ``axi_rdata[31]``
+     - 862.2 ``axi_wvalid``
+     - 88.7 ``axi_araddr[2]``
+     - 1,011.6 ``axi_wready``
+     - 50.3 ``axi_rdata[29]``
 
 The resets are held to one period of their clock as a maximum delay, with
-1,074.9 ps of margin at SS and 1,089.0 ps at FF (``rst_n``). The GDS, the
+1,078.7 ps of margin at SS and 1,092.3 ps at FF (``rst_n``). The GDS, the
 netlists and the SPEF are read by sign-off (layout, LVS, equivalence, gate-level
-simulation and parasitics all passed on R9) and not by this check.
+simulation and parasitics all passed on R11) and not by this check.
 
 
 2  Clocks
@@ -375,7 +376,7 @@ pins adds to it, so the chip's share of the drop budget must leave 3% for
 the block. The block's analysis adds 3.0 mW for each 256x128 macro, 2.0 mW for
 each 256x64 and 1.2 mW for every other macro to the power that each macro's
 Liberty gives for its clock pins.
-On run R9 the block's own drop was 2.47% (17.3 mV) on VSS, worst at a macro
+On run R11 the block's own drop was 2.47% (17.3 mV) on VSS, worst at a macro
 clock buffer between the descriptor register files in the south-west corner,
 and 2.26% (15.8 mV) on VDD, worst at a signal-cache register file on the north
 edge.

@@ -24,7 +24,10 @@ the inputs of 583141b) and its row gives make signoff's sign-off run; its
 second row gives make signoff at 30fd395 on the same database, with the
 release run beside it. R10 reused R9's stages through the trees and its
 row gives the routed database on its own extraction, with sign-off's port
-references, before any ECO.
+references, before any ECO. R11 is one make signoff of one commit that
+rebuilt every stage from an empty build folder in a clean clone, with the
+port references aligned from the repair stage on; its row gives its sign-off
+run, with the release run beside it.
 
 .. list-table::
    :header-rows: 1
@@ -183,3 +186,14 @@ references, before any ECO.
      - 0 (router)
      - not recorded
      - route_r10.rst
+   * - R11
+     - aeed55f
+     - 12
+     - clean rebuild of every stage in one make signoff, ECO with full reroute (SIGNOFF OPEN, every own check passed); release run SIGNOFF FAIL on mutants alone (22 of 30)
+     - +27.9
+     - 0
+     - +2.6
+     - 0
+     - 0
+     - 13,166
+     - route_r11.rst, signoff_r11.txt, signoff_r11_release.txt

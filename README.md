@@ -9,58 +9,53 @@ dispatcher and retires packets in order per queue. It is one flat ASAP7 block
 with 18 SRAM macros, a 900 MHz core clock and a 450 MHz register clock, built
 from the yield-approved cell list. The built size is 12 hardware queues.
 
-![Final layout, run R9](runs/route.png)
+![Final layout, run R11](runs/route.png)
 
-Final layout of run R9 (6_final.odb): ring cache on the south edge,
+Final layout of run R11 (6_final.odb): ring cache on the south edge,
 completion table and signal cache on the north edge, descriptor files in the
 south-west corner.
 
 ## Status
 
-The design is **not signed off**: `make signoff` gives **SIGNOFF OPEN**, and
-the release run gives **SIGNOFF FAIL** on mutants.
-Run R9 rebuilt every stage from an empty build folder in a clean clone; its
-stages through detailed routing were built at commit 3332207, whose inputs
-to them equal those of commit 583141b, and `make -j 4 signoff` at 583141b
-built the ECO, the final database and the views and ran sign-off.
-`make -j 4 signoff` then ran again in the same clone at commit 30fd395. It
-rebuilt only the two SDC views, whose writer changed, and nothing through the
-final database, because no other input had changed in content. 27 groups
-passed, with slack, IR drop, DRC, LVS, routing, electrical, clocks, power
-and gate-level simulation among them, and only mutants stays open, under a
-'tool:' row of [signoff/pending](signoff/pending). Every own check passed,
-`make check-views` among them. Every figure below is from R9 at 30fd395
-([runs/signoff_r9.txt](runs/signoff_r9.txt),
-[runs/signoff.csv](runs/signoff.csv), [runs/route_r9.rst](runs/route_r9.rst),
-[runs/release_r9.rst](runs/release_r9.rst)) unless its row names another
-source.
+The design is **not signed off**: `make signoff` gives **SIGNOFF OPEN**, with
+only the mutants row open under 'tool:' in [signoff/pending](signoff/pending),
+and the release run gives **SIGNOFF FAIL**, on mutants alone.
+Run R11 is one `make -j 4 signoff THREADS=8` of commit aeed55f in a clean
+clone with an empty build folder: it rebuilt every stage, wrote the views
+and ran sign-off beside the own checks in 4 h 11 min. 27 sign-off groups
+passed, slack, IR drop, DRC, LVS, routing, electrical, clocks, power and
+gate-level simulation among them, and every own check passed. Every figure
+below is from R11 ([runs/route_r11.rst](runs/route_r11.rst),
+[runs/signoff_r11.txt](runs/signoff_r11.txt),
+[runs/signoff.csv](runs/signoff.csv)) unless its row names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.111 ns | SS +27.8 ps, TT +175.9 ps, FF +224.9 ps | R9 final, sign-off |
-| Control clock `ctrl_clk`, setup | 2.222 ns | met (SS +345.7 ps) | R9 final, sign-off |
-| Hold, `func` and `shift` | 0 | FF +2.9 ps, TT +9.9 ps, SS +17.3 ps | R9 final, sign-off |
-| Clock-pin slew at TT | 60 ps | pass (52.7 ps) | R9 final, sign-off |
-| Port-register spread | 5% of the period (55.6 ps) | pass (port skew 50.3 ps) | R9 final, sign-off |
-| IR drop per rail | 3% | 2.47% (17.3 mV) worst rail | R9 final, sign-off |
-| Power, workload at 1.111 ns | none stated | 120.2 mW | R9 final, sign-off |
-| DRC | no marker outside the classes of a stock block | 0 | R9 final, sign-off |
-| LVS | clean | pass | R9 final, sign-off |
-| Routing rules | clean | pass; the router ended with 0 violations | R9 final, sign-off |
-| Grid, placement, macros, parasitics, corners | clean | pass | R9 final, sign-off |
-| Gate-level simulation | 11 runs, both netlists | 22 of 22 | R9 final, sign-off |
-| Equivalence to synthesis; RTL match | proved | equiv 6 of 6, rtl 6 of 6 | R9 final, sign-off |
-| Scan shift and four-state run | every chain; no unknown control output | 16 chains pass; 14 outputs known | R9 final, own checks |
-| Clock-tree balance | means within 10 ps | 9.5 ps SS, 5.3 ps FF | R9 final, `make clock-report` |
-| Throughput, all queues | <= 2.0 cycles per packet | 2.00 | R9, sign-off bench |
+| Core clock `clk`, setup | 1.111 ns | SS +27.9 ps, TT +181.5 ps, FF +224.0 ps | R11, sign-off |
+| Control clock `ctrl_clk`, setup | 2.222 ns | met (SS +342.4 ps) | R11, sign-off |
+| Hold, `func` and `shift` | 0 | FF +2.6 ps, TT +10.0 ps, SS +17.3 ps | R11, sign-off |
+| Clock-pin slew at TT | 60 ps | 53.0 ps | R11, sign-off |
+| Port-register spread | 5% of the period (55.6 ps) | 30.2 ps (`clk`, SS) | R11, sign-off |
+| IR drop per rail | 3% | VSS 2.47% (17.3 mV), VDD 2.26% (15.8 mV) | R11, sign-off |
+| Power, workload at 1.111 ns | none stated | 120.3 mW | R11, sign-off |
+| DRC | no marker outside the classes of a stock block | 0 on each of three draws of 92 of the 456 windows (default, seeds 2 and 3), 194 windows in all | R11, sign-off |
+| LVS | clean | pass | R11, sign-off |
+| Routing rules | clean | pass; the router ended with 0 violations | R11, sign-off |
+| Grid, placement, macros, parasitics, corners | clean | pass | R11, sign-off |
+| Gate-level simulation | 11 runs, both netlists | 22 of 22 | R11, sign-off |
+| Equivalence to synthesis; RTL match | proved | equiv 6 of 6, rtl 6 of 6 | R11, sign-off |
+| Scan shift and four-state run | every chain; no unknown control output | 16 chains pass; 14 outputs known | R11, own checks |
+| Clock-tree balance | means within 10 ps | 9.7 ps SS, 5.5 ps FF | R11, `make clock-report` |
+| Throughput, all queues | <= 2.0 cycles per packet | 2.00 | R11, sign-off bench |
 | Throughput, four and eight queues | <= 2.0 | 2.02 to 2.03 and 2.01 to 2.02; three attempts on record | `make perf`, listed miss |
-| Release path, ack to decrement | <= 6 cycles | 3 | R9, sign-off bench |
-| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized; 85,551 placed | R9 |
-| Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list at every checkpoint | R9 final, `make check-cells-final` |
-| Outline | 1.3:1, east and west short | core 228.9 x 176.0 um, 1.30:1; die 42,055 um2 | R9 final, sign-off |
-| Utilization | 53% at start | 58.4% final | R9 final, sign-off |
-| Coverage | 90% lines and branches | 100% and 100% | R9, sign-off |
-| Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20; at the release run 22 of 30, 18 of 20 | listed miss ('tool:'), R9 |
+| Release path, ack to decrement | <= 6 cycles | 3 | R11, sign-off bench |
+| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized; 85,738 placed | R11, sign-off |
+| Hold buffers | 5,000 budgeted | 5,998 (5,826 before routing, 172 in the ECO) | R11, stage logs, listed miss |
+| Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list at every checkpoint; 0.49% SLVT | R11, `make check-cells-final` |
+| Outline | 1.3:1, east and west short; die at most 42,055 um2 | core 228.9 x 176.0 um, 1.30:1; die 42,055 um2 | R11, sign-off |
+| Utilization | 53% at start | 58.5% final | R11, sign-off |
+| Coverage | 90% lines and branches | 100% and 100% | R11, sign-off |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20; at the release run 22 of 30, 18 of 20 | listed miss ('tool:'), R11 |
 
 Closed: the specification and review table, both Murphi models, the RTL at
 full size, the bench and reference model with full line and branch coverage
@@ -69,10 +64,12 @@ them), the approved-list check and cell-usage report, constraints for `func`
 and `shift`, and the flow to a routed, filled and streamed layout with every
 hand-off view and an own check of the LEF, Liberty and SDC views. The flow
 builds clock trees with branch and macro taps and a balanced `ctrl_clk`,
-restitches scan chains along the tree, repairs setup and hold at SS and FF,
-routes globally with no overflow and in detail with no violation, runs an
-ECO on extracted parasitics at SS, TT and FF with sign-off's port
-references, and runs `make signoff` to a verdict.
+restitches scan chains along the tree, repairs setup and hold at SS and FF
+against sign-off's port references from the repair stage on, routes globally
+with no overflow and in detail with no violation, runs an ECO on extracted
+parasitics at SS, TT and FF, and runs `make signoff` to a verdict. On R11's
+routed wires only two hold endpoints missed (-3.8 ps), none from a port;
+on R9, before the port references were aligned, 420 did, 407 from ports.
 
 Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
 - Five mutants of the all-modules draw survive. The check notes that it could
@@ -81,23 +78,15 @@ Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
   of them unobservable, and three rest on reading the RTL.
 - The four- and eight-queue rates miss 2.0 cycles per packet after three
   attempts ([runs/throughput.rst](runs/throughput.rst)).
-- Input hold is repaired only by the ECO (1,071 hold buffers on R9): the
-  stages before it repair input hold against a reference register up to
-  23.7 ps later than sign-off's, and 407 of the 420 hold misses of the routed
-  database were inputs from ports (section 3 of
-  [runs/route_r9.rst](runs/route_r9.rst)). Aligning the port references in
-  the repair and global-routing stages was tried in run R10. On its routed
-  database hold read -3.7 ps with 23 misses (4 from ports) and setup +9.9 ps,
-  against R9's -21.6 ps with 420 misses and +0.9 ps. R10 was stopped at the
-  start of the ECO for time, and the change is not in the flow
-  ([runs/route_r10.rst](runs/route_r10.rst)).
-- Hold buffers: 5,814 through the ECO against 5,000 budgeted.
+- Hold buffers: 5,998 through the ECO against 5,000 budgeted. Counting the
+  port budgets from sign-off's references moved about 1,000 of them ahead of
+  routing, where the ECO had placed them before (R9: 5,814 in all).
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
-- The release run fails on mutants: 22 of 30 of the all-modules draw and 18
-  of 20 of the control draw. At a release the extra benches (the scan-window
-  run and the counter-wrap bench) do not count, and survivors 3, 5 and 8 and
-  control survivor 108 are caught only by them
-  ([runs/release_r9.rst](runs/release_r9.rst)).
+- The release run fails on mutants: 22 of 30 of the all-modules draw (85%
+  needed) and 18 of 20 of the control draw (passed). At a release the extra
+  benches (the scan-window run and the counter-wrap bench) do not count, and
+  survivors 3, 5 and 8 and control survivor 108 are caught only by them
+  ([runs/route_r11.rst](runs/route_r11.rst), section 7).
 
 Weaknesses found and not yet resolved:
 - After CONTROL is written 0 on a queue halted by an unsupported packet, HALT
@@ -118,27 +107,39 @@ Weaknesses found and not yet resolved:
   both passed on a netlist whose function the scan restitch had broken
   ([runs/route_r5.rst](runs/route_r5.rst), section 2). Only the sign-off
   command's gatesim and equiv checks see such a fault.
-- The ECO destroys every signal wire and routes the whole block again (85
-  minutes on R9). Its touched-nets mode (`ECO_REROUTE=touched`), which keeps
-  untouched nets' wires, stopped twice on R9 in its third routing pass on
-  scan inputs of untouched flops that the router found without an access
-  point (DRT-1231), although pin access had found one for every pin; the
-  cause was not found ([runs/route_r9.rst](runs/route_r9.rst), section 4).
-  Until it is, a metal ECO after release also reroutes untouched nets.
-- Sign-off's DRC runs its deck on 92 of the die's 456 windows; on R7 two
-  further draws passed, and how far the draws overlap was not read.
+- The ECO destroys every signal wire and routes the whole block again (1 h
+  20 min of its 1 h 28 min on R11, for 216 added cells). Its touched-nets
+  mode (`ECO_REROUTE=touched`) stopped twice on R9 in its third routing pass
+  on scan inputs of untouched flops that the router found without an access
+  point (DRT-1231), although pin access had found one for every pin
+  ([runs/route_r9.rst](runs/route_r9.rst), section 4). Tried again on R10's
+  routed database, its first pass still visited the whole block and held
+  32 GB, and it was stopped at 90% of that pass after 33 minutes
+  ([runs/route_r10.rst](runs/route_r10.rst), section 5). The cause of the
+  stops is not found, so a metal ECO after release also reroutes untouched
+  nets.
+- Global routing did not repeat at pinned threads: R10 and R11 routed the
+  same repaired netlist (equal repair logs) at 8 threads to 1,011,298 and
+  1,010,382 um, with different slack before repair. Synthesis, placement and
+  the trees did repeat R9's databases byte for byte.
+- Sign-off's DRC runs its deck on 92 of the die's 456 windows a draw. R11's
+  three draws passed and together covered 194 windows (42.5%). The other
+  262, most of them over the macros of the north edge and of the south-west,
+  were not checked on R11
+  ([runs/drc_windows_r11.txt](runs/drc_windows_r11.txt)).
+- Detailed routing and the ECO's reroute peak at 32.8 and 36.2 GB of the
+  machine's 47 GB, so nothing large can run beside them.
 - The ECO's repairs time new and changed nets without wires. For the clock
   nets that it splits, the moved sinks get 12 ps of extra hold uncertainty,
-  sized on R6; on R9 their worst hold after routing was +3.0 ps.
+  sized on R6; on R11 their worst hold after routing was +4.5 ps.
 - Before the ECO, hold in the flow is repaired at SS and FF with both loaded;
   TT is judged only by the ECO and at sign-off.
 - The project's clock-tree balance is judged on a blend of SS and FF in one
   session, which read the trees 12 to 15 ps apart from the one-corner
   sessions of `make clock-report`.
-- CI took 1,391 s on the landing of commit b1b8eaf (2,295 s before `make
-  test` ran its groups without layout beside the flow), above the 20-minute
-  aim. The largest step is the flow through placement (about 16 minutes on
-  R9's machine).
+- CI took 1,460 s on the landing of commit b210ae4, above the 20-minute aim.
+  The largest step is the flow through placement (synthesis 4.4 and
+  placement 10.8 minutes on R11's machine), on which the layout checks wait.
 - Four mutants are caught only by the extra benches, which a release does
   not count: 3 (a macro write enable while `scan_en` is high, seen only in
   the RTL scan-window run) and 5, 8 and control 108 (caught by the
@@ -149,16 +150,18 @@ Weaknesses found and not yet resolved:
 
 ## Release
 
-Release 1.0 is the design and flow of commit 30fd395, with run R9's final
-database (later commits change only records), whose GDS,
-netlists, LEF, Liberty, SPEF and SDC are the hand-off views
-([doc/integration.rst](doc/integration.rst)). Its sign-off state is OPEN for
-`make signoff`, with the mutants row open under 'tool:', and FAIL for the
-release run (`signoff run signoff/ember_cp.toml --release`, which allows no
-open item and counts no extra bench). Only the mutants group failed there:
-22 of 30 (85% needed) and 18 of 20 (70% needed, passed). Every other group
-passed. The four- and eight-queue rate miss of signoff/pending is a target
-that sign-off does not measure, and it stands as listed.
+Release 1.0 is the design and flow of commit aeed55f with run R11's final
+database, whose GDS, netlists, LEF, Liberty, SPEF and SDC are the hand-off
+views ([doc/integration.rst](doc/integration.rst)). Later commits change
+only records, documents and the DRC window report, which no stage reads.
+Its sign-off state is OPEN for `make signoff`, with the mutants row open
+under 'tool:', and FAIL for the release run (`signoff run
+signoff/ember_cp.toml --release`, which allows no open item and counts no
+extra bench). Only the mutants group failed there: 22 of 30 (85% needed) and
+18 of 20 (70% needed, passed). Every other group passed
+([runs/signoff_r11_release.txt](runs/signoff_r11_release.txt)). The four-
+and eight-queue rate miss of signoff/pending and the hold-buffer count are
+targets that sign-off does not measure, and they stand as listed.
 
 RTL freeze is declared at commit f08f01b: the RTL, the outline and the east
 pin order ([flow/east_pin_order.txt](flow/east_pin_order.txt)) are frozen, and
@@ -198,6 +201,10 @@ the placed database), and `signoff run --early` on the placed database.
 | `make gatesim-scan gatesim-xprop` | scan shift through every chain, four-state reset run |
 | `make clock-report` | on the final extraction: clock means and tree balance, macro clock leads with their worst paths, port-register offsets, utilization |
 | `make signoff` | the layout, views, and the full `signoff run` beside the own checks |
+
+`$PYTHON_EXE flow/drc_windows.py --columns 24 --rows 19 DIR...` lists the
+DRC windows that sign-off runs (each DIR a `signoff run` output folder, for
+example of `--only drc --seed N`) covered, and their union.
 
 Stages rerun when the content of their inputs changes. `NUM_QUEUES` (12 to 24)
 and `THREADS` can be set on the command line.
