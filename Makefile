@@ -40,11 +40,7 @@ test-layout: place
 early: place
 	signoff run $(CONFIG) --early build/flow/5_place.odb -j $(THREADS) --out build/signoff/early
 
-# The flow through placement is the longest chain, so it comes first: make
-# starts prerequisites in order, and with place listed fourth the first
-# steps of the flow waited 2.5 minutes for a job slot behind the wrap bench
-# builds (a CI run of 1,445 s on this machine)
-ci: place wrap mutant-cones check-cells-fails check-views-fails check-cells check-floorplan check-floorplan-fails test early
+ci: wrap mutant-cones check-cells-fails check-views-fails place check-cells check-floorplan check-floorplan-fails test early
 
 # ============================================================================
 # Sign-off
