@@ -137,9 +137,15 @@ Weaknesses found and not yet resolved:
 - The project's clock-tree balance is judged on a blend of SS and FF in one
   session, which read the trees 12 to 15 ps apart from the one-corner
   sessions of `make clock-report`.
-- CI took 1,460 s on the landing of commit b210ae4, above the 20-minute aim.
-  The largest step is the flow through placement (synthesis 4.4 and
-  placement 10.8 minutes on R11's machine), on which the layout checks wait.
+- CI took 1,460 s on the landing of commit b210ae4, above the 20-minute aim,
+  and 1,445 s in a local run of `make -j 3 ci` on a clean clone at commit
+  dab184b. The largest step is the flow through placement (synthesis 5.0 and
+  placement 12.7 minutes in that run); the layout checks after it took 2.3
+  minutes. Its first steps waited 2.5 minutes for a job slot behind the wrap
+  bench builds. Listing `place` first in the target did not change that
+  (2.6 minutes in a second local run), because make gives a freed slot to the
+  next target of its walk, so the order was taken back. Running the flow in
+  a make of its own beside the other checks was not tried.
 - Four mutants are caught only by the extra benches, which a release does
   not count: 3 (a macro write enable while `scan_en` is high, seen only in
   the RTL scan-window run) and 5, 8 and control 108 (caught by the
@@ -153,7 +159,8 @@ Weaknesses found and not yet resolved:
 Release 1.0 is the design and flow of commit aeed55f with run R11's final
 database, whose GDS, netlists, LEF, Liberty, SPEF and SDC are the hand-off
 views ([doc/integration.rst](doc/integration.rst)). Later commits change
-only records, documents and the DRC window report, which no stage reads.
+only records, documents and the DRC window report, none of which a stage
+reads.
 Its sign-off state is OPEN for `make signoff`, with the mutants row open
 under 'tool:', and FAIL for the release run (`signoff run
 signoff/ember_cp.toml --release`, which allows no open item and counts no
