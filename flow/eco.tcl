@@ -97,8 +97,62 @@ proc session_hold_uncertainty {sdc_file} {
     return [tcl::mathfunc::max {*}$found]
 }
 
+# ============================================================================
+# Routing of the touched nets
+# ============================================================================
+
+# The router's stock schedule stopped on this block in its third pass, on
+# scan inputs of untouched flops without an access point (DRT-1231,
+# runs/route_r9.rst, section 4), in passes that rip up every net of a worker
+# (the router's 'all' mode). On the flow scripts' example block gcd, with the
+# wires of 10 of its 421 signal nets destroyed, one pass in that mode moved
+# the wires of 239 of the 411 others, and one pass in the incremental mode
+# routed the 10 and moved none (runs/route_r12.rst, section 2). The touched
+# mode therefore runs the router a pass at a time: one pass in the
+# incremental mode, which routes only the nets without wires, and then passes
+# in the violation mode, which rip up only the nets at a violation, with the
+# worker grid's offset stepped each pass and the costs doubled every seven
+# passes, until no violation is left or 42 passes have run.
+proc route_touched {drc_file passes_file attempt} {
+    # Rip-up modes of the router's pass arguments
+    set violation_mode   0
+    set incremental_mode 3
+    set handle [open $passes_file a]
+    set start [clock seconds]
+    detailed_route -output_drc $drc_file -single_step_dr -verbose 1
+    puts $handle [format "attempt %d  set-up            %5d s" $attempt [expr {[clock seconds] - $start}]]
+    flush $handle
+    # Worker size in global-routing cells, offset, maze iterations, costs of
+    # a violation, a marker and a fixed shape, marker decay, rip-up mode,
+    # whether to stay inside the guides
+    set start [clock seconds]
+    drt::step_dr 7 0 3 8 32 8 0.95 $incremental_mode true
+    set count [drt::detailed_route_num_drvs]
+    puts $handle [format "attempt %d  pass  0 incremental %5d s  %6d violations" $attempt \
+        [expr {[clock seconds] - $start}] $count]
+    flush $handle
+    set pass 0
+    while {$count > 0 && $pass < 42} {
+        incr pass
+        set scale  [expr {1 << (($pass - 1) / 7)}]
+        set offset [expr {-(($pass - 1) % 7)}]
+        set start [clock seconds]
+        drt::step_dr 7 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] [expr {8 * $scale}] 0.95 \
+            $violation_mode false
+        set count [drt::detailed_route_num_drvs]
+        puts $handle [format "attempt %d  pass %2d violation   %5d s  %6d violations" $attempt $pass \
+            [expr {[clock seconds] - $start}] $count]
+        flush $handle
+    }
+    drt::step_end
+    close $handle
+    if {$count > 0} {
+        error "eco.tcl: $count routing violations left after $pass passes in the violation mode"
+    }
+}
+
 set report $report_dir/eco_timing.txt
-file delete -force $report
+file delete -force $report $report_dir/eco_route_passes.txt
 
 # The routed wires were extracted in a session of their own (make's rule for
 # 6_4_route.spef): extraction re-encodes the wires in the database and drops
@@ -158,6 +212,28 @@ proc net_signatures {block} {
         dict set signatures [$net getName] [lsort $pins]
     }
     return $signatures
+}
+
+# A checksum of each routed signal net's wire encoding (every opcode and
+# datum of its dbWire), to count the kept wires that the ECO's router changed
+proc wire_checksums {block} {
+    set checksums [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set data {}
+        set count [$wire count]
+        for {set i 0} {$i < $count} {incr i} {
+            lappend data [$wire getOpcode $i] [$wire getData $i]
+        }
+        dict set checksums [$net getName] [zlib crc32 $data]
+    }
+    return $checksums
 }
 
 # Clock gates whose output net is slow. The tree builder roots each gated
@@ -314,16 +390,13 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
         }
     }
     set touched [llength $touched_nets]
-    # Which wires are destroyed: every signal wire (all), and the router
-    # completes the block again from the kept global routes; or the touched
-    # nets' wires alone (touched), and the router completes them around the
-    # kept wires of the rest. The touched mode reads the extraction of a
-    # separate session, so its kept wires are the router's own. On R9 it
-    # stopped twice in its third routing pass on scan inputs of untouched
-    # flops without an access point (DRT-1231), each time 35 minutes in
-    # (runs/route_r9.rst, section 4), so every wire is destroyed until that
-    # is understood. ECO_REROUTE=touched selects the other mode.
-    set reroute all
+    # Which wires are destroyed: the touched nets' wires alone (touched), and
+    # the router completes them around the kept wires of the rest; or every
+    # signal wire (all), and the router completes the block again from the
+    # kept global routes. The touched mode reads the extraction of a separate
+    # session, so its kept wires are the router's own. ECO_REROUTE=all
+    # selects the other mode.
+    set reroute touched
     if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
         set reroute $::env(ECO_REROUTE)
     }
@@ -368,6 +441,7 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     # lose their wires too, and the router runs again, at most three times;
     # any other stop, or a stop that names no net, is an error.
     set_routing_layers -signal $signal_layers -clock $clock_layers
+    set kept_before [wire_checksums $block]
     set attempt 0
     set access_nets {}
     while 1 {
@@ -376,6 +450,9 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
         # tee runs the command in a scope of its own, so it is given with
         # its arguments already substituted
         set route_command [list detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1]
+        if {$reroute eq "touched"} {
+            set route_command [list route_touched $report_dir/eco_drc.rpt $report_dir/eco_route_passes.txt $attempt]
+        }
         if {![catch {tee -file $route_log $route_command} message]} {
             break
         }
@@ -415,6 +492,19 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
             lappend access_nets $name
         }
     }
+    # The kept wires that routing changed: in the touched mode, those of the
+    # nets that the violation passes ripped up, and of any that DRT-1231 named
+    set kept_after [wire_checksums $block]
+    set changed {}
+    dict for {name checksum} $kept_before {
+        if {![dict exists $kept_after $name] || [dict get $kept_after $name] ne $checksum} {
+            lappend changed $name
+        }
+    }
+    set handle [open $report a]
+    puts $handle [format "%-28s %d of %d kept wires changed by the router%s" "routing" [llength $changed] \
+        [dict size $kept_before] [expr {[llength $changed] ? ": [join [lrange $changed 0 9] { }]" : ""}]]
+    close $handle
     check_antennas -report_file $report_dir/eco_antennas.txt
     if {![design_is_routed]} {
         error "eco.tcl: nets are left unrouted"
