@@ -97,6 +97,29 @@ mutant-cones:
 	grep "^FAIL" build/mutant_cones_used.log | cut -c1-120; echo "mutant-cones: the used read bit failed as expected"
 
 # ============================================================================
+# Detailed-routing modes
+# ============================================================================
+
+# Which kept wires each rip-up mode of the detailed router changes, when the
+# wires of ten nets are destroyed on the flow scripts' example block gcd,
+# routed by the stock flow here (outside CI; the ECO's routing rests on it)
+ROUTE_MODES_DIR := build/route_modes
+ROUTE_MODES_DB  := $(ROUTE_MODES_DIR)/gcd/results/asap7/gcd/base/5_2_route.odb
+
+.PHONY: route-modes
+route-modes:
+	@mkdir -p $(ROUTE_MODES_DIR)
+	@$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
+	    WORK_HOME=$(abspath $(ROUTE_MODES_DIR))/gcd NUM_CORES=2 route > $(ROUTE_MODES_DIR)/gcd.log 2>&1 || \
+	    { tail -20 $(ROUTE_MODES_DIR)/gcd.log; exit 1; }
+	@for mode in stock 0 1 2 3 4; do \
+	    dir=$(ROUTE_MODES_DIR)/$$mode; mkdir -p $$dir; \
+	    ROUTED_DB=$(ROUTE_MODES_DB) MODE=$$mode OUT_DIR=$$dir $(OPENROAD) tests/route_modes/route_modes.tcl \
+	        > $$dir/log 2>&1 || { tail -20 $$dir/log; exit 1; }; \
+	    python3 tests/route_modes/wire_diff.py $$dir/before.def $$dir/after.def $$dir/destroyed.txt --label $$mode || exit 1; \
+	done
+
+# ============================================================================
 # Four-queue rate
 # ============================================================================
 

@@ -103,16 +103,16 @@ proc session_hold_uncertainty {sdc_file} {
 
 # The router's stock schedule stopped on this block in its third pass, on
 # scan inputs of untouched flops without an access point (DRT-1231,
-# runs/route_r9.rst, section 4), in passes that rip up every net of a worker
-# (the router's 'all' mode). On the flow scripts' example block gcd, with the
-# wires of 10 of its 421 signal nets destroyed, one pass in that mode moved
-# the wires of 239 of the 411 others, and one pass in the incremental mode
-# routed the 10 and moved none (runs/route_r12.rst, section 2). The touched
-# mode therefore runs the router a pass at a time: one pass in the
-# incremental mode, which routes only the nets without wires, and then passes
-# in the violation mode, which rip up only the nets at a violation, with the
-# worker grid's offset stepped each pass and the costs doubled every seven
-# passes, until no violation is left or 42 passes have run.
+# runs/route_r9.rst, section 4). On the flow scripts' example block gcd, with
+# the wires of 10 of its 431 routed nets destroyed, the stock schedule moved
+# the wires of 5 of the 421 others, one pass in the mode that rips up every
+# net of a worker 239, and one pass in the incremental mode none (make
+# route-modes; runs/route_r12.rst, section 2). The touched mode therefore
+# runs the router a pass at a time: one pass in the incremental mode, which
+# routes only the nets without wires, and then passes in the violation mode,
+# which rip up only the nets at a violation, with the worker grid's offset
+# stepped each pass and the costs doubled every seven passes, until no
+# violation is left or 42 passes have run.
 proc route_touched {drc_file passes_file attempt} {
     # Rip-up modes of the router's pass arguments
     set violation_mode   0

@@ -206,6 +206,7 @@ the placed database), and `signoff run --early` on the placed database.
 | `make views` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode |
 | `make cell-usage` | cell-usage report of the final netlist: instances by cell and threshold voltage, approved-list result at every checkpoint |
 | `make gatesim-scan gatesim-xprop` | scan shift through every chain, four-state reset run |
+| `make route-modes` | the detailed router's rip-up modes on the flow scripts' example block gcd: destroyed nets routed and kept wires changed (outside CI) |
 | `make clock-report` | on the final extraction: clock means and tree balance, macro clock leads with their worst paths, port-register offsets, utilization |
 | `make signoff` | the layout, views, and the full `signoff run` beside the own checks |
 
