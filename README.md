@@ -137,15 +137,15 @@ Weaknesses found and not yet resolved:
 - The project's clock-tree balance is judged on a blend of SS and FF in one
   session, which read the trees 12 to 15 ps apart from the one-corner
   sessions of `make clock-report`.
-- CI took 1,460 s on the landing of commit b210ae4, above the 20-minute aim,
-  and 1,445 s in a local run of `make -j 3 ci` on a clean clone at commit
-  dab184b. The largest step is the flow through placement (synthesis 5.0 and
-  placement 12.7 minutes in that run); the layout checks after it took 2.3
-  minutes. Its first steps waited 2.5 minutes for a job slot behind the wrap
-  bench builds. Listing `place` first in the target did not change that
-  (2.6 minutes in a second local run), because make gives a freed slot to the
-  next target of its walk, so the order was taken back. Running the flow in
-  a make of its own beside the other checks was not tried.
+- CI is above its 20-minute aim: 1,460 s on the landing of commit b210ae4,
+  and 1,299 s in a local run of `.ci/run` on a clean clone at commit 6810e99.
+  The largest step is the flow through placement, on which the checks of
+  the placed design wait: in that run synthesis took 5.0 minutes, floorplan
+  to scan 2.1, placement 12.2, and the checks after it 2.1. Commit 6810e99
+  starts the flow at once in a make of its own beside the checks that need
+  no layout; in one make its first steps had waited 2.5 minutes for a job
+  slot behind the wrap bench builds (1,445 s). Placement itself was not made
+  faster, since its script and settings are inputs of the closing database.
 - Four mutants are caught only by the extra benches, which a release does
   not count: 3 (a macro write enable while `scan_en` is high, seen only in
   the RTL scan-window run) and 5, 8 and control 108 (caught by the
@@ -184,12 +184,14 @@ OpenROAD, Verilator, Icarus Verilog and KLayout, with the ASAP7 platform under
 
 ## Use
 
-The test command is `make -j 3 ci`, which `.ci/run` calls. It runs the wrap bench
-at 16 and 24 queues, the mutant cone check, the approved-cell check and the
-cell-usage report with their failing cases, the flow through placement, the floorplan and scan check and
-its failing cases, the function checks of `signoff` in two runs (lock,
-design, mutants and coverage beside the flow; bench, placement and goals on
-the placed database), and `signoff run --early` on the placed database.
+The test command is `make -j 3 ci`, which `.ci/run` calls. It starts the
+flow through placement in a make of its own and, beside it, the wrap bench at
+16 and 24 queues, the mutant cone check, the view check's failing cases and
+the function checks of `signoff` that need no layout (lock, design, mutants
+and coverage). On the placed database it then runs the approved-cell check
+and the cell-usage report with their failing cases, the floorplan and scan
+check and its failing cases, `signoff` on bench, placement and goals, and
+`signoff run --early`.
 
 | Target | What it does |
 |---|---|
