@@ -202,7 +202,7 @@ perf`` and are a listed miss. The findings are listed below.
      - The straps over the ring row are derived from a drop estimate in the
        Ember-CP Block Specification, section 11, before the grid script is
        written.
-     - The sign-off IR check. Runs R7, R9 and R11 pass at VSS 2.47% and VDD 2.26%; the
+     - The sign-off IR check. Runs R7, R9, R11 and R12 pass at VSS 2.47% and VDD 2.26%; the
        ring row region reads under 10 mV, and the worst node lies at the descriptor
        register files (specification, section 11.4).
    * - DR-19
@@ -218,7 +218,7 @@ perf`` and are a listed miss. The findings are listed below.
      - They sit just below the macro row, and the 631 ps inside budget leaves
        about 50 ps for the wire.
      - Sign-off's port budgets (slack) and port skew (clocks), which passed
-       on runs R7, R9 and R11, and the port-register offsets of ``make clock-report``
+       on runs R7, R9, R11 and R12, and the port-register offsets of ``make clock-report``
        (DR-25).
    * - DR-21
      - serious
@@ -259,8 +259,8 @@ perf`` and are a listed miss. The findings are listed below.
        paths and the paths into the macros, which the lead served, are held
        by sign-off's setup and hold checks (specification, section 6.2).
      - ``make clock-report`` lists each macro's lead with its worst read path
-       and input path on the final extraction (-34.3 to +38.6 ps at SS on
-       run R11); sign-off's slack group, which passed on runs R7, R9 and R11.
+       and input path on the final extraction (-34.6 to +38.6 ps at SS on
+       run R12); sign-off's slack group, which passed on runs R7, R9, R11 and R12.
    * - DR-25
      - minor
      - The plan kept the port registers of each interface close to the mean
@@ -271,6 +271,6 @@ perf`` and are a listed miss. The findings are listed below.
        checks against the budget at every corner, and sign-off's port skew
        holds each interface's registers within 55.6 ps of their own mean
        (specification, section 6.2).
-     - Sign-off's slack and clocks groups, which passed on runs R7, R9 and R11;
+     - Sign-off's slack and clocks groups, which passed on runs R7, R9, R11 and R12;
        ``make clock-report`` lists the offsets by interface and corner (up to
-       102.4 ps early on run R11's final extraction, north, SS).
+       102.8 ps early on run R12's final extraction, north, SS).

@@ -59,11 +59,13 @@ pin order. The list below gives what it holds each view to.
   specification, and a written reason above every exception.
 
 
-1.1  Views of run R11 as read
+1.1  Views of run R12 as read
 -----------------------------
 
-``make check-views`` passed every item on the views of run R11, the closing
-rebuild at commit aeed55f (runs/route_r11.rst). From commit 8fbef96 on, the
+``make check-views`` passed every item on the views of run R12, the closing
+run at commit a728488 (runs/route_r12.rst), whose stages up to the ECO are
+those of the clean rebuild R11 at commit aeed55f (runs/route_r11.rst).
+From commit 8fbef96 on, the
 check reads the clock-tree arcs on the clock pin with no related pin, as
 ``write_timing_model`` writes them, and follows the three outputs that the
 netlist ties low through a buffer to their tie cell. What it read is listed
@@ -74,7 +76,7 @@ below.
    :widths: 18 82
 
    * - View
-     - Read on R11
+     - Read on R12
    * - LEF
      - macro ``ember_cp``, class BLOCK, 233.172 by 180.36 um. 1,050 signal
        pins, 463 west and 268 east on M4, 175 north and 144 south on M5, each
@@ -107,7 +109,7 @@ below.
 
 ``write_sdc`` merges ``ctrl_rst_n``'s bound into the ``scan_in`` exception
 of equal value. From commit 81b568d every reason that matches is written
-above the merged exception, and R11's ``func`` view carries both.
+above the merged exception, and R12's ``func`` view carries both.
 
 The insertion delays of the models, from the clock pin to the earliest and
 latest register, are listed below in ps.
@@ -121,13 +123,13 @@ latest register, are listed below in ps.
      - TT
      - FF
    * - ``clk``
-     - 313.1 to 437.2
-     - 236.5 to 334.1
-     - 193.6 to 278.3
+     - 313.3 to 438.3
+     - 236.6 to 335.1
+     - 193.7 to 279.3
    * - ``ctrl_clk``
-     - 368.4 to 440.7
-     - 278.6 to 330.4
-     - 227.6 to 268.4
+     - 368.7 to 441.3
+     - 278.9 to 331.0
+     - 227.8 to 268.9
 
 The check refers each arc to the midpoint of the insertion delays and holds it
 to the inside part of its port budget (section 4), with 30 ps of setup and
@@ -147,57 +149,57 @@ ports are not judged, because the models are written in ``func``.
      - Output hold
    * - east
      - SS
-     - 192.7 ``wgd_cpl_id[1]``
-     - 43.1 ``wgd_credit_valid``
-     - 106.5 ``wgd_disp_desc[248]``
-     - 102.5 ``wgd_disp_desc[133]``
+     - 192.5 ``wgd_cpl_id[1]``
+     - 44.2 ``wgd_credit_valid``
+     - 107.4 ``wgd_disp_desc[248]``
+     - 102.1 ``wgd_disp_desc[133]``
    * - east
      - FF
-     - 273.8 ``wgd_cpl_id[1]``
-     - 25.0 ``wgd_credit_valid``
-     - 238.2 ``wgd_disp_desc[248]``
-     - 44.5 ``wgd_disp_desc[133]``
+     - 273.5 ``wgd_cpl_id[1]``
+     - 25.8 ``wgd_credit_valid``
+     - 238.7 ``wgd_disp_desc[248]``
+     - 44.3 ``wgd_disp_desc[133]``
    * - west
      - SS
-     - 218.8 ``mf_rdidx_ready``
-     - 70.2 ``mf_rdidx_ready``
-     - 122.3 ``mf_fetch_addr[40]``
-     - 134.3 ``mf_fetch_valid``
+     - 222.5 ``mf_rdidx_ready``
+     - 70.0 ``mf_rdidx_ready``
+     - 116.4 ``mf_fetch_addr[40]``
+     - 135.6 ``mf_fetch_valid``
    * - west
      - FF
-     - 380.1 ``mf_rdidx_ready``
-     - 31.6 ``mf_fill_data[146]``
-     - 295.4 ``mf_fetch_addr[35]``
-     - 66.7 ``mf_inv_addr[19]``
+     - 382.3 ``mf_rdidx_ready``
+     - 30.1 ``mf_fill_data[160]``
+     - 293.4 ``mf_fetch_addr[40]``
+     - 65.3 ``mf_inv_addr[19]``
    * - north
      - SS
-     - 167.5 ``sig_req_ready``
-     - 77.4 ``l2_fence_ready``
-     - 410.8 ``l2_fence_valid``
-     - 126.3 ``sig_req_addr[21]``
+     - 172.3 ``sig_req_ready``
+     - 78.4 ``l2_fence_ready``
+     - 411.6 ``l2_fence_valid``
+     - 125.3 ``l2_fence_id[4]``
    * - north
      - FF
-     - 380.1 ``sig_req_ready``
-     - 34.0 ``l2_fence_ready``
-     - 518.5 ``l2_fence_valid``
-     - 59.5 ``sig_req_addr[21]``
+     - 382.9 ``sig_req_ready``
+     - 34.5 ``l2_fence_ready``
+     - 518.9 ``l2_fence_valid``
+     - 58.9 ``sig_req_addr[21]``
    * - south
      - SS
-     - 652.8 ``axi_wvalid``
-     - 186.6 ``axi_araddr[2]``
-     - 940.3 ``axi_wready``
-     - 94.8 ``axi_rdata[29]``
+     - 652.5 ``axi_wvalid``
+     - 186.2 ``axi_araddr[2]``
+     - 939.6 ``axi_wready``
+     - 94.2 ``axi_rdata[29]``
    * - south
      - FF
-     - 862.2 ``axi_wvalid``
-     - 88.7 ``axi_araddr[2]``
-     - 1,011.6 ``axi_wready``
-     - 50.3 ``axi_rdata[29]``
+     - 861.6 ``axi_wvalid``
+     - 88.9 ``axi_araddr[2]``
+     - 1,011.8 ``axi_wready``
+     - 49.7 ``axi_rdata[29]``
 
 The resets are held to one period of their clock as a maximum delay, with
-1,078.7 ps of margin at SS and 1,092.3 ps at FF (``rst_n``). The GDS, the
+1,078.2 ps of margin at SS and 1,091.9 ps at FF (``rst_n``). The GDS, the
 netlists and the SPEF are read by sign-off (layout, LVS, equivalence, gate-level
-simulation and parasitics all passed on R11) and not by this check.
+simulation and parasitics all passed on R12) and not by this check.
 
 
 2  Clocks
@@ -379,7 +381,7 @@ Liberty gives for its clock pins.
 On run R11 the block's own drop was 2.47% (17.3 mV) on VSS, worst at a macro
 clock buffer between the descriptor register files in the south-west corner,
 and 2.26% (15.8 mV) on VDD, worst at a signal-cache register file on the north
-edge.
+edge; run R12, the closing run, read the same two figures.
 
 
 7  Scan

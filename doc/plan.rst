@@ -393,9 +393,10 @@ The flop's clock-to-output at the fast corner then covers most of the 50 ps.
 The remaining hold buffers are budgeted at 5,000 cells and 400 um2 and are
 placed beside the macro pins. These figures rest on the typical-only views and
 are estimates.
-On run R11 the flow placed 5,998 hold buffers, 5,826 up to global routing
-and 172 in the ECO, over the budget. They repair register and port paths as
-well as the macro inputs. From the repair stage on, the flow counts the port
+On run R11, and on run R12, which shares its stages up to the ECO and whose
+ECO made the same edits, the flow placed 5,998 hold buffers, 5,826 up to
+global routing and 172 in the ECO, over the budget. They repair register and
+port paths as well as the macro inputs. From the repair stage on, the flow counts the port
 budgets from sign-off's reference registers, and no hold miss on R11's
 routed wires was a path from an input port (on run R9, without that, 407 of
 420 were).
@@ -456,7 +457,7 @@ that each macro reaches is a result, not a limit. What the lead serves is
 held by the macro paths themselves: the read paths launched at the macro
 clock and the paths into the macro inputs must meet setup at SS and hold at
 FF, which sign-off checks on every path.
-On the final extraction of run R11 the leads ranged from -34.3 to +38.6 ps at
+On the final extraction of run R12 the leads ranged from -34.6 to +38.6 ps at
 SS (``make clock-report``), and every macro path met setup and hold at every
 corner in sign-off.
 
@@ -469,9 +470,9 @@ offset is spent from the port path's own slack, which sign-off checks against
 the budget at every corner, and sign-off also holds each interface's registers
 within 5% of the period (55.6 ps) of their own mean. ``make clock-report``
 gives the offsets on the final extraction.
-On the final extraction of run R11 the port registers sat up to 102.4 ps
+On the final extraction of run R12 the port registers sat up to 102.8 ps
 early against the mean of all registers (north, SS), while every port path
-met its budget and sign-off's port skew passed (30.2 ps for ``clk`` at SS).
+met its budget and sign-off's port skew passed (31.6 ps for ``clk`` at SS).
 
 6.3  Resets
 -----------
@@ -1195,7 +1196,9 @@ VSS node then lies at the macro clock buffers in the channel between the two
 files, and the base file itself reads 17.0 mV. These are figures of the probe
 script. Sign-off's analysis of the rebuilt layouts, runs R7, R9 and R11, gave VSS
 2.47% (17.3 mV at the same clock buffers) and VDD 2.26% (15.8 mV at a
-signal-cache value file), both within the 3% limit.
+signal-cache value file), both within the 3% limit, and run R12, whose
+routing differs from R11's only where its ECO rerouted, the same two
+figures.
 
 
 12  Sizing

@@ -27,7 +27,10 @@ row gives the routed database on its own extraction, with sign-off's port
 references, before any ECO. R11 is one make signoff of one commit that
 rebuilt every stage from an empty build folder in a clean clone, with the
 port references aligned from the repair stage on; its row gives its sign-off
-run, with the release run beside it.
+run, with the release run beside it. R12 copied R11's build folder and ran
+make signoff at a later commit whose only stage change is the ECO, which
+reroutes only the nets it touched; its row gives its sign-off run, with the
+release run beside it.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +200,14 @@ run, with the release run beside it.
      - 0
      - 13,166
      - route_r11.rst, signoff_r11.txt, signoff_r11_release.txt
+   * - R12
+     - a728488
+     - 12
+     - R11's stages through detailed routing, ECO rerouting only the touched nets (203 wires; 1,304 of 86,293 kept wires changed), make signoff (SIGNOFF OPEN, every own check passed); release run SIGNOFF FAIL on mutants alone (22 of 30)
+     - +30.7
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 13,166
+     - route_r12.rst, signoff_r12.txt, signoff_r12_release.txt

@@ -6,11 +6,11 @@ ember_cp,core_area_um2,40287.1
 ember_cp,die_area_um2,42054.9
 ember_cp,excepted_endpoints,24
 ember_cp,exceptions,7
-ember_cp,hold_slack_ns,0.002613
+ember_cp,hold_slack_ns,0.000588
 ember_cp,max_delays_ns,3.333
 ember_cp,period_ns,1.111
-ember_cp,power_mw,120.261
-ember_cp,setup_slack_ns,0.027932
+ember_cp,power_mw,120.265
+ember_cp,setup_slack_ns,0.030677
 ember_cp,synth_cells,77281
 ember_cp,timed_endpoints,71256
-ember_cp,wire_length_um,851922
+ember_cp,wire_length_um,852190

@@ -9,9 +9,9 @@ dispatcher and retires packets in order per queue. It is one flat ASAP7 block
 with 18 SRAM macros, a 900 MHz core clock and a 450 MHz register clock, built
 from the yield-approved cell list. The built size is 12 hardware queues.
 
-![Final layout, run R11](runs/route.png)
+![Final layout, run R12](runs/route.png)
 
-Final layout of run R11 (6_final.odb): ring cache on the south edge,
+Final layout of run R12 (6_final.odb): ring cache on the south edge,
 completion table and signal cache on the north edge, descriptor files in the
 south-west corner.
 
@@ -20,42 +20,44 @@ south-west corner.
 The design is **not signed off**: `make signoff` gives **SIGNOFF OPEN**, with
 only the mutants row open under 'tool:' in [signoff/pending](signoff/pending),
 and the release run gives **SIGNOFF FAIL**, on mutants alone.
-Run R11 is one `make -j 4 signoff THREADS=8` of commit aeed55f in a clean
-clone with an empty build folder: it rebuilt every stage, wrote the views
-and ran sign-off beside the own checks in 4 h 11 min. 27 sign-off groups
-passed, slack, IR drop, DRC, LVS, routing, electrical, clocks, power and
-gate-level simulation among them, and every own check passed. Every figure
-below is from R11 ([runs/route_r11.rst](runs/route_r11.rst),
-[runs/signoff_r11.txt](runs/signoff_r11.txt),
+Run R12 is one `make -j 4 signoff THREADS=8` of commit a728488 in a clean
+clone, on a copy of R11's build folder: every stage through detailed routing
+is R11's (one `make signoff` of commit aeed55f from an empty build folder),
+and the ECO, which now reroutes only the nets it touched, and every stage
+after it ran again, in 1 h 24 min. 27 sign-off groups passed, slack, IR
+drop, DRC, LVS, routing, electrical, clocks, power and gate-level simulation
+among them, and every own check passed. Every figure below is from R12
+([runs/route_r12.rst](runs/route_r12.rst),
+[runs/signoff_r12.txt](runs/signoff_r12.txt),
 [runs/signoff.csv](runs/signoff.csv)) unless its row names another source.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.111 ns | SS +27.9 ps, TT +181.5 ps, FF +224.0 ps | R11, sign-off |
-| Control clock `ctrl_clk`, setup | 2.222 ns | met (SS +342.4 ps) | R11, sign-off |
-| Hold, `func` and `shift` | 0 | FF +2.6 ps, TT +10.0 ps, SS +17.3 ps | R11, sign-off |
-| Clock-pin slew at TT | 60 ps | 53.0 ps | R11, sign-off |
-| Port-register spread | 5% of the period (55.6 ps) | 30.2 ps (`clk`, SS) | R11, sign-off |
-| IR drop per rail | 3% | VSS 2.47% (17.3 mV), VDD 2.26% (15.8 mV) | R11, sign-off |
-| Power, workload at 1.111 ns | none stated | 120.3 mW | R11, sign-off |
-| DRC | no marker outside the classes of a stock block | 0 on each of three draws of 92 of the 456 windows (default, seeds 2 and 3), 194 windows in all | R11, sign-off |
-| LVS | clean | pass | R11, sign-off |
-| Routing rules | clean | pass; the router ended with 0 violations | R11, sign-off |
-| Grid, placement, macros, parasitics, corners | clean | pass | R11, sign-off |
-| Gate-level simulation | 11 runs, both netlists | 22 of 22 | R11, sign-off |
-| Equivalence to synthesis; RTL match | proved | equiv 6 of 6, rtl 6 of 6 | R11, sign-off |
-| Scan shift and four-state run | every chain; no unknown control output | 16 chains pass; 14 outputs known | R11, own checks |
-| Clock-tree balance | means within 10 ps | 9.7 ps SS, 5.5 ps FF | R11, `make clock-report` |
-| Throughput, all queues | <= 2.0 cycles per packet | 2.00 | R11, sign-off bench |
+| Core clock `clk`, setup | 1.111 ns | SS +30.7 ps, TT +180.8 ps, FF +225.3 ps | R12, sign-off |
+| Control clock `ctrl_clk`, setup | 2.222 ns | met (SS +345.0 ps) | R12, sign-off |
+| Hold, `func` and `shift` | 0 | FF +0.6 ps, TT +9.3 ps, SS +16.5 ps | R12, sign-off |
+| Clock-pin slew at TT | 60 ps | 51.4 ps | R12, sign-off |
+| Port-register spread | 5% of the period (55.6 ps) | 31.6 ps (`clk`, SS) | R12, sign-off |
+| IR drop per rail | 3% | VSS 2.47% (17.3 mV), VDD 2.26% (15.8 mV) | R12, sign-off |
+| Power, workload at 1.111 ns | none stated | 120.3 mW | R12, sign-off |
+| DRC | no marker outside the classes of a stock block | 0 on each of three draws of 92 of the 456 windows (default, seeds 2 and 3), 192 windows in all | R12, sign-off |
+| LVS | clean | pass | R12, sign-off |
+| Routing rules | clean | pass; the router ended with 0 violations | R12, sign-off |
+| Grid, placement, macros, parasitics, corners | clean | pass | R12, sign-off |
+| Gate-level simulation | 11 runs, both netlists | 22 of 22 | R12, sign-off |
+| Equivalence to synthesis; RTL match | proved | equiv 6 of 6, rtl 6 of 6 | R12, sign-off |
+| Scan shift and four-state run | every chain; no unknown control output | 16 chains pass; 14 outputs known | R12, own checks |
+| Clock-tree balance | means within 10 ps | 9.2 ps SS, 5.1 ps FF | R12, `make clock-report` |
+| Throughput, all queues | <= 2.0 cycles per packet | 2.00 | R12, sign-off bench |
 | Throughput, four and eight queues | <= 2.0 | 2.02 to 2.03 and 2.01 to 2.02; three attempts on record | `make perf`, listed miss |
-| Release path, ack to decrement | <= 6 cycles | 3 | R11, sign-off bench |
-| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized; 85,738 placed | R11, sign-off |
-| Hold buffers | 5,000 budgeted | 5,998 (5,826 before routing, 172 in the ECO) | R11, stage logs, listed miss |
-| Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list at every checkpoint; 0.49% SLVT | R11, `make check-cells-final` |
-| Outline | 1.3:1, east and west short; die at most 42,055 um2 | core 228.9 x 176.0 um, 1.30:1; die 42,055 um2 | R11, sign-off |
-| Utilization | 53% at start | 58.5% final | R11, sign-off |
-| Coverage | 90% lines and branches | 100% and 100% | R11, sign-off |
-| Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20; at the release run 22 of 30, 18 of 20 | listed miss ('tool:'), R11 |
+| Release path, ack to decrement | <= 6 cycles | 3 | R12, sign-off bench |
+| Instances | planned 48,000, ceiling 96,000 | 77,281 synthesized; 85,738 placed | R12, sign-off |
+| Hold buffers | 5,000 budgeted | 5,998 (5,826 before routing, 172 in the ECO) | R12 (stages through routing from R11), stage logs, listed miss |
+| Approved cell list, SLVT share | no cell off the list, <= 28% | 0 off the list at every checkpoint; 0.49% SLVT | R12, `make check-cells-final` |
+| Outline | 1.3:1, east and west short; die at most 42,055 um2 | core 228.9 x 176.0 um, 1.30:1; die 42,055 um2 | R12, sign-off |
+| Utilization | 53% at start | 58.5% final | R12, sign-off |
+| Coverage | 90% lines and branches | 100% and 100% | R12, sign-off |
+| Mutants | 85% of 30, 70% of 20 | 25 of 30, 19 of 20; at the release run 22 of 30, 18 of 20 | listed miss ('tool:'), R12 |
 
 Closed: the specification and review table, both Murphi models, the RTL at
 full size, the bench and reference model with full line and branch coverage
@@ -67,9 +69,12 @@ builds clock trees with branch and macro taps and a balanced `ctrl_clk`,
 restitches scan chains along the tree, repairs setup and hold at SS and FF
 against sign-off's port references from the repair stage on, routes globally
 with no overflow and in detail with no violation, runs an ECO on extracted
-parasitics at SS, TT and FF, and runs `make signoff` to a verdict. On R11's
-routed wires only two hold endpoints missed (-3.8 ps), none from a port;
-on R9, before the port references were aligned, 420 did, 407 from ports.
+parasitics at SS, TT and FF that destroys and reroutes only the wires of the
+nets it touched (203 on R12, 58 minutes, against every one of 86,495 in 1 h
+28 min on R11), and runs `make signoff` to a verdict. On the routed wires
+that R12 shares with R11 only two hold endpoints missed (-3.8 ps), none from
+a port; on R9, before the port references were aligned, 420 did, 407 from
+ports.
 
 Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
 - Five mutants of the all-modules draw survive. The check notes that it could
@@ -83,10 +88,10 @@ Open, each listed in [signoff/pending](signoff/pending) where it is a miss:
   routing, where the ECO had placed them before (R9: 5,814 in all).
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
 - The release run fails on mutants: 22 of 30 of the all-modules draw (85%
-  needed) and 18 of 20 of the control draw (passed). At a release the extra
-  benches (the scan-window run and the counter-wrap bench) do not count, and
-  survivors 3, 5 and 8 and control survivor 108 are caught only by them
-  ([runs/route_r11.rst](runs/route_r11.rst), section 7).
+  needed) and 18 of 20 of the control draw (passed), on R12 as on R11. At a
+  release the extra benches (the scan-window run and the counter-wrap bench)
+  do not count, and survivors 3, 5 and 8 and control survivor 108 are caught
+  only by them ([runs/route_r12.rst](runs/route_r12.rst), section 5).
 
 Weaknesses found and not yet resolved:
 - After CONTROL is written 0 on a queue halted by an unsupported packet, HALT
@@ -107,31 +112,35 @@ Weaknesses found and not yet resolved:
   both passed on a netlist whose function the scan restitch had broken
   ([runs/route_r5.rst](runs/route_r5.rst), section 2). Only the sign-off
   command's gatesim and equiv checks see such a fault.
-- The ECO destroys every signal wire and routes the whole block again (1 h
-  20 min of its 1 h 28 min on R11, for 216 added cells). Its touched-nets
-  mode (`ECO_REROUTE=touched`) stopped twice on R9 in its third routing pass
-  on scan inputs of untouched flops that the router found without an access
-  point (DRT-1231), although pin access had found one for every pin
-  ([runs/route_r9.rst](runs/route_r9.rst), section 4). Tried again on R10's
-  routed database, its first pass still visited the whole block and held
-  32 GB, and it was stopped at 90% of that pass after 33 minutes
-  ([runs/route_r10.rst](runs/route_r10.rst), section 5). The cause of the
-  stops is not found, so a metal ECO after release also reroutes untouched
-  nets.
+- The ECO's router still changes some kept wires and visits the whole block.
+  On R12 it destroyed the touched nets' 203 wires, and its passes in the
+  violation mode then rerouted 1,304 of the 86,293 kept wires (1.5%), those
+  at its violations. Each pass goes through every worker of the block: the
+  incremental pass took 18 minutes and the first violation pass 18, at a
+  37.9 GB peak ([runs/route_r12.rst](runs/route_r12.rst), section 3). A
+  metal ECO after release therefore changes wires near the edit beyond the
+  touched nets.
+- The ECO's first routing attempt on R12 stopped on the scan-enable pin of
+  an untouched flop that the router took as open and found without an access
+  point (DRT-1231), although that net's pins and guides and the flop's row
+  were unchanged; the second attempt, with that net's wire destroyed too,
+  completed. The stops on R9 were of the same kind. Their cause inside the
+  router is not found.
 - Global routing did not repeat at pinned threads: R10 and R11 routed the
   same repaired netlist (equal repair logs) at 8 threads to 1,011,298 and
   1,010,382 um, with different slack before repair. Synthesis, placement and
   the trees did repeat R9's databases byte for byte.
-- Sign-off's DRC runs its deck on 92 of the die's 456 windows a draw. R11's
-  three draws passed and together covered 194 windows (42.5%). The other
-  262, most of them over the macros of the north edge and of the south-west,
-  were not checked on R11
-  ([runs/drc_windows_r11.txt](runs/drc_windows_r11.txt)).
-- Detailed routing and the ECO's reroute peak at 32.8 and 36.2 GB of the
-  machine's 47 GB, so nothing large can run beside them.
+- Sign-off's DRC runs its deck on 92 of the die's 456 windows a draw. R12's
+  three draws (the default, seeds 2 and 3) passed and together covered 192
+  windows (42.1%). The other 264, most of them over the macros of the north
+  edge and of the south-west, were not checked on R12
+  ([runs/drc_windows_r12.txt](runs/drc_windows_r12.txt)).
+- Detailed routing and the ECO's reroute peak at 32.8 GB (R11) and 37.9 GB
+  (R12) of the machine's 47 GB, so nothing large can run beside them.
 - The ECO's repairs time new and changed nets without wires. For the clock
   nets that it splits, the moved sinks get 12 ps of extra hold uncertainty,
-  sized on R6; on R11 their worst hold after routing was +4.5 ps.
+  sized on R6; on R12 their worst hold after routing was +0.6 ps (R11:
+  +4.5 ps).
 - Before the ECO, hold in the flow is repaired at SS and FF with both loaded;
   TT is judged only by the ECO and at sign-off.
 - The project's clock-tree balance is judged on a blend of SS and FF in one
@@ -156,19 +165,20 @@ Weaknesses found and not yet resolved:
 
 ## Release
 
-Release 1.0 is the design and flow of commit aeed55f with run R11's final
+Release 1.0 is the design and flow of commit a728488 with run R12's final
 database, whose GDS, netlists, LEF, Liberty, SPEF and SDC are the hand-off
-views ([doc/integration.rst](doc/integration.rst)). Later commits change
-only records, documents and the DRC window report, none of which a stage
-reads.
+views ([doc/integration.rst](doc/integration.rst)). R12's stages up to the
+ECO are those of R11, the clean rebuild of commit aeed55f, whose stage inputs
+differ from a728488's only in the ECO. Later commits change only records,
+documents and tests outside the flow, none of which a stage reads.
 Its sign-off state is OPEN for `make signoff`, with the mutants row open
 under 'tool:', and FAIL for the release run (`signoff run
 signoff/ember_cp.toml --release`, which allows no open item and counts no
-extra bench). Only the mutants group failed there: 22 of 30 (85% needed) and
-18 of 20 (70% needed, passed). Every other group passed
-([runs/signoff_r11_release.txt](runs/signoff_r11_release.txt)). The four-
-and eight-queue rate miss of signoff/pending and the hold-buffer count are
-targets that sign-off does not measure, and they stand as listed.
+extra bench), run on R12's final database. Only the mutants group failed
+there: 22 of 30 (85% needed) and 18 of 20 (70% needed, passed). Every other
+group passed ([runs/signoff_r12_release.txt](runs/signoff_r12_release.txt)).
+The four- and eight-queue rate miss of signoff/pending and the hold-buffer
+count are targets that sign-off does not measure, and they stand as listed.
 
 RTL freeze is declared at commit f08f01b: the RTL, the outline and the east
 pin order ([flow/east_pin_order.txt](flow/east_pin_order.txt)) are frozen, and
