@@ -37,7 +37,14 @@ routed the ten and changed no other net. Modes 0 and 2 routed no open net;
 on this block, passes in mode 0 cleared the violations that the first pass
 left, rerouting the nets at them (section 3). The touched mode of the ECO
 therefore runs one pass in mode 3 and then passes in mode 0, with the worker
-offset stepped each pass, until no violation is left.
+offset stepped each pass, until no violation is left. Run by hand on gcd
+with the same ten nets, the ECO's procedures routed them in one incremental
+pass (4 violations) and one violation pass (0), and its checksum of the kept
+wires' encodings counted 5 of them changed.
+
+``tests/route_modes/wire_diff.py`` stops on a DEF without a NETS section and
+on a net list that names nets the DEF lacks; each was run once to see it
+stop.
 
 Two probes on this block, run by hand on R11's final database at 8 threads
 with the wires of 40 signal nets destroyed (their scripts are not kept),
