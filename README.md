@@ -170,7 +170,8 @@ database, whose GDS, netlists, LEF, Liberty, SPEF and SDC are the hand-off
 views ([doc/integration.rst](doc/integration.rst)). R12's stages up to the
 ECO are those of R11, the clean rebuild of commit aeed55f, whose stage inputs
 differ from a728488's only in the ECO. Later commits change only records,
-documents and tests outside the flow, none of which a stage reads.
+documents, the wording of the pending list and tests outside the flow, none
+of which a flow stage reads.
 Its sign-off state is OPEN for `make signoff`, with the mutants row open
 under 'tool:', and FAIL for the release run (`signoff run
 signoff/ember_cp.toml --release`, which allows no open item and counts no
