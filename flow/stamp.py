@@ -23,18 +23,28 @@ def main():
     parser.add_argument("stamp")
     parser.add_argument("files", nargs="*")
     parser.add_argument("--design", help="design.json whose RTL files count as inputs")
+    parser.add_argument("--design-keys", default="top,files,inc,macros",
+                        help="keys of design.json that the stage reads")
     parser.add_argument("--value", action="append", default=[], help="NAME=VALUE setting that counts as an input")
     args = parser.parse_intermixed_args()
 
+    # Only the keys that the stage reads count, so that a change of the bench
+    # list or the sign-off entries of design.json reruns no flow stage
     files = list(args.files)
+    values = list(args.value)
     if args.design:
         with open(args.design) as handle:
-            listed = json.load(handle).get("files") or []
+            design = json.load(handle)
+        listed = design.get("files") or []
         if not listed:
             sys.exit(f"stamp.py: {args.design} lists no RTL file")
-        files = [args.design] + listed + files
+        for key in args.design_keys.split(","):
+            if key not in design:
+                sys.exit(f"stamp.py: {args.design} has no key {key}")
+            values.append(f"{args.design}:{key}={json.dumps(design[key], sort_keys=True)}")
+        files = listed + files
 
-    lines = [f"value  {value}" for value in sorted(args.value)]
+    lines = [f"value  {value}" for value in sorted(values)]
     for path in files:
         if not os.path.isfile(path):
             sys.exit(f"stamp.py: input {path} of {args.stamp} does not exist")
