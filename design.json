@@ -77,7 +77,8 @@
       "+test=invalid_header",
       "+test=read_index_wrap",
       "+test=axi",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=wrap"
     ]
   },
   "spec": "doc/plan.rst",

@@ -116,15 +116,3 @@ top       = "ember_cp_tb"
 files     = ["model/ember_ref_pkg.sv", "tb/ember_cp_env.sv", "tb/ember_cp_bench.sv", "tb/ember_cp_tb.sv"]
 plusargs  = ["+test=scan_window"]
 timescale = "1ns/1ps"
-
-# ============================================================================
-# Counter wrap bench
-# ============================================================================
-
-# The same bench at 16 and 24 queues runs as make wrap: the mutant check
-# elaborates the RTL once, without an extra bench's defines
-[[extra_bench]]
-top       = "ember_cp_wrap_tb"
-files     = ["model/ember_ref_pkg.sv", "tb/ember_cp_env.sv", "tb/ember_cp_bench.sv", "tb/ember_cp_wrap_tb.sv"]
-plusargs  = ["+test=wrap", "+test=read_index_wrap"]
-timescale = "1ns/1ps"
