@@ -97,6 +97,12 @@ package ember_ref_pkg;
   // A doorbell takes effect inside the core a few cycles after the port.
   localparam int DOORBELL_LAG  = 4;
 
+  // A fetch leaves the port some cycles after the round robin grants it, and
+  // a doorbell or pick reaches the requests a few cycles after the ports show
+  // it. A queue counts as waiting for its turn only once it has waited this
+  // long with the fetch port ready.
+  localparam int FETCH_TURN_MARGIN = 24;
+
   typedef bit [511:0]      line_t;
   typedef bit [255:0]      descriptor_t;
   typedef longint unsigned index_t;
@@ -330,6 +336,14 @@ package ember_ref_pkg;
     int            slot_counter;
     int            entry_counter;
     longint        last_activity;
+    longint        control_cycle;
+
+    // Round robin of new fetches
+    longint        wait_start;
+    index_t        wait_write_index;
+    index_t        wait_head_index;
+    longint        last_fetch_cycle;
+    longint        last_new_fetch_cycle;
 
     ember_packet   published [index_t];
     longint        delivered [index_t];
@@ -355,6 +369,14 @@ package ember_ref_pkg;
       queue_error = new();
       queue_done = new();
       disable_cycle = -1000;
+      control_cycle = -1000;
+      forget_fetch_turns();
+    endfunction
+
+    function void forget_fetch_turns();
+      wait_start = -1;
+      last_fetch_cycle = -1;
+      last_new_fetch_cycle = -1;
     endfunction
 
     function bit [45:0] ring_base();
@@ -429,6 +451,8 @@ package ember_ref_pkg;
     longint           signal_reads;
     longint           release_latency_max;
     longint           release_latency_count;
+    longint           fetch_turn_checks;
+    longint           fetch_order_break;
 
     function new(int num_queues);
       this.num_queues   = num_queues;
@@ -446,6 +470,7 @@ package ember_ref_pkg;
       last_pick_cycle = -10;
       last_descriptor_cycle = -10;
       credit_balance = DISPATCH_CREDITS;
+      fetch_order_break = 0;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -672,6 +697,7 @@ package ember_ref_pkg;
             fail("mf_fetch", $sformatf("re-fetch line %h", queue.refetches[i].line), $sformatf("line %h", line));
           pending[tag] = '{1, q, queue.epoch, queue.refetches[i].index, line, cycle};
           queue.refetches.delete(i);
+          queue.last_fetch_cycle = cycle;
           return;
         end
       end
@@ -683,6 +709,7 @@ package ember_ref_pkg;
         queue.write_index = queue.open_write_index;
         queue.write_open = 0;
       end
+      check_fetch_turns(q);
       expected_line = queue.ring_line(queue.fetch_index);
       expected_tag  = q * slots_per_queue + queue.slot_counter;
       if (queue.write_index - queue.fetch_index == 0 || queue.write_index - queue.fetch_index >= index_t'(1) << 63)
@@ -697,6 +724,63 @@ package ember_ref_pkg;
       pending[tag] = '{1, q, queue.epoch, queue.fetch_index, line, cycle};
       queue.fetch_index++;
       queue.slot_counter = (queue.slot_counter + 1) % slots_per_queue;
+    endfunction
+
+    // Round robin of new fetches. A queue that has waited for a fetch since
+    // before queue q's previous new fetch, and still waits, must have been
+    // served in between. Waiting means enabled, with no CONTROL write in its
+    // last few cycles, FI below the WI and within the slots from the values
+    // that WI and HI had when the wait began. Re-fetches go ahead of every
+    // new fetch, so a re-fetch owed anywhere, a stalled fetch port or a core
+    // reset leaves the order unjudged for a margin.
+    function void fetch_turn_tick(bit fetch_stalled);
+      bit refetch_owed;
+      refetch_owed = 0;
+      foreach (queues[q])
+        if (queues[q].refetches.size() > 0)
+          refetch_owed = 1;
+      if (fetch_stalled || refetch_owed || core_in_reset)
+        fetch_order_break = cycle;
+      foreach (queues[q]) begin
+        ember_queue_model queue;
+        bit               waiting;
+        queue = queues[q];
+        waiting = queue.enabled && cycle > queue.control_cycle + CONTROL_GRACE &&
+                  queue.write_index - queue.fetch_index - 1 < index_t'(1 << 16) &&
+                  queue.fetch_index - queue.head_index < index_t'(slots_per_queue);
+        if (waiting && queue.wait_start >= 0)
+          waiting = queue.wait_write_index - queue.fetch_index - 1 < index_t'(1 << 16) &&
+                    queue.fetch_index - queue.wait_head_index < index_t'(slots_per_queue);
+        if (!waiting) begin
+          queue.wait_start = -1;
+        end else if (queue.wait_start < 0) begin
+          queue.wait_start = cycle;
+          queue.wait_write_index = queue.write_index;
+          queue.wait_head_index = queue.head_index;
+        end
+      end
+    endfunction
+
+    function void check_fetch_turns(int q);
+      ember_queue_model queue;
+      longint           previous;
+      queue = queues[q];
+      previous = queue.last_new_fetch_cycle;
+      queue.last_new_fetch_cycle = cycle;
+      queue.last_fetch_cycle = cycle;
+      if (previous < 0 || fetch_order_break >= previous - FETCH_TURN_MARGIN)
+        return;
+      foreach (queues[r]) begin
+        if (r == q || queues[r].wait_start < 0 || queues[r].wait_start > previous - FETCH_TURN_MARGIN)
+          continue;
+        fetch_turn_checks++;
+        if (queues[r].last_fetch_cycle < previous) begin
+          fail("mf_fetch", $sformatf("queue %0d, waiting since %0d, fetched between queue %0d's fetches at %0d and %0d (round robin)",
+                                     r, queues[r].wait_start, q, previous, cycle),
+               $sformatf("queue %0d fetched again first", q));
+          return;
+        end
+      end
     endfunction
 
     function bit tag_pending(int tag);
@@ -1323,6 +1407,7 @@ package ember_ref_pkg;
         queue.acquire_outstanding = 0;
         queue.acquire_acked = 0;
         queue.last_activity = cycle;
+        queue.forget_fetch_turns();
       end
     endfunction
 
@@ -1613,6 +1698,7 @@ package ember_ref_pkg;
     function void commit_queue_write(ember_queue_model queue, bit [11:0] offset, bit [31:0] data);
       case (offset)
         Q_CONTROL: begin
+          queue.control_cycle = cycle;
           if (data[0] && !queue.enabled)
             enable_rise(queue);
           if (!data[0] && queue.enabled) begin
@@ -1658,6 +1744,7 @@ package ember_ref_pkg;
       address[1:0] = 0;
       if (!queue_register(address, q, offset) || offset != Q_CONTROL)
         return;
+      queues[q].control_cycle = cycle;
       if (data[0] && !queues[q].enabled)
         return;
       if (!data[1])
@@ -1685,6 +1772,7 @@ package ember_ref_pkg;
       queue.acquire_acked = 0;
       queue.halt_condition = 0;
       queue.last_activity = cycle;
+      queue.forget_fetch_turns();
     endfunction
 
     // ------------------------------------------------------------------------

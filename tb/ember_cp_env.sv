@@ -294,6 +294,8 @@ package ember_cp_env_pkg;
         credit_jobs.push_back(cycle + 1 + $urandom % credit_latency_max);
         if (early_completion.exists(id))
           early_completion.delete(id);
+        else if (completion_serial && q < num_queues)
+          serial_completions[q].push_back(id);
         else
           completion_jobs.push_back('{id, cycle + completion_latency_min +
                                           $urandom % (completion_latency_max - completion_latency_min + 1)});
@@ -344,6 +346,8 @@ package ember_cp_env_pkg;
       if (port.mf_rdidx_valid)
         model.read_index_presented(port.mf_rdidx_queue);
       if (port.mf_rdidx_valid && drive.mf_rdidx_ready) begin
+        if (completion_repeat && port.mf_rdidx_queue < num_queues)
+          repeat_completion(port.mf_rdidx_queue);
         model.read_index_return(port.mf_rdidx_queue, port.mf_rdidx_index);
         if (port.mf_rdidx_queue < num_queues)
           return_count[port.mf_rdidx_queue]++;
@@ -604,9 +608,11 @@ package ember_cp_env_pkg;
       end else begin
         if (!port.mf_db_ready)
           model.fail("mf_db", "ready high while the core is out of reset", "low");
+        model.fetch_turn_tick(!drive.mf_fetch_ready);
         sample_outputs();
         sample_inputs();
         model.check_release_deadlines();
+        release_serial_completions();
         run_producers();
         drive_inputs();
       end
@@ -1022,6 +1028,39 @@ package ember_cp_env_pkg;
       completion_jobs.push_front('{id, 0});
     endfunction
 
+    // Second event for a dispatch entry whose read index returns now
+    bit completion_repeat;
+
+    function void repeat_completion(int q);
+      foreach (model.queues[q].records[i])
+        if (!model.queues[q].records[i].returned) begin
+          if (model.queues[q].records[i].klass == CLASS_DISPATCH)
+            completion_jobs.push_back('{model.queues[q].records[i].entry, cycle + 2 + $urandom % 4});
+          return;
+        end
+    endfunction
+
+    // Completion of each dispatch held until it is the oldest entry of its
+    // queue and then for longer than a retire takes, so that an entry
+    // retiring before its event is seen
+    localparam int SERIAL_COMPLETION_DELAY = 16;
+
+    bit completion_serial;
+    int serial_completions [MAX_QUEUES][$];
+
+    function void release_serial_completions();
+      for (int q = 0; q < num_queues; q++) begin
+        ember_record oldest;
+        if (serial_completions[q].size() == 0 || model.queues[q].records.size() == 0)
+          continue;
+        oldest = model.queues[q].records[0];
+        if (oldest.entry == serial_completions[q][0] && oldest.described && !oldest.done) begin
+          completion_jobs.push_back('{serial_completions[q][0], cycle + SERIAL_COMPLETION_DELAY});
+          void'(serial_completions[q].pop_front());
+        end
+      end
+    endfunction
+
     function void extra_credit();
       credit_jobs.push_front(0);
     endfunction
@@ -1070,6 +1109,8 @@ package ember_cp_env_pkg;
       completion_jobs.delete();
       credit_jobs.delete();
       early_completion.delete();
+      foreach (serial_completions[q])
+        serial_completions[q].delete();
       doorbells.delete();
     endfunction
 
@@ -1335,6 +1376,7 @@ package ember_cp_env_pkg;
       finished = 1;
       $display("%0d  picks %0d  descriptors %0d  retires %0d  decrements %0d  fences %0d  signal reads %0d",
                cycle, model.picks, model.descriptors, model.retires, model.decrements, model.fences, model.signal_reads);
+      $display("%0d  fetch turns judged %0d", cycle, model.fetch_turn_checks);
       if (model.errors == 0)
         $display("BENCH PASS");
       else
@@ -2780,7 +2822,36 @@ package ember_cp_env_pkg;
       check_irq();
       stop_producers(32'h1F);
       wait_drained(32'hF, 4000);
+      completion_twice();
       end_checks();
+    endtask
+
+    // Every entry of every queue completed twice, the second event after its
+    // read index returns, which is a stray that must free nothing. The next
+    // lap holds each completion until its entry is the oldest of its queue,
+    // so an entry left marked done would retire before its event.
+    task completion_twice();
+      longint retires;
+      disable_all();
+      for (int q = 0; q < num_queues; q++)
+        configure_queue(q, 6, index_t'(q * 500 + 3));
+      completion_repeat = 1;
+      for (int q = 0; q < num_queues; q++)
+        for (int i = 0; i < entries_per_queue; i++)
+          producer_push(q, next_dispatch(q));
+      wait_drained('1, 6000);
+      wait_cycles(20);
+      completion_repeat = 0;
+
+      completion_serial = 1;
+      retires = model.retires;
+      for (int q = 0; q < num_queues; q++)
+        for (int i = 0; i < entries_per_queue; i++)
+          producer_push(q, next_dispatch(q));
+      wait_drained('1, 8000);
+      completion_serial = 0;
+      expect_count("retires of the lap with completions in retire order", retires + num_queues * entries_per_queue,
+                   model.retires);
     endtask
 
     // ========================================================================
@@ -3244,16 +3315,35 @@ package ember_cp_env_pkg;
         l2_write_at(test_signal(k), 0, cycle + 300 + 200 * k);
       end
 
+      // Queues 8 up have no work and read IDLE throughout, while picks of
+      // the others land on both clock phases
+      idle_watch_start(32'hFFFF_FF00);
       for (int i = 0; i < 12; i++) begin
         wait_cycles(150);
         reg_check(REG_STATUS);
         reg_check(REG_ERROR);
         reg_check(REG_QUEUE_DONE);
         reg_check(queue_address(i % 8, Q_STATUS));
-        reg_check(queue_address(8 + i % (num_queues - 8), Q_STATUS));
         reg_check(queue_address(i % 8, Q_READ_INDEX_LO));
       end
       wait_drained(32'hFF, 20000);
+      idle_watch_stop(100);
+
+      // Each third of the queues in turn has no work, while the rest pick
+      for (int q = 8; q < num_queues; q++)
+        configure_queue(q, 6, index_t'(q * 8191));
+      for (int group = 0; group < 3; group++) begin
+        bit [31:0] quiet;
+        quiet = 0;
+        for (int q = 0; q < num_queues; q++)
+          quiet[q] = q % 3 == group;
+        idle_watch_start(quiet);
+        for (int q = 0; q < num_queues; q++)
+          if (!quiet[q])
+            start_mix(q, 30);
+        wait_drained(~quiet, 6000);
+        idle_watch_stop(40);
+      end
 
       // A retire waits for its packet's header invalidate
       backpressure = 0;
@@ -3519,6 +3609,52 @@ package ember_cp_env_pkg;
         previous = fetch_log[i];
       end
       fabric_hold = 0;
+    endtask
+
+    bit idle_watch_on;
+    bit idle_watch_busy;
+    int idle_watch_reads;
+
+    // STATUS of queues in the mask, which have no work, read back to back
+    // while idle_watch_on is set
+    task idle_watch(bit [31:0] queue_mask);
+      int q;
+      q = 0;
+      while (idle_watch_on) begin
+        bit [31:0] data;
+        bit [1:0]  response;
+        bit        known;
+        do
+          q = (q + 1) % num_queues;
+        while (!queue_mask[q]);
+        known = model.known_idle(q);
+        axi_read(queue_address(q, Q_STATUS), data, response);
+        if (response != RESP_OKAY)
+          model.fail("axi_r", $sformatf("queue %0d STATUS read OKAY", q), $sformatf("response %0d", response));
+        else if (known && model.known_idle(q) && !data[0])
+          model.fail("idle", $sformatf("queue %0d IDLE, with no work of its own while other queues pick", q),
+                     $sformatf("STATUS %h", data));
+        idle_watch_reads++;
+      end
+      idle_watch_busy = 0;
+    endtask
+
+    task idle_watch_start(bit [31:0] queue_mask);
+      idle_watch_on = 1;
+      idle_watch_busy = 1;
+      idle_watch_reads = 0;
+      fork
+        idle_watch(queue_mask);
+      join_none
+    endtask
+
+    task idle_watch_stop(int least);
+      idle_watch_on = 0;
+      while (idle_watch_busy)
+        @(ctrl_edge);
+      if (idle_watch_reads < least)
+        model.fail("axi_r", $sformatf("%0d or more STATUS reads of queues without work", least),
+                   $sformatf("%0d", idle_watch_reads));
     endtask
 
     // STATUS of queues in the mask, which have no work, while others pick
