@@ -203,6 +203,7 @@ package ember_cp_env_pkg;
       ack_reverse_batch = 4;
       ready_percent = 70;
       watchdog_limit = 60000;
+      shift_quiet_until = -1;
       foreach (producer_batch[q])
         producer_batch[q] = 1;
       drive.mf_fetch_ready = 1;
@@ -591,8 +592,9 @@ package ember_cp_env_pkg;
           drive_inputs();
         end else begin
           // The reset acts at the second edge after the pin, and registered
-          // outputs clear one edge later.
-          if (cycle >= core_reset_cycle + 3) begin
+          // outputs clear one edge later. After a scan shift the reset acts
+          // only once scan_en has fallen.
+          if (cycle >= core_reset_cycle + 3 && cycle > shift_quiet_until) begin
             if (port.mf_db_ready || port.mf_fill_ready)
               model.fail("reset", "doorbell and fill readies low in core reset",
                          $sformatf("%b%b", port.mf_db_ready, port.mf_fill_ready));
@@ -603,8 +605,13 @@ package ember_cp_env_pkg;
                                    port.mf_inv_valid, port.mf_rdidx_valid, port.l2_fence_valid, port.sig_req_valid,
                                    port.wgd_disp_valid));
           end
-          drive_reset_inputs();
+          if (shifting)
+            drive_shift_inputs();
+          else
+            drive_reset_inputs();
         end
+      end else if (shifting) begin
+        drive_shift_inputs();
       end else begin
         if (!port.mf_db_ready)
           model.fail("mf_db", "ready high while the core is out of reset", "low");
@@ -652,6 +659,17 @@ package ember_cp_env_pkg;
     endfunction
 
     function void control_clock();
+      if (shifting || ctrl_edge_cycle() <= shift_quiet_until) begin
+        if (!ctrl_rst_n && !ctrl_resetting) begin
+          ctrl_resetting = 1;
+          ctrl_reset_edges = 0;
+          model.ctrl_reset_asserted();
+        end
+        if (!ctrl_rst_n)
+          ctrl_reset_edges++;
+        drive_shift_control();
+        return;
+      end
       if (!ctrl_rst_n) begin
         if (!ctrl_resetting) begin
           ctrl_resetting = 1;
@@ -2110,6 +2128,58 @@ package ember_cp_env_pkg;
     endtask
 
     // ========================================================================
+    // Scan shift: the ports mean nothing while scan_en is high
+    // ========================================================================
+
+    // While shifting, no output is judged and no port model runs. The inputs
+    // carry signal updates and AXI writes, which the RTL, whose flops do not
+    // shift, takes as traffic. None of them reaches the model.
+    bit                shifting;
+    longint            shift_quiet_until;
+    bit [47:0]         shift_updates [$];
+    int                shift_update_next;
+    bit [11:0]         shift_write_address [$];
+    bit [31:0]         shift_write_data [$];
+    int                shift_writes_answered;
+
+    function void drive_shift_inputs();
+      drive.mf_db_valid      = 0;
+      drive.mf_fill_valid    = 0;
+      drive.l2_ack_valid     = 0;
+      drive.wgd_credit_valid = 0;
+      drive.wgd_cpl_valid    = 0;
+      drive.mf_fetch_ready   = 1;
+      drive.mf_inv_ready     = 1;
+      drive.mf_rdidx_ready   = 1;
+      drive.l2_fence_ready   = 1;
+      drive.sig_req_ready    = 1;
+      drive.sig_upd_valid    = rst_n && shift_updates.size() > 0;
+      if (drive.sig_upd_valid) begin
+        drive.sig_upd_addr  = shift_updates[shift_update_next % shift_updates.size()];
+        drive.sig_upd_value = 64'h5;
+        shift_update_next++;
+      end
+    endfunction
+
+    function void drive_shift_control();
+      if (control_port.axi_bvalid && control_drive.axi_bready && shift_write_address.size() > 0) begin
+        void'(shift_write_address.pop_front());
+        void'(shift_write_data.pop_front());
+        shift_writes_answered++;
+      end
+      control_drive.axi_awvalid = ctrl_rst_n && shift_write_address.size() > 0;
+      control_drive.axi_wvalid  = control_drive.axi_awvalid;
+      if (control_drive.axi_awvalid) begin
+        control_drive.axi_awaddr = shift_write_address[0];
+        control_drive.axi_wdata  = shift_write_data[0];
+      end
+      control_drive.axi_wstrb   = 4'hF;
+      control_drive.axi_bready  = 1;
+      control_drive.axi_arvalid = 0;
+      control_drive.axi_rready  = 1;
+    endfunction
+
+    // ========================================================================
     // resets: each reset alone in mid-traffic, disable and re-enable
     // ========================================================================
 
@@ -2543,6 +2613,91 @@ package ember_cp_env_pkg;
                    $sformatf("%0d", model.retires - retires));
     endtask
 
+    // A scan shift in mid-traffic on queues 0 to 7, then both resets. On the
+    // scanned netlist every flop shifts, so nothing is judged until the
+    // resets have acted. The shift sends signal updates and writes the
+    // descriptor words of the disabled idle queue `quiet`, which must keep
+    // the values written before, since shifting never writes a macro and
+    // the resets leave the descriptor files alone. The updates are lost: the
+    // signal cache starts empty after the reset, so they cannot be seen.
+    task shift_then_resets(int quiet);
+      bit [45:0] base;
+      index_t    last_index [MAX_QUEUES];
+      bit [31:0] data;
+      bit [1:0]  response;
+      longint    retires;
+
+      base = ring_base_for(quiet);
+      reg_write(queue_address(quiet, Q_RING_BASE_LO), base[31:0]);
+      reg_write(queue_address(quiet, Q_RING_BASE_HI), {18'h0, base[45:32]});
+      reg_write(queue_address(quiet, Q_RING_SIZE), 9);
+      for (int q = 0; q < 8; q++)
+        start_mix(q, 48);
+      wait_cycles(400);
+      for (int q = 0; q < 8; q++) begin
+        host_read_index[q] = model.queues[q].read_index;
+        last_index[q] = producer_index[q];
+        producer_on[q] = 0;
+      end
+
+      shift_updates.delete();
+      for (int q = 0; q < 8; q++)
+        for (int k = 0; k < 8; k++)
+          shift_updates.push_back(zero_signal(q, k));
+      shift_write_address = '{queue_address(quiet, Q_RING_BASE_LO), queue_address(quiet, Q_RING_SIZE),
+                              queue_address(quiet, Q_RING_BASE_HI)};
+      shift_write_data = '{~base[31:0], 32'd14, {18'h0, ~base[45:32]}};
+      shift_writes_answered = 0;
+      while (axi_active || axi_requests.size() > 0)
+        @(ctrl_edge);
+      shifting = 1;
+      drive.scan_en = 1;
+      wait_cycles(120);
+      #(period_ns * 0.37);
+      set_core_reset(0);
+      set_control_reset(0);
+      wait_cycles(8);
+      drive.scan_en = 0;
+      scan_fall_cycle = cycle;
+      shift_quiet_until = cycle + 10;
+      shifting = 0;
+      $display("%0d  scan shift: %0d writes answered on the way", cycle, shift_writes_answered);
+      wait_cycles(30);
+      #(period_ns * 0.33);
+      set_core_reset(1);
+      set_control_reset(1);
+      while (core_resetting || ctrl_resetting)
+        @(core_edge);
+      wait_cycles(SETTLE + 8);
+      check_after_both_resets(32'h0, 32'hFF);
+
+      // Descriptor words from before the shift
+      begin
+        const bit [11:0] offset [3] = '{Q_RING_BASE_LO, Q_RING_BASE_HI, Q_RING_SIZE};
+        bit [31:0]       kept [3];
+        kept = '{base[31:0], {18'h0, base[45:32]}, 32'd9};
+        foreach (offset[i]) begin
+          axi_read(queue_address(quiet, offset[i]), data, response);
+          if (response != RESP_OKAY || data != kept[i])
+            model.fail("scan", $sformatf("queue %0d word %h kept through a scan shift and both resets: %h, OKAY",
+                                         quiet, offset[i], kept[i]),
+                       $sformatf("%h, response %0d", data, response));
+        end
+      end
+
+      // Restart from the read index the host last saw
+      retires = model.retires;
+      for (int q = 0; q < 8; q++) begin
+        configure_queue(q, 6, host_read_index[q]);
+        republish(q, host_read_index[q], last_index[q]);
+        producer_on[q] = 1;
+      end
+      wait_cycles(600);
+      if (model.retires < retires + 8)
+        model.fail("reset", "traffic after a scan shift and both resets: 8 retires or more in 600 cycles",
+                   $sformatf("%0d", model.retires - retires));
+    endtask
+
     task test_resets();
       bit [31:0] data;
       bit [1:0]  response;
@@ -2660,6 +2815,7 @@ package ember_cp_env_pkg;
       both_resets(CONTROL_ENDS_FIRST);
       both_resets(CORE_ENDS_FIRST);
       both_resets(BOTH_END_TOGETHER);
+      shift_then_resets(num_queues - 1);
 
       queue_state_cases(8, 9, 10);
 
