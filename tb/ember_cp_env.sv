@@ -594,7 +594,7 @@ package ember_cp_env_pkg;
           // The reset acts at the second edge after the pin, and registered
           // outputs clear one edge later. After a scan shift the reset acts
           // only once scan_en has fallen.
-          if (cycle >= core_reset_cycle + 3 && cycle > shift_quiet_until) begin
+          if (cycle >= core_reset_cycle + 3 && !shifting && cycle > shift_quiet_until) begin
             if (port.mf_db_ready || port.mf_fill_ready)
               model.fail("reset", "doorbell and fill readies low in core reset",
                          $sformatf("%b%b", port.mf_db_ready, port.mf_fill_ready));
