@@ -6,16 +6,20 @@ The plan was reviewed before design work by readers who had only the
 requirements and the plan, and fixed after each finding below. DR-1 to DR-20
 come from the first review and DR-21 to DR-23 from a second review of the
 revised plan. DR-24 and DR-25 come from the project's clock report on run R7,
-and change the plan where its figures were a means, not a target.
+and change the plan where its figures were a means, not a target. DR-26 comes
+from sign-off's mutant check, whose release view counts the main bench alone.
 
 Testbench runs are named by their plusargs. The sign-off bench runs
 ``ember_cp_tb`` at 12 queues with ``+test=workload``, ``release_order``,
 ``credits``, ``barrier``, ``signal_cache``, ``resets``, ``errors``,
-``invalid_header``, ``read_index_wrap``, ``axi`` and ``backpressure``. It also
-runs the wrap bench ``ember_cp_wrap_tb`` at 12 queues with ``+test=wrap`` and
-``+test=read_index_wrap``, and ``make wrap`` runs that bench at 16 and 24
-queues. The four- and eight-queue windows (``+test=workload4``) run as ``make
-perf`` and are a listed miss. The findings are listed below.
+``invalid_header``, ``read_index_wrap``, ``axi``, ``backpressure`` and
+``wrap``, the twelve runs that sign-off allows. Sign-off also runs
+``+test=scan_window`` of the same bench as an extra bench on the RTL alone,
+which a release does not count. ``make wrap`` runs the bench under the top
+``ember_cp_wrap_tb`` at 16 and 24 queues with ``+test=wrap`` and
+``+test=read_index_wrap``. The four- and eight-queue windows
+(``+test=workload4``) run as ``make perf`` and are a listed miss. The findings
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +105,8 @@ perf`` and are a listed miss. The findings are listed below.
        descriptor writes are accepted only while the queue reads IDLE, else
        SLVERR.
      - ``+test=resets`` with each reset alone in mid-traffic and an access in
-       the first cycle after each reset ends. ``+test=axi`` and
+       the first cycle after each reset ends, and with a scan shift in
+       mid-traffic followed by both resets. ``+test=axi`` and
        ``+test=resets`` with a queue disabled while fetches are outstanding and
        enabled again. The four-state power-up simulation is not written yet.
    * - DR-7
@@ -112,10 +117,10 @@ perf`` and are a listed miss. The findings are listed below.
        against a 9-bit dispatch id.
      - Per-queue slot and entry counters that wrap at their counts. Tags and
        dispatch ids are the global slot and entry numbers.
-     - The wrap bench with ``+test=wrap`` and ``+test=read_index_wrap``, at 12
-       queues in the sign-off bench and at 16 and 24 queues as ``make wrap``.
-       Trial synthesis at 12 and 16 queues in the sizing record. The 24-queue
-       synthesis was stopped before it finished.
+     - ``+test=wrap`` and ``+test=read_index_wrap``, at 12 queues in the
+       sign-off bench and at 16 and 24 queues in the wrap bench of
+       ``make wrap``. Trial synthesis at 12 and 16 queues in the sizing
+       record. The 24-queue synthesis was stopped before it finished.
    * - DR-8
      - serious
      - The 84 um ring and a 67.2 um stack of signal-cache files over the same
@@ -174,7 +179,8 @@ perf`` and are a listed miss. The findings are listed below.
      - Stray responses and extra credits had no defined outcome.
      - Pending bits per slot, entry and fence id. The credit count saturates.
        Strays are dropped and flagged.
-     - ``+test=errors`` injecting each kind of stray and an extra credit.
+     - ``+test=errors`` injecting each kind of stray and an extra credit, and
+       a second completion event for every entry of every queue.
    * - DR-15
      - minor
      - A descriptor could be read while half written, and AXI reads of the
@@ -274,3 +280,55 @@ perf`` and are a listed miss. The findings are listed below.
      - Sign-off's slack and clocks groups, which passed on runs R7, R9, R11 and R12;
        ``make clock-report`` lists the offsets by interface and corner (up to
        102.8 ps early on run R12's final extraction, north, SS).
+   * - DR-26
+     - minor
+     - A release counts the main bench alone, and four mutants of the sign-off
+       draw were caught only outside it, so the release runs of R9, R11 and R12
+       caught 22 of 30 and 18 of 20. Mutant 5 keeps bit 3 of the fetch
+       arbiter's pointer mask set, so queue 3 jumps the round robin. Only the
+       wrap bench's fetch-order step judged that order, and the workload's rate
+       and pick-share checks passed with the mutant. Mutant 8 inverts the queue
+       compare of the picker's packet stage for queue 0, which then reads not
+       IDLE for one cycle of each pick of another queue. The backpressure run
+       read the STATUS of queues 8 to 11, which have no work, twelve times, and
+       no main run read queue 0's STATUS in a cycle that showed the fault.
+       Control mutant 108 leaves the pending bit of entry 401 set after its
+       completion event. A second event for that entry is then taken as a
+       completion and marks the retired entry done again. The errors run sent a
+       second event for one dispatch entry only (entry 172). Mutant 3 lets
+       value file 2 of the signal cache be written while ``scan_en`` is high.
+       Only the scan-window run, which clocks the RTL with ``scan_en`` high and
+       no reset after it, could see that.
+     - ``+test=wrap`` joins the main bench and the wrap bench leaves sign-off.
+       The reference model judges the fetch round robin in every run. A queue
+       that has waited since before another queue's last new fetch must be
+       fetched before that queue's next one, with a margin of 24 cycles for the
+       fetch pipeline and the doorbell and pick latencies, and nothing is
+       judged across re-fetches, a stalled fetch port, CONTROL writes or core
+       resets. ``+test=backpressure`` reads the STATUS of the queues without
+       work back to back while the others pick, a third of the queues at a
+       time, and each must read IDLE. ``+test=errors`` completes every entry of
+       every queue twice, the second time after its read index returns, then
+       holds each completion of a second lap until its entry is the oldest of
+       its queue, so an entry left done retires before its event. No run that
+       passes on the scanned netlist can catch mutant 3. There every flop
+       shifts while ``scan_en`` is high, so a reset must come before any check.
+       The core reset starts the tag sweep, which writes every tag word of the
+       four ways invalid before the first look-up is taken. A look-up
+       uses a value word only on a tag hit, and a tag turns valid only through
+       an allocation, which writes the value word of its way in the same cycle.
+       A value written while ``scan_en`` was high is therefore never read after
+       the reset. Mutant 3 stays caught by the scan-window run alone, and is a
+       release survivor.
+     - Mutant 5 fails ``+test=release_order``, ``resets``, ``errors`` and
+       ``wrap``, mutant 8 fails ``+test=backpressure`` and ``wrap``, and
+       control mutant 108 fails ``+test=errors`` and ``wrap``. ``+test=resets``
+       shifts in mid-traffic and then resets, and checks that the descriptor
+       files kept their words. It passes on both netlists and with mutant 3,
+       and fails on a copy of the descriptor file wrapper without its
+       ``scan_en`` gate. Sign-off's mutant check catches 25 of 30 and 19 of 20
+       with the scan-window run, and 24 of 30 and 19 of 20 with the main bench
+       alone, where 22 of 30 and 18 of 20 were caught before. The survivors are
+       1, 17, 20, 22 and 28 in both views, 3 with the main bench alone, and
+       control 101. The all-modules draw stays below its bar of 26 in both
+       views, a listed miss of the mutant check.

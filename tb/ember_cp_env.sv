@@ -2613,13 +2613,11 @@ package ember_cp_env_pkg;
                    $sformatf("%0d", model.retires - retires));
     endtask
 
-    // A scan shift in mid-traffic on queues 0 to 7, then both resets. On the
-    // scanned netlist every flop shifts, so nothing is judged until the
-    // resets have acted. The shift sends signal updates and writes the
-    // descriptor words of the disabled idle queue `quiet`, which must keep
-    // the values written before, since shifting never writes a macro and
-    // the resets leave the descriptor files alone. The updates are lost: the
-    // signal cache starts empty after the reset, so they cannot be seen.
+    // Scan shift in mid-traffic on queues 0 to 7, then both resets. Nothing
+    // is judged until the resets have acted, because on the scanned netlist
+    // every flop shifts. The descriptor words of queue `quiet` written during
+    // the shift must keep their old values. The signal updates sent then
+    // cannot be seen, since the cache starts empty after the reset.
     task shift_then_resets(int quiet);
       bit [45:0] base;
       index_t    last_index [MAX_QUEUES];
