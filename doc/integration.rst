@@ -435,3 +435,116 @@ chip should treat them as estimates.
    * - SRAM layout
      - the kit's SRAMs have no layout; each is an empty cell of its name in
        the GDS, and sign-off reads it as a black box
+
+
+9  Known weaknesses
+===================
+
+The weaknesses below were found in the closing runs, by probes or by reading
+the design, and are not resolved. Each is still true of release 1.1. The
+first table covers the block as the chip sees it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Weakness
+     - What was seen
+   * - HALT after CONTROL is cleared
+     - After CONTROL is written 0 on a queue halted by an unsupported packet,
+       HALT reads back 1 on some queues and 0 on others in the same
+       sequence, because the halt event crosses to the register clock after
+       the write. The Ember-CP Interface Specification leaves that order free
+       and the bench accepts both.
+   * - CORE_RESET_SEEN and reset order
+     - A core reset that ends before the control reset, or in the same
+       cycle, is not shown in STATUS (CORE_RESET_SEEN reads 0) and raises no
+       interrupt, as the Ember-CP Interface Specification, section 7.4,
+       states. Section 3 asks the chip to release the control reset first.
+   * - Hold buffers
+     - 5,998 hold buffers against the 5,000 budgeted (5,826 before routing,
+       172 in the ECO, run R12). Counting the port budgets from sign-off's
+       references moved about 1,000 of them ahead of routing.
+   * - Four- and eight-queue rate
+     - 2.02 to 2.03 and 2.01 to 2.02 cycles per packet against 2.0, after
+       three attempts (runs/throughput.rst).
+
+The second table covers the bench, the flow and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Weakness
+     - What was seen
+   * - Bench wait timing
+     - The bench's ``wait_cycles`` can end one edge early under Verilator
+       when it starts on a clock edge, so the reset step times its pin drop
+       by delay.
+   * - Macro writes under ``scan_en``
+     - Only the RTL's extra run ``+test=scan_window`` sees a signal-cache
+       value file written while ``scan_en`` is high (mutant 3 of sign-off's
+       draw), and a release does not count it. On the scanned netlist every
+       flop shifts while ``scan_en`` is high, and the reset that must follow
+       sweeps every tag invalid, so no run that passes there can see such a
+       value (review table, DR-26). ``+test=resets`` checks through the ports
+       that the descriptor files keep their words across a shift and both
+       resets, on the RTL and both netlists.
+   * - Reach of the bench's new checks
+     - The reference model's round-robin check of new fetches judges only
+       queues that compete for the fetch port: it judged no case in seven of
+       the twelve runs and 26 in the workload. No watchdog bounds how long a
+       completion-table entry may stay pending, since the specification
+       bounds only the release path; an entry left pending is seen only
+       through the second completion events of ``+test=errors``. Control
+       mutant 101 survives, and reads as equivalent (its condition guards a
+       write of the value that the enable path writes anyway), which rests on
+       reading the RTL with no proof.
+   * - Scan shift and four-state runs
+     - The project's scan shift simulation and four-state run compare no
+       function. Both passed on a netlist whose function the scan restitch
+       had broken (runs/route_r5.rst, section 2). Only sign-off's gatesim and
+       equivalence checks see such a fault.
+   * - ECO routing beyond the touched nets
+     - On R12 the ECO destroyed the touched nets' 203 wires, and its passes
+       in the violation mode rerouted 1,304 of the 86,293 kept wires (1.5%),
+       those at its violations. Each pass visits every worker of the block
+       (18 minutes for the incremental pass, 37.9 GB peak). A metal ECO
+       therefore changes wires near the edit beyond the touched nets
+       (runs/route_r12.rst, section 3).
+   * - DRT-1231 in the ECO
+     - The ECO's first routing attempt on R12 stopped on the scan-enable pin
+       of an untouched flop that the router took as open and found without
+       an access point, although that net's pins, guides and row were
+       unchanged. The second attempt, with that net's wire destroyed too,
+       completed. The stops on R9 were of the same kind, and their cause
+       inside the router is not found.
+   * - Global routing repeatability
+     - R10 and R11 routed the same repaired netlist at 8 threads to
+       1,011,298 and 1,010,382 um. Synthesis, placement and the trees
+       repeated R9's databases byte for byte, and a clean rebuild of release
+       1.0's commit repeated every checkpoint of R12.
+   * - Memory of detailed routing
+     - Detailed routing and the ECO's reroute peak at 32.8 GB (R11) and
+       37.9 GB (R12) of the machine's 47 GB, so nothing large can run beside
+       them.
+   * - Hold uncertainty of split clock nets
+     - The ECO times new and changed nets without wires. Sinks moved to a
+       clock net that it splits get 12 ps of extra hold uncertainty, sized on
+       R6. On R12 their worst hold after routing was +0.6 ps.
+   * - Corners of hold repair
+     - Before the ECO, hold is repaired at SS and FF with both loaded. TT is
+       judged only by the ECO and at sign-off.
+   * - Tree balance in one session
+     - The flow judges clock-tree balance on a blend of SS and FF in one
+       session, which reads the trees 12 to 15 ps apart from the one-corner
+       sessions of ``make clock-report``.
+   * - Register names
+     - Netlist register names follow the RTL only through a rename after
+       synthesis, which derives each array's widening factor from the flop
+       names. It stops on any flop that it cannot place.
+   * - CI time
+     - CI sits at its 20-minute aim without margin (1,164 to 1,350 s). The
+       flow through placement is its largest step (placement alone 11.7 to
+       12.2 minutes), and its script and settings are inputs of the closing
+       database, so it was not made faster.
