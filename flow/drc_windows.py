@@ -81,19 +81,29 @@ def main():
         draws.append((folder, tiles))
         print(f"{folder}: {len(tiles)} windows of {total}")
     union = set().union(*(t for _, t in draws))
-    for i in range(len(draws)):
-        for j in range(i + 1, len(draws)):
-            shared = draws[i][1] & draws[j][1]
-            print(f"shared by {draws[i][0]} and {draws[j][0]}: {len(shared)}")
+    if len(draws) <= 4:
+        for i in range(len(draws)):
+            for j in range(i + 1, len(draws)):
+                shared = draws[i][1] & draws[j][1]
+                print(f"shared by {draws[i][0]} and {draws[j][0]}: {len(shared)}")
     print(f"union: {len(union)} of {total} windows ({100.0 * len(union) / total:.1f}%)")
+
     # Coverage map, north row first: one character a tile, the number of
-    # draws that covered it ('.' for none)
+    # draws that covered it ('.' for none, '+' for ten or more)
     for row in range(args.rows - 1, -1, -1):
         line = ""
         for col in range(args.columns):
             count = sum((col, row) in t for _, t in draws)
-            line += "." if count == 0 else str(count)
+            line += "." if count == 0 else ("+" if count >= 10 else str(count))
         print(line)
+
+    # Tiles no draw covered, as column and row from the south-west corner
+    missed = [(col, row) for row in range(args.rows) for col in range(args.columns) if (col, row) not in union]
+    print(f"not covered: {len(missed)} tiles")
+    for row in range(args.rows):
+        columns = [col for col, r in missed if r == row]
+        if columns:
+            print(f"  row {row:2d}: columns {' '.join(str(col) for col in columns)}")
     return 0
 
 
