@@ -7,7 +7,7 @@ NUM_QUEUES ?= 12
 THREADS    ?= 8
 CONFIG     := signoff/ember_cp.toml
 
-.PHONY: all ci test early signoff model perf wrap clean mutant-cones
+.PHONY: all ci test early signoff model perf wrap clean mutant-cones mutant-proofs
 
 all: place
 
@@ -95,6 +95,12 @@ mutant-cones:
 	    cat build/mutant_cones_used.log; echo "mutant-cones: a used read bit passed"; exit 1; \
 	fi; \
 	grep "^FAIL" build/mutant_cones_used.log | cut -c1-120; echo "mutant-cones: the used read bit failed as expected"
+
+# Three surviving mutants that change no output under a condition of the RTL,
+# each proven on its unit against the original, with a bad variant of each
+# proof that must be refuted (outside CI; logs in build/mutant_proofs)
+mutant-proofs:
+	tests/mutants/mutant_proofs.sh
 
 # ============================================================================
 # Detailed-routing modes
