@@ -106,10 +106,11 @@ module descriptor_read_hold
   // Capture hold
   // --------------------------------------------------------------------------
 
-  // A core read in a stage of the descriptor pipeline keeps the intake busy,
-  // the core port's request valid and its captured select frozen, so the
-  // select that the intake reads with equals the one the core port answers
-  // with. At most one core read is in the pipeline.
+  // A core read in any stage of the descriptor pipeline finds the intake busy
+  // and its select equal to the core port's captured select. The intake is
+  // busy only while the core port's descriptor read is valid, which blocks a
+  // new capture, and at most one core read is in the pipeline; these make the
+  // hold inductive.
   logic stage1_core;
   logic stage2_core;
   logic stage3_core;

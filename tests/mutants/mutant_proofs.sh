@@ -27,8 +27,8 @@ done
 # Unit builds
 # ============================================================================
 
-# The passes of the sign-off mutant check's read, so that the mutated cell is
-# the one it names
+# The same read passes as the netlist that the sign-off mutant check draws
+# from, so that the mutated cell is the one it names
 read_passes() {
   local top=$1
   shift
@@ -80,9 +80,11 @@ units_script() {
 # of step_miter.py then holds the outputs and next states of the two steps to
 # the relation. Both units start from all zeros, which meets the relation, so
 # a miter that ABC proves constant 0 proves the outputs equal in every cycle.
-# The descriptor files write on ctrl_clk; a step in which only clk rises
-# leaves their words as they are, which meets the relation as well, so the
-# step in which every flip-flop loads covers it.
+# A flip-flop on ctrl_clk (a descriptor file word) keeps its value in a cycle
+# without a ctrl_clk edge, which meets the relation, and each next state is
+# held to the relation on its own, so the step in which every flip-flop loads
+# covers every mix of clock edges. Undefined constants that the read leaves
+# (out-of-range bit selects) are taken as 0 in both units alike.
 step_check() {
   local directory=$1 top=$2 gold_sources=$3 gate_sources=$4 mutation=$5
   shift 5
@@ -126,7 +128,7 @@ flatten
 opt_expr
 opt_merge
 opt_expr
-opt_clean
+opt_clean -purge
 setundef -zero
 aigmap
 techmap
@@ -188,7 +190,7 @@ dffunmap
 opt_expr
 opt_clean
 techmap
-opt_clean
+opt_clean -purge
 setundef -zero
 aigmap
 write_aiger -zinit $directory/miter.aig
@@ -307,6 +309,15 @@ report() {
   esac
 }
 
+# Seconds of each check, in build/mutant_proofs/seconds.txt
+started=$SECONDS
+lap=$SECONDS
+timed() {
+  "$@"
+  echo "$((SECONDS - lap)) $2" >> "$out/seconds.txt"
+  lap=$SECONDS
+}
+
 # ============================================================================
 # Mutant 1: bank 1 address bit 1 inverted at every access
 # ============================================================================
@@ -317,7 +328,7 @@ rtl/ember_completion.sv"
 address_mutation='gate/w:g_bank?1?.* %ci1 gate/t:$mux %i gate/a:src=*ember_completion.sv:448* %i|-mode inv -port Y -portbit 1'
 address_words=(--permute 'g_bank\[1\]\.(signal|release)_ram\.macro\.memory\[(?P<index>[0-9]+)\]' 2)
 
-step_check "$out/bank_address/proof" ember_completion "$completion_sources" "$completion_sources" \
+timed step_check "$out/bank_address/proof" ember_completion "$completion_sources" "$completion_sources" \
   "$address_mutation" "${address_words[@]}"
 proof=$step_verdict
 
@@ -325,14 +336,14 @@ proof=$step_verdict
 scratch_copy rtl/ember_completion.sv "$out/bank_address/bad/ember_completion.sv" \
   "448s/bank_write ? write_id\[8:1\] :/bank_write ? (write_id[8:1] ^ 8'(b == 1 ? 2 : 0)) :/" 1
 bad_sources=${completion_sources/rtl\/ember_completion.sv/$out/bank_address/bad/ember_completion.sv}
-step_check "$out/bank_address/bad/step" ember_completion "$completion_sources" "$bad_sources" "" "${address_words[@]}"
+timed step_check "$out/bank_address/bad/step" ember_completion "$completion_sources" "$bad_sources" "" "${address_words[@]}"
 bad=$step_verdict
-bmc_abc_check "$out/bank_address/bad/bmc" 30 ember_completion "$completion_sources" "$bad_sources" ""
+timed bmc_abc_check "$out/bank_address/bad/bmc" 30 ember_completion "$completion_sources" "$bad_sources" ""
 
 if [ "$proof" = proven ] && [ "$bad" = refuted ] && [[ $bmc_verdict == "outputs differ"* ]]; then
-  report "PASS mutant 1 (completion bank 1 address bit 1): proven; writes-only inversion refuted, $bmc_verdict"
+  report "PASS mutant 1 (completion bank 1 address bit 1): step proven; inversion at writes only: step refuted, bmc3 $bmc_verdict"
 else
-  report "FAIL mutant 1 (completion bank 1 address bit 1): proof $proof; writes-only inversion: step $bad, $bmc_verdict"
+  report "FAIL mutant 1 (completion bank 1 address bit 1): step $proof; inversion at writes only: step $bad, bmc3 $bmc_verdict"
 fi
 
 # ============================================================================
@@ -342,25 +353,30 @@ fi
 descriptor_sources="rtl/ember_cp_pkg.sv rtl/macros/fakeregfile_32x46.sv rtl/ember_regfile_32x46.sv \
 rtl/ember_pick_arbiter.sv rtl/ember_intake.sv rtl/ember_core_port.sv $here/descriptor_read_hold.sv"
 size_mutation='gate/t:$dff gate/w:u_intake.u_size_file.macro.rdata_out %ci1 %i|-mode const1 -port Q -portbit 26'
-size_bits=(--free 'u_intake\.u_size_file\.macro\.rdata_out' 26 --free 'u_intake\.read3_size' 26 --assume capture_hold)
+size_bits=(--free 'u_intake\.u_size_file\.macro\.rdata_out' 26 --free 'u_intake\.read3_size' 26)
 
-hold_check "$out/size_read/hold" "$descriptor_sources"
+timed hold_check "$out/size_read/hold" "$descriptor_sources"
 hold=$hold_verdict
-step_check "$out/size_read/proof" descriptor_read_hold "$descriptor_sources" "$descriptor_sources" \
-  "$size_mutation" "${size_bits[@]}"
+timed step_check "$out/size_read/proof" descriptor_read_hold "$descriptor_sources" "$descriptor_sources" \
+  "$size_mutation" "${size_bits[@]}" --assume capture_hold
 proof=$step_verdict
+
+# The same step with the hold not assumed, in which the bit must show
+timed step_check "$out/size_read/no_hold" descriptor_read_hold "$descriptor_sources" "$descriptor_sources" \
+  "$size_mutation" "${size_bits[@]}"
+unheld=$step_verdict
 
 # Bad variant: the capture hold removed from the core port
 scratch_copy rtl/ember_core_port.sv "$out/size_read/bad/ember_core_port.sv" \
   "s/assign request_capture = core_request_valid & ~request_taken & ~desc_read_valid;/assign request_capture = core_request_valid \& ~request_taken;/" 1
 bad_sources=${descriptor_sources/rtl\/ember_core_port.sv/$out/size_read/bad/ember_core_port.sv}
-hold_check "$out/size_read/bad/hold" "$bad_sources"
+timed hold_check "$out/size_read/bad/hold" "$bad_sources"
 bad=$hold_verdict
 
-if [ "$hold" = proven ] && [ "$proof" = proven ] && [[ $bad == refuted* ]]; then
-  report "PASS mutant 22 (size file read bit 26): hold proven, step proven under it; hold removed: hold $bad"
+if [ "$hold" = proven ] && [ "$proof" = proven ] && [ "$unheld" = refuted ] && [[ $bad == refuted* ]]; then
+  report "PASS mutant 22 (size file read bit 26): hold proven, step proven under it, step refuted without it; hold removed from the core port: hold $bad"
 else
-  report "FAIL mutant 22 (size file read bit 26): hold $hold, step $proof; hold removed: hold $bad"
+  report "FAIL mutant 22 (size file read bit 26): hold $hold, step $proof, step without the hold $unheld; hold removed from the core port: hold $bad"
 fi
 
 # ============================================================================
@@ -374,7 +390,7 @@ sweep_words=(--gated 'g_way\[0\]\.tag_file\.macro\.memory\[[0-9]+\]' 23 38
              --gated 'g_way\[0\]\.tag_file\.macro\.rdata_out' 23 38
              --gated 'tag_capture\[0\]' 23 38)
 
-step_check "$out/sweep_tag/proof" ember_signal_cache "$cache_sources" "$cache_sources" \
+timed step_check "$out/sweep_tag/proof" ember_signal_cache "$cache_sources" "$cache_sources" \
   "$sweep_mutation" "${sweep_words[@]}"
 proof=$step_verdict
 
@@ -382,21 +398,21 @@ proof=$step_verdict
 scratch_copy rtl/ember_signal_cache.sv "$out/sweep_tag/bad/ember_signal_cache.sv" \
   "s/_hit\[w\]\( *\)= tag_capture\[w\]\[TAG_WIDTH\] && (/_hit[w]\1= (/" 2
 bad_sources=${cache_sources/rtl\/ember_signal_cache.sv/$out/sweep_tag/bad/ember_signal_cache.sv}
-step_check "$out/sweep_tag/bad/step" ember_signal_cache "$bad_sources" "$bad_sources" \
+timed step_check "$out/sweep_tag/bad/step" ember_signal_cache "$bad_sources" "$bad_sources" \
   "$sweep_mutation" "${sweep_words[@]}"
 bad=$step_verdict
 
 # The sweep runs 128 cycles after reset before the cache takes a look-up, so
 # the bounded check holds reset in the first cycle alone and keeps updates
 # and look-ups back until then; the solver picks the rest.
-bmc_smt_check "$out/sweep_tag/bad/bmc" 128:140 \
+timed bmc_smt_check "$out/sweep_tag/bad/bmc" 128:140 \
   "$(printf 'state 0\nassume [in_core_reset]\nalways 1\nassume (not [in_core_reset])\nalways\nassume (not [in_sig_upd_valid])\nassume (not [in_handle_read_valid])\nassume (not [in_scan_en])\nstate 0:129\nassume (not [in_lookup_valid])')" \
   ember_signal_cache "$bad_sources" "$bad_sources" "$sweep_mutation"
 
 if [ "$proof" = proven ] && [ "$bad" = refuted ] && [[ $bmc_verdict == "outputs differ"* ]]; then
-  report "PASS mutant 28 (signal cache sweep word tag bit 23): proven; valid gating removed: step refuted, $bmc_verdict"
+  report "PASS mutant 28 (signal cache sweep word tag bit 23): step proven; valid bit out of the compares: step refuted, smtbmc $bmc_verdict"
 else
-  report "FAIL mutant 28 (signal cache sweep word tag bit 23): proof $proof; valid gating removed: step $bad, $bmc_verdict"
+  report "FAIL mutant 28 (signal cache sweep word tag bit 23): step $proof; valid bit out of the compares: step $bad, smtbmc $bmc_verdict"
 fi
 
 # ============================================================================
@@ -404,7 +420,7 @@ fi
 # ============================================================================
 
 if [ "$failures" -ne 0 ]; then
-  echo "mutant-proofs: $failures of 3 failed"
+  echo "mutant-proofs: $failures of 3 failed in $((SECONDS - started)) s"
   exit 1
 fi
-echo "mutant-proofs: 3 of 3 passed"
+echo "mutant-proofs: 3 of 3 passed in $((SECONDS - started)) s"

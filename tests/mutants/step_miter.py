@@ -18,6 +18,7 @@
 #   --gated S B V    bit B of the mutated state is free while bit V is 0
 #   --permute S X    the mutated state of index i is the original's of index
 #                    i xor X, where S names the index with (?P<index>...)
+# Bits count from the least significant bit of the port.
 # --assume names an original output that must be 1 for trigger to count.
 
 import argparse
