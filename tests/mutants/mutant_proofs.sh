@@ -84,7 +84,8 @@ units_script() {
 # without a ctrl_clk edge, which meets the relation, and each next state is
 # held to the relation on its own, so the step in which every flip-flop loads
 # covers every mix of clock edges. Undefined constants that the read leaves
-# (out-of-range bit selects) are taken as 0 in both units alike.
+# (out-of-range bit selects, the unwritten half of a memory write port) are
+# taken as 0 in both units alike.
 step_check() {
   local directory=$1 top=$2 gold_sources=$3 gate_sources=$4 mutation=$5
   shift 5
