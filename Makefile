@@ -66,7 +66,8 @@ ci:
 # runs even when an earlier one fails, and the target fails at the end if any
 # check or the run did; misses stand in signoff/pending. The run's output
 # goes to its own log, printed when it ends.
-OWN_CHECKS := check-cells check-cells-final cell-usage check-floorplan clock-report check-views gatesim-scan gatesim-xprop
+OWN_CHECKS := check-cells check-cells-final cell-usage check-floorplan clock-report check-views gatesim-scan gatesim-xprop \
+              mutant-cones mutant-proofs
 SIGNOFF_LOG := build/signoff/ember_cp.log
 
 signoff: final views
