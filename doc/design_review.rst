@@ -327,8 +327,10 @@ are listed below.
        files kept their words. It passes on both netlists and with mutant 3,
        and fails on a copy of the descriptor file wrapper without its
        ``scan_en`` gate. Sign-off's mutant check catches 25 of 30 and 19 of 20
-       with the scan-window run, and 24 of 30 and 19 of 20 with the main bench
-       alone, where 22 of 30 and 18 of 20 were caught before. The survivors are
+       with the scan-window run (run R13, make signoff), and 24 of 30 and 19 of
+       20 with the main bench alone (R13's release run), where 22 of 30 and 18
+       of 20 were caught before. ``make mutant-proofs`` proves that survivors
+       1, 22 and 28 change no output of their units. The survivors are
        1, 17, 20, 22 and 28 in both views, 3 with the main bench alone, and
        control 101. The all-modules draw stays below its bar of 26 in both
        views, a listed miss of the mutant check.

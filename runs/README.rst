@@ -30,7 +30,9 @@ port references aligned from the repair stage on; its row gives its sign-off
 run, with the release run beside it. R12 copied R11's build folder and ran
 make signoff at a later commit whose only stage change is the ECO, which
 reroutes only the nets it touched; its row gives its sign-off run, with the
-release run beside it.
+release run beside it. R13 is release 1.1 on R12's build folder, where no flow
+stage changed its output: its first row gives make signoff's sign-off run and
+the release run beside it, and its second row the further DRC draws.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +213,25 @@ release run beside it.
      - 0
      - 13,166
      - route_r12.rst, signoff_r12.txt, signoff_r12_release.txt
+   * - R13
+     - 896c044, release run at 1f0134c
+     - 12
+     - release 1.1 on R12's final database, no flow stage changed; make signoff (SIGNOFF OPEN, every own check passed); release run SIGNOFF FAIL on mutants alone (24 of 30, under the 'tool:' row)
+     - +30.7
+     - 0
+     - +0.6
+     - 0
+     - 0
+     - 13,166
+     - release_1_1.rst, signoff_r13.txt, signoff_r13_release.txt
+   * - R13
+     - 1a04c55 to 1f0134c, equal DRC inputs
+     - 12
+     - DRC draws with seeds 4 to 40 on R12's final database, 40 draws with R12's three; every draw passed, 355 of 456 windows covered
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 on each draw
+     - not run
+     - release_1_1.rst, drc_windows_release_1_1.txt
