@@ -37,12 +37,12 @@ on R12's final database, with no flow stage changed
 | Clock-pin slew at TT | 60 ps | 51.4 ps | R13, 896c044 |
 | Port-register spread | 55.6 ps | 31.6 ps (`clk`, SS) | R13, 896c044 |
 | IR drop per rail | 3% | VSS 2.47%, VDD 2.26% | R13, 896c044 |
-| DRC | no marker outside a stock block's classes | 0 on each of 40 draws, which cover 355 of 456 windows | R13, 896c044 |
+| DRC | no marker outside a stock block's classes | 0 on each of 40 draws, which cover 355 of 456 windows | R12 and R13 |
 | LVS, routing, antennas, grid, placement | clean | pass | R13, 896c044 |
 | Gate-level simulation | every run, both netlists | 24 of 24 | R13, 896c044 |
 | Equivalence, RTL match | proved | 6 of 6, 6 of 6 | R13, 896c044 |
 | Throughput, all queues | 2.0 cycles per packet | 2.00 | R13, 896c044 |
-| Throughput, four and eight queues | 2.0 cycles per packet | 2.02 to 2.03, 2.01 to 2.02 | `make perf`, db8d9c9 |
+| Throughput, four and eight queues | 2.0 cycles per packet | 2.03 and 2.01 | `make perf`, db8d9c9 |
 | Release path, ack to decrement | 6 cycles | 3 | R13, 896c044 |
 | Approved cell list, SLVT share | none off the list, 28% | 0 off the list, 0.49% SLVT | R13, 896c044 |
 | Outline | 1.3:1, east and west short | 228.9 x 176.0 um core, 1.30:1 | R13, 896c044 |
@@ -64,7 +64,7 @@ Closed:
 - A bench change reruns no flow stage ([runs/release_1_1.rst](runs/release_1_1.rst), section 2).
 
 Open:
-- Mutants: the all-modules draw is one short (25 and 24 of 30); the check did not try its five survivors at this size, and own checks show them unobservable ([signoff/pending](signoff/pending)).
+- Mutants: the all-modules draw is one short under `make signoff` (25 of 30) and two at the release (24); the check did not try its five survivors at this size, and own checks show them unobservable ([signoff/pending](signoff/pending)).
 - Four- and eight-queue rate, three attempts ([runs/throughput.rst](runs/throughput.rst)).
 - Hold buffers over budget ([doc/plan.rst](doc/plan.rst), section 5.3).
 - DRC windows no draw reached ([runs/release_1_1.rst](runs/release_1_1.rst), section 4).
