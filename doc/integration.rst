@@ -544,7 +544,10 @@ The second table covers the bench, the flow and its records.
        synthesis, which derives each array's widening factor from the flop
        names. It stops on any flop that it cannot place.
    * - CI time
-     - CI sits at its 20-minute aim without margin (1,164 to 1,350 s). The
-       flow through placement is its largest step (placement alone 11.7 to
-       12.2 minutes), and its script and settings are inputs of the closing
-       database, so it was not made faster.
+     - CI runs over its 20-minute aim. A local run of ``.ci/run`` on a clean
+       clone of commit 5919a03 took 1,438 s, against 1,164 to 1,350 s before
+       the bench's twelfth run: synthesis 4.4 minutes, floorplan to scan 2.3,
+       placement 13.7 beside the function checks (whose mutant check took
+       346 s) and 3.5 for the checks of the placed design. The flow through
+       placement is the largest step, and its script and settings are inputs
+       of the closing database, so it was not made faster.
