@@ -44,15 +44,18 @@ early: place
 # make of its own, beside the checks that need no layout; the checks of the
 # placed design follow. In one make, the flow's first steps waited 2.5 minutes
 # for a job slot behind the wrap bench builds. The sub-makes share the job
-# slots of the calling make.
+# slots of the calling make. The checks beside the flow run at lower priority
+# and half the threads, so that placement, the longest step, gets the
+# processors first.
 CI_BESIDE := wrap mutant-cones check-views-fails test-function
+CI_BESIDE_THREADS := 4
 CI_AFTER  := check-cells-fails check-cells check-floorplan check-floorplan-fails test-layout early
 CI_FLOW_LOG := build/ci_flow.log
 
 ci:
 	@mkdir -p build; \
 	$(MAKE) --no-print-directory place > $(CI_FLOW_LOG) 2>&1 & flow=$$!; \
-	failed=""; $(MAKE) --no-print-directory $(CI_BESIDE) || failed="$$failed beside-flow"; \
+	failed=""; nice -n 10 $(MAKE) --no-print-directory THREADS=$(CI_BESIDE_THREADS) $(CI_BESIDE) || failed="$$failed beside-flow"; \
 	if wait $$flow; then cat $(CI_FLOW_LOG); else tail -40 $(CI_FLOW_LOG); failed="$$failed place"; fi; \
 	if [ -z "$$failed" ]; then $(MAKE) --no-print-directory $(CI_AFTER) || failed="$$failed after-flow"; fi; \
 	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
