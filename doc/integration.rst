@@ -544,10 +544,11 @@ The second table covers the bench, the flow and its records.
        synthesis, which derives each array's widening factor from the flop
        names. It stops on any flop that it cannot place.
    * - CI time
-     - CI runs over its 20-minute aim. A local run of ``.ci/run`` on a clean
-       clone of commit 5919a03 took 1,438 s, against 1,164 to 1,350 s before
-       the bench's twelfth run: synthesis 4.4 minutes, floorplan to scan 2.3,
-       placement 13.7 beside the function checks (whose mutant check took
-       346 s) and 3.5 for the checks of the placed design. The flow through
-       placement is the largest step, and its script and settings are inputs
-       of the closing database, so it was not made faster.
+     - CI runs close to its 20-minute aim. A local run of ``.ci/run`` on a
+       clean clone of commit 5919a03 took 1,438 s, with placement at 13.7
+       minutes beside the function checks at full width. From commit fbc878e
+       those checks run niced at four threads, and a clean run of fbc878e took
+       1,094 s: synthesis with the set-up 4.4 minutes, floorplan to scan 1.3,
+       placement 10.7 and the checks of the placed design 1.8. The flow
+       through placement is the largest step, and its script and settings
+       are inputs of the closing database, so it was not made faster.
