@@ -76,8 +76,8 @@ Open:
 Release 1.1 is commit 5919a03 with run R12's final database. R13's
 `make signoff` (896c044) and release run (1f0134c) ran at earlier commits
 whose flow and sign-off inputs equal 5919a03's, which adds only the own
-mutant proofs and `flow/drc_windows.py`; later commits change only records
-and documents. Its stages are those of release 1.0: synthesis reran once
+mutant proofs and `flow/drc_windows.py`; later commits change only records,
+documents and the scheduling of the CI target. Its stages are those of release 1.0: synthesis reran once
 under the new stamp and gave the same netlist, and every other checkpoint and
 view is R12's, byte for byte. Its sign-off state is **SIGNOFF OPEN** for
 `make signoff` and **SIGNOFF FAIL** for the release run (`signoff run
