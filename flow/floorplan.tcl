@@ -27,9 +27,10 @@ proc snap_up {value grid} {
 }
 
 # ============================================================================
-# Outline from the synthesized area
+# Frozen outline
 # ============================================================================
 
+# The synthesized area is recorded for the start-utilization check only
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -56,11 +57,16 @@ set row_height  [expr {[$site getHeight] / double($dbu)}]
 set macro_grid_y [expr {$row_height * 8}]
 
 set target_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {sqrt($target_area / $aspect_ratio)}]
+set core_width  $core_width_um
+set core_height $core_height_um
 set north_depth [expr {[[[ord::get_db] findMaster fakeram_256x64] getHeight] / double($dbu)}]
-set north_y     [snap_up [expr {$core_height - $north_depth}] $macro_grid_y]
-set core_height [snap_up [expr {$north_y + $north_depth}] $row_height]
-set core_width  [snap_up [expr {$core_height * $aspect_ratio}] $site_width]
+set north_y     [snap_down [expr {$core_height - $north_depth}] $macro_grid_y]
+if {abs([snap_up [expr {$north_y + $north_depth}] $row_height] - $core_height) > 1e-6} {
+    error "floorplan.tcl: the north macro row at $north_y um does not meet the frozen core top $core_height um"
+}
+if {abs([snap_up $core_width $site_width] - $core_width) > 1e-6 || abs([snap_up $core_height $row_height] - $core_height) > 1e-6} {
+    error "floorplan.tcl: the frozen core $core_width x $core_height um is off the site grid"
+}
 
 # Coordinates below count from the core's lower left corner. The margin keeps the
 # outer rails' vias inside the die.

@@ -77,6 +77,10 @@ set abc_load_ff      3.9
 
 set utilization      0.53
 set aspect_ratio     1.3
+# Outline frozen with the east pin order at RTL freeze (run R3's synthesis at
+# 53% and 1.3:1, snapped to the macro grid). A later synthesis keeps it.
+set core_width_um    228.852
+set core_height_um   176.04
 set channel_um       8.0
 set core_margin      2.16
 set pin_layer_ns     M5
