@@ -122,7 +122,6 @@ module ember_intake
   // Doorbells
   // ==========================================================================
 
-  logic                       db_ready;
   logic                       db_valid_in;
   logic [QW-1:0]              db_queue_in;
   logic [INDEX_WIDTH-1:0]     db_index_in;
@@ -147,13 +146,14 @@ module ember_intake
   logic [INDEX_WIDTH-1:0]     write_index_reg [NUM_QUEUES];
 
   // Input register
+  // The ready follows the core reset in the same cycle, so no doorbell is
+  // taken from the edge at which the reset takes effect to the edge at which
+  // it ends.
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      db_ready    <= 1'b0;
       db_valid_in <= 1'b0;
     end else begin
-      db_ready    <= 1'b1;
-      db_valid_in <= mf_db_valid & db_ready;
+      db_valid_in <= mf_db_valid;
     end
   end
 
@@ -163,7 +163,7 @@ module ember_intake
     db_index_in <= mf_db_windex;
   end
 
-  assign mf_db_ready = db_ready;
+  assign mf_db_ready = ~core_reset;
 
   // Index select
   always_comb begin
@@ -357,7 +357,8 @@ module ember_intake
   logic [NUM_QUEUES-1:0] new_request;
   logic [NUM_QUEUES-1:0] refetch_request;
   logic [NUM_QUEUES-1:0] fetch_request;
-  logic                  fetch_mode_refetch;
+  logic [NUM_QUEUES-1:0] fetch_refetch;
+  logic                  grant_refetch;
   logic [NUM_QUEUES-1:0] fetch_grant_last;
   logic [NUM_QUEUES-1:0] fetch_candidates;
   logic [NUM_QUEUES-1:0] fetch_grant;
@@ -373,8 +374,9 @@ module ember_intake
   logic                  fetch_pop;
 
   // Requests, registered
-  // Re-fetches go ahead of every new fetch. A queue granted in the previous
-  // cycle is left out, because its registered request predates the grant.
+  // A queue's re-fetches go ahead of its own new fetches, and the queues
+  // share one round robin. A queue granted in the previous cycle is left
+  // out, because its registered request predates the grant.
   for (genvar q = 0; q < NUM_QUEUES; q++) begin : g_request
     assign new_request[q]     = queue_active[q]
                               & (fetch_index[q] != write_index_reg[q])
@@ -384,13 +386,13 @@ module ember_intake
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      fetch_request      <= '0;
-      fetch_mode_refetch <= 1'b0;
-      fetch_grant_last   <= '0;
+      fetch_request    <= '0;
+      fetch_refetch    <= '0;
+      fetch_grant_last <= '0;
     end else begin
-      fetch_request      <= (|refetch_request) ? refetch_request : new_request;
-      fetch_mode_refetch <= |refetch_request;
-      fetch_grant_last   <= fetch_grant;
+      fetch_request    <= refetch_request | new_request;
+      fetch_refetch    <= refetch_request;
+      fetch_grant_last <= fetch_grant;
     end
   end
 
@@ -420,8 +422,9 @@ module ember_intake
     .grant_valid (fetch_grant_valid)
   );
 
-  assign new_grant     = fetch_grant & {NUM_QUEUES{~fetch_mode_refetch}};
-  assign refetch_grant = fetch_grant & {NUM_QUEUES{fetch_mode_refetch}};
+  assign new_grant     = fetch_grant & ~fetch_refetch;
+  assign refetch_grant = fetch_grant & fetch_refetch;
+  assign grant_refetch = |refetch_grant;
 
   // Queue starts waiting for the head address
   always_comb begin
@@ -475,7 +478,7 @@ module ember_intake
   logic [RING_SIZE_WIDTH-1:0]    read1_size_log;
   logic [INDEX_WIDTH-1:0]        grant_index_value;
   logic [SLOT_WIDTH-1:0]         grant_tail;
-  logic [SLOT_WIDTH-1:0]         grant_refetch_slot;
+  logic [SLOT_WIDTH-1:0]         grant_slot;
   logic [RING_SIZE_WIDTH-1:0]    grant_size_log;
   logic [SLOT_WIDTH-1:0]         refetch_back;
   logic [SLOT_WIDTH-1:0]         refetch_distance;
@@ -505,13 +508,13 @@ module ember_intake
   always_comb begin
     grant_index_value  = '0;
     grant_tail         = '0;
-    grant_refetch_slot = '0;
+    grant_slot         = '0;
     grant_size_log     = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
       if (fetch_grant[q]) begin
         grant_index_value  = grant_index_value | fetch_index[q];
         grant_tail         = grant_tail | tail_slot[q];
-        grant_refetch_slot = grant_refetch_slot | refetch_slot[q];
+        grant_slot         = grant_slot | (fetch_refetch[q] ? refetch_slot[q] : tail_slot[q]);
         grant_size_log     = grant_size_log | ring_size_log[q*RING_SIZE_WIDTH +: RING_SIZE_WIDTH];
       end
     end
@@ -554,10 +557,10 @@ module ember_intake
       read1_kind     <= KIND_FETCH;
       read1_queue    <= fetch_grant_queue;
       read1_select   <= DESC_SELECT_BASE;
-      read1_refetch  <= fetch_mode_refetch;
+      read1_refetch  <= grant_refetch;
       read1_index    <= grant_index_value;
       read1_tail     <= grant_tail;
-      read1_slot     <= fetch_mode_refetch ? grant_refetch_slot : grant_tail;
+      read1_slot     <= grant_slot;
       read1_size_log <= grant_size_log;
     end
   end
@@ -705,7 +708,6 @@ module ember_intake
   // Fill capture
   // ==========================================================================
 
-  logic                    fill_ready;
   logic [BEAT_WIDTH-1:0]   fill_data_in;
   logic [BEAT_WIDTH-1:0]   staging_data;
   logic [1:0]              fill_scope_acquire;
@@ -713,14 +715,12 @@ module ember_intake
   logic [1:0]              fill_class;
   logic [7:0]              fill_type;
 
-  // Input register
+  // Input register, ready as for doorbells
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      fill_ready    <= 1'b0;
       fill_valid_in <= 1'b0;
     end else begin
-      fill_ready    <= 1'b1;
-      fill_valid_in <= mf_fill_valid & fill_ready;
+      fill_valid_in <= mf_fill_valid;
     end
   end
 
@@ -730,7 +730,7 @@ module ember_intake
     fill_data_in <= mf_fill_data;
   end
 
-  assign mf_fill_ready = fill_ready;
+  assign mf_fill_ready = ~core_reset;
 
   assign fill_beat_first = fill_valid_in & ~fill_last_in;
   assign fill_beat_last  = fill_valid_in & fill_last_in;
