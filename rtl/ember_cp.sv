@@ -118,6 +118,24 @@ module ember_cp
 
   assign scan_out = '0;
 
+  // Core-side valid outputs
+  // The unit output registers clear one edge after the core reset asserts,
+  // so each valid is also gated here to be low from the edge at which the
+  // reset takes effect.
+  logic fetch_out_valid;
+  logic inv_out_valid;
+  logic rdidx_out_valid;
+  logic fence_out_valid;
+  logic sig_out_valid;
+  logic disp_out_valid;
+
+  assign mf_fetch_valid = fetch_out_valid & ~core_reset;
+  assign mf_inv_valid   = inv_out_valid & ~core_reset;
+  assign mf_rdidx_valid = rdidx_out_valid & ~core_reset;
+  assign l2_fence_valid = fence_out_valid & ~core_reset;
+  assign sig_req_valid  = sig_out_valid & ~core_reset;
+  assign wgd_disp_valid = disp_out_valid & ~core_reset;
+
   // ==========================================================================
   // Inter-unit signals
   // ==========================================================================
@@ -382,7 +400,7 @@ module ember_cp
     .mf_db_ready              (mf_db_ready),
     .mf_db_queue              (mf_db_queue),
     .mf_db_windex             (mf_db_windex),
-    .mf_fetch_valid           (mf_fetch_valid),
+    .mf_fetch_valid           (fetch_out_valid),
     .mf_fetch_ready           (mf_fetch_ready),
     .mf_fetch_addr            (mf_fetch_addr),
     .mf_fetch_tag             (mf_fetch_tag),
@@ -460,7 +478,7 @@ module ember_cp
     .pick_slot                (pick_slot),
     .acquire_request          (acquire_request),
     .acquire_scope            (acquire_scope),
-    .mf_inv_valid             (mf_inv_valid),
+    .mf_inv_valid             (inv_out_valid),
     .mf_inv_ready             (mf_inv_ready),
     .mf_inv_addr              (mf_inv_addr),
     .inv_busy                 (inv_busy),
@@ -502,7 +520,7 @@ module ember_cp
     .desc_data          (desc_data),
     .pick_dispatch      (pick_dispatch),
     .credit_available   (credit_available),
-    .wgd_disp_valid     (wgd_disp_valid),
+    .wgd_disp_valid     (disp_out_valid),
     .wgd_disp_desc      (wgd_disp_desc),
     .wgd_credit_valid   (wgd_credit_valid),
     .error_extra_credit (error_extra_credit)
@@ -549,11 +567,11 @@ module ember_cp
     .cache_read_valid      (cache_read_valid),
     .cache_read_ready      (cache_read_ready),
     .cache_read_addr       (cache_read_addr),
-    .sig_req_valid         (sig_req_valid),
+    .sig_req_valid         (sig_out_valid),
     .sig_req_ready         (sig_req_ready),
     .sig_req_op            (sig_req_op),
     .sig_req_addr          (sig_req_addr),
-    .mf_rdidx_valid        (mf_rdidx_valid),
+    .mf_rdidx_valid        (rdidx_out_valid),
     .mf_rdidx_ready        (mf_rdidx_ready),
     .mf_rdidx_queue        (mf_rdidx_queue),
     .mf_rdidx_index        (mf_rdidx_index),
@@ -578,7 +596,7 @@ module ember_cp
     .release_request_scope (release_request_scope),
     .release_ack_valid     (release_ack_valid),
     .release_ack_queue     (release_ack_queue),
-    .l2_fence_valid        (l2_fence_valid),
+    .l2_fence_valid        (fence_out_valid),
     .l2_fence_ready        (l2_fence_ready),
     .l2_fence_id           (l2_fence_id),
     .l2_fence_scope        (l2_fence_scope),
