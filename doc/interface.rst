@@ -631,10 +631,10 @@ that retires the packet is never presented on ``mf_rdidx`` before that packet's
 
 A head packet with an acquire scope other than none needs an acquire-invalidate
 before it is picked. The block issues ``l2_fence`` with id ``{0, q}`` once every
-other hold on the packet, except credit, is clear. Scope agent (1) is sent as 0,
-and scope system (2 or 3) as 1. The acknowledge sets the queue's acquire-done
-flag, which lets the packet be picked, and the pick clears it. At most one
-acquire is outstanding per queue.
+other hold on the packet, except credit and header invalidate, is clear. Scope
+agent (1) is sent as 0, and scope system (2 or 3) as 1. The acknowledge sets the
+queue's acquire-done flag, which lets the packet be picked, and the pick clears
+it. At most one acquire is outstanding per queue.
 
 5.9  Barrier-AND packets
 ------------------------
@@ -642,8 +642,8 @@ acquire is outstanding per queue.
 A barrier-AND packet is picked into its queue's barrier slot. It takes a
 completion entry and no credit, and produces no descriptor. Each handle that is
 not zero is looked up in the signal cache. A miss sends one read on ``sig_req``
-with op 0, except when a read of the same address is already waiting. When every
-handle is satisfied, the packet's completion entry is done and the slot frees.
+with op 0. When every handle is satisfied, the packet's completion entry is done
+and the slot frees.
 
 The satisfaction of a handle follows two rules. A handle is satisfied only by a
 value of 0 that its signal held at some cycle at or after the pick, the value
@@ -662,6 +662,11 @@ done. A retire without a release fence presents the completion signal's decremen
 on ``sig_req`` (op 1, only for a nonzero signal) and the new read index on
 ``mf_rdidx``. Each retire adds one to RI, and ``mf_rdidx_index`` carries the new
 RI. Decrements take priority over reads on ``sig_req``.
+
+An entry counts as retired, for the holds of section 5.6, IDLE and QUEUE_DONE,
+once its decrement and read index have been passed to their ports, which for an
+entry with a release follows its acknowledge. RI advances earlier, at the retire
+decision (section 9).
 
 5.11  Release fences
 --------------------
@@ -712,9 +717,12 @@ conditions listed below.
 * The fabric answers every fetch after 64 cycles with both beats back to back.
 * The readies of the fetch, invalidate, read-index, fence and signal request
   ports stay high.
-* The mix has one barrier-AND in sixteen packets with dependencies already 0,
-  an agent acquire on one packet in sixteen, and an agent release with a
-  completion signal on one packet in four.
+* The mix sits at fixed places in every 16 packets of a queue. Packet ``i`` of
+  queue ``q`` takes place ``(i + 5q) mod 16``. Places 1, 5, 9 and 13 carry an
+  agent release with a completion signal, and place 9 also carries an agent
+  acquire. Place 3 is a barrier-AND with one or two handles on signals that
+  hold 0, and its other handles are 0. Every other packet is a kernel dispatch
+  without fences.
 * Credits and completion events return promptly.
 * Each queue's release round trip is shorter than the interval between its
   releasing packets, because one release is outstanding per queue. With 12
@@ -725,10 +733,12 @@ The workload run measures ``cycles_per_packet`` over a steady window of at least
 decrement time seen.
 
 With four or eight active queues and the same packet mix the rate is missed.
-The bench measures windows of 2,400 cycles at each, with the L2 acknowledging
-inside the interval between one queue's releases (32 cycles at four queues, 64
-at eight). The results at 12 queues, from the run record
-Four-queue throughput runs in runs/, are listed below.
+Fence acknowledges and signal read answers then come 16 to 24 cycles after their
+request, inside the interval between one queue's releases (32 cycles at four
+queues, 64 at eight). Each window is 2,400 cycles long and begins 8,000 cycles
+after its queues are started, once the completion windows have filled and the
+rate is steady. The results at 12 queues, from the run record Four-queue
+throughput runs in runs/, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -950,7 +960,9 @@ response. Every ENABLE, HALT, error, status and interrupt-enable bit returns to
 queue. Fills of fetches already issued are taken, and packets already picked
 complete and retire with their fences, decrements and read-index returns. Events
 from the core that occur while the register block is in reset are not recorded.
-Read indices and the descriptor register files keep their values.
+Whether an event caused in the last two ``ctrl_clk`` cycles of the control reset
+is recorded is free. Read indices and the descriptor register files keep their
+values.
 
 7.4  Both resets
 ----------------
@@ -1041,11 +1053,15 @@ Responses that match nothing are dropped and flagged. Each case is listed below.
      - EXTRA_CREDIT
 
 The credit count falls at the pick, five cycles before the descriptor is
-presented. An extra credit returned while descriptors are in flight is therefore
+presented. A credit is counted in the cycle after it reaches the pins, so one
+returned six cycles before a descriptor is presented meets that descriptor's
+pick. An extra credit returned while descriptors are in flight is therefore
 flagged only when the count would pass 16, at the latest when the last
 outstanding credit returns. An acknowledge is valid from the cycle after its
 request transferred. An acknowledge in the same cycle as the transfer of its
-request is outside the protocol, and its outcome is not specified.
+request is outside the protocol, and its outcome is not specified. A fill for a
+fetch that has not transferred, and a completion event before its descriptor is
+presented, are outside the protocol, and their outcome is not specified.
 
 
 9  Requests that meet
