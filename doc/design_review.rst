@@ -108,7 +108,10 @@ are listed below.
        the first cycle after each reset ends, and with a scan shift in
        mid-traffic followed by both resets. ``+test=axi`` and
        ``+test=resets`` with a queue disabled while fetches are outstanding and
-       enabled again. The four-state power-up simulation is not written yet.
+       enabled again. ``make gatesim-xprop``, the four-state power-up
+       simulation of the final netlist in Icarus, in which the 14 control
+       outputs must be known in each of 600 cycles after reset. It passed on
+       runs R11 and R12.
    * - DR-7
      - serious
      - At 12 and 24 queues the slot ``base + index mod slots`` jumped at the
@@ -172,8 +175,10 @@ are listed below.
      - The alignment of ``ctrl_clk`` with ``clk`` at the pins had no tolerance.
      - Rising edges within 20 ps, modeled as source latency in the
        constraints.
-     - Sign-off timing of the transfers between the domains at both corners,
-       not run yet.
+     - Sign-off's slack check, which times the transfers between ``clk`` and
+       ``ctrl_clk`` as synchronous paths (``related_clocks`` in the sign-off
+       configuration) at the slow and fast corners. It passed on runs R7, R9,
+       R11, R12 and R13.
    * - DR-14
      - minor
      - Stray responses and extra credits had no defined outcome.
