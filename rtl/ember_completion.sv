@@ -50,6 +50,7 @@ module ember_completion
   output logic                          release_request_valid,
   output logic [QW-1:0]                 release_request_queue,
   output logic                          release_request_scope,
+  input  logic [NUM_QUEUES-1:0]         release_busy,
   input  logic                          release_ack_valid,
   input  logic [QW-1:0]                 release_ack_queue,
 
@@ -110,16 +111,24 @@ module ember_completion
   // Retire records
   // --------------------------------------------------------------------------
 
-  // A record carries one retiring entry to the two output ports
+  // A record carries one decided entry to the two output ports. A record
+  // with a release leaves only after its acknowledge.
   typedef struct packed {
     logic [QW-1:0] queue_id;
     logic [44:0]   signal;
     logic          nonzero;
     logic [63:0]   index;
+    logic          has_release;
   } retire_record_t;
 
-  localparam int FIFO_DEPTH = 6;
-  localparam int FW         = $clog2(FIFO_DEPTH + 1);
+  // Records wait behind their queue's unacknowledged release for about one
+  // L2 round trip. A queue may hold six records, enough to have its next
+  // release decided before the acknowledge of the one ahead, and queues
+  // with a release open leave the last four places to the others.
+  localparam int RECORD_DEPTH  = 24;
+  localparam int QUEUE_RECORDS = 6;
+  localparam int OPEN_RESERVE  = 4;
+  localparam int FW            = $clog2(RECORD_DEPTH + 1);
 
   // Record pops, one a cycle at most
   logic [NUM_QUEUES-1:0] popped;
@@ -140,17 +149,18 @@ module ember_completion
   logic [ENW-1:0] unissued      [NUM_QUEUES];
   logic [ENW-1:0] unissued_next [NUM_QUEUES];
   logic [NUM_QUEUES-1:0] issued;
-  logic [NUM_QUEUES-1:0] parking;
+  logic [NUM_QUEUES-1:0] turning_back;
   logic [1:0]            squash_count;
-  logic [ECW-1:0]        park_issue_local;
-  logic [8:0]            park_issue_entry;
+  logic [NUM_QUEUES-1:0] record_room;
+  logic [8:0]            decide_entry;
+  logic [ECW-1:0]        decide_local;
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
       count_next[q]    = entry_count[q] + ENW'(picked[q]) - ENW'(popped[q]);
       unissued_next[q] = unissued[q] + ENW'(picked[q]) - ENW'(issued[q]);
-      if (parking[q]) begin
-        unissued_next[q] = unissued_next[q] + ENW'(squash_count);
+      if (turning_back[q]) begin
+        unissued_next[q] = unissued_next[q] + ENW'(squash_count) + 1'b1;
       end
     end
   end
@@ -168,6 +178,7 @@ module ember_completion
       end
       window_full         <= '0;
       entries_outstanding <= '0;
+      record_room         <= '1;
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
 
@@ -185,15 +196,15 @@ module ember_completion
           end
         end
 
-        // Issue pointer, set back behind a parked release
+        // Issue pointer, set back to a release turned back at the decision
         if (enable_rise[q]) begin
           issue_local[q] <= '0;
           issue_next[q]  <= ECW'(1);
           issue_entry[q] <= 9'(q * EPQ);
-        end else if (parking[q]) begin
-          issue_local[q] <= park_issue_local;
-          issue_next[q]  <= (park_issue_local == ECW'(EPQ - 1)) ? '0 : park_issue_local + 1'b1;
-          issue_entry[q] <= park_issue_entry;
+        end else if (turning_back[q]) begin
+          issue_local[q] <= decide_local;
+          issue_next[q]  <= (decide_local == ECW'(EPQ - 1)) ? '0 : decide_local + 1'b1;
+          issue_entry[q] <= decide_entry;
         end else if (issued[q]) begin
           issue_local[q] <= issue_next[q];
           issue_next[q]  <= (issue_next[q] == ECW'(EPQ - 1)) ? '0 : issue_next[q] + 1'b1;
@@ -204,6 +215,7 @@ module ember_completion
         unissued[q]            <= unissued_next[q];
         window_full[q]         <= (count_next[q] == ENW'(EPQ));
         entries_outstanding[q] <= (count_next[q] != '0);
+        record_room[q]         <= (count_next[q] - unissued_next[q]) < ENW'(QUEUE_RECORDS);
       end
     end
   end
@@ -242,7 +254,7 @@ module ember_completion
 
   logic          decide_valid;
   logic [QW-1:0] decide_queue;
-  logic [ECW-1:0] decide_local;
+  logic          decided;
 
   // A barrier-AND entry has no pending bit, so a completion event for it is a
   // stray; only the tracker marks it done.
@@ -253,7 +265,7 @@ module ember_completion
     end
   end
 
-  // The done bit clears when the entry passes the retire decision
+  // The done bit clears when the entry is decided
   always_ff @(posedge clk) begin
     if (core_reset) begin
       cpl_pending <= '0;
@@ -267,7 +279,7 @@ module ember_completion
             cpl_pending[q*EPQ + j] <= 1'b0;
           end
 
-          if (decide_valid && decide_queue == QW'(q) && decide_local == ECW'(j)) begin
+          if (decided && decide_queue == QW'(q) && decide_local == ECW'(j)) begin
             done[q*EPQ + j] <= 1'b0;
           end else if (cpl_hit[q*EPQ + j] || barrier_hit[q*EPQ + j]) begin
             done[q*EPQ + j] <= 1'b1;
@@ -317,14 +329,18 @@ module ember_completion
   // The flag is computed with the issue pointer valid after this edge, so a
   // queue can issue its entries in consecutive cycles.
   logic [NUM_QUEUES-1:0] issue_done;
-  logic [NUM_QUEUES-1:0] parked;
+  logic [NUM_QUEUES-1:0] held;
+  logic [NUM_QUEUES-1:0] release_open;
+  logic [NUM_QUEUES-1:0] credit_queue;
   logic [NUM_QUEUES-1:0] issue_request;
   logic [NUM_QUEUES-1:0] select_grant;
   logic [QW-1:0]         select_queue;
   logic                  select_any;
   logic [8:0]            select_entry;
   logic [ECW-1:0]        select_local;
-  logic                  credit_ok;
+  logic [FW+1:0]         records_in;
+  logic                  credit_any;
+  logic                  credit_open;
   logic [FW-1:0]         fifo_count;
   logic                  read_valid;
   logic [QW-1:0]         read_queue;
@@ -333,7 +349,7 @@ module ember_completion
   logic                  read_stall;
   logic                  read_take;
   logic                  capture_valid;
-  logic                  park;
+  logic                  turn_back;
   logic                  squash_select;
   logic                  squash_read;
   logic                  squash_capture;
@@ -352,8 +368,11 @@ module ember_completion
     end
   end
 
-  // Each entry in flight may need a place in the retire FIFO
-  assign credit_ok = (32'(fifo_count) + 32'(read_valid) + 32'(capture_valid) + 32'(decide_valid) + 1) <= FIFO_DEPTH;
+  // Each entry in flight may need a place among the records
+  assign records_in   = (FW+2)'(fifo_count) + (FW+2)'(read_valid) + (FW+2)'(capture_valid) + (FW+2)'(decide_valid);
+  assign credit_any   = records_in < (FW+2)'(RECORD_DEPTH);
+  assign credit_open  = records_in < (FW+2)'(RECORD_DEPTH - OPEN_RESERVE);
+  assign credit_queue = {NUM_QUEUES{credit_open}} | ({NUM_QUEUES{credit_any}} & ~release_open);
 
   // A parser write takes the bank first, so a read of the same bank waits.
   assign read_stall    = read_valid && write_valid && (write_id[0] == read_entry[0]);
@@ -384,7 +403,7 @@ module ember_completion
     end
   end
 
-  assign issue_request = issue_done & ~parked & ~inv_block & {NUM_QUEUES{credit_ok && read_take}};
+  assign issue_request = issue_done & ~held & ~inv_block & record_room & credit_queue & {NUM_QUEUES{read_take}};
 
   ember_round_robin #(
     .WIDTH (NUM_QUEUES)
@@ -407,7 +426,7 @@ module ember_completion
     end
   end
 
-  assign issued = select_grant & ~parking;
+  assign issued = select_grant & ~turning_back;
 
   // --------------------------------------------------------------------------
   // Table read (stage B drives the macros, stage C registers the read)
@@ -523,7 +542,7 @@ module ember_completion
   assign retired_index_next = increment(retired_index);
 
   always_comb begin
-    if (decide_valid && decide_queue == capture_queue) begin
+    if (decided && decide_queue == capture_queue) begin
       next_index = decide_index_next;
     end else if (retired_valid && retired_queue == capture_queue) begin
       next_index = retired_index_next;
@@ -540,7 +559,7 @@ module ember_completion
     end else begin
       capture_valid <= read_valid && !read_stall && !squash_read;
       decide_valid  <= capture_valid && !squash_capture;
-      retired_valid <= decide_valid;
+      retired_valid <= decided;
     end
   end
 
@@ -557,8 +576,7 @@ module ember_completion
     retired_index <= decide_index;
   end
 
-  logic [8:0] decide_entry;
-  logic       decide_bank;
+  logic decide_bank;
 
   always_ff @(posedge clk) begin
     decide_entry <= capture_entry;
@@ -569,38 +587,76 @@ module ember_completion
   // Retire decision (stage D)
   // --------------------------------------------------------------------------
 
-  // An entry with a release parks here and sends its flush; the entries of
-  // its queue behind it in the pipeline are dropped and issued again once
-  // the acknowledge has let it go.
-  logic [44:0] decide_signal;
-  logic [1:0]  decide_release;
-  logic        decide_nonzero;
-  logic        fifo_push;
+  // Every entry is decided here and becomes a record, and an entry with a
+  // release sends its flush request. The fence unit holds one request per
+  // queue behind the one outstanding, so a release that finds that place
+  // taken is turned back with the entries of its queue behind it, and its
+  // queue issues again once the place is free.
+  logic [44:0]           decide_signal;
+  logic [1:0]            decide_release;
+  logic                  decide_nonzero;
+  logic                  decide_busy;
+  logic                  fifo_push;
+  logic [NUM_QUEUES-1:0] turning_select;
 
   assign decide_signal  = decide_bank ? bank_signal[1]  : bank_signal[0];
   assign decide_release = decide_bank ? bank_release[1] : bank_release[0];
   assign decide_nonzero = (decide_signal != '0);
-  assign park           = decide_valid && (decide_release != SCOPE_NONE);
-  assign fifo_push      = decide_valid && (decide_release == SCOPE_NONE);
+  assign decide_busy    = |(release_busy & turning_select);
+  assign turn_back      = decide_valid && (decide_release != SCOPE_NONE) && decide_busy;
+  assign decided        = decide_valid && !turn_back;
+  assign fifo_push      = decided;
 
-  assign squash_select  = park && select_any && (select_queue == decide_queue);
-  assign squash_read    = park && read_valid && (read_queue == decide_queue);
-  assign squash_capture = park && capture_valid && (capture_queue == decide_queue);
+  assign squash_select  = turn_back && select_any && (select_queue == decide_queue);
+  assign squash_read    = turn_back && read_valid && (read_queue == decide_queue);
+  assign squash_capture = turn_back && capture_valid && (capture_queue == decide_queue);
   assign squash_count   = 2'(squash_read) + 2'(squash_capture);
-
-  assign park_issue_local = (decide_local == ECW'(EPQ - 1)) ? '0 : decide_local + 1'b1;
-  assign park_issue_entry = (decide_local == ECW'(EPQ - 1)) ? 9'(32'(decide_queue) * EPQ) : decide_entry + 1'b1;
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      parking[q] = park && (decide_queue == QW'(q));
+      turning_select[q] = (decide_queue == QW'(q));
+      turning_back[q]   = turn_back && turning_select[q];
     end
   end
 
   // Flush request to the fence unit, taken there at this edge
-  assign release_request_valid = park;
+  assign release_request_valid = decided && (decide_release != SCOPE_NONE);
   assign release_request_queue = decide_queue;
   assign release_request_scope = (decide_release == SCOPE_AGENT) ? FENCE_SCOPE_AGENT : FENCE_SCOPE_SYSTEM;
+
+  // Open releases and turned-back queues
+  logic [NUM_QUEUES-1:0] ack_select;
+  logic [1:0]            open_count [NUM_QUEUES];
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      ack_select[q]   = release_ack_valid && (release_ack_queue == QW'(q));
+      release_open[q] = (open_count[q] != '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        open_count[q] <= '0;
+      end
+      held <= '0;
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (release_request_valid && release_request_queue == QW'(q) && !ack_select[q]) begin
+          open_count[q] <= open_count[q] + 1'b1;
+        end else if (ack_select[q] && !(release_request_valid && release_request_queue == QW'(q))) begin
+          open_count[q] <= open_count[q] - 1'b1;
+        end
+
+        if (turning_back[q]) begin
+          held[q] <= 1'b1;
+        end else if (!release_busy[q]) begin
+          held[q] <= 1'b0;
+        end
+      end
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Read indices
@@ -627,7 +683,7 @@ module ember_completion
           end else begin
             ri[q][31:0] <= ri_write_data;
           end
-        end else if (decide_valid && decide_queue == QW'(q)) begin
+        end else if (decided && decide_queue == QW'(q)) begin
           ri[q] <= decide_index;
         end
       end
@@ -641,192 +697,171 @@ module ember_completion
   end
 
   // --------------------------------------------------------------------------
-  // Parked releases
+  // Retire records
   // --------------------------------------------------------------------------
 
-  logic [44:0]           parked_signal [NUM_QUEUES];
-  logic [NUM_QUEUES-1:0] parked_nonzero;
-  logic [NUM_QUEUES-1:0] acked;
-  logic [NUM_QUEUES-1:0] ack_select;
-  logic [NUM_QUEUES-1:0] waiting_grant;
-  logic [QW-1:0]         waiting_queue;
-  logic                  waiting_any;
-  logic                  urgent_free;
-  logic                  urgent_direct;
-  logic                  urgent_load;
-  logic [NUM_QUEUES-1:0] urgent_select;
-  logic [QW-1:0]         urgent_queue;
-  logic                  urgent_valid;
-  logic                  urgent_pop;
+  // Records are kept in decision order, so the records of one queue are in
+  // retire order. A record may leave when it is the oldest of its queue and
+  // holds no unacknowledged release, and acknowledged releases leave first.
+  // A leaving record is taken out of the middle and the records above it
+  // move down one place. Each record keeps a flag that it is the oldest of
+  // its queue, set at the push or when the record ahead of it leaves.
+  retire_record_t          fifo_data [RECORD_DEPTH];
+  logic [RECORD_DEPTH-1:0] fifo_valid;
+  logic [RECORD_DEPTH-1:0] fifo_head;
+  logic [RECORD_DEPTH-1:0] fifo_acked;
+  logic [RECORD_DEPTH-1:0] fifo_release;
+  retire_record_t          push_record;
+  logic [RECORD_DEPTH-1:0] ack_mark;
+  logic [RECORD_DEPTH-1:0] ack_candidate;
+  logic [RECORD_DEPTH-1:0] leave_ready;
+  logic [RECORD_DEPTH-1:0] leave_urgent;
+  logic [RECORD_DEPTH-1:0] leave_pick;
+  logic [RECORD_DEPTH-1:0] serve_pick;
+  logic [RECORD_DEPTH-1:0] out_select;
+  logic [RECORD_DEPTH-1:0] pop_select;
+  logic [RECORD_DEPTH-1:0] pop_above;
+  logic [RECORD_DEPTH-1:0] successor_candidate;
+  logic [RECORD_DEPTH-1:0] successor;
+  logic [RECORD_DEPTH-1:0] push_same_queue;
+  logic                    push_head;
+  logic                    fifo_pop;
+  logic                    partial;
+  retire_record_t          out_record;
+  logic                    out_valid;
+  logic                    decrement_sent;
+  logic                    rdidx_sent;
+  logic                    decrement_want;
+  logic                    rdidx_want;
+  logic                    sig_in_ready;
+  logic                    rdidx_in_ready;
+  logic                    decrement_take;
+  logic                    rdidx_take;
+  logic                    out_done;
 
+  assign push_record.queue_id    = decide_queue;
+  assign push_record.signal      = decide_signal;
+  assign push_record.nonzero     = decide_nonzero;
+  assign push_record.index       = decide_index;
+  assign push_record.has_release = (decide_release != SCOPE_NONE);
+
+  // Lowest set bit
+  function automatic logic [RECORD_DEPTH-1:0] first_set(logic [RECORD_DEPTH-1:0] bits);
+    logic [RECORD_DEPTH-1:0] below;
+    below = '0;
+    for (int i = 1; i < RECORD_DEPTH; i++) begin
+      below[i] = below[i-1] | bits[i-1];
+    end
+    return bits & ~below;
+  endfunction
+
+  // Acknowledge of the oldest open release of its queue
   always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      ack_select[q] = release_ack_valid && (release_ack_queue == QW'(q));
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
+      ack_candidate[i] = release_ack_valid && fifo_valid[i] && fifo_data[i].has_release && !fifo_acked[i]
+                      && (fifo_data[i].queue_id == release_ack_queue);
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (parking[q]) begin
-        parked_signal[q] <= decide_signal;
-      end
+  assign ack_mark = first_set(ack_candidate);
+
+  // Leaving record
+  always_comb begin
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
+      fifo_release[i] = fifo_data[i].has_release;
     end
   end
 
-  // An acknowledge loads the urgent record at once when nothing else waits
-  // for it; otherwise the released entry waits its turn. The queue issues
-  // again once its entry holds the urgent record, which took the queue's
-  // read index at that edge.
-  assign urgent_free   = !urgent_valid || urgent_pop;
-  assign urgent_direct = release_ack_valid && urgent_free && !waiting_any;
-  assign urgent_load   = urgent_free && (waiting_any || release_ack_valid);
-  assign urgent_select = waiting_any ? waiting_grant : ack_select;
-  assign urgent_queue  = waiting_any ? waiting_queue : release_ack_queue;
+  assign leave_ready  = fifo_valid & fifo_head & (fifo_acked | ~fifo_release);
+  assign leave_urgent = leave_ready & fifo_release;
+  assign leave_pick   = (|leave_urgent) ? first_set(leave_urgent) : first_set(leave_ready);
+  assign out_select   = partial ? serve_pick : leave_pick;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      parked         <= '0;
-      parked_nonzero <= '0;
-      acked          <= '0;
+      serve_pick <= '0;
     end else begin
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (parking[q]) begin
-          parked[q]         <= 1'b1;
-          parked_nonzero[q] <= decide_nonzero;
-        end else if (urgent_load && urgent_select[q]) begin
-          parked[q] <= 1'b0;
-        end
-
-        if (ack_select[q] && !urgent_direct) begin
-          acked[q] <= 1'b1;
-        end else if (urgent_load && urgent_select[q]) begin
-          acked[q] <= 1'b0;
-        end
-      end
+      serve_pick <= out_select;
     end
   end
 
-  ember_round_robin #(
-    .WIDTH (NUM_QUEUES)
-  ) urgent_arbiter (
-    .clk         (clk),
-    .reset       (core_reset),
-    .request     (acked),
-    .advance     (urgent_load),
-    .grant       (waiting_grant),
-    .grant_index (waiting_queue),
-    .grant_valid (waiting_any)
-  );
-
-  // --------------------------------------------------------------------------
-  // Retire FIFO and urgent record
-  // --------------------------------------------------------------------------
-
-  retire_record_t              fifo_data [FIFO_DEPTH];
-  logic [FIFO_DEPTH-1:0]       fifo_valid;
-  logic [FIFO_DEPTH-1:0]       fifo_older;
-  retire_record_t              push_record;
-  retire_record_t              urgent_record;
-  retire_record_t              urgent_next;
-  logic                        fifo_pop;
-  logic                        urgent_ahead;
-
-  assign push_record.queue_id = decide_queue;
-  assign push_record.signal   = decide_signal;
-  assign push_record.nonzero  = decide_nonzero;
-  assign push_record.index    = decide_index;
+  // The oldest record of the leaving record's queue behind it, and whether a
+  // pushed record has another of its queue ahead of it
+  assign pop_select = out_select & {RECORD_DEPTH{fifo_pop}};
 
   always_comb begin
-    urgent_next = '0;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (urgent_select[q]) begin
-        urgent_next.queue_id = QW'(q);
-        urgent_next.signal   = parked_signal[q];
-        urgent_next.nonzero  = parked_nonzero[q];
-        urgent_next.index    = ri[q];
-      end
+    pop_above[0] = pop_select[0];
+    for (int i = 1; i < RECORD_DEPTH; i++) begin
+      pop_above[i] = pop_above[i-1] | pop_select[i];
     end
   end
 
-  // The FIFO shifts toward slot 0 on a pop, and a push lands in the first
-  // free slot after the shift. When a released entry takes the urgent
-  // record, the records of its queue already queued are marked, since they
-  // must go out first.
-  retire_record_t        shifted_data  [FIFO_DEPTH];
-  logic [FIFO_DEPTH-1:0] shifted_valid;
-  logic [FIFO_DEPTH-1:0] shifted_older;
-  logic [FIFO_DEPTH-1:0] push_slot;
-  logic [FIFO_DEPTH-1:0] urgent_mark;
+  always_comb begin
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
+      successor_candidate[i] = fifo_valid[i] && pop_above[i] && !pop_select[i]
+                            && (fifo_data[i].queue_id == out_record.queue_id);
+      push_same_queue[i]     = fifo_valid[i] && !pop_select[i] && (fifo_data[i].queue_id == decide_queue);
+    end
+  end
+
+  assign successor = first_set(successor_candidate & {RECORD_DEPTH{fifo_pop}});
+  assign push_head = !(|push_same_queue);
+
+  // Shift down above the leaving record, then push at the first free place
+  retire_record_t          shifted_data  [RECORD_DEPTH];
+  logic [RECORD_DEPTH-1:0] shifted_valid;
+  logic [RECORD_DEPTH-1:0] shifted_head;
+  logic [RECORD_DEPTH-1:0] shifted_acked;
+  logic [RECORD_DEPTH-1:0] marked_head;
+  logic [RECORD_DEPTH-1:0] marked_acked;
+  logic [RECORD_DEPTH-1:0] push_slot;
+
+  assign marked_head  = fifo_head | successor;
+  assign marked_acked = fifo_acked | ack_mark;
 
   always_comb begin
-    for (int i = 0; i < FIFO_DEPTH; i++) begin
-      if (fifo_pop && i < FIFO_DEPTH - 1) begin
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
+      if (pop_above[i] && i < RECORD_DEPTH - 1) begin
         shifted_data[i]  = fifo_data[i + 1];
         shifted_valid[i] = fifo_valid[i + 1];
-        shifted_older[i] = fifo_older[i + 1];
-      end else if (fifo_pop) begin
+        shifted_head[i]  = marked_head[i + 1];
+        shifted_acked[i] = marked_acked[i + 1];
+      end else if (pop_above[i]) begin
         shifted_data[i]  = fifo_data[i];
         shifted_valid[i] = 1'b0;
-        shifted_older[i] = 1'b0;
+        shifted_head[i]  = 1'b0;
+        shifted_acked[i] = 1'b0;
       end else begin
         shifted_data[i]  = fifo_data[i];
         shifted_valid[i] = fifo_valid[i];
-        shifted_older[i] = fifo_older[i];
+        shifted_head[i]  = marked_head[i];
+        shifted_acked[i] = marked_acked[i];
       end
-      push_slot[i]   = fifo_push && (FW'(i) == fifo_count - FW'(fifo_pop));
-      urgent_mark[i] = urgent_load && shifted_valid[i] && (shifted_data[i].queue_id == urgent_queue);
+      push_slot[i] = fifo_push && (FW'(i) == fifo_count - FW'(fifo_pop));
     end
   end
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       fifo_valid <= '0;
-      fifo_older <= '0;
+      fifo_head  <= '0;
+      fifo_acked <= '0;
       fifo_count <= '0;
     end else begin
       fifo_valid <= shifted_valid | push_slot;
-      fifo_older <= (shifted_older | urgent_mark) & ~push_slot;
+      fifo_head  <= (shifted_head & ~push_slot) | (push_slot & {RECORD_DEPTH{push_head}});
+      fifo_acked <= shifted_acked & ~push_slot;
       fifo_count <= fifo_count + FW'(fifo_push) - FW'(fifo_pop);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < FIFO_DEPTH; i++) begin
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
       if (push_slot[i]) begin
         fifo_data[i] <= push_record;
-      end else if (fifo_pop) begin
+      end else if (pop_above[i]) begin
         fifo_data[i] <= shifted_data[i];
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      urgent_valid <= 1'b0;
-    end else if (urgent_load || urgent_pop) begin
-      urgent_valid <= urgent_load;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (urgent_load) begin
-      urgent_record <= urgent_next;
-    end
-  end
-
-  // The urgent record goes ahead of the FIFO once no record of its own queue
-  // is ahead of it, and never while a FIFO record is half sent.
-  logic serve_urgent;
-  logic partial;
-
-  assign urgent_ahead = partial ? serve_urgent
-                                : urgent_valid && !(|(fifo_older & fifo_valid));
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      serve_urgent <= 1'b0;
-    end else begin
-      serve_urgent <= urgent_ahead;
     end
   end
 
@@ -835,22 +870,17 @@ module ember_completion
   // --------------------------------------------------------------------------
 
   // Each record sends a decrement when its signal is nonzero, and its read
-  // index. It leaves when both have been taken.
-  retire_record_t out_record;
-  logic           out_valid;
-  logic           decrement_sent;
-  logic           rdidx_sent;
-  logic           decrement_want;
-  logic           rdidx_want;
-  logic           sig_in_ready;
-  logic           rdidx_in_ready;
-  logic           decrement_take;
-  logic           rdidx_take;
-  logic           out_done;
+  // index. It leaves when both have been taken, and no other record is
+  // chosen while it is half sent.
+  always_comb begin
+    out_record = '0;
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
+      out_record = out_record | (fifo_data[i] & {$bits(retire_record_t){out_select[i]}});
+    end
+  end
 
-  assign partial    = decrement_sent || rdidx_sent;
-  assign out_valid  = urgent_ahead || fifo_valid[0];
-  assign out_record = urgent_ahead ? urgent_record : fifo_data[0];
+  assign partial   = decrement_sent || rdidx_sent;
+  assign out_valid = |out_select;
 
   assign decrement_want = out_valid && out_record.nonzero && !decrement_sent;
   assign rdidx_want     = out_valid && !rdidx_sent;
@@ -859,8 +889,7 @@ module ember_completion
   assign out_done       = out_valid
                         && (!out_record.nonzero || decrement_sent || decrement_take)
                         && (rdidx_sent || rdidx_take);
-  assign urgent_pop     = out_done && urgent_ahead;
-  assign fifo_pop       = out_done && !urgent_ahead;
+  assign fifo_pop       = out_done;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin

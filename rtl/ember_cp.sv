@@ -252,6 +252,7 @@ module ember_cp
   logic [QW-1:0]                           release_request_queue;
   logic                                    release_request_scope;
   logic                                    release_ack_valid;
+  logic [NUM_QUEUES-1:0]                   release_busy;
   logic [QW-1:0]                           release_ack_queue;
   logic                                    cache_read_valid;
   logic                                    cache_read_ready;
@@ -557,6 +558,7 @@ module ember_cp
     .release_request_valid (release_request_valid),
     .release_request_queue (release_request_queue),
     .release_request_scope (release_request_scope),
+    .release_busy          (release_busy),
     .release_ack_valid     (release_ack_valid),
     .release_ack_queue     (release_ack_queue),
     .ri_write_valid        (ri_write_valid),
@@ -594,6 +596,7 @@ module ember_cp
     .release_request_valid (release_request_valid),
     .release_request_queue (release_request_queue),
     .release_request_scope (release_request_scope),
+    .release_busy          (release_busy),
     .release_ack_valid     (release_ack_valid),
     .release_ack_queue     (release_ack_queue),
     .l2_fence_valid        (fence_out_valid),

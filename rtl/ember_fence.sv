@@ -28,6 +28,7 @@ module ember_fence
   input  logic                  release_request_valid,
   input  logic [QW-1:0]         release_request_queue,
   input  logic                  release_request_scope,
+  output logic [NUM_QUEUES-1:0] release_busy,
   output logic                  release_ack_valid,
   output logic [QW-1:0]         release_ack_queue,
 
@@ -131,6 +132,7 @@ module ember_fence
   logic [NUM_QUEUES-1:0] acquire_candidate;
   logic [NUM_QUEUES-1:0] acquire_acked;
   logic [NUM_QUEUES-1:0] release_waiting;
+  logic [NUM_QUEUES-1:0] release_ready;
   logic [NUM_QUEUES-1:0] release_scope;
   logic [NUM_QUEUES-1:0] acquire_grant;
   logic [NUM_QUEUES-1:0] release_grant;
@@ -160,12 +162,17 @@ module ember_fence
     .grant_valid (acquire_any)
   );
 
+  // A queue's next release waits for the acknowledge of the one outstanding
+  // and may go in the cycle of that acknowledge.
+  assign release_ready = release_waiting & (~release_outstanding | release_hit);
+  assign release_busy  = release_waiting;
+
   ember_round_robin #(
     .WIDTH (NUM_QUEUES)
   ) release_arbiter (
     .clk         (clk),
     .reset       (core_reset),
-    .request     (release_waiting),
+    .request     (release_ready),
     .advance     (issue && !issue_acquire),
     .grant       (release_grant),
     .grant_index (release_grant_queue),
