@@ -576,8 +576,10 @@ cycle is taken by a pick.
 --------------------
 
 A fill whose header type is INVALID leaves its slot not valid. The block then
-issues the same fetch again, with the same line address and tag, ahead of any
-new fetch, until the packet arrives with a valid header. A re-fetch is issued
+issues the same fetch again, with the same line address and tag, ahead of the
+queue's own new fetches, until the packet arrives with a valid header. Queues
+are served in the round robin of section 5.4, so a queue's re-fetches never
+delay the fetches of another queue beyond its turn. A re-fetch is issued
 only while its queue is enabled. Disabling the queue drops re-fetches that have
 not been issued, and a dropped re-fetch does not keep the queue busy.
 

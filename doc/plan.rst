@@ -173,9 +173,19 @@ pick as in flight from P to P+3.
 2.3  Release path
 -----------------
 
-The release path is derived below, with cycle A the acknowledge at the pins. The
-flush latches the entry's signal address and next read index when it is issued,
-so no table read and no signal-cache compare remains after the acknowledge. The
+Every entry is decided at the end of the retire pipeline and kept as a record
+with its signal address and new read index, and an entry with a release sends
+its flush at that decision. Records wait in one store of 24 places in decision
+order. A record leaves when it is the oldest of its queue and holds no
+unacknowledged release, so the entries behind a release are decided during its
+round trip and leave right after it. The fence unit keeps a queue's next
+release behind the one outstanding and sends it in the cycle of that
+acknowledge. A queue's release chain therefore costs the L2 round trip plus two
+cycles. A release that finds the fence unit's place taken is turned back with
+the entries of its queue behind it, and issued again once the place is free.
+
+The release path is derived below, with cycle A the acknowledge at the pins. No
+table read and no signal-cache compare remains after the acknowledge. The
 decrement is an atomic at the L2, and its result reaches the signal cache as an
 ordinary update.
 
@@ -190,20 +200,29 @@ ordinary update.
      - ``l2_ack_valid`` and ``l2_ack_id`` at the north pins
      - acknowledge register below the north macro row
    * - A+1
-     - id matched to the queue's outstanding release, release record selected,
-       output arbitration with acknowledged entries first
-     - ``sig_req`` and ``mf_rdidx`` output registers
+     - id matched to the queue's outstanding release, the oldest open release
+       record of the queue marked acknowledged
+     - record flags
    * - A+2
+     - output arbitration with acknowledged records first
+     - ``sig_req`` and ``mf_rdidx`` output registers
+   * - A+3
      -
      - ``sig_req_valid`` (decrement) and ``mf_rdidx_valid`` at the pins
 
-The path needs two cycles against the bound of six. The four spare cycles allow
-one further register on each cross-die wire, from the north acknowledge register
-to the retire logic above the ring and from there to the west edge, and a skid
-register at each output. Acknowledged entries take the outputs ahead of entries
-that retire without a release, and decrements take ``sig_req`` ahead of cache
-reads, so other traffic never delays them. Acknowledges arrive at most one per
-cycle and each releases one entry, so the outputs never queue behind each other.
+The path needs three cycles against the bound of six. The spare cycles allow one
+further register on each cross-die wire, from the north acknowledge register to
+the retire logic above the ring and from there to the west edge. Acknowledged
+records take the outputs ahead of records without a release, and decrements
+take ``sig_req`` ahead of cache reads, so other traffic never delays them.
+Acknowledges arrive at most one per cycle and each releases one record, so the
+outputs never queue behind each other.
+
+Records are sized from the release chain. A queue's next release must be decided
+before the acknowledge of the one ahead, so with a release on one packet in four
+a queue holds up to five records, and six are allowed. Queues with a release
+open may fill 20 of the 24 places, and the last four are left to the other
+queues, so one queue whose acknowledge is late does not stop the others.
 
 2.4  Signal cache and coherence
 -------------------------------
@@ -1258,10 +1277,11 @@ occupancy of 128 cycles in section 4.
 Slots and entries are addressed through per-queue counters that wrap at their
 counts, never by index modulo the count, so the 16-bit indices wrap cleanly at
 every size. Tags stay 8 bits and dispatch ids 9 bits at every size, and the
-descriptor's 5-bit queue field covers 24 queues. Each queue carries about 490
-flops (read index 64, write, fetch and head indices 48, barrier slot
-239, release record 109, counters about 30). Going from 12 to 24 queues adds
-about 5,900 flops, about 2,100 um2 of scan flops before their logic (estimate).
+descriptor's 5-bit queue field covers 24 queues. Each queue carries about 385
+flops (read index 64, write, fetch and head indices 48, barrier slot 239,
+counters about 33), and the 24 retire records (2,830 flops) are shared. Going
+from 12 to 24 queues adds about 4,600 flops, about 1,650 um2 of scan flops
+before their logic (estimate, at 0.36 um2 a flop).
 Trial synthesis measured about 2,900 cells per queue from 12 to 16 queues.
 Above 24 queues each queue holds 10 slots or fewer, so a full rate needs seven
 or more active queues, and the added state outgrows the outline.

@@ -789,12 +789,8 @@ module ember_completion
   // pushed record has another of its queue ahead of it
   assign pop_select = out_select & {RECORD_DEPTH{fifo_pop}};
 
-  always_comb begin
-    pop_above[0] = pop_select[0];
-    for (int i = 1; i < RECORD_DEPTH; i++) begin
-      pop_above[i] = pop_above[i-1] | pop_select[i];
-    end
-  end
+  // pop_select is one-hot or zero
+  assign pop_above = (pop_select == '0) ? '0 : ~(pop_select - 1'b1);
 
   always_comb begin
     for (int i = 0; i < RECORD_DEPTH; i++) begin

@@ -118,10 +118,10 @@ module ember_cp
 
   assign scan_out = '0;
 
-  // Core-side valid outputs
-  // The unit output registers clear one edge after the core reset asserts,
-  // so each valid is also gated here to be low from the edge at which the
-  // reset takes effect.
+  // Port gates during reset
+  // The unit output registers clear one edge after their reset asserts, so
+  // each valid and ready is also gated here, to be low from the edge at
+  // which the reset takes effect.
   logic fetch_out_valid;
   logic inv_out_valid;
   logic rdidx_out_valid;
@@ -135,6 +135,21 @@ module ember_cp
   assign l2_fence_valid = fence_out_valid & ~core_reset;
   assign sig_req_valid  = sig_out_valid & ~core_reset;
   assign wgd_disp_valid = disp_out_valid & ~core_reset;
+
+  // South outputs, gated in the same way by the control reset
+  logic awready_out;
+  logic wready_out;
+  logic bvalid_out;
+  logic arready_out;
+  logic rvalid_out;
+  logic irq_out;
+
+  assign axi_awready = awready_out & ~ctrl_reset;
+  assign axi_wready  = wready_out & ~ctrl_reset;
+  assign axi_bvalid  = bvalid_out & ~ctrl_reset;
+  assign axi_arready = arready_out & ~ctrl_reset;
+  assign axi_rvalid  = rvalid_out & ~ctrl_reset;
+  assign irq         = irq_out & ~ctrl_reset;
 
   // ==========================================================================
   // Inter-unit signals
@@ -295,23 +310,23 @@ module ember_cp
     .ctrl_clk                (ctrl_clk),
     .ctrl_reset              (ctrl_reset),
     .axi_awvalid             (axi_awvalid),
-    .axi_awready             (axi_awready),
+    .axi_awready             (awready_out),
     .axi_awaddr              (axi_awaddr),
     .axi_wvalid              (axi_wvalid),
-    .axi_wready              (axi_wready),
+    .axi_wready              (wready_out),
     .axi_wdata               (axi_wdata),
     .axi_wstrb               (axi_wstrb),
-    .axi_bvalid              (axi_bvalid),
+    .axi_bvalid              (bvalid_out),
     .axi_bready              (axi_bready),
     .axi_bresp               (axi_bresp),
     .axi_arvalid             (axi_arvalid),
-    .axi_arready             (axi_arready),
+    .axi_arready             (arready_out),
     .axi_araddr              (axi_araddr),
-    .axi_rvalid              (axi_rvalid),
+    .axi_rvalid              (rvalid_out),
     .axi_rready              (axi_rready),
     .axi_rdata               (axi_rdata),
     .axi_rresp               (axi_rresp),
-    .irq                     (irq),
+    .irq                     (irq_out),
     .queue_enable            (queue_enable),
     .queue_halt              (queue_halt),
     .desc_write_valid        (desc_write_valid),

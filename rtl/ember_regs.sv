@@ -158,8 +158,9 @@ module ember_regs
   // Transaction state machine
   // ==========================================================================
 
-  // Every AXI output is a flop, since the south budget leaves no room for a
-  // path from a valid to a ready. A ready rises in the cycle after its valid
+  // Every AXI output is a flop, gated only by the control reset at the top
+  // level, since the south budget leaves no room for a path from a valid to a
+  // ready. A ready rises in the cycle after its valid
   // is seen (AWVALID and WVALID together for a write), with the address and
   // data already captured.
   assign response_ready = (axi_bvalid & axi_bready) | (axi_rvalid & axi_rready);
