@@ -112,12 +112,12 @@ module ember_completion
   // --------------------------------------------------------------------------
 
   // A record carries one decided entry to the two output ports. A record
-  // with a release leaves only after its acknowledge.
+  // with a release leaves only after its acknowledge. Its read index is one
+  // past the last index its queue returned, so it is not kept.
   typedef struct packed {
     logic [QW-1:0] queue_id;
     logic [44:0]   signal;
     logic          nonzero;
-    logic [63:0]   index;
     logic          has_release;
   } retire_record_t;
 
@@ -670,21 +670,34 @@ module ember_completion
     end
   end
 
+  // RI advances at the decision and the returned index when the record
+  // leaves. A write reaches only a disabled idle queue, which holds no
+  // record, so it sets both.
+  logic [63:0] returned [NUM_QUEUES];
+
   always_ff @(posedge clk) begin
     if (core_reset) begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        ri[q] <= '0;
+        ri[q]       <= '0;
+        returned[q] <= '0;
       end
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
         if (ri_write_select[q]) begin
           if (ri_write_high) begin
-            ri[q][63:32] <= ri_write_data;
+            ri[q][63:32]       <= ri_write_data;
+            returned[q][63:32] <= ri_write_data;
           end else begin
-            ri[q][31:0] <= ri_write_data;
+            ri[q][31:0]       <= ri_write_data;
+            returned[q][31:0] <= ri_write_data;
           end
-        end else if (decided && decide_queue == QW'(q)) begin
-          ri[q] <= decide_index;
+        end else begin
+          if (decided && decide_queue == QW'(q)) begin
+            ri[q] <= decide_index;
+          end
+          if (popped[q]) begin
+            returned[q] <= out_index;
+          end
         end
       end
     end
@@ -728,6 +741,8 @@ module ember_completion
   logic                    fifo_pop;
   logic                    partial;
   retire_record_t          out_record;
+  logic [63:0]             out_index;
+  logic [63:0]             out_returned;
   logic                    out_valid;
   logic                    decrement_sent;
   logic                    rdidx_sent;
@@ -742,7 +757,6 @@ module ember_completion
   assign push_record.queue_id    = decide_queue;
   assign push_record.signal      = decide_signal;
   assign push_record.nonzero     = decide_nonzero;
-  assign push_record.index       = decide_index;
   assign push_record.has_release = (decide_release != SCOPE_NONE);
 
   // Lowest set bit
@@ -875,6 +889,16 @@ module ember_completion
     end
   end
 
+  always_comb begin
+    out_returned = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      if (out_record.queue_id == QW'(q)) begin
+        out_returned = returned[q];
+      end
+    end
+  end
+
+  assign out_index = increment(out_returned);
   assign partial   = decrement_sent || rdidx_sent;
   assign out_valid = |out_select;
 
@@ -927,7 +951,7 @@ module ember_completion
     .reset     (core_reset),
     .in_valid  (rdidx_want),
     .in_ready  (rdidx_in_ready),
-    .in_data   ({out_record.queue_id, out_record.index}),
+    .in_data   ({out_record.queue_id, out_index}),
     .out_valid (mf_rdidx_valid),
     .out_ready (mf_rdidx_ready),
     .out_data  ({mf_rdidx_queue, mf_rdidx_index})
@@ -949,7 +973,7 @@ module ember_completion
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
         queue_done_set[q] <= popped[q] && (count_next[q] == '0)
-                          && (out_record.index[15:0] == write_index[q*16 +: 16]);
+                          && (out_index[15:0] == write_index[q*16 +: 16]);
       end
     end
   end
