@@ -51,6 +51,7 @@ module ember_completion
   output logic [QW-1:0]                 release_request_queue,
   output logic                          release_request_scope,
   input  logic [NUM_QUEUES-1:0]         release_busy,
+  input  logic [NUM_QUEUES-1:0]         release_open,
   input  logic                          release_ack_valid,
   input  logic [QW-1:0]                 release_ack_queue,
 
@@ -330,7 +331,6 @@ module ember_completion
   // queue can issue its entries in consecutive cycles.
   logic [NUM_QUEUES-1:0] issue_done;
   logic [NUM_QUEUES-1:0] held;
-  logic [NUM_QUEUES-1:0] release_open;
   logic [NUM_QUEUES-1:0] credit_queue;
   logic [NUM_QUEUES-1:0] issue_request;
   logic [NUM_QUEUES-1:0] select_grant;
@@ -624,31 +624,12 @@ module ember_completion
   assign release_request_queue = decide_queue;
   assign release_request_scope = (decide_release == SCOPE_AGENT) ? FENCE_SCOPE_AGENT : FENCE_SCOPE_SYSTEM;
 
-  // Open releases and turned-back queues
-  logic [NUM_QUEUES-1:0] ack_select;
-  logic [1:0]            open_count [NUM_QUEUES];
-
-  always_comb begin
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      ack_select[q]   = release_ack_valid && (release_ack_queue == QW'(q));
-      release_open[q] = (open_count[q] != '0);
-    end
-  end
-
+  // Turned-back queues
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        open_count[q] <= '0;
-      end
       held <= '0;
     end else begin
       for (int q = 0; q < NUM_QUEUES; q++) begin
-        if (release_request_valid && release_request_queue == QW'(q) && !ack_select[q]) begin
-          open_count[q] <= open_count[q] + 1'b1;
-        end else if (ack_select[q] && !(release_request_valid && release_request_queue == QW'(q))) begin
-          open_count[q] <= open_count[q] - 1'b1;
-        end
-
         if (turning_back[q]) begin
           held[q] <= 1'b1;
         end else if (!release_busy[q]) begin

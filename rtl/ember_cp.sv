@@ -268,6 +268,7 @@ module ember_cp
   logic                                    release_request_scope;
   logic                                    release_ack_valid;
   logic [NUM_QUEUES-1:0]                   release_busy;
+  logic [NUM_QUEUES-1:0]                   release_open;
   logic [QW-1:0]                           release_ack_queue;
   logic                                    cache_read_valid;
   logic                                    cache_read_ready;
@@ -574,6 +575,7 @@ module ember_cp
     .release_request_queue (release_request_queue),
     .release_request_scope (release_request_scope),
     .release_busy          (release_busy),
+    .release_open          (release_open),
     .release_ack_valid     (release_ack_valid),
     .release_ack_queue     (release_ack_queue),
     .ri_write_valid        (ri_write_valid),
@@ -612,6 +614,7 @@ module ember_cp
     .release_request_queue (release_request_queue),
     .release_request_scope (release_request_scope),
     .release_busy          (release_busy),
+    .release_open          (release_open),
     .release_ack_valid     (release_ack_valid),
     .release_ack_queue     (release_ack_queue),
     .l2_fence_valid        (fence_out_valid),

@@ -29,6 +29,7 @@ module ember_fence
   input  logic [QW-1:0]         release_request_queue,
   input  logic                  release_request_scope,
   output logic [NUM_QUEUES-1:0] release_busy,
+  output logic [NUM_QUEUES-1:0] release_open,
   output logic                  release_ack_valid,
   output logic [QW-1:0]         release_ack_queue,
 
@@ -166,6 +167,7 @@ module ember_fence
   // and may go in the cycle of that acknowledge.
   assign release_ready = release_waiting & (~release_outstanding | release_hit);
   assign release_busy  = release_waiting;
+  assign release_open  = release_waiting | release_outstanding;
 
   ember_round_robin #(
     .WIDTH (NUM_QUEUES)
