@@ -92,7 +92,9 @@ package ember_ref_pkg;
   localparam int LOOKUP_LEAD   = 1;
 
   // A new fetch may still leave in the cycles that decode an INVALID fill.
-  localparam int REFETCH_GRACE = 4;
+  // One granted at the edge that takes the fill's second beat reaches the
+  // port five edges later.
+  localparam int REFETCH_GRACE = 5;
 
   // A doorbell takes effect inside the core a few cycles after the port.
   localparam int DOORBELL_LAG  = 4;

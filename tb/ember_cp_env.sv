@@ -233,6 +233,7 @@ package ember_cp_env_pkg;
     int          pick_count [MAX_QUEUES];
     int          descriptor_count [MAX_QUEUES];
     int          return_count [MAX_QUEUES];
+    int          fetch_count [MAX_QUEUES];
     bit [127:0]  stall_payload [5];
     bit          stall_state [5];
 
@@ -278,6 +279,8 @@ package ember_cp_env_pkg;
       stall_check(1, "mf_fetch", port.mf_fetch_valid, drive.mf_fetch_ready, 128'({port.mf_fetch_tag, port.mf_fetch_addr}));
       if (port.mf_fetch_valid && drive.mf_fetch_ready) begin
         fetch_transfers++;
+        if (port.mf_fetch_tag < num_queues * slots_per_queue)
+          fetch_count[port.mf_fetch_tag / slots_per_queue]++;
         if (fetch_log_on)
           fetch_log.push_back(port.mf_fetch_tag / slots_per_queue);
         model.fetch(port.mf_fetch_addr, port.mf_fetch_tag);
@@ -3083,7 +3086,64 @@ package ember_cp_env_pkg;
       host_write_packet(4, 64, dispatch_packet(4, 64), 1);
       ring_doorbell(4, 16'd65);
       wait_read_index(4, 66, 1000);
+      refetch_fairness(6, 10);
       end_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Re-fetching queues beside queues with packets
+    // ------------------------------------------------------------------------
+
+    // Queues `ahead` to `ahead` + 3 ring 200 packets ahead of what they
+    // wrote and re-fetch every slot they own. Queues `late` and `late` + 1
+    // then get 100 dispatches each. The fill port answers one fetch in two
+    // cycles, and the round robin over six requesting queues gives the two
+    // late queues two fetches in six, so their 200 packets need 1,200 cycles
+    // of fill beats. The bound allows half that share, 2,400 cycles, plus
+    // two fill round trips with every slot of the six queues ahead in the
+    // fabric, for the start and for the last picks and retires.
+    task refetch_fairness(int ahead, int late);
+      longint start;
+      longint bound;
+      int     returns;
+      int     fetches [2];
+      for (int q = ahead; q < ahead + 4; q++) begin
+        configure_queue(q, 8, index_t'(q * 1000));
+        producer_on[q] = 0;
+      end
+      for (int q = late; q < late + 2; q++)
+        configure_queue(q, 8, index_t'(q * 1000 + 5));
+      for (int q = ahead; q < ahead + 4; q++)
+        ring_doorbell(q, 16'(q * 1000 + 200));
+      wait_cycles(300);
+
+      bound = 200 * 12 + 2 * (FETCH_LATENCY + 2 * 6 * slots_per_queue);
+      start = cycle;
+      returns = return_count[late] + return_count[late + 1];
+      fetches = '{fetch_count[late], fetch_count[late + 1]};
+      for (int i = 0; i < 100; i++)
+        for (int q = late; q < late + 2; q++)
+          producer_push(q, next_dispatch(q));
+      while (return_count[late] + return_count[late + 1] < returns + 200 && cycle < start + bound)
+        @(core_edge);
+      $display("%0d  queues %0d and %0d: %0d of 200 packets retired in %0d cycles beside re-fetching queues, bound %0d",
+               cycle, late, late + 1, return_count[late] + return_count[late + 1] - returns, cycle - start, bound);
+      if (return_count[late] + return_count[late + 1] < returns + 200)
+        model.fail("mf_fetch", $sformatf("queues %0d and %0d retire 200 packets within %0d cycles beside queues re-fetching",
+                                         late, late + 1, bound),
+                   $sformatf("%0d retired, fetches %0d and %0d", return_count[late] + return_count[late + 1] - returns,
+                             fetch_count[late] - fetches[0], fetch_count[late + 1] - fetches[1]));
+      for (int q = late; q < late + 2; q++)
+        if (fetch_count[q] - fetches[q - late] < 100)
+          model.fail("mf_fetch", $sformatf("queue %0d fetched 100 times or more beside queues re-fetching", q),
+                     $sformatf("%0d", fetch_count[q] - fetches[q - late]));
+
+      // Disabling drops the re-fetches
+      for (int q = ahead; q < ahead + 4; q++)
+        reg_write(queue_address(q, Q_CONTROL), 0);
+      for (int q = ahead; q < ahead + 4; q++)
+        wait_idle(q, 3000);
+      wait_drained(3 << late, 3000);
     endtask
 
     // ========================================================================
