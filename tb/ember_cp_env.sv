@@ -506,11 +506,11 @@ package ember_cp_env_pkg;
         end
       end
 
-      drive.mf_fetch_ready = !fetch_hold && random_ready();
-      drive.mf_inv_ready   = !inv_hold && random_ready();
-      drive.mf_rdidx_ready = !rdidx_hold && random_ready();
-      drive.l2_fence_ready = random_ready();
-      drive.sig_req_ready  = random_ready();
+      drive.mf_fetch_ready = !fetch_hold && !ports_waiting && random_ready();
+      drive.mf_inv_ready   = !inv_hold && !ports_waiting && random_ready();
+      drive.mf_rdidx_ready = !rdidx_hold && !ports_waiting && random_ready();
+      drive.l2_fence_ready = !ports_waiting && random_ready();
+      drive.sig_req_ready  = !ports_waiting && random_ready();
     endfunction
 
     // Quiet inputs in core reset, apart from those held for its first cycle
@@ -536,11 +536,11 @@ package ember_cp_env_pkg;
       drive.sig_upd_valid    = first_update_valid;
       drive.sig_upd_addr     = first_update_address;
       drive.sig_upd_value    = first_update_value;
-      drive.mf_fetch_ready   = 1;
-      drive.mf_inv_ready     = 1;
-      drive.mf_rdidx_ready   = 1;
-      drive.l2_fence_ready   = 1;
-      drive.sig_req_ready    = 1;
+      drive.mf_fetch_ready   = !ports_waiting;
+      drive.mf_inv_ready     = !ports_waiting;
+      drive.mf_rdidx_ready   = !ports_waiting;
+      drive.l2_fence_ready   = !ports_waiting;
+      drive.sig_req_ready    = !ports_waiting;
     endfunction
 
     // ========================================================================
@@ -579,6 +579,31 @@ package ember_cp_env_pkg;
       end
 
       if (core_resetting) begin
+        // A sample shows the cycle before its edge. The reset takes effect at
+        // the edge after the one that saw the pin fall and ends at the edge
+        // after the one that saw it rise, so readies and valids are low in
+        // every cycle from the one and through the other, and the readies
+        // are high in the cycle after. After a scan shift the reset acts
+        // only once scan_en has fallen.
+        if (cycle > model.core_reset_effect_cycle && !shifting && cycle > shift_quiet_until) begin
+          if (cycle <= model.core_reset_end_cycle) begin
+            if (port.mf_db_ready || port.mf_fill_ready)
+              model.fail("reset", "doorbell and fill readies low in core reset",
+                         $sformatf("%b%b in the cycle before edge %0d, reset from edge %0d", port.mf_db_ready,
+                                   port.mf_fill_ready, cycle, model.core_reset_effect_cycle));
+            if (port.mf_fetch_valid || port.mf_inv_valid || port.mf_rdidx_valid || port.l2_fence_valid ||
+                port.sig_req_valid || port.wgd_disp_valid)
+              model.fail("reset", "no output valid in core reset",
+                         $sformatf("fetch %b inv %b rdidx %b fence %b sig %b disp %b in the cycle before edge %0d, reset from edge %0d",
+                                   port.mf_fetch_valid, port.mf_inv_valid, port.mf_rdidx_valid, port.l2_fence_valid,
+                                   port.sig_req_valid, port.wgd_disp_valid, cycle, model.core_reset_effect_cycle));
+          end else if (cycle == model.core_reset_end_cycle + 1 && !(port.mf_db_ready && port.mf_fill_ready)) begin
+            model.fail("reset", "doorbell and fill readies high in the first cycle after the core reset",
+                       $sformatf("%b%b in the cycle before edge %0d, reset ended at edge %0d", port.mf_db_ready,
+                                 port.mf_fill_ready, cycle, model.core_reset_end_cycle));
+          end
+        end
+
         if (rst_n && port.mf_db_ready) begin
           core_resetting = 0;
           model.core_reset_released();
@@ -594,20 +619,6 @@ package ember_cp_env_pkg;
           sample_inputs();
           drive_inputs();
         end else begin
-          // The reset acts at the second edge after the pin, and registered
-          // outputs clear one edge later. After a scan shift the reset acts
-          // only once scan_en has fallen.
-          if (cycle >= core_reset_cycle + 3 && !shifting && cycle > shift_quiet_until) begin
-            if (port.mf_db_ready || port.mf_fill_ready)
-              model.fail("reset", "doorbell and fill readies low in core reset",
-                         $sformatf("%b%b", port.mf_db_ready, port.mf_fill_ready));
-            if (port.mf_fetch_valid || port.mf_inv_valid || port.mf_rdidx_valid || port.l2_fence_valid ||
-                port.sig_req_valid || port.wgd_disp_valid)
-              model.fail("reset", "no output valid in core reset",
-                         $sformatf("fetch %b inv %b rdidx %b fence %b sig %b disp %b", port.mf_fetch_valid,
-                                   port.mf_inv_valid, port.mf_rdidx_valid, port.l2_fence_valid, port.sig_req_valid,
-                                   port.wgd_disp_valid));
-          end
           if (shifting)
             drive_shift_inputs();
           else
@@ -1091,6 +1102,7 @@ package ember_cp_env_pkg;
     // ========================================================================
 
     bit backpressure;
+    bit ports_waiting;
     bit inv_hold;
     bit rdidx_hold;
     int ready_percent;
@@ -2699,6 +2711,72 @@ package ember_cp_env_pkg;
                    $sformatf("%0d", model.retires - retires));
     endtask
 
+    // Core reset with traffic on every queue and each output port waiting
+    // on its ready, so that every valid output is high as the pin falls. A
+    // doorbell and a stray fill are presented from the cycle the reset takes
+    // effect to the first cycle after it.
+    task core_reset_ports_waiting();
+      index_t last_index [MAX_QUEUES];
+      longint limit;
+      longint retires;
+      mix_barrier = 16;
+      mix_acquire = 16;
+      mix_release = 4;
+      prepare_mix_signals();
+      for (int q = 0; q < num_queues; q++) begin
+        ack_manual[OP_ACQUIRE][q] = 0;
+        if (!model.queues[q].enabled)
+          configure_queue(q, 6, index_t'(q * 53));
+        start_mix(q, 1_000_000);
+      end
+      wait_cycles(400);
+
+      ports_waiting = 1;
+      limit = cycle + 600;
+      while (!(port.mf_fetch_valid && port.mf_inv_valid && port.mf_rdidx_valid && port.l2_fence_valid &&
+               port.sig_req_valid) && cycle < limit)
+        @(core_edge);
+      if (!(port.mf_fetch_valid && port.mf_inv_valid && port.mf_rdidx_valid && port.l2_fence_valid && port.sig_req_valid))
+        model.fail("reset", "every output port waiting before the core reset",
+                   $sformatf("fetch %b inv %b rdidx %b fence %b sig %b", port.mf_fetch_valid, port.mf_inv_valid,
+                             port.mf_rdidx_valid, port.l2_fence_valid, port.sig_req_valid));
+      for (int q = 0; q < num_queues; q++) begin
+        host_read_index[q] = model.queues[q].read_index;
+        last_index[q] = producer_index[q];
+        producer_on[q] = 0;
+      end
+
+      #(period_ns * 0.41);
+      set_core_reset(0);
+      @(core_edge);
+      ring_doorbell(0, 16'(producer_index[0] + 1));
+      stray_fill(1);
+      wait_cycles(5);
+      #(period_ns * 0.58);
+      set_core_reset(1);
+      while (core_resetting)
+        @(core_edge);
+      ports_waiting = 0;
+      wait_cycles(SETTLE + 8);
+      for (int q = 0; q < num_queues; q++)
+        reg_check(queue_address(q, Q_CONTROL));
+      reg_write(REG_STATUS, 32'h1);
+
+      // Restart from the read index the host last saw
+      retires = model.retires;
+      for (int q = 0; q < num_queues; q++) begin
+        configure_queue(q, 6, host_read_index[q]);
+        republish(q, host_read_index[q], last_index[q]);
+        producer_on[q] = 1;
+      end
+      wait_cycles(600);
+      if (model.retires < retires + num_queues)
+        model.fail("reset", $sformatf("traffic after a core reset with every port waiting: %0d retires or more in 600 cycles",
+                                      num_queues), $sformatf("%0d", model.retires - retires));
+      stop_producers('1);
+      wait_drained('1, 6000);
+    endtask
+
     task test_resets();
       bit [31:0] data;
       bit [1:0]  response;
@@ -2819,6 +2897,7 @@ package ember_cp_env_pkg;
       shift_then_resets(num_queues - 1);
 
       queue_state_cases(8, 9, 10);
+      core_reset_ports_waiting();
 
       stop_producers(32'hFF);
       wait_drained(32'hFF, 6000);
