@@ -155,9 +155,14 @@ $(PERF_DIR)/obj/Vember_cp_tb: design.json $(BENCH_SRCS)
 WRAP_DIR  := build/wrap
 WRAP_SRCS := $(shell python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d["files"] + ["model/ember_ref_pkg.sv", "tb/ember_cp_env.sv", "tb/ember_cp_bench.sv", "tb/ember_cp_wrap_tb.sv"]))')
 WRAP_SIZES := 16 24
+WRAP_TESTS := wrap read_index_wrap
+
+# At the largest size the re-fetch, core reset and release rate checks run too
+WRAP_TESTS_24 := invalid_header resets release_order
 
 wrap: $(foreach size,$(WRAP_SIZES),$(WRAP_DIR)/q$(size)/Vember_cp_wrap_tb)
-	@for size in $(WRAP_SIZES); do for test in wrap read_index_wrap; do \
+	@for size in $(WRAP_SIZES); do tests="$(WRAP_TESTS)"; if [ $$size = 24 ]; then tests="$$tests $(WRAP_TESTS_24)"; fi; \
+	for test in $$tests; do \
 	    $(WRAP_DIR)/q$$size/Vember_cp_wrap_tb +test=$$test +period_ns=1.111 > $(WRAP_DIR)/q$$size.$$test.log 2>&1; \
 	    result=$$(grep -v "^- " $(WRAP_DIR)/q$$size.$$test.log | tail -1); echo "wrap: NUM_QUEUES $$size $$test: $$result"; \
 	    test "$$result" = "BENCH PASS" || exit 1; \

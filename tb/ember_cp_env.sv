@@ -200,6 +200,8 @@ package ember_cp_env_pkg;
       ack_latency_max = 64;
       read_latency_min = 8;
       read_latency_max = 20;
+      decrement_latency_min = 4;
+      decrement_latency_max = 9;
       ack_reverse_batch = 4;
       ready_percent = 70;
       watchdog_limit = 60000;
@@ -338,7 +340,7 @@ package ember_cp_env_pkg;
           l2_operations.push_back('{L2_READ, port.sig_req_addr, 0, ready});
         end else begin
           longint ready;
-          ready = cycle + 4 + $urandom % 6;
+          ready = cycle + decrement_latency_min + $urandom % (decrement_latency_max - decrement_latency_min + 1);
           if (read_hold_on && port.sig_req_addr == read_hold_address)
             ready = read_hold_until;
           l2_operations.push_back('{L2_DECREMENT, port.sig_req_addr, 0, ready});
@@ -898,6 +900,7 @@ package ember_cp_env_pkg;
     // ========================================================================
 
     int mix_barrier;
+    int mix_barrier_handles;
     int mix_acquire;
     int mix_release;
 
@@ -952,8 +955,13 @@ package ember_cp_env_pkg;
       position = int'((index + index_t'(q * 5)) % 16);
       if (mix_barrier != 0 && (position % mix_barrier) == 3) begin
         bit [63:0] handle [5];
+        int        count;
+        count = mix_barrier_handles > 0 ? 1 + $urandom % mix_barrier_handles : 0;
         foreach (handle[i])
-          handle[i] = ($urandom % 4 == 0) ? 64'h0 : zero_signal(q, $urandom % 8);
+          if (mix_barrier_handles > 0)
+            handle[i] = i < count ? zero_signal(q, $urandom % 8) : 64'h0;
+          else
+            handle[i] = ($urandom % 4 == 0) ? 64'h0 : zero_signal(q, $urandom % 8);
         packet = barrier_packet(handle[0], handle[1], handle[2], handle[3], handle[4]);
       end else begin
         packet = dispatch_packet(q, index);
@@ -988,6 +996,8 @@ package ember_cp_env_pkg;
     int            ack_latency_max;
     int            read_latency_min;
     int            read_latency_max;
+    int            decrement_latency_min;
+    int            decrement_latency_max;
     bit            read_hold_on;
     bit [47:3]     read_hold_address;
     longint        read_hold_until;
@@ -1565,29 +1575,38 @@ package ember_cp_env_pkg;
       wait_cycles(window);
       measured = cycles_per_packet(cycle - start, model.picks - picks_start);
       stop_producers(queue_mask);
-      wait_drained(queue_mask, 4000);
-      $display("%0d  %s: %.2f cycles per packet over %0d cycles", cycle, label, measured, window);
+      wait_drained(queue_mask, 3 * 256 * $countones(queue_mask));
+      $display("%0d  %s: %.3f cycles per packet over %0d cycles from cycle %0d", cycle, label, measured, window, start);
       if (measured > 2.0)
-        model.fail("throughput", $sformatf("%s at most 2.00 cycles per packet", label), $sformatf("%.2f", measured));
+        model.fail("throughput", $sformatf("%s at most 2.00 cycles per packet", label), $sformatf("%.3f", measured));
     endtask
 
+    // The windows start once the completion windows have filled, which
+    // takes several thousand cycles at four queues. The rings hold 256
+    // packets, so each drain takes up to two cycles for each of them.
     task test_workload4();
-      watchdog_limit = 20000;
+      watchdog_limit = 40000;
       prepare_mix_signals();
       for (int q = 0; q < 8; q++)
-        configure_queue(q, 6, index_t'(q * 7919));
+        configure_queue(q, 8, index_t'(q * 7919));
 
       // The rate needs each queue's release round trip inside the interval
       // between its releases: 32 cycles with four queues and 64 with eight.
       mix_barrier = 16;
+      mix_barrier_handles = 2;
       mix_acquire = 16;
       mix_release = 4;
       ack_latency_min = 16;
       ack_latency_max = 24;
-      measure_phase("queues 0 to 3", 32'h0F, 600, 2400);
-
-      ack_latency_max = 48;
-      measure_phase("queues 0 to 7", 32'hFF, 600, 2400);
+      read_latency_min = 16;
+      read_latency_max = 24;
+      credit_latency_max = 4;
+      completion_latency_min = 1;
+      completion_latency_max = 8;
+      decrement_latency_min = 16;
+      decrement_latency_max = 64;
+      measure_phase("queues 0 to 3", 32'h0F, 8000, 2400);
+      measure_phase("queues 0 to 7", 32'hFF, 8000, 2400);
       end_checks();
     endtask
 
@@ -1597,7 +1616,7 @@ package ember_cp_env_pkg;
 
     task test_release_order();
       int releases [MAX_QUEUES];
-      watchdog_limit = 20000;
+      watchdog_limit = 40000;
       ack_reverse = 1;
       ack_reverse_batch = 4;
       for (int q = 0; q < 6; q++) begin
@@ -1629,7 +1648,58 @@ package ember_cp_env_pkg;
       wait_drained(32'h3F, 12000);
       for (int q = 0; q < 6; q++)
         expect_count($sformatf("release fences of queue %0d", q), releases[q], fence_count[OP_RELEASE][q]);
+      release_rate();
       end_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Release rate at four queues
+    // ------------------------------------------------------------------------
+
+    // Four queues, every fourth dispatch with an agent release, so each
+    // queue releases every 32 cycles at the full rate. Each acknowledge comes
+    // 26 cycles after its request, inside that interval, so the rate must
+    // hold. The window starts once the completion windows have had time to
+    // fill, and allows 2.02 cycles per packet, 12 picks short of 1,200.
+    localparam int  RELEASE_RATE_WARM   = 8000;
+    localparam int  RELEASE_RATE_WINDOW = 2400;
+    localparam real RELEASE_RATE_LIMIT  = 2.02;
+
+    task release_rate();
+      longint start;
+      longint picks_start;
+      real    measured;
+      disable_all();
+      ack_reverse = 0;
+      ack_latency_min = 26;
+      ack_latency_max = 26;
+      credit_latency_max = 4;
+      completion_latency_min = 1;
+      completion_latency_max = 8;
+      decrement_latency_min = 16;
+      decrement_latency_max = 64;
+      mix_barrier = 0;
+      mix_acquire = 0;
+      mix_release = 4;
+      for (int q = 0; q < 4; q++) begin
+        l2_set(completion_signal(q, 0), 64'd1_000_000);
+        configure_queue(q, 8, index_t'(q * 3001 + 5));
+        producer_batch[q] = 1;
+        start_mix(q, 1_000_000);
+      end
+
+      wait_cycles(RELEASE_RATE_WARM);
+      start = cycle;
+      picks_start = model.picks;
+      wait_cycles(RELEASE_RATE_WINDOW);
+      measured = cycles_per_packet(cycle - start, model.picks - picks_start);
+      stop_producers(32'hF);
+      wait_drained(32'hF, 4000);
+      $display("%0d  release rate, queues 0 to 3: %.3f cycles per packet over %0d cycles from cycle %0d",
+               cycle, measured, RELEASE_RATE_WINDOW, start);
+      if (measured > RELEASE_RATE_LIMIT)
+        model.fail("throughput", $sformatf("queues 0 to 3 with acknowledges 26 cycles after each release at most %.2f cycles per packet",
+                                           RELEASE_RATE_LIMIT), $sformatf("%.3f", measured));
     endtask
 
     // ========================================================================
