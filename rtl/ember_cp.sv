@@ -118,6 +118,39 @@ module ember_cp
 
   assign scan_out = '0;
 
+  // Port gates during reset
+  // The unit output registers clear one edge after their reset asserts, so
+  // each valid and ready is also gated here, to be low from the edge at
+  // which the reset takes effect.
+  logic fetch_out_valid;
+  logic inv_out_valid;
+  logic rdidx_out_valid;
+  logic fence_out_valid;
+  logic sig_out_valid;
+  logic disp_out_valid;
+
+  assign mf_fetch_valid = fetch_out_valid & ~core_reset;
+  assign mf_inv_valid   = inv_out_valid & ~core_reset;
+  assign mf_rdidx_valid = rdidx_out_valid & ~core_reset;
+  assign l2_fence_valid = fence_out_valid & ~core_reset;
+  assign sig_req_valid  = sig_out_valid & ~core_reset;
+  assign wgd_disp_valid = disp_out_valid & ~core_reset;
+
+  // South outputs, gated in the same way by the control reset
+  logic awready_out;
+  logic wready_out;
+  logic bvalid_out;
+  logic arready_out;
+  logic rvalid_out;
+  logic irq_out;
+
+  assign axi_awready = awready_out & ~ctrl_reset;
+  assign axi_wready  = wready_out & ~ctrl_reset;
+  assign axi_bvalid  = bvalid_out & ~ctrl_reset;
+  assign axi_arready = arready_out & ~ctrl_reset;
+  assign axi_rvalid  = rvalid_out & ~ctrl_reset;
+  assign irq         = irq_out & ~ctrl_reset;
+
   // ==========================================================================
   // Inter-unit signals
   // ==========================================================================
@@ -234,6 +267,7 @@ module ember_cp
   logic [QW-1:0]                           release_request_queue;
   logic                                    release_request_scope;
   logic                                    release_ack_valid;
+  logic [NUM_QUEUES-1:0]                   release_busy;
   logic [QW-1:0]                           release_ack_queue;
   logic                                    cache_read_valid;
   logic                                    cache_read_ready;
@@ -276,23 +310,23 @@ module ember_cp
     .ctrl_clk                (ctrl_clk),
     .ctrl_reset              (ctrl_reset),
     .axi_awvalid             (axi_awvalid),
-    .axi_awready             (axi_awready),
+    .axi_awready             (awready_out),
     .axi_awaddr              (axi_awaddr),
     .axi_wvalid              (axi_wvalid),
-    .axi_wready              (axi_wready),
+    .axi_wready              (wready_out),
     .axi_wdata               (axi_wdata),
     .axi_wstrb               (axi_wstrb),
-    .axi_bvalid              (axi_bvalid),
+    .axi_bvalid              (bvalid_out),
     .axi_bready              (axi_bready),
     .axi_bresp               (axi_bresp),
     .axi_arvalid             (axi_arvalid),
-    .axi_arready             (axi_arready),
+    .axi_arready             (arready_out),
     .axi_araddr              (axi_araddr),
-    .axi_rvalid              (axi_rvalid),
+    .axi_rvalid              (rvalid_out),
     .axi_rready              (axi_rready),
     .axi_rdata               (axi_rdata),
     .axi_rresp               (axi_rresp),
-    .irq                     (irq),
+    .irq                     (irq_out),
     .queue_enable            (queue_enable),
     .queue_halt              (queue_halt),
     .desc_write_valid        (desc_write_valid),
@@ -382,7 +416,7 @@ module ember_cp
     .mf_db_ready              (mf_db_ready),
     .mf_db_queue              (mf_db_queue),
     .mf_db_windex             (mf_db_windex),
-    .mf_fetch_valid           (mf_fetch_valid),
+    .mf_fetch_valid           (fetch_out_valid),
     .mf_fetch_ready           (mf_fetch_ready),
     .mf_fetch_addr            (mf_fetch_addr),
     .mf_fetch_tag             (mf_fetch_tag),
@@ -460,7 +494,7 @@ module ember_cp
     .pick_slot                (pick_slot),
     .acquire_request          (acquire_request),
     .acquire_scope            (acquire_scope),
-    .mf_inv_valid             (mf_inv_valid),
+    .mf_inv_valid             (inv_out_valid),
     .mf_inv_ready             (mf_inv_ready),
     .mf_inv_addr              (mf_inv_addr),
     .inv_busy                 (inv_busy),
@@ -502,7 +536,7 @@ module ember_cp
     .desc_data          (desc_data),
     .pick_dispatch      (pick_dispatch),
     .credit_available   (credit_available),
-    .wgd_disp_valid     (wgd_disp_valid),
+    .wgd_disp_valid     (disp_out_valid),
     .wgd_disp_desc      (wgd_disp_desc),
     .wgd_credit_valid   (wgd_credit_valid),
     .error_extra_credit (error_extra_credit)
@@ -539,6 +573,7 @@ module ember_cp
     .release_request_valid (release_request_valid),
     .release_request_queue (release_request_queue),
     .release_request_scope (release_request_scope),
+    .release_busy          (release_busy),
     .release_ack_valid     (release_ack_valid),
     .release_ack_queue     (release_ack_queue),
     .ri_write_valid        (ri_write_valid),
@@ -549,11 +584,11 @@ module ember_cp
     .cache_read_valid      (cache_read_valid),
     .cache_read_ready      (cache_read_ready),
     .cache_read_addr       (cache_read_addr),
-    .sig_req_valid         (sig_req_valid),
+    .sig_req_valid         (sig_out_valid),
     .sig_req_ready         (sig_req_ready),
     .sig_req_op            (sig_req_op),
     .sig_req_addr          (sig_req_addr),
-    .mf_rdidx_valid        (mf_rdidx_valid),
+    .mf_rdidx_valid        (rdidx_out_valid),
     .mf_rdidx_ready        (mf_rdidx_ready),
     .mf_rdidx_queue        (mf_rdidx_queue),
     .mf_rdidx_index        (mf_rdidx_index),
@@ -576,9 +611,10 @@ module ember_cp
     .release_request_valid (release_request_valid),
     .release_request_queue (release_request_queue),
     .release_request_scope (release_request_scope),
+    .release_busy          (release_busy),
     .release_ack_valid     (release_ack_valid),
     .release_ack_queue     (release_ack_queue),
-    .l2_fence_valid        (l2_fence_valid),
+    .l2_fence_valid        (fence_out_valid),
     .l2_fence_ready        (l2_fence_ready),
     .l2_fence_id           (l2_fence_id),
     .l2_fence_scope        (l2_fence_scope),
