@@ -161,12 +161,13 @@ WRAP_TESTS := wrap read_index_wrap
 WRAP_TESTS_24 := invalid_header resets release_order
 
 wrap: $(foreach size,$(WRAP_SIZES),$(WRAP_DIR)/q$(size)/Vember_cp_wrap_tb)
-	@for size in $(WRAP_SIZES); do tests="$(WRAP_TESTS)"; if [ $$size = 24 ]; then tests="$$tests $(WRAP_TESTS_24)"; fi; \
+	@failed=""; for size in $(WRAP_SIZES); do tests="$(WRAP_TESTS)"; if [ $$size = 24 ]; then tests="$$tests $(WRAP_TESTS_24)"; fi; \
 	for test in $$tests; do \
 	    $(WRAP_DIR)/q$$size/Vember_cp_wrap_tb +test=$$test +period_ns=1.111 > $(WRAP_DIR)/q$$size.$$test.log 2>&1; \
 	    result=$$(grep -v "^- " $(WRAP_DIR)/q$$size.$$test.log | tail -1); echo "wrap: NUM_QUEUES $$size $$test: $$result"; \
-	    test "$$result" = "BENCH PASS" || exit 1; \
-	done; done
+	    test "$$result" = "BENCH PASS" || failed="$$failed $$size:$$test"; \
+	done; done; \
+	if [ -n "$$failed" ]; then echo "wrap: failed:$$failed"; exit 1; fi
 
 $(WRAP_DIR)/q%/Vember_cp_wrap_tb: design.json $(WRAP_SRCS)
 	@mkdir -p $(WRAP_DIR)/q$*
