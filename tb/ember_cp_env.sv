@@ -200,6 +200,8 @@ package ember_cp_env_pkg;
       ack_latency_max = 64;
       read_latency_min = 8;
       read_latency_max = 20;
+      decrement_latency_min = 4;
+      decrement_latency_max = 9;
       ack_reverse_batch = 4;
       ready_percent = 70;
       watchdog_limit = 60000;
@@ -233,6 +235,7 @@ package ember_cp_env_pkg;
     int          pick_count [MAX_QUEUES];
     int          descriptor_count [MAX_QUEUES];
     int          return_count [MAX_QUEUES];
+    int          fetch_count [MAX_QUEUES];
     bit [127:0]  stall_payload [5];
     bit          stall_state [5];
 
@@ -278,6 +281,8 @@ package ember_cp_env_pkg;
       stall_check(1, "mf_fetch", port.mf_fetch_valid, drive.mf_fetch_ready, 128'({port.mf_fetch_tag, port.mf_fetch_addr}));
       if (port.mf_fetch_valid && drive.mf_fetch_ready) begin
         fetch_transfers++;
+        if (port.mf_fetch_tag < num_queues * slots_per_queue)
+          fetch_count[port.mf_fetch_tag / slots_per_queue]++;
         if (fetch_log_on)
           fetch_log.push_back(port.mf_fetch_tag / slots_per_queue);
         model.fetch(port.mf_fetch_addr, port.mf_fetch_tag);
@@ -335,7 +340,7 @@ package ember_cp_env_pkg;
           l2_operations.push_back('{L2_READ, port.sig_req_addr, 0, ready});
         end else begin
           longint ready;
-          ready = cycle + 4 + $urandom % 6;
+          ready = cycle + decrement_latency_min + $urandom % (decrement_latency_max - decrement_latency_min + 1);
           if (read_hold_on && port.sig_req_addr == read_hold_address)
             ready = read_hold_until;
           l2_operations.push_back('{L2_DECREMENT, port.sig_req_addr, 0, ready});
@@ -503,11 +508,11 @@ package ember_cp_env_pkg;
         end
       end
 
-      drive.mf_fetch_ready = !fetch_hold && random_ready();
-      drive.mf_inv_ready   = !inv_hold && random_ready();
-      drive.mf_rdidx_ready = !rdidx_hold && random_ready();
-      drive.l2_fence_ready = random_ready();
-      drive.sig_req_ready  = random_ready();
+      drive.mf_fetch_ready = !fetch_hold && !ports_waiting && random_ready();
+      drive.mf_inv_ready   = !inv_hold && !ports_waiting && random_ready();
+      drive.mf_rdidx_ready = !rdidx_hold && !ports_waiting && random_ready();
+      drive.l2_fence_ready = !ports_waiting && random_ready();
+      drive.sig_req_ready  = !ports_waiting && random_ready();
     endfunction
 
     // Quiet inputs in core reset, apart from those held for its first cycle
@@ -533,11 +538,11 @@ package ember_cp_env_pkg;
       drive.sig_upd_valid    = first_update_valid;
       drive.sig_upd_addr     = first_update_address;
       drive.sig_upd_value    = first_update_value;
-      drive.mf_fetch_ready   = 1;
-      drive.mf_inv_ready     = 1;
-      drive.mf_rdidx_ready   = 1;
-      drive.l2_fence_ready   = 1;
-      drive.sig_req_ready    = 1;
+      drive.mf_fetch_ready   = !ports_waiting;
+      drive.mf_inv_ready     = !ports_waiting;
+      drive.mf_rdidx_ready   = !ports_waiting;
+      drive.l2_fence_ready   = !ports_waiting;
+      drive.sig_req_ready    = !ports_waiting;
     endfunction
 
     // ========================================================================
@@ -576,6 +581,31 @@ package ember_cp_env_pkg;
       end
 
       if (core_resetting) begin
+        // A sample shows the cycle before its edge. The reset takes effect at
+        // the edge after the one that saw the pin fall and ends at the edge
+        // after the one that saw it rise, so readies and valids are low in
+        // every cycle from the one and through the other, and the readies
+        // are high in the cycle after. After a scan shift the reset acts
+        // only once scan_en has fallen.
+        if (cycle > model.core_reset_effect_cycle && !shifting && cycle > shift_quiet_until) begin
+          if (cycle <= model.core_reset_end_cycle) begin
+            if (port.mf_db_ready || port.mf_fill_ready)
+              model.fail("reset", "doorbell and fill readies low in core reset",
+                         $sformatf("%b%b in the cycle before edge %0d, reset from edge %0d", port.mf_db_ready,
+                                   port.mf_fill_ready, cycle, model.core_reset_effect_cycle));
+            if (port.mf_fetch_valid || port.mf_inv_valid || port.mf_rdidx_valid || port.l2_fence_valid ||
+                port.sig_req_valid || port.wgd_disp_valid)
+              model.fail("reset", "no output valid in core reset",
+                         $sformatf("fetch %b inv %b rdidx %b fence %b sig %b disp %b in the cycle before edge %0d, reset from edge %0d",
+                                   port.mf_fetch_valid, port.mf_inv_valid, port.mf_rdidx_valid, port.l2_fence_valid,
+                                   port.sig_req_valid, port.wgd_disp_valid, cycle, model.core_reset_effect_cycle));
+          end else if (cycle == model.core_reset_end_cycle + 1 && !(port.mf_db_ready && port.mf_fill_ready)) begin
+            model.fail("reset", "doorbell and fill readies high in the first cycle after the core reset",
+                       $sformatf("%b%b in the cycle before edge %0d, reset ended at edge %0d", port.mf_db_ready,
+                                 port.mf_fill_ready, cycle, model.core_reset_end_cycle));
+          end
+        end
+
         if (rst_n && port.mf_db_ready) begin
           core_resetting = 0;
           model.core_reset_released();
@@ -591,20 +621,6 @@ package ember_cp_env_pkg;
           sample_inputs();
           drive_inputs();
         end else begin
-          // The reset acts at the second edge after the pin, and registered
-          // outputs clear one edge later. After a scan shift the reset acts
-          // only once scan_en has fallen.
-          if (cycle >= core_reset_cycle + 3 && !shifting && cycle > shift_quiet_until) begin
-            if (port.mf_db_ready || port.mf_fill_ready)
-              model.fail("reset", "doorbell and fill readies low in core reset",
-                         $sformatf("%b%b", port.mf_db_ready, port.mf_fill_ready));
-            if (port.mf_fetch_valid || port.mf_inv_valid || port.mf_rdidx_valid || port.l2_fence_valid ||
-                port.sig_req_valid || port.wgd_disp_valid)
-              model.fail("reset", "no output valid in core reset",
-                         $sformatf("fetch %b inv %b rdidx %b fence %b sig %b disp %b", port.mf_fetch_valid,
-                                   port.mf_inv_valid, port.mf_rdidx_valid, port.l2_fence_valid, port.sig_req_valid,
-                                   port.wgd_disp_valid));
-          end
           if (shifting)
             drive_shift_inputs();
           else
@@ -884,6 +900,7 @@ package ember_cp_env_pkg;
     // ========================================================================
 
     int mix_barrier;
+    int mix_barrier_handles;
     int mix_acquire;
     int mix_release;
 
@@ -938,8 +955,13 @@ package ember_cp_env_pkg;
       position = int'((index + index_t'(q * 5)) % 16);
       if (mix_barrier != 0 && (position % mix_barrier) == 3) begin
         bit [63:0] handle [5];
+        int        count;
+        count = mix_barrier_handles > 0 ? 1 + $urandom % mix_barrier_handles : 0;
         foreach (handle[i])
-          handle[i] = ($urandom % 4 == 0) ? 64'h0 : zero_signal(q, $urandom % 8);
+          if (mix_barrier_handles > 0)
+            handle[i] = i < count ? zero_signal(q, $urandom % 8) : 64'h0;
+          else
+            handle[i] = ($urandom % 4 == 0) ? 64'h0 : zero_signal(q, $urandom % 8);
         packet = barrier_packet(handle[0], handle[1], handle[2], handle[3], handle[4]);
       end else begin
         packet = dispatch_packet(q, index);
@@ -974,6 +996,8 @@ package ember_cp_env_pkg;
     int            ack_latency_max;
     int            read_latency_min;
     int            read_latency_max;
+    int            decrement_latency_min;
+    int            decrement_latency_max;
     bit            read_hold_on;
     bit [47:3]     read_hold_address;
     longint        read_hold_until;
@@ -1088,6 +1112,7 @@ package ember_cp_env_pkg;
     // ========================================================================
 
     bit backpressure;
+    bit ports_waiting;
     bit inv_hold;
     bit rdidx_hold;
     int ready_percent;
@@ -1550,29 +1575,38 @@ package ember_cp_env_pkg;
       wait_cycles(window);
       measured = cycles_per_packet(cycle - start, model.picks - picks_start);
       stop_producers(queue_mask);
-      wait_drained(queue_mask, 4000);
-      $display("%0d  %s: %.2f cycles per packet over %0d cycles", cycle, label, measured, window);
+      wait_drained(queue_mask, 3 * 256 * $countones(queue_mask));
+      $display("%0d  %s: %.3f cycles per packet over %0d cycles from cycle %0d", cycle, label, measured, window, start);
       if (measured > 2.0)
-        model.fail("throughput", $sformatf("%s at most 2.00 cycles per packet", label), $sformatf("%.2f", measured));
+        model.fail("throughput", $sformatf("%s at most 2.00 cycles per packet", label), $sformatf("%.3f", measured));
     endtask
 
+    // The windows start once the completion windows have filled, which
+    // takes several thousand cycles at four queues. The rings hold 256
+    // packets, so each drain takes up to two cycles for each of them.
     task test_workload4();
-      watchdog_limit = 20000;
+      watchdog_limit = 40000;
       prepare_mix_signals();
       for (int q = 0; q < 8; q++)
-        configure_queue(q, 6, index_t'(q * 7919));
+        configure_queue(q, 8, index_t'(q * 7919));
 
       // The rate needs each queue's release round trip inside the interval
       // between its releases: 32 cycles with four queues and 64 with eight.
       mix_barrier = 16;
+      mix_barrier_handles = 2;
       mix_acquire = 16;
       mix_release = 4;
       ack_latency_min = 16;
       ack_latency_max = 24;
-      measure_phase("queues 0 to 3", 32'h0F, 600, 2400);
-
-      ack_latency_max = 48;
-      measure_phase("queues 0 to 7", 32'hFF, 600, 2400);
+      read_latency_min = 16;
+      read_latency_max = 24;
+      credit_latency_max = 4;
+      completion_latency_min = 1;
+      completion_latency_max = 8;
+      decrement_latency_min = 16;
+      decrement_latency_max = 64;
+      measure_phase("queues 0 to 3", 32'h0F, 8000, 2400);
+      measure_phase("queues 0 to 7", 32'hFF, 8000, 2400);
       end_checks();
     endtask
 
@@ -1582,7 +1616,7 @@ package ember_cp_env_pkg;
 
     task test_release_order();
       int releases [MAX_QUEUES];
-      watchdog_limit = 20000;
+      watchdog_limit = 40000;
       ack_reverse = 1;
       ack_reverse_batch = 4;
       for (int q = 0; q < 6; q++) begin
@@ -1614,7 +1648,58 @@ package ember_cp_env_pkg;
       wait_drained(32'h3F, 12000);
       for (int q = 0; q < 6; q++)
         expect_count($sformatf("release fences of queue %0d", q), releases[q], fence_count[OP_RELEASE][q]);
+      release_rate();
       end_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Release rate at four queues
+    // ------------------------------------------------------------------------
+
+    // Four queues, every fourth dispatch with an agent release, so each
+    // queue releases every 32 cycles at the full rate. Each acknowledge comes
+    // 26 cycles after its request, inside that interval, so the rate must
+    // hold. The window starts once the completion windows have had time to
+    // fill, and allows 2.02 cycles per packet, 12 picks short of 1,200.
+    localparam int  RELEASE_RATE_WARM   = 8000;
+    localparam int  RELEASE_RATE_WINDOW = 2400;
+    localparam real RELEASE_RATE_LIMIT  = 2.02;
+
+    task release_rate();
+      longint start;
+      longint picks_start;
+      real    measured;
+      disable_all();
+      ack_reverse = 0;
+      ack_latency_min = 26;
+      ack_latency_max = 26;
+      credit_latency_max = 4;
+      completion_latency_min = 1;
+      completion_latency_max = 8;
+      decrement_latency_min = 16;
+      decrement_latency_max = 64;
+      mix_barrier = 0;
+      mix_acquire = 0;
+      mix_release = 4;
+      for (int q = 0; q < 4; q++) begin
+        l2_set(completion_signal(q, 0), 64'd1_000_000);
+        configure_queue(q, 8, index_t'(q * 3001 + 5));
+        producer_batch[q] = 1;
+        start_mix(q, 1_000_000);
+      end
+
+      wait_cycles(RELEASE_RATE_WARM);
+      start = cycle;
+      picks_start = model.picks;
+      wait_cycles(RELEASE_RATE_WINDOW);
+      measured = cycles_per_packet(cycle - start, model.picks - picks_start);
+      stop_producers(32'hF);
+      wait_drained(32'hF, 4000);
+      $display("%0d  release rate, queues 0 to 3: %.3f cycles per packet over %0d cycles from cycle %0d",
+               cycle, measured, RELEASE_RATE_WINDOW, start);
+      if (measured > RELEASE_RATE_LIMIT)
+        model.fail("throughput", $sformatf("queues 0 to 3 with acknowledges 26 cycles after each release at most %.2f cycles per packet",
+                                           RELEASE_RATE_LIMIT), $sformatf("%.3f", measured));
     endtask
 
     // ========================================================================
@@ -2696,6 +2781,72 @@ package ember_cp_env_pkg;
                    $sformatf("%0d", model.retires - retires));
     endtask
 
+    // Core reset with traffic on every queue and each output port waiting
+    // on its ready, so that every valid output is high as the pin falls. A
+    // doorbell and a stray fill are presented from the cycle the reset takes
+    // effect to the first cycle after it.
+    task core_reset_ports_waiting();
+      index_t last_index [MAX_QUEUES];
+      longint limit;
+      longint retires;
+      mix_barrier = 16;
+      mix_acquire = 16;
+      mix_release = 4;
+      prepare_mix_signals();
+      for (int q = 0; q < num_queues; q++) begin
+        ack_manual[OP_ACQUIRE][q] = 0;
+        if (!model.queues[q].enabled)
+          configure_queue(q, 6, index_t'(q * 53));
+        start_mix(q, 1_000_000);
+      end
+      wait_cycles(400);
+
+      ports_waiting = 1;
+      limit = cycle + 600;
+      while (!(port.mf_fetch_valid && port.mf_inv_valid && port.mf_rdidx_valid && port.l2_fence_valid &&
+               port.sig_req_valid) && cycle < limit)
+        @(core_edge);
+      if (!(port.mf_fetch_valid && port.mf_inv_valid && port.mf_rdidx_valid && port.l2_fence_valid && port.sig_req_valid))
+        model.fail("reset", "every output port waiting before the core reset",
+                   $sformatf("fetch %b inv %b rdidx %b fence %b sig %b", port.mf_fetch_valid, port.mf_inv_valid,
+                             port.mf_rdidx_valid, port.l2_fence_valid, port.sig_req_valid));
+      for (int q = 0; q < num_queues; q++) begin
+        host_read_index[q] = model.queues[q].read_index;
+        last_index[q] = producer_index[q];
+        producer_on[q] = 0;
+      end
+
+      #(period_ns * 0.41);
+      set_core_reset(0);
+      @(core_edge);
+      ring_doorbell(0, 16'(producer_index[0] + 1));
+      stray_fill(1);
+      wait_cycles(5);
+      #(period_ns * 0.58);
+      set_core_reset(1);
+      while (core_resetting)
+        @(core_edge);
+      ports_waiting = 0;
+      wait_cycles(SETTLE + 8);
+      for (int q = 0; q < num_queues; q++)
+        reg_check(queue_address(q, Q_CONTROL));
+      reg_write(REG_STATUS, 32'h1);
+
+      // Restart from the read index the host last saw
+      retires = model.retires;
+      for (int q = 0; q < num_queues; q++) begin
+        configure_queue(q, 6, host_read_index[q]);
+        republish(q, host_read_index[q], last_index[q]);
+        producer_on[q] = 1;
+      end
+      wait_cycles(600);
+      if (model.retires < retires + num_queues)
+        model.fail("reset", $sformatf("traffic after a core reset with every port waiting: %0d retires or more in 600 cycles",
+                                      num_queues), $sformatf("%0d", model.retires - retires));
+      stop_producers('1);
+      wait_drained('1, 6000);
+    endtask
+
     task test_resets();
       bit [31:0] data;
       bit [1:0]  response;
@@ -2816,6 +2967,7 @@ package ember_cp_env_pkg;
       shift_then_resets(num_queues - 1);
 
       queue_state_cases(8, 9, 10);
+      core_reset_ports_waiting();
 
       stop_producers(32'hFF);
       wait_drained(32'hFF, 6000);
@@ -3083,7 +3235,64 @@ package ember_cp_env_pkg;
       host_write_packet(4, 64, dispatch_packet(4, 64), 1);
       ring_doorbell(4, 16'd65);
       wait_read_index(4, 66, 1000);
+      refetch_fairness(6, 10);
       end_checks();
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Re-fetching queues beside queues with packets
+    // ------------------------------------------------------------------------
+
+    // Queues `ahead` to `ahead` + 3 ring 200 packets ahead of what they
+    // wrote and re-fetch every slot they own. Queues `late` and `late` + 1
+    // then get 100 dispatches each. The fill port answers one fetch in two
+    // cycles, and the round robin over six requesting queues gives the two
+    // late queues two fetches in six, so their 200 packets need 1,200 cycles
+    // of fill beats. The bound allows half that share, 2,400 cycles, plus
+    // two fill round trips with every slot of the six queues ahead in the
+    // fabric, for the start and for the last picks and retires.
+    task refetch_fairness(int ahead, int late);
+      longint start;
+      longint bound;
+      int     returns;
+      int     fetches [2];
+      for (int q = ahead; q < ahead + 4; q++) begin
+        configure_queue(q, 8, index_t'(q * 1000));
+        producer_on[q] = 0;
+      end
+      for (int q = late; q < late + 2; q++)
+        configure_queue(q, 8, index_t'(q * 1000 + 5));
+      for (int q = ahead; q < ahead + 4; q++)
+        ring_doorbell(q, 16'(q * 1000 + 200));
+      wait_cycles(300);
+
+      bound = 200 * 12 + 2 * (FETCH_LATENCY + 2 * 6 * slots_per_queue);
+      start = cycle;
+      returns = return_count[late] + return_count[late + 1];
+      fetches = '{fetch_count[late], fetch_count[late + 1]};
+      for (int i = 0; i < 100; i++)
+        for (int q = late; q < late + 2; q++)
+          producer_push(q, next_dispatch(q));
+      while (return_count[late] + return_count[late + 1] < returns + 200 && cycle < start + bound)
+        @(core_edge);
+      $display("%0d  queues %0d and %0d: %0d of 200 packets retired in %0d cycles beside re-fetching queues, bound %0d",
+               cycle, late, late + 1, return_count[late] + return_count[late + 1] - returns, cycle - start, bound);
+      if (return_count[late] + return_count[late + 1] < returns + 200)
+        model.fail("mf_fetch", $sformatf("queues %0d and %0d retire 200 packets within %0d cycles beside queues re-fetching",
+                                         late, late + 1, bound),
+                   $sformatf("%0d retired, fetches %0d and %0d", return_count[late] + return_count[late + 1] - returns,
+                             fetch_count[late] - fetches[0], fetch_count[late + 1] - fetches[1]));
+      for (int q = late; q < late + 2; q++)
+        if (fetch_count[q] - fetches[q - late] < 100)
+          model.fail("mf_fetch", $sformatf("queue %0d fetched 100 times or more beside queues re-fetching", q),
+                     $sformatf("%0d", fetch_count[q] - fetches[q - late]));
+
+      // Disabling drops the re-fetches
+      for (int q = ahead; q < ahead + 4; q++)
+        reg_write(queue_address(q, Q_CONTROL), 0);
+      for (int q = ahead; q < ahead + 4; q++)
+        wait_idle(q, 3000);
+      wait_drained(3 << late, 3000);
     endtask
 
     // ========================================================================
