@@ -518,6 +518,7 @@ module ember_completion
   logic [63:0]   decide_index_next;
   logic [63:0]   retired_index_next;
   logic [63:0]   next_index;
+  logic [63:0]   out_index;
 
   always_comb begin
     ri_select = '0;
@@ -722,7 +723,6 @@ module ember_completion
   logic                    fifo_pop;
   logic                    partial;
   retire_record_t          out_record;
-  logic [63:0]             out_index;
   logic [63:0]             out_returned;
   logic                    out_valid;
   logic                    decrement_sent;
