@@ -356,8 +356,12 @@ The block relies on its neighbours for the rules listed below.
    * - L2
      - Acknowledge each fence request at most once, in a cycle after its
        request transferred, at most one acknowledge a cycle. A queue keeps its
-       full packet rate while its release round trip is shorter than the
-       interval between its releasing packets.
+       full packet rate while its release round trip, from the transfer of the
+       request to the acknowledge at the pins, is at least two cycles shorter
+       than the interval between its releasing packets, because the queue's
+       next release reaches the pins two cycles after the acknowledge. With
+       four active queues and a release on one packet in four that interval is
+       32 cycles, so round trips of up to 30 cycles keep the rate.
    * - dispatcher
      - Return one credit for each descriptor and one completion event, with the
        descriptor's dispatch id, for each kernel dispatch.

@@ -726,9 +726,11 @@ conditions listed below.
   hold 0, and its other handles are 0. Every other packet is a kernel dispatch
   without fences.
 * Credits and completion events return promptly.
-* Each queue's release round trip is shorter than the interval between its
-  releasing packets, because one release is outstanding per queue. With 12
-  queues active this is 96 cycles, and the L2 model answers in 16 to 64.
+* Each queue's release round trip, from the transfer of the request to the
+  acknowledge, is at least two cycles shorter than the interval between its
+  releasing packets, because one release is outstanding per queue and the
+  next leaves two cycles after the acknowledge. With 12 queues active the
+  interval is 96 cycles, and the L2 model answers in 16 to 64.
 
 The workload run measures ``cycles_per_packet`` over a steady window of at least
 2,000 cycles, and ``release_latency_cycles`` as the longest acknowledge to

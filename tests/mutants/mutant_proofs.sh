@@ -326,7 +326,13 @@ timed() {
 completion_sources="rtl/ember_cp_pkg.sv rtl/macros/fakeram_256x64.sv rtl/macros/fakeram7_256x32.sv \
 rtl/ember_ram_256x64.sv rtl/ember_ram_256x32.sv rtl/ember_round_robin.sv rtl/ember_skid_buffer.sv \
 rtl/ember_completion.sv"
-address_mutation='gate/w:g_bank?1?.* %ci1 gate/t:$mux %i gate/a:src=*ember_completion.sv:448* %i|-mode inv -port Y -portbit 1'
+# The mutated cell is found by the source line of the bank address select
+address_line=$(grep -n 'assign bank_address = bank_write ? write_id\[8:1\] : read_entry\[8:1\];' rtl/ember_completion.sv | cut -d: -f1)
+if [ "$(echo "$address_line" | wc -w)" != 1 ]; then
+  echo "FAIL mutant-proofs: the bank address select of ember_completion.sv is not found once"
+  exit 1
+fi
+address_mutation="gate/w:g_bank?1?.* %ci1 gate/t:\$mux %i gate/a:src=*ember_completion.sv:$address_line* %i|-mode inv -port Y -portbit 1"
 address_words=(--permute 'g_bank\[1\]\.(signal|release)_ram\.macro\.memory\[(?P<index>[0-9]+)\]' 2)
 
 timed step_check "$out/bank_address/proof" ember_completion "$completion_sources" "$completion_sources" \
@@ -335,7 +341,7 @@ proof=$step_verdict
 
 # Bad variant: the inversion at writes only
 scratch_copy rtl/ember_completion.sv "$out/bank_address/bad/ember_completion.sv" \
-  "448s/bank_write ? write_id\[8:1\] :/bank_write ? (write_id[8:1] ^ 8'(b == 1 ? 2 : 0)) :/" 1
+  "${address_line}s/bank_write ? write_id\[8:1\] :/bank_write ? (write_id[8:1] ^ 8'(b == 1 ? 2 : 0)) :/" 1
 bad_sources=${completion_sources/rtl\/ember_completion.sv/$out/bank_address/bad/ember_completion.sv}
 timed step_check "$out/bank_address/bad/step" ember_completion "$completion_sources" "$bad_sources" "" "${address_words[@]}"
 bad=$step_verdict
