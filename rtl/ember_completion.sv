@@ -712,8 +712,6 @@ module ember_completion
   logic [RECORD_DEPTH-1:0] leave_ready;
   logic [RECORD_DEPTH-1:0] leave_urgent;
   logic [RECORD_DEPTH-1:0] leave_pick;
-  logic [RECORD_DEPTH-1:0] serve_pick;
-  logic [RECORD_DEPTH-1:0] out_select;
   logic [RECORD_DEPTH-1:0] pop_select;
   logic [RECORD_DEPTH-1:0] pop_above;
   logic [RECORD_DEPTH-1:0] successor_candidate;
@@ -721,8 +719,9 @@ module ember_completion
   logic [RECORD_DEPTH-1:0] push_same_queue;
   logic                    push_head;
   logic                    fifo_pop;
-  logic                    partial;
+  retire_record_t          leave_record;
   retire_record_t          out_record;
+  logic                    out_free;
   logic [63:0]             out_returned;
   logic                    out_valid;
   logic                    decrement_sent;
@@ -770,19 +769,18 @@ module ember_completion
   assign leave_ready  = fifo_valid & fifo_head & (fifo_acked | ~fifo_release);
   assign leave_urgent = leave_ready & fifo_release;
   assign leave_pick   = (|leave_urgent) ? first_set(leave_urgent) : first_set(leave_ready);
-  assign out_select   = partial ? serve_pick : leave_pick;
+  assign fifo_pop     = (|leave_pick) && out_free;
 
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
-      serve_pick <= '0;
-    end else begin
-      serve_pick <= out_select;
+  always_comb begin
+    leave_record = '0;
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
+      leave_record = leave_record | (fifo_data[i] & {$bits(retire_record_t){leave_pick[i]}});
     end
   end
 
   // The oldest record of the leaving record's queue behind it, and whether a
   // pushed record has another of its queue ahead of it
-  assign pop_select = out_select & {RECORD_DEPTH{fifo_pop}};
+  assign pop_select = leave_pick & {RECORD_DEPTH{fifo_pop}};
 
   // pop_select is one-hot or zero
   assign pop_above = (pop_select == '0) ? '0 : ~(pop_select - 1'b1);
@@ -790,12 +788,12 @@ module ember_completion
   always_comb begin
     for (int i = 0; i < RECORD_DEPTH; i++) begin
       successor_candidate[i] = fifo_valid[i] && pop_above[i] && !pop_select[i]
-                            && (fifo_data[i].queue_id == out_record.queue_id);
+                            && (fifo_data[i].queue_id == leave_record.queue_id);
       push_same_queue[i]     = fifo_valid[i] && !pop_select[i] && (fifo_data[i].queue_id == decide_queue);
     end
   end
 
-  assign successor = first_set(successor_candidate & {RECORD_DEPTH{fifo_pop}});
+  assign successor = first_set(successor_candidate);
   assign push_head = !(|push_same_queue);
 
   // Shift down above the leaving record, then push at the first free place
@@ -860,15 +858,26 @@ module ember_completion
   // Output ports
   // --------------------------------------------------------------------------
 
-  // Each record sends a decrement when its signal is nonzero, and its read
-  // index. It leaves when both have been taken, and no other record is
-  // chosen while it is half sent.
-  always_comb begin
-    out_record = '0;
-    for (int i = 0; i < RECORD_DEPTH; i++) begin
-      out_record = out_record | (fifo_data[i] & {$bits(retire_record_t){out_select[i]}});
+  // The leaving record moves to the output register, which sends a
+  // decrement when the signal is nonzero, and the read index. The register
+  // frees when both have been taken.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      out_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= fifo_pop;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      out_record <= leave_record;
+    end
+  end
+
+  logic unused_out_release;
+
+  assign unused_out_release = out_record.has_release;
 
   always_comb begin
     out_returned = '0;
@@ -880,8 +889,6 @@ module ember_completion
   end
 
   assign out_index = increment(out_returned);
-  assign partial   = decrement_sent || rdidx_sent;
-  assign out_valid = |out_select;
 
   assign decrement_want = out_valid && out_record.nonzero && !decrement_sent;
   assign rdidx_want     = out_valid && !rdidx_sent;
@@ -890,7 +897,7 @@ module ember_completion
   assign out_done       = out_valid
                         && (!out_record.nonzero || decrement_sent || decrement_take)
                         && (rdidx_sent || rdidx_take);
-  assign fifo_pop       = out_done;
+  assign out_free       = !out_valid || out_done;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
