@@ -204,13 +204,16 @@ ordinary update.
        record of the queue marked acknowledged
      - record flags
    * - A+2
-     - output arbitration with acknowledged records first
-     - ``sig_req`` and ``mf_rdidx`` output registers
+     - choice of the leaving record, acknowledged records first
+     - record output register
    * - A+3
+     - read index of the record's queue and its increment
+     - ``sig_req`` and ``mf_rdidx`` output registers
+   * - A+4
      -
      - ``sig_req_valid`` (decrement) and ``mf_rdidx_valid`` at the pins
 
-The path needs three cycles against the bound of six. The spare cycles allow one
+The path needs four cycles against the bound of six. The spare cycles allow one
 further register on each cross-die wire, from the north acknowledge register to
 the retire logic above the ring and from there to the west edge. Acknowledged
 records take the outputs ahead of records without a release, and decrements
