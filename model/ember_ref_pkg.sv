@@ -572,6 +572,8 @@ package ember_ref_pkg;
     // before its flush is requested, and any entry before its read index is
     // presented. An entry that is done may be decided already, which the
     // ports do not show, so the lowest and highest possible RI are returned.
+    // Entries behind a release that waits for its acknowledge are decided
+    // at their own decisions, so the highest RI runs on through them.
     function void decided_read_index(ember_queue_model queue, output index_t lowest, output index_t highest);
       index_t position;
       lowest = queue.read_index;
@@ -590,10 +592,6 @@ package ember_ref_pkg;
         else if (!record_done(record))
           break;
         highest = position;
-
-        // Entries behind a release are decided only after its acknowledge
-        if (record.needs_release() && !(record.release_acked && record.release_ack_cycle < cycle))
-          break;
       end
     endfunction
 

@@ -3331,9 +3331,11 @@ package ember_cp_env_pkg;
     // taken and one beyond it is ignored. Read-index returns are held back by
     // a release acknowledge in one step and by mf_rdidx_ready in the other.
     task doorbell_window_edge(int q);
-      const index_t start = 64'h0000_0002_0000_FFF6;
-      int           picks;
-      int           fences;
+      const index_t    start = 64'h0000_0002_0000_FFF6;
+      int              picks;
+      int              fences;
+      int              release_entry;
+      completion_job_t held_jobs [$];
       l2_set(completion_signal(q, 0), 64'd1_000_000);
       configure_queue(q, 4, start);
       producer_on[q] = 0;
@@ -3350,39 +3352,84 @@ package ember_cp_env_pkg;
       window_doorbell(q, start + 17, 0);
       window_doorbell(q, start + 16, 1);
 
-      // Release entry decided, its acknowledge held
+      // Release entry decided, its acknowledge held. The entries behind it
+      // keep their completion events, so RI stops one past the release.
+      wait_picks(q, picks + 16, 1000);
+      begin
+        longint limit;
+        limit = cycle + 1000;
+        while (model.queues[q].records.find(record) with (!record.described).size() > 0 && cycle < limit)
+          @(core_edge);
+      end
+      release_entry = model.queues[q].records[0].entry;
+      held_jobs = completion_jobs.find(job) with (job.id != release_entry);
+      completion_jobs = completion_jobs.find(job) with (job.id == release_entry);
       fences = fence_count[OP_RELEASE][q];
       completion_hold = 0;
       wait_fence(OP_RELEASE, q, fences + 1, 1000);
       host_write_packet(q, start + 16, dispatch_packet(q, start + 16), 1);
       window_doorbell(q, start + 18, 0);
       window_doorbell(q, start + 17, 1);
+
+      // Three entries behind the release done, its acknowledge still held.
+      // They may be decided at once, so RI may reach four past the start
+      // and no further. The doorbell one ring past that RI rests on a
+      // decision that the ports do not show, and its outcome is left open.
+      for (index_t i = start + 17; i < start + 20; i++)
+        host_write_packet(q, i, dispatch_packet(q, i), 1);
+      for (int k = 1; k <= 3; k++)
+        foreach (held_jobs[j])
+          if (held_jobs[j].id == model.queues[q].records[k].entry) begin
+            completion_jobs.push_back('{held_jobs[j].id, cycle});
+            held_jobs.delete(j);
+            break;
+          end
+      wait_cycles(40);
+      window_doorbell(q, start + 21, 0);
+      ring_doorbell(q, 16'(start + 20));
+      while (doorbells.size() > 0)
+        @(core_edge);
+      begin
+        longint limit;
+        limit = cycle + 200;
+        while (model.queues[q].fetch_index != start + 20 && cycle < limit)
+          @(core_edge);
+      end
+      if (model.queues[q].fetch_index == start + 20)
+        $display("%0d  queue %0d doorbell one ring past the entries decided behind the release taken", cycle, q);
+      else
+        $display("%0d  queue %0d doorbell one ring past the entries decided behind the release ignored", cycle, q);
+      if (model.queues[q].write_open)
+        model.close_doorbell(q);
       if (model.queues[q].read_index != start)
         model.fail("mf_rdidx", $sformatf("queue %0d read index %0d held by the release", q, start),
                    $sformatf("%0d", model.queues[q].read_index));
       ack_manual[OP_RELEASE][q] = 0;
       ack_at(fence_id(OP_RELEASE, q), cycle + 4);
-      wait_read_index(q, start + 17, 3000);
+      foreach (held_jobs[j])
+        completion_jobs.push_back('{held_jobs[j].id, cycle + 8});
+      window_doorbell(q, start + 20, 1);
+      wait_read_index(q, start + 20, 3000);
 
       // Read index presented on mf_rdidx and held there
       rdidx_hold = 1;
-      for (index_t i = start + 17; i < start + 33; i++)
+      for (index_t i = start + 20; i < start + 36; i++)
         host_write_packet(q, i, dispatch_packet(q, i), 1);
-      ring_doorbell(q, 16'(start + 18));
+      ring_doorbell(q, 16'(start + 21));
       begin
         longint limit;
         limit = cycle + 1000;
         while (!(model.queues[q].records.size() > 0 && model.queues[q].records[0].return_presented) && cycle < limit)
           @(core_edge);
       end
-      host_write_packet(q, start + 33, dispatch_packet(q, start + 33), 1);
-      window_doorbell(q, start + 35, 0);
-      window_doorbell(q, start + 34, 1);
-      if (model.queues[q].read_index != start + 17)
-        model.fail("mf_rdidx", $sformatf("queue %0d read index %0d held by mf_rdidx_ready", q, start + 17),
+      host_write_packet(q, start + 36, dispatch_packet(q, start + 36), 1);
+      window_doorbell(q, start + 38, 0);
+      window_doorbell(q, start + 37, 1);
+      if (model.queues[q].read_index != start + 20)
+        model.fail("mf_rdidx", $sformatf("queue %0d read index %0d held by mf_rdidx_ready", q, start + 20),
                    $sformatf("%0d", model.queues[q].read_index));
       rdidx_hold = 0;
-      wait_read_index(q, start + 34, 3000);
+      wait_read_index(q, start + 37, 3000);
     endtask
 
     // A retire without a release is decided in a cycle that the ports do not
