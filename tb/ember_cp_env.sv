@@ -901,6 +901,7 @@ package ember_cp_env_pkg;
 
     int mix_barrier;
     int mix_barrier_handles;
+    int mix_handle_count [6];
     int mix_acquire;
     int mix_release;
 
@@ -957,6 +958,8 @@ package ember_cp_env_pkg;
         bit [63:0] handle [5];
         int        count;
         count = mix_barrier_handles > 0 ? 1 + $urandom % mix_barrier_handles : 0;
+        if (count > 0)
+          mix_handle_count[count]++;
         foreach (handle[i])
           if (mix_barrier_handles > 0)
             handle[i] = i < count ? zero_signal(q, $urandom % 8) : 64'h0;
@@ -1514,7 +1517,7 @@ package ember_cp_env_pkg;
     endfunction
 
     // ========================================================================
-    // workload: all queues, saturated fills, the plan's packet mix
+    // workload: all queues, saturated fills, the sustained-rate packet mix
     // ========================================================================
 
     task test_workload();
@@ -1524,6 +1527,7 @@ package ember_cp_env_pkg;
       int     share [MAX_QUEUES];
       watchdog_limit = 16000;
       mix_barrier = 16;
+      mix_barrier_handles = 2;
       mix_acquire = 16;
       mix_release = 4;
       prepare_mix_signals();
@@ -1549,6 +1553,8 @@ package ember_cp_env_pkg;
       stop_producers('1);
       wait_drained('1, 4000);
 
+      $display("%0d  barrier-AND packets generated: %0d with one handle, %0d with two", cycle,
+               mix_handle_count[1], mix_handle_count[2]);
       $display("FIGURE cycles_per_packet %.2f", measured);
       $display("FIGURE release_latency_cycles %0d", model.release_latency_max);
       if (measured > 2.0)
