@@ -340,12 +340,11 @@ package ember_ref_pkg;
     longint        last_activity;
     longint        control_cycle;
 
-    // Round robin of new fetches
+    // Round robin of fetches and re-fetches
     longint        wait_start;
     index_t        wait_write_index;
     index_t        wait_head_index;
     longint        last_fetch_cycle;
-    longint        last_new_fetch_cycle;
 
     ember_packet   published [index_t];
     longint        delivered [index_t];
@@ -378,7 +377,6 @@ package ember_ref_pkg;
     function void forget_fetch_turns();
       wait_start = -1;
       last_fetch_cycle = -1;
-      last_new_fetch_cycle = -1;
     endfunction
 
     function bit [45:0] ring_base();
@@ -697,7 +695,7 @@ package ember_ref_pkg;
             fail("mf_fetch", $sformatf("re-fetch line %h", queue.refetches[i].line), $sformatf("line %h", line));
           pending[tag] = '{1, q, queue.epoch, queue.refetches[i].index, line, cycle};
           queue.refetches.delete(i);
-          queue.last_fetch_cycle = cycle;
+          check_fetch_turns(q);
           return;
         end
       end
@@ -726,31 +724,33 @@ package ember_ref_pkg;
       queue.slot_counter = (queue.slot_counter + 1) % slots_per_queue;
     endfunction
 
-    // Round robin of new fetches. A queue that has waited for a fetch since
-    // before queue q's previous new fetch, and still waits, must have been
+    // Round robin of fetches. Re-fetches and new fetches of every queue share
+    // one round robin, and a queue's re-fetch goes ahead of its own new
+    // fetches only. A queue that has waited for a fetch since before queue
+    // q's previous fetch of either kind, and still waits, must have been
     // served in between. Waiting means enabled, with no CONTROL write in its
-    // last few cycles, FI below the WI and within the slots from the values
-    // that WI and HI had when the wait began. Re-fetches go ahead of every
-    // new fetch, so a re-fetch owed anywhere, a stalled fetch port or a core
-    // reset leaves the order unjudged for a margin.
+    // last few cycles, and either a re-fetch owed for longer than a fill takes
+    // to decode, or FI below the WI and within the slots from the values that
+    // WI and HI had when the wait began. A stalled fetch port or a core reset
+    // leaves the order unjudged for a margin.
     function void fetch_turn_tick(bit fetch_stalled);
-      bit refetch_owed;
-      refetch_owed = 0;
-      foreach (queues[q])
-        if (queues[q].refetches.size() > 0)
-          refetch_owed = 1;
-      if (fetch_stalled || refetch_owed || core_in_reset)
+      if (fetch_stalled || core_in_reset)
         fetch_order_break = cycle;
       foreach (queues[q]) begin
         ember_queue_model queue;
+        bit               active;
         bit               waiting;
+        bit               refetch_waiting;
         queue = queues[q];
-        waiting = queue.enabled && cycle > queue.control_cycle + CONTROL_GRACE &&
+        active = queue.enabled && cycle > queue.control_cycle + CONTROL_GRACE;
+        waiting = active &&
                   queue.write_index - queue.fetch_index - 1 < index_t'(1 << 16) &&
                   queue.fetch_index - queue.head_index < index_t'(slots_per_queue);
         if (waiting && queue.wait_start >= 0)
           waiting = queue.wait_write_index - queue.fetch_index - 1 < index_t'(1 << 16) &&
                     queue.fetch_index - queue.wait_head_index < index_t'(slots_per_queue);
+        refetch_waiting = active && queue.refetches.size() > 0 && cycle > queue.refetches[0].cycle + REFETCH_GRACE;
+        waiting = waiting || refetch_waiting;
         if (!waiting) begin
           queue.wait_start = -1;
         end else if (queue.wait_start < 0) begin
@@ -765,8 +765,7 @@ package ember_ref_pkg;
       ember_queue_model queue;
       longint           previous;
       queue = queues[q];
-      previous = queue.last_new_fetch_cycle;
-      queue.last_new_fetch_cycle = cycle;
+      previous = queue.last_fetch_cycle;
       queue.last_fetch_cycle = cycle;
       if (previous < 0 || fetch_order_break >= previous - FETCH_TURN_MARGIN)
         return;
