@@ -512,7 +512,7 @@ package ember_cp_env_pkg;
       drive.mf_inv_ready   = !inv_hold && !ports_waiting && random_ready();
       drive.mf_rdidx_ready = !rdidx_hold && !ports_waiting && random_ready();
       drive.l2_fence_ready = !ports_waiting && random_ready();
-      drive.sig_req_ready  = !ports_waiting && random_ready();
+      drive.sig_req_ready  = !sig_hold && !ports_waiting && random_ready();
     endfunction
 
     // Quiet inputs in core reset, apart from those held for its first cycle
@@ -1118,6 +1118,7 @@ package ember_cp_env_pkg;
     bit ports_waiting;
     bit inv_hold;
     bit rdidx_hold;
+    bit sig_hold;
     int ready_percent;
 
     function bit random_ready();
@@ -3760,6 +3761,24 @@ package ember_cp_env_pkg;
         wait_drained(~quiet, 6000);
         idle_watch_stop(40);
       end
+
+      // Both retire ports held together while release acknowledges arrive,
+      // so that acknowledged records of several queues wait at once and
+      // one of them is chosen when the readies return
+      backpressure = 0;
+      mix_release = 2;
+      for (int q = 0; q < num_queues; q++)
+        start_mix(q, 48);
+      for (int i = 0; i < 24; i++) begin
+        rdidx_hold = 1;
+        sig_hold = 1;
+        wait_cycles(40);
+        rdidx_hold = 0;
+        sig_hold = 0;
+        wait_cycles(8 + $urandom % 24);
+      end
+      wait_drained('1, 8000);
+      mix_release = 4;
 
       // A retire waits for its packet's header invalidate
       backpressure = 0;
