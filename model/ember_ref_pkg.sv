@@ -220,6 +220,7 @@ package ember_ref_pkg;
     bit          release_acked;
     longint      release_ack_cycle;
     longint      release_ack_stalls;
+    bit          release_ack_queued;
     bit          decremented;
     longint      decrement_cycle;
     bit          returned;
@@ -340,12 +341,11 @@ package ember_ref_pkg;
     longint        last_activity;
     longint        control_cycle;
 
-    // Round robin of new fetches
+    // Round robin of fetches and re-fetches
     longint        wait_start;
     index_t        wait_write_index;
     index_t        wait_head_index;
     longint        last_fetch_cycle;
-    longint        last_new_fetch_cycle;
 
     ember_packet   published [index_t];
     longint        delivered [index_t];
@@ -378,7 +378,6 @@ package ember_ref_pkg;
     function void forget_fetch_turns();
       wait_start = -1;
       last_fetch_cycle = -1;
-      last_new_fetch_cycle = -1;
     endfunction
 
     function bit [45:0] ring_base();
@@ -572,6 +571,8 @@ package ember_ref_pkg;
     // before its flush is requested, and any entry before its read index is
     // presented. An entry that is done may be decided already, which the
     // ports do not show, so the lowest and highest possible RI are returned.
+    // Entries behind a release that waits for its acknowledge are decided
+    // at their own decisions, so the highest RI runs on through them.
     function void decided_read_index(ember_queue_model queue, output index_t lowest, output index_t highest);
       index_t position;
       lowest = queue.read_index;
@@ -590,10 +591,6 @@ package ember_ref_pkg;
         else if (!record_done(record))
           break;
         highest = position;
-
-        // Entries behind a release are decided only after its acknowledge
-        if (record.needs_release() && !(record.release_acked && record.release_ack_cycle < cycle))
-          break;
       end
     endfunction
 
@@ -699,7 +696,7 @@ package ember_ref_pkg;
             fail("mf_fetch", $sformatf("re-fetch line %h", queue.refetches[i].line), $sformatf("line %h", line));
           pending[tag] = '{1, q, queue.epoch, queue.refetches[i].index, line, cycle};
           queue.refetches.delete(i);
-          queue.last_fetch_cycle = cycle;
+          check_fetch_turns(q);
           return;
         end
       end
@@ -728,31 +725,33 @@ package ember_ref_pkg;
       queue.slot_counter = (queue.slot_counter + 1) % slots_per_queue;
     endfunction
 
-    // Round robin of new fetches. A queue that has waited for a fetch since
-    // before queue q's previous new fetch, and still waits, must have been
+    // Round robin of fetches. Re-fetches and new fetches of every queue share
+    // one round robin, and a queue's re-fetch goes ahead of its own new
+    // fetches only. A queue that has waited for a fetch since before queue
+    // q's previous fetch of either kind, and still waits, must have been
     // served in between. Waiting means enabled, with no CONTROL write in its
-    // last few cycles, FI below the WI and within the slots from the values
-    // that WI and HI had when the wait began. Re-fetches go ahead of every
-    // new fetch, so a re-fetch owed anywhere, a stalled fetch port or a core
-    // reset leaves the order unjudged for a margin.
+    // last few cycles, and either a re-fetch owed for longer than a fill takes
+    // to decode, or FI below the WI and within the slots from the values that
+    // WI and HI had when the wait began. A stalled fetch port or a core reset
+    // leaves the order unjudged for a margin.
     function void fetch_turn_tick(bit fetch_stalled);
-      bit refetch_owed;
-      refetch_owed = 0;
-      foreach (queues[q])
-        if (queues[q].refetches.size() > 0)
-          refetch_owed = 1;
-      if (fetch_stalled || refetch_owed || core_in_reset)
+      if (fetch_stalled || core_in_reset)
         fetch_order_break = cycle;
       foreach (queues[q]) begin
         ember_queue_model queue;
+        bit               active;
         bit               waiting;
+        bit               refetch_waiting;
         queue = queues[q];
-        waiting = queue.enabled && cycle > queue.control_cycle + CONTROL_GRACE &&
+        active = queue.enabled && cycle > queue.control_cycle + CONTROL_GRACE;
+        waiting = active &&
                   queue.write_index - queue.fetch_index - 1 < index_t'(1 << 16) &&
                   queue.fetch_index - queue.head_index < index_t'(slots_per_queue);
         if (waiting && queue.wait_start >= 0)
           waiting = queue.wait_write_index - queue.fetch_index - 1 < index_t'(1 << 16) &&
                     queue.fetch_index - queue.wait_head_index < index_t'(slots_per_queue);
+        refetch_waiting = active && queue.refetches.size() > 0 && cycle > queue.refetches[0].cycle + REFETCH_GRACE;
+        waiting = waiting || refetch_waiting;
         if (!waiting) begin
           queue.wait_start = -1;
         end else if (queue.wait_start < 0) begin
@@ -767,8 +766,7 @@ package ember_ref_pkg;
       ember_queue_model queue;
       longint           previous;
       queue = queues[q];
-      previous = queue.last_new_fetch_cycle;
-      queue.last_new_fetch_cycle = cycle;
+      previous = queue.last_fetch_cycle;
       queue.last_fetch_cycle = cycle;
       if (previous < 0 || fetch_order_break >= previous - FETCH_TURN_MARGIN)
         return;
@@ -1150,6 +1148,7 @@ package ember_ref_pkg;
           queue.release_record.release_acked = 1;
           queue.release_record.release_ack_cycle = cycle;
           queue.release_record.release_ack_stalls = stall_cycles;
+          queue.release_record.release_ack_queued = release_output_waiting(queue.release_record);
           queue.last_activity = cycle;
           return 1;
         end
@@ -1161,6 +1160,22 @@ package ember_ref_pkg;
     // ------------------------------------------------------------------------
     // Retire: decrements and read-index returns
     // ------------------------------------------------------------------------
+
+    // An acknowledged release whose decrement or read index has not left yet.
+    // The acknowledge bound covers a release that finds none waiting: after
+    // the readies were low, acknowledged records leave one a cycle and a
+    // later one may wait behind them, which the bound does not cover.
+    function bit release_output_waiting(ember_record acknowledged);
+      foreach (queues[q])
+        foreach (queues[q].records[i]) begin
+          ember_record record;
+          record = queues[q].records[i];
+          if (record != acknowledged && record.needs_release() && record.release_acked &&
+              !(record.returned && (record.decremented || !record.needs_decrement())))
+            return 1;
+        end
+      return 0;
+    endfunction
 
     function void check_release_latency(ember_record record, string channel);
       longint latency;
@@ -1176,10 +1191,10 @@ package ember_ref_pkg;
         if (record.needs_decrement() && record.decrement_cycle - record.release_ack_cycle > latency)
           latency = record.decrement_cycle - record.release_ack_cycle;
         allowed = RELEASE_BOUND + (stall_cycles - record.release_ack_stalls);
-        if (latency > allowed && record.inv_accept_cycle < record.release_ack_cycle)
+        if (latency > allowed && record.inv_accept_cycle < record.release_ack_cycle && !record.release_ack_queued)
           fail("release", $sformatf("entry %0d out within %0d cycles of its acknowledge", record.entry, allowed),
                $sformatf("%0d cycles", latency));
-        if (record.needs_decrement() && stall_cycles == record.release_ack_stalls) begin
+        if (record.needs_decrement() && stall_cycles == record.release_ack_stalls && !record.release_ack_queued) begin
           if (record.decrement_cycle - record.release_ack_cycle > release_latency_max)
             release_latency_max = record.decrement_cycle - record.release_ack_cycle;
           release_latency_count++;
@@ -1192,7 +1207,7 @@ package ember_ref_pkg;
       foreach (queues[q]) begin
         ember_record record;
         record = queues[q].release_record;
-        if (record == null || !record.release_acked || record.late_reported)
+        if (record == null || !record.release_acked || record.late_reported || record.release_ack_queued)
           continue;
         if (!record.inv_accepted || record.inv_accept_cycle >= record.release_ack_cycle)
           continue;

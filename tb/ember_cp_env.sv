@@ -512,7 +512,7 @@ package ember_cp_env_pkg;
       drive.mf_inv_ready   = !inv_hold && !ports_waiting && random_ready();
       drive.mf_rdidx_ready = !rdidx_hold && !ports_waiting && random_ready();
       drive.l2_fence_ready = !ports_waiting && random_ready();
-      drive.sig_req_ready  = !ports_waiting && random_ready();
+      drive.sig_req_ready  = !sig_hold && !ports_waiting && random_ready();
     endfunction
 
     // Quiet inputs in core reset, apart from those held for its first cycle
@@ -901,6 +901,7 @@ package ember_cp_env_pkg;
 
     int mix_barrier;
     int mix_barrier_handles;
+    int mix_handle_count [6];
     int mix_acquire;
     int mix_release;
 
@@ -957,6 +958,8 @@ package ember_cp_env_pkg;
         bit [63:0] handle [5];
         int        count;
         count = mix_barrier_handles > 0 ? 1 + $urandom % mix_barrier_handles : 0;
+        if (count > 0)
+          mix_handle_count[count]++;
         foreach (handle[i])
           if (mix_barrier_handles > 0)
             handle[i] = i < count ? zero_signal(q, $urandom % 8) : 64'h0;
@@ -1115,6 +1118,7 @@ package ember_cp_env_pkg;
     bit ports_waiting;
     bit inv_hold;
     bit rdidx_hold;
+    bit sig_hold;
     int ready_percent;
 
     function bit random_ready();
@@ -1514,7 +1518,7 @@ package ember_cp_env_pkg;
     endfunction
 
     // ========================================================================
-    // workload: all queues, saturated fills, the plan's packet mix
+    // workload: all queues, saturated fills, the sustained-rate packet mix
     // ========================================================================
 
     task test_workload();
@@ -1524,6 +1528,7 @@ package ember_cp_env_pkg;
       int     share [MAX_QUEUES];
       watchdog_limit = 16000;
       mix_barrier = 16;
+      mix_barrier_handles = 2;
       mix_acquire = 16;
       mix_release = 4;
       prepare_mix_signals();
@@ -1549,6 +1554,8 @@ package ember_cp_env_pkg;
       stop_producers('1);
       wait_drained('1, 4000);
 
+      $display("%0d  barrier-AND packets generated: %0d with one handle, %0d with two", cycle,
+               mix_handle_count[1], mix_handle_count[2]);
       $display("FIGURE cycles_per_packet %.2f", measured);
       $display("FIGURE release_latency_cycles %0d", model.release_latency_max);
       if (measured > 2.0)
@@ -3331,9 +3338,11 @@ package ember_cp_env_pkg;
     // taken and one beyond it is ignored. Read-index returns are held back by
     // a release acknowledge in one step and by mf_rdidx_ready in the other.
     task doorbell_window_edge(int q);
-      const index_t start = 64'h0000_0002_0000_FFF6;
-      int           picks;
-      int           fences;
+      const index_t    start = 64'h0000_0002_0000_FFF6;
+      int              picks;
+      int              fences;
+      int              release_entry;
+      completion_job_t held_jobs [$];
       l2_set(completion_signal(q, 0), 64'd1_000_000);
       configure_queue(q, 4, start);
       producer_on[q] = 0;
@@ -3350,39 +3359,84 @@ package ember_cp_env_pkg;
       window_doorbell(q, start + 17, 0);
       window_doorbell(q, start + 16, 1);
 
-      // Release entry decided, its acknowledge held
+      // Release entry decided, its acknowledge held. The entries behind it
+      // keep their completion events, so RI stops one past the release.
+      wait_picks(q, picks + 16, 1000);
+      begin
+        longint limit;
+        limit = cycle + 1000;
+        while (model.queues[q].records.find(record) with (!record.described).size() > 0 && cycle < limit)
+          @(core_edge);
+      end
+      release_entry = model.queues[q].records[0].entry;
+      held_jobs = completion_jobs.find(job) with (job.id != release_entry);
+      completion_jobs = completion_jobs.find(job) with (job.id == release_entry);
       fences = fence_count[OP_RELEASE][q];
       completion_hold = 0;
       wait_fence(OP_RELEASE, q, fences + 1, 1000);
       host_write_packet(q, start + 16, dispatch_packet(q, start + 16), 1);
       window_doorbell(q, start + 18, 0);
       window_doorbell(q, start + 17, 1);
+
+      // Three entries behind the release done, its acknowledge still held.
+      // They may be decided at once, so RI may reach four past the start
+      // and no further. The doorbell one ring past that RI rests on a
+      // decision that the ports do not show, and its outcome is left open.
+      for (index_t i = start + 17; i < start + 20; i++)
+        host_write_packet(q, i, dispatch_packet(q, i), 1);
+      for (int k = 1; k <= 3; k++)
+        foreach (held_jobs[j])
+          if (held_jobs[j].id == model.queues[q].records[k].entry) begin
+            completion_jobs.push_back('{held_jobs[j].id, cycle});
+            held_jobs.delete(j);
+            break;
+          end
+      wait_cycles(40);
+      window_doorbell(q, start + 21, 0);
+      ring_doorbell(q, 16'(start + 20));
+      while (doorbells.size() > 0)
+        @(core_edge);
+      begin
+        longint limit;
+        limit = cycle + 200;
+        while (model.queues[q].fetch_index != start + 20 && cycle < limit)
+          @(core_edge);
+      end
+      if (model.queues[q].fetch_index == start + 20)
+        $display("%0d  queue %0d doorbell one ring past the entries decided behind the release taken", cycle, q);
+      else
+        $display("%0d  queue %0d doorbell one ring past the entries decided behind the release ignored", cycle, q);
+      if (model.queues[q].write_open)
+        model.close_doorbell(q);
       if (model.queues[q].read_index != start)
         model.fail("mf_rdidx", $sformatf("queue %0d read index %0d held by the release", q, start),
                    $sformatf("%0d", model.queues[q].read_index));
       ack_manual[OP_RELEASE][q] = 0;
       ack_at(fence_id(OP_RELEASE, q), cycle + 4);
-      wait_read_index(q, start + 17, 3000);
+      foreach (held_jobs[j])
+        completion_jobs.push_back('{held_jobs[j].id, cycle + 8});
+      window_doorbell(q, start + 20, 1);
+      wait_read_index(q, start + 20, 3000);
 
       // Read index presented on mf_rdidx and held there
       rdidx_hold = 1;
-      for (index_t i = start + 17; i < start + 33; i++)
+      for (index_t i = start + 20; i < start + 36; i++)
         host_write_packet(q, i, dispatch_packet(q, i), 1);
-      ring_doorbell(q, 16'(start + 18));
+      ring_doorbell(q, 16'(start + 21));
       begin
         longint limit;
         limit = cycle + 1000;
         while (!(model.queues[q].records.size() > 0 && model.queues[q].records[0].return_presented) && cycle < limit)
           @(core_edge);
       end
-      host_write_packet(q, start + 33, dispatch_packet(q, start + 33), 1);
-      window_doorbell(q, start + 35, 0);
-      window_doorbell(q, start + 34, 1);
-      if (model.queues[q].read_index != start + 17)
-        model.fail("mf_rdidx", $sformatf("queue %0d read index %0d held by mf_rdidx_ready", q, start + 17),
+      host_write_packet(q, start + 36, dispatch_packet(q, start + 36), 1);
+      window_doorbell(q, start + 38, 0);
+      window_doorbell(q, start + 37, 1);
+      if (model.queues[q].read_index != start + 20)
+        model.fail("mf_rdidx", $sformatf("queue %0d read index %0d held by mf_rdidx_ready", q, start + 20),
                    $sformatf("%0d", model.queues[q].read_index));
       rdidx_hold = 0;
-      wait_read_index(q, start + 34, 3000);
+      wait_read_index(q, start + 37, 3000);
     endtask
 
     // A retire without a release is decided in a cycle that the ports do not
@@ -3707,6 +3761,24 @@ package ember_cp_env_pkg;
         wait_drained(~quiet, 6000);
         idle_watch_stop(40);
       end
+
+      // Both retire ports held together while release acknowledges arrive,
+      // so that acknowledged records of several queues wait at once and
+      // one of them is chosen when the readies return
+      backpressure = 0;
+      mix_release = 2;
+      for (int q = 0; q < num_queues; q++)
+        start_mix(q, 48);
+      for (int i = 0; i < 24; i++) begin
+        rdidx_hold = 1;
+        sig_hold = 1;
+        wait_cycles(40);
+        rdidx_hold = 0;
+        sig_hold = 0;
+        wait_cycles(8 + $urandom % 24);
+      end
+      wait_drained('1, 8000);
+      mix_release = 4;
 
       // A retire waits for its packet's header invalidate
       backpressure = 0;
