@@ -676,13 +676,17 @@ decision (section 9).
 A retiring entry whose release scope is not none first sends one release-flush on
 ``l2_fence`` with id ``{1, q}`` at its own scope. Flushes are never shared
 between entries, and at most one release is outstanding per queue. On the
-acknowledge the entry's decrement and read index are presented.
+acknowledge the entry's decrement and read index are presented. Entries of the
+queue behind it are decided while it waits, up to six entries of one queue in
+all, and their outputs follow its own. The queue's next release-flush is
+presented no earlier than the cycle after the acknowledge of the one before.
 
 If ``l2_ack_valid`` is high in cycle ``t`` with the id of a release,
 ``sig_req_valid`` with the decrement and ``mf_rdidx_valid`` with the read index
 are high no later than cycle ``t + 6``. This bound holds while ``sig_req_ready``
-and ``mf_rdidx_ready`` are held high and the packet's ``mf_inv`` has transferred
-before the acknowledge.
+and ``mf_rdidx_ready`` are held high, no earlier acknowledged release still
+waits for those ports, and the packet's ``mf_inv`` has transferred before the
+acknowledge.
 
 5.12  Idle, halt and done
 -------------------------
@@ -1087,12 +1091,14 @@ order.
    * - doorbell and retire of one queue
      - The doorbell window is judged against RI as advanced at the retire
        decision, not at the ``mf_rdidx`` transfer. While a release entry waits
-       for its acknowledge, or a read index waits on ``mf_rdidx``, a doorbell
-       ``2^RING_SIZE`` ahead of the advanced RI is accepted and one a packet
-       further is ignored. A retire without a release is decided after its
-       entry is done and before its ``mf_rdidx_valid`` rises, in a cycle that
-       the ports do not show. A doorbell at the window edge in that interval
-       may be accepted or ignored.
+       for its acknowledge, an entry decided behind it waits for it, or a read
+       index waits on ``mf_rdidx``, a doorbell ``2^RING_SIZE`` ahead of the
+       advanced RI is accepted and one a packet further is ignored. A retire
+       without a release is decided after its entry is done and before its
+       ``mf_rdidx_valid`` rises, also while a release ahead of it in its queue
+       waits for its acknowledge, in a cycle that the ports do not show. A
+       doorbell at the window edge in that interval may be accepted or
+       ignored.
    * - doorbell and enable of one queue
      - A doorbell presented after the enabling write's response is judged against
        the new indices. One presented earlier may be ignored.
@@ -1155,7 +1161,8 @@ order.
    * - AXI read-index read and retire of one queue
      - RI advances in the cycle the block decides the retire, before the
        entry's ``mf_rdidx`` transfers. For an entry with a release, the retire
-       is decided when its release-flush is requested. A read can therefore
+       is decided no later than its release-flush is presented on
+       ``l2_fence``. A read can therefore
        return an index whose ``mf_rdidx`` return is still in flight.
    * - W1C write and hardware set of one bit in one cycle
      - The set wins and the bit stays 1.
