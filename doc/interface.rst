@@ -683,10 +683,12 @@ presented no earlier than the cycle after the acknowledge of the one before.
 
 If ``l2_ack_valid`` is high in cycle ``t`` with the id of a release,
 ``sig_req_valid`` with the decrement and ``mf_rdidx_valid`` with the read index
-are high no later than cycle ``t + 6``. This bound holds while ``sig_req_ready``
-and ``mf_rdidx_ready`` are held high, no earlier acknowledged release still
-waits for those ports, and the packet's ``mf_inv`` has transferred before the
-acknowledge.
+are high no later than cycle ``t + 6``. This bound holds while no earlier
+acknowledged release still waits for those ports and the packet's ``mf_inv``
+has transferred before the acknowledge. Each cycle after ``t`` in which
+``sig_req_ready`` or ``mf_rdidx_ready`` is low adds one cycle to the bound, and
+the first such cycle adds one more, for the record that waits in the output
+register.
 
 5.12  Idle, halt and done
 -------------------------

@@ -1177,6 +1177,14 @@ package ember_ref_pkg;
       return 0;
     endfunction
 
+    // Release bound, grown by the stalled cycles after the acknowledge and one
+    // more for the record that waits in the output register (interface 5.11)
+    function longint release_allowed(ember_record record);
+      longint stalls;
+      stalls = stall_cycles - record.release_ack_stalls;
+      return RELEASE_BOUND + stalls + ((stalls > 0) ? 1 : 0);
+    endfunction
+
     function void check_release_latency(ember_record record, string channel);
       longint latency;
       longint allowed;
@@ -1190,7 +1198,7 @@ package ember_ref_pkg;
         latency = record.return_cycle - record.release_ack_cycle;
         if (record.needs_decrement() && record.decrement_cycle - record.release_ack_cycle > latency)
           latency = record.decrement_cycle - record.release_ack_cycle;
-        allowed = RELEASE_BOUND + (stall_cycles - record.release_ack_stalls);
+        allowed = release_allowed(record);
         if (latency > allowed && record.inv_accept_cycle < record.release_ack_cycle && !record.release_ack_queued)
           fail("release", $sformatf("entry %0d out within %0d cycles of its acknowledge", record.entry, allowed),
                $sformatf("%0d cycles", latency));
@@ -1213,7 +1221,7 @@ package ember_ref_pkg;
           continue;
         if (record.returned && (record.decremented || !record.needs_decrement()))
           continue;
-        if (cycle - record.release_ack_cycle > RELEASE_BOUND + (stall_cycles - record.release_ack_stalls)) begin
+        if (cycle - record.release_ack_cycle > release_allowed(record)) begin
           record.late_reported = 1;
           fail("release", $sformatf("queue %0d entry %0d decrement and read index within %0d cycles of the acknowledge",
                                     q, record.entry, RELEASE_BOUND), "not yet");

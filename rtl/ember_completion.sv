@@ -723,6 +723,9 @@ module ember_completion
   retire_record_t          out_record;
   logic                    out_free;
   logic [63:0]             out_returned;
+  logic [NUM_QUEUES-1:0]   out_queue;
+  logic [NUM_QUEUES-1:0]   returned_carry;
+  logic                    out_carry;
   logic                    out_valid;
   logic                    decrement_sent;
   logic                    rdidx_sent;
@@ -872,6 +875,9 @@ module ember_completion
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
       out_record <= leave_record;
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        out_queue[q] <= (leave_record.queue_id == QW'(q));
+      end
     end
   end
 
@@ -879,16 +885,19 @@ module ember_completion
 
   assign unused_out_release = out_record.has_release;
 
+  // Read index of the record's queue, one past the last returned. The
+  // carry into the upper half is formed from each queue's own index beside
+  // the select, to keep the select and the increment in one cycle.
   always_comb begin
     out_returned = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      if (out_record.queue_id == QW'(q)) begin
-        out_returned = returned[q];
-      end
+      returned_carry[q] = &returned[q][31:0];
+      out_returned      = out_returned | (returned[q] & {64{out_queue[q]}});
     end
   end
 
-  assign out_index = increment(out_returned);
+  assign out_carry = |(returned_carry & out_queue);
+  assign out_index = {out_carry ? out_returned[63:32] + 32'd1 : out_returned[63:32], out_returned[31:0] + 32'd1};
 
   assign decrement_want = out_valid && out_record.nonzero && !decrement_sent;
   assign rdidx_want     = out_valid && !rdidx_sent;
@@ -951,7 +960,7 @@ module ember_completion
 
   always_comb begin
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      popped[q] = out_done && (out_record.queue_id == QW'(q));
+      popped[q] = out_done && out_queue[q];
     end
   end
 
