@@ -747,8 +747,8 @@ Fence acknowledges and signal read answers then come 16 to 24 cycles after their
 request, inside the interval between one queue's releases (32 cycles at four
 queues, 64 at eight). Each window is 2,400 cycles long and begins 8,000 cycles
 after its queues are started, once the completion windows have filled and the
-rate is steady. The results at 12 queues, from the run record Four-queue
-throughput runs in runs/, are listed below.
+rate is steady. The results at 12 queues, from ``make perf`` at commit 924c585,
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -759,16 +759,18 @@ throughput runs in runs/, are listed below.
      - Cycles per packet
    * - 4
      - 16 to 24
-     - 2.02 to 2.03
+     - 2.029
    * - 8
-     - 16 to 48
-     - 2.01 to 2.02
+     - 16 to 24
+     - 2.000
 
-At four queues, acquire round trips and barrier look-ups hold each head for
-about a third of the cycles. All four heads are then held at once in about 1.3%
-of the cycles, and no pick is possible in those cycles. The four-queue figure
-is a listed miss against the target, and the eight-queue figure is recorded with
-it. Plain dispatch packets reach 2.00 cycles per packet with four active queues.
+The four-queue figure is a listed miss against the target. The analysis of
+earlier runs in the run record Four-queue throughput runs found that acquire
+round trips and barrier look-ups hold each head for about a third of the
+cycles at four queues, and that all four heads are then held at once in about
+1.3% of the cycles, in which no pick is possible. Plain dispatch packets reach
+2.00 cycles per packet with four active queues, also with a release on every
+fourth packet acknowledged 26 cycles after its request.
 
 
 6  Registers
