@@ -944,8 +944,10 @@ Both resets are asserted asynchronously at their pins and synchronized in their
 own domains. A reset takes effect at the second edge of its clock after the
 pin falls, and ends at the second edge after the pin rises. Each pin must stay
 low for at least four cycles of its clock, with the clock running. No port
-accepts a transfer while the logic behind it is in reset. Readies are low, valid
-outputs are low, and inputs without a ready are ignored.
+accepts a transfer while the logic behind it is in reset. In every cycle from
+the edge at which the reset takes effect to the edge at which it ends, readies
+are low, valid outputs are low, and inputs without a ready are ignored. The
+doorbell and fill readies are high from the edge at which the core reset ends.
 
 7.2  Core reset alone
 ---------------------
