@@ -7,7 +7,11 @@ requirements and the plan, and fixed after each finding below. DR-1 to DR-20
 come from the first review and DR-21 to DR-23 from a second review of the
 revised plan. DR-24 and DR-25 come from the project's clock report on run R7,
 and change the plan where its figures were a means, not a target. DR-26 comes
-from sign-off's mutant check, whose release view counts the main bench alone.
+from sign-off's mutant check, whose release view counts the main bench alone. DR-27
+to DR-33 come from a review of the retire records, the reset gates and the
+frozen outline by a reader who had only the requirements, the plan and the
+interface, and who worked the cases on a cycle model of the plan's rules, not
+on the RTL.
 
 Testbench runs are named by their plusargs. The sign-off bench runs
 ``ember_cp_tb`` at 12 queues with ``+test=workload``, ``release_order``,
@@ -339,3 +343,82 @@ are listed below.
        1, 17, 20, 22 and 28 in both views, 3 with the main bench alone, and
        control 101. The all-modules draw stays below its bar of 26 in both
        views, a listed miss of the mutant check.
+   * - DR-27
+     - serious
+     - The acknowledge-to-output bound fails under its stated condition. Plain
+       records ahead of an acknowledged release in its own queue get no
+       priority and leave oldest first across the store. Q0 holds R0 and a1 to
+       a4, Q2 holds R2 and b1 to b4, and Q1 holds R1, c1 and R1', whose flush
+       waits in the fence place. Acknowledges for R0, R2 and R1 at A, A+1 and
+       A+2 let a1 to a4 and b1 to b4 leave before c1, and R1', presented at
+       A+4 and acknowledged at t = A+7, reaches the pins at t+9. The review
+       model with the sustained-rate mix at four queues and round trips of 1
+       to 41 cycles gave t+7.
+     - Not made in this layout. The planned fix marks the records of a queue
+       older than its acknowledged release as urgent at the acknowledge,
+       serves one urgent queue until its release leaves, and bounds the
+       records that may stand ahead of a release when it is acknowledged.
+     - Open. The bench's L2 answers in 16 to 64 cycles (26 in
+       ``+test=release_order``), and no bench run has seen the case.
+   * - DR-28
+     - moderate
+     - The leaving rule did not say that a record waits for its packet's
+       ``mf_inv``. A barrier-AND whose invalidate stalls 40 cycles would hold
+       the output register and every queue's release behind it.
+     - The plan states that an entry whose invalidate still waits is not issued
+       to the retire pipeline, as the RTL does (issue-side hold of plan 2.3),
+       so no record waits for ``mf_inv``.
+     - ``+test=backpressure`` drops ``mf_inv_ready`` at random, which
+       exercises the issue-side hold. No run sets up a stalled invalidate
+       beside another queue's acknowledged release.
+   * - DR-29
+     - moderate
+     - The 24 places are sized for 12 queues. At 20 and 24 queues with a
+       release on one packet in four, the review model needs about 2.5 records
+       per active queue and loses the rate above round trips of about 150 to
+       170 cycles (2.11 cycles per packet at 20 queues and 158 cycles, 2.09 at
+       24 queues and 184 cycles), where interface 5.13 promises it up to the
+       interval less two.
+     - Not made. The built size is 12 queues, where the model keeps 2.000 up to
+       the interval less two. The limit at 20 and 24 queues is listed as a
+       known weakness (integration notes, section 9).
+     - Review model only. ``make wrap`` runs the bench at 16 and 24 queues but
+       measures no rate there.
+   * - DR-30
+     - moderate
+     - With two-flop synchronizers and synchronous resets, registered readies,
+       valids and ``irq`` stayed high in the first cycle of a reset, and the
+       registered doorbell and fill readies rose one cycle after it ended, as
+       interface 7.1 forbids.
+     - Every core-side ready and valid and every AXI ready, response and
+       ``irq`` is gated with its domain's synchronized reset at the top level.
+       The east and south rows of plan section 9 count the gate.
+     - ``+test=resets`` checks every cycle of each reset from the edge at which
+       it takes effect, on RTL and both netlists. Release 1.1 fails it.
+   * - DR-31
+     - minor
+     - The chain claim had no margin on ``l2_fence``, which also carries
+       acquires. A chained flush that loses its cycle to an acquire lengthens
+       the chain by one, and the plan's sizing row said under 96 cycles where
+       interface 5.13 allows 94.
+     - The plan states two cycles, or three when an acquire takes the port in
+       that cycle, and the row says 94 cycles or less. Priority for chained
+       flushes is not made.
+     - ``+test=release_order`` (2.000 cycles per packet at 26 cycles, with no
+       acquires).
+   * - DR-32
+     - minor
+     - Section 9 left the window-edge doorbell free only for a retire without
+       a release, while a release entry may be decided a round trip before its
+       flush is presented.
+     - Section 9 makes the edge free for a release entry from its completion
+       until its flush is presented.
+     - ``+test=read_index_wrap`` (the edge doorbell behind a waiting release is
+       left open by the model).
+   * - DR-33
+     - minor
+     - The frozen outline was not in the plan, whose outline section still said
+       that the floorplan script recomputes it from each synthesis.
+     - Plan 10.1 gives the frozen core and die and states that they hold for
+       the built size of 12 queues.
+     - ``check-floorplan`` and sign-off's outline goals.

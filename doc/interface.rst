@@ -1103,8 +1103,9 @@ order.
        without a release is decided after its entry is done and before its
        ``mf_rdidx_valid`` rises, also while a release ahead of it in its queue
        waits for its acknowledge, in a cycle that the ports do not show. A
-       doorbell at the window edge in that interval may be accepted or
-       ignored.
+       retire with a release is decided after its entry is done and no later
+       than its release-flush is presented. A doorbell at the window edge in
+       either interval may be accepted or ignored.
    * - doorbell and enable of one queue
      - A doorbell presented after the enabling write's response is judged against
        the new indices. One presented earlier may be ignored.

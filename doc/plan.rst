@@ -181,8 +181,12 @@ unacknowledged release, so the entries behind a release are decided during its
 round trip and leave right after it. The fence unit keeps a queue's next
 release behind the one outstanding and sends it in the cycle of that
 acknowledge. A queue's release chain therefore costs the L2 round trip plus two
-cycles. A release that finds the fence unit's place taken is turned back with
+cycles, or three when an acquire of another queue takes ``l2_fence`` in that
+cycle. A release that finds the fence unit's place taken is turned back with
 the entries of its queue behind it, and issued again once the place is free.
+An entry whose header invalidate still waits at the west port is not issued to
+the retire pipeline, so no record waits for ``mf_inv`` in the store or the
+output register.
 
 The release path is derived below, with cycle A the acknowledge at the pins. No
 table read and no signal-cache compare remains after the acknowledge. The
@@ -314,7 +318,7 @@ The other resources keep the margins listed below.
    * - release fences
      - One release is outstanding per queue. With 12 active queues and a
        release on one packet in four, each queue releases once every 96 cycles,
-       so the L2 round trip must stay under 96 cycles. With four active queues
+       so the L2 round trip must stay at 94 cycles or less. With four active queues
        the interval is 32 cycles.
    * - completion macros
      - One entry write and one read per packet across two banks. Interleaving
@@ -574,7 +578,8 @@ consequences are listed below.
      - ``clk``, 1,111 ps
      - 720 ps
      - 361 ps
-     - Port flops stand at the edge with one buffer to the pin. The descriptor
+     - Port flops stand at the edge with one buffer to the pin, and the
+       descriptor valid passes one gate with the core reset. The descriptor
        gets a full cycle from the register east of the ring to the output
        register (section 2.2).
    * - west
@@ -592,7 +597,8 @@ consequences are listed below.
      - ``ctrl_clk``, 2,222 ps
      - 1,100 ps
      - 1,092 ps
-     - AXI logic near the edge. Every AXI output is a flop.
+     - AXI logic near the edge. Every AXI output is a flop, and the readies,
+       responses and ``irq`` pass one gate with the control reset.
 
 Placed timing with scan flops, clock gates, 5% on-chip variation and 30 ps
 uncertainty must come within 5% of the period, a WNS no worse than -56 ps,
@@ -649,8 +655,10 @@ The plan estimate counted a fifth of about 48,000 instances as scan flops,
 9,600 in all. The 16,521 flip-flops of the first synthesis take 4,818 um2 of its
 10,829 um2 of cell area. The per-queue state of section 12 accounts for about
 5,900 of the flops at 12 queues, and the side table, slot bits, pipeline
-registers and done bits for most of the rest. The floorplan script recomputes
-the outline from each synthesis, and the outline freezes at RTL freeze.
+registers and done bits for most of the rest. The outline froze at RTL freeze
+at a core of 228.852 x 176.04 um and a die of 233.172 x 180.36 um, from run
+R3's synthesis, and the floorplan script places it whatever the synthesized
+area. It is frozen for the built size of 12 queues.
 
 10.2  Regions
 -------------
