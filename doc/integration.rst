@@ -445,8 +445,8 @@ chip should treat them as estimates.
 ===================
 
 The weaknesses below were found in the closing runs, by probes or by reading
-the design, and are not resolved. Each is still true of release 1.1. The
-first table covers the block as the chip sees it.
+the design, and are not resolved. Each is true of release 1.2. The first
+table covers the block as the chip sees it.
 
 .. list-table::
    :header-rows: 1
@@ -470,8 +470,19 @@ first table covers the block as the chip sees it.
        172 in the ECO, run R12). Counting the port budgets from sign-off's
        references moved about 1,000 of them ahead of routing.
    * - Four- and eight-queue rate
-     - 2.02 to 2.03 and 2.01 to 2.02 cycles per packet against 2.0, after
-       three attempts (runs/throughput.rst).
+     - 2.029 and 2.000 cycles per packet against 2.0 (``make perf`` at commit
+       924c585), after three attempts on the pick path (runs/throughput.rst).
+   * - Release bound with short round trips
+     - Plain records ahead of an acknowledged release in its own queue leave
+       oldest first across the store, with no priority. With release round
+       trips of a few cycles and several queues acknowledged close together,
+       the decrement and read index can come later than six cycles after the
+       acknowledge while the conditions of interface 5.11 hold (review table,
+       DR-27, on a cycle model of the plan; no bench run has seen it).
+   * - Record store at 20 and 24 queues
+     - The 24 retire records are sized for the built 12 queues. A cycle model
+       of the plan's rules loses the full rate at 20 and 24 queues for release
+       round trips above about 150 to 170 cycles (review table, DR-29).
 
 The second table covers the bench, the flow and its records.
 
@@ -495,9 +506,9 @@ The second table covers the bench, the flow and its records.
        that the descriptor files keep their words across a shift and both
        resets, on the RTL and both netlists.
    * - Reach of the bench's new checks
-     - The reference model's round-robin check of new fetches judges only
-       queues that compete for the fetch port: it judged no case in seven of
-       the twelve runs and 26 in the workload. No watchdog bounds how long a
+     - The reference model's round-robin check of fetches judges only queues
+       that compete for the fetch port, re-fetches included (396 turns in
+       ``+test=invalid_header``). No watchdog bounds how long a
        completion-table entry may stay pending, since the specification
        bounds only the release path; an entry left pending is seen only
        through the second completion events of ``+test=errors``. Control
