@@ -646,6 +646,7 @@ package ember_cp_env_pkg;
     // ========================================================================
 
     int           ctrl_reset_edges;
+    int           ctrl_release_edges;
     axi_request_t axi_requests [$];
     int           axi_started;
     int           axi_finished;
@@ -668,6 +669,18 @@ package ember_cp_env_pkg;
     bit           axi_write_answered;
     longint       axi_write_answer_cycle;
 
+    // Control pin edges, low since it fell and then high since it rose
+    function void count_control_reset_edges();
+      if (!ctrl_rst_n) begin
+        if (ctrl_release_edges > 0)
+          ctrl_reset_edges = 0;
+        ctrl_reset_edges++;
+        ctrl_release_edges = 0;
+      end else if (ctrl_release_edges < 3) begin
+        ctrl_release_edges++;
+      end
+    endfunction
+
     // The clk cycle of this ctrl_clk edge, whichever of the two edge
     // processes runs first
     function longint ctrl_edge_cycle();
@@ -681,8 +694,7 @@ package ember_cp_env_pkg;
           ctrl_reset_edges = 0;
           model.ctrl_reset_asserted();
         end
-        if (!ctrl_rst_n)
-          ctrl_reset_edges++;
+        count_control_reset_edges();
         drive_shift_control();
         return;
       end
@@ -692,7 +704,7 @@ package ember_cp_env_pkg;
           ctrl_reset_edges = 0;
           model.ctrl_reset_asserted();
         end
-        ctrl_reset_edges++;
+        count_control_reset_edges();
 
         // Once the reset acts, a transaction the block has taken is abandoned
         // without a response. One not yet taken waits for the reset to end.
@@ -706,16 +718,27 @@ package ember_cp_env_pkg;
           control_drive.axi_wvalid = 0;
           control_drive.axi_arvalid = 0;
         end
-        if (ctrl_reset_edges > 3 && (control_port.axi_awready || control_port.axi_wready || control_port.axi_arready ||
-                                     control_port.axi_bvalid || control_port.axi_rvalid || control_port.irq))
-          model.fail("axi", "readies, responses and irq low in control reset",
-                     $sformatf("aw %b w %b ar %b b %b r %b irq %b", control_port.axi_awready, control_port.axi_wready,
-                               control_port.axi_arready, control_port.axi_bvalid, control_port.axi_rvalid,
-                               control_port.irq));
-      end else if (ctrl_resetting) begin
-        ctrl_resetting = 0;
-        model.ctrl_reset_released(!rst_n);
+      end else begin
+        count_control_reset_edges();
+        if (ctrl_resetting) begin
+          ctrl_resetting = 0;
+          model.ctrl_reset_released(!rst_n);
+        end
       end
+
+      // South port in control reset
+      // A sample shows the ctrl_clk cycle before its edge. The reset takes
+      // effect at the second edge that sees the pin low and ends at the
+      // second edge that sees it high again, so every sample from the third
+      // low edge through the second high edge falls inside it.
+      if (ctrl_reset_edges > 0 && ctrl_reset_edges + ctrl_release_edges >= 3 && ctrl_release_edges <= 2 &&
+          (control_port.axi_awready || control_port.axi_wready || control_port.axi_arready ||
+           control_port.axi_bvalid || control_port.axi_rvalid || control_port.irq))
+        model.fail("axi", "readies, responses and irq low in control reset",
+                   $sformatf("aw %b w %b ar %b b %b r %b irq %b in ctrl_clk cycle %0d of the reset, before the edge at clk cycle %0d",
+                             control_port.axi_awready, control_port.axi_wready, control_port.axi_arready,
+                             control_port.axi_bvalid, control_port.axi_rvalid, control_port.irq,
+                             ctrl_reset_edges + ctrl_release_edges - 2, ctrl_edge_cycle()));
 
       if (control_port.scan_out != 0 && !drive.scan_en && cycle > scan_fall_cycle + 2)
         model.fail("scan_out", "0 while scan_en is low", $sformatf("%h", control_port.scan_out));
@@ -2314,7 +2337,8 @@ package ember_cp_env_pkg;
     endtask
 
     // Control reset with a read (mode 0) or a write (mode 1) presented while
-    // it is asserted, or with a write waiting for its response (mode 2)
+    // it is asserted, or with a write waiting for its response and irq high
+    // (mode 2)
     task control_reset(int mode);
       bit [31:0] data;
       bit [1:0]  response;
@@ -2322,10 +2346,14 @@ package ember_cp_env_pkg;
       int        abandoned;
       abandoned = axi_abandoned;
       if (mode == 2) begin
+        // The waiting write enables the interrupt of a stray fill flagged
+        // just before, so that BVALID and irq are both high as the pin falls.
+        stray_fill((num_queues - 1) * slots_per_queue + 1);
+        wait_cycles(SETTLE);
         response_hold = 1;
         fork
           begin
-            axi_write(REG_IRQ_ENABLE, 32'h9, 4'hF, response);
+            axi_write(REG_IRQ_ENABLE, 32'hD, 4'hF, response);
             done = 1;
           end
         join_none
@@ -2333,6 +2361,9 @@ package ember_cp_env_pkg;
           @(ctrl_edge);
         repeat (3)
           @(ctrl_edge);
+        if (!(control_port.axi_bvalid && control_port.irq))
+          model.fail("axi", "write response waiting and irq high as the control reset falls",
+                     $sformatf("bvalid %b irq %b", control_port.axi_bvalid, control_port.irq));
       end
       #(period_ns * 0.33);
       set_control_reset(0);
