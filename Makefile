@@ -7,7 +7,7 @@ NUM_QUEUES ?= 12
 THREADS    ?= 8
 CONFIG     := signoff/ember_cp.toml
 
-.PHONY: all ci test early signoff model perf wrap clean mutant-cones mutant-proofs
+.PHONY: all ci test early signoff model perf release-bound wrap clean mutant-cones mutant-proofs
 
 all: place
 
@@ -147,6 +147,25 @@ $(PERF_DIR)/obj/Vember_cp_tb: design.json $(BENCH_SRCS)
 	@mkdir -p $(PERF_DIR)/obj
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal --top-module ember_cp_tb \
 	    -Mdir $(PERF_DIR)/obj $(BENCH_SRCS) > $(PERF_DIR)/build.log 2>&1 || { tail -20 $(PERF_DIR)/build.log; exit 1; }
+
+# ============================================================================
+# Release bound with short round trips
+# ============================================================================
+
+# The bench's release run with acknowledges 1 to 3 and then 1 to 41 cycles
+# after each flush. It is kept out of the sign-off bench, whose list of
+# twelve runs is full, and fails when the bench fails.
+RELEASE_DIR := build/release_bound
+
+release-bound: $(RELEASE_DIR)/obj/Vember_cp_tb
+	$(RELEASE_DIR)/obj/Vember_cp_tb +test=release_burst +period_ns=1.111 > $(RELEASE_DIR)/release_burst.log 2>&1; \
+	grep -E "queues, release|FIGURE|FAIL|BENCH" $(RELEASE_DIR)/release_burst.log
+	@grep -v "^- " $(RELEASE_DIR)/release_burst.log | tail -1 | grep -qx "BENCH PASS"
+
+$(RELEASE_DIR)/obj/Vember_cp_tb: design.json $(BENCH_SRCS)
+	@mkdir -p $(RELEASE_DIR)/obj
+	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal --top-module ember_cp_tb \
+	    -Mdir $(RELEASE_DIR)/obj $(BENCH_SRCS) > $(RELEASE_DIR)/build.log 2>&1 || { tail -20 $(RELEASE_DIR)/build.log; exit 1; }
 
 # ============================================================================
 # Counter wrap at the other legal sizes

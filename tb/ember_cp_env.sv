@@ -383,8 +383,8 @@ package ember_cp_env_pkg;
         end
       end
 
-      if (drive.l2_ack_valid)
-        void'(model.ack(drive.l2_ack_id));
+      if (drive.l2_ack_valid && model.ack(drive.l2_ack_id))
+        release_watch_ack(drive.l2_ack_id);
       if (drive.wgd_cpl_valid)
         void'(model.completion(drive.wgd_cpl_id));
       if (drive.wgd_credit_valid)
@@ -635,6 +635,7 @@ package ember_cp_env_pkg;
         sample_outputs();
         sample_inputs();
         model.check_release_deadlines();
+        release_watch_tick();
         release_serial_completions();
         run_producers();
         drive_inputs();
@@ -1637,6 +1638,132 @@ package ember_cp_env_pkg;
       decrement_latency_max = 64;
       measure_phase("queues 0 to 3", 32'h0F, 8000, 2400);
       measure_phase("queues 0 to 7", 32'hFF, 8000, 2400);
+      end_checks();
+    endtask
+
+    // ========================================================================
+    // release_burst: short release round trips on many queues
+    // ========================================================================
+
+    // Acknowledged releases, held until both their outputs have left
+    bit          release_watch_on;
+    longint      release_second_phase;
+    ember_record release_watch [$];
+    int          release_judged [2];
+    int          release_queued [2];
+    int          release_inv_late [2];
+    int          release_late [2];
+    longint      release_worst [2];
+    longint      release_worst_any [2];
+
+    function void release_watch_ack(int id);
+      int q;
+      if (!release_watch_on || (id >> queue_width) != OP_RELEASE)
+        return;
+      q = id & ((1 << queue_width) - 1);
+      if (q < num_queues && model.queues[q].release_record != null)
+        release_watch.push_back(model.queues[q].release_record);
+    endfunction
+
+    // Latency and the conditions of the bound, read as the model's check
+    // reads them once both outputs have left
+    function void release_watch_tick();
+      for (int i = release_watch.size() - 1; i >= 0; i--) begin
+        ember_record record;
+        longint      latency;
+        int          p;
+        record = release_watch[i];
+        if (!(record.returned && (record.decremented || !record.needs_decrement())))
+          continue;
+        p = record.release_ack_cycle >= release_second_phase ? 1 : 0;
+        latency = record.return_cycle - record.release_ack_cycle;
+        if (record.needs_decrement() && record.decrement_cycle - record.release_ack_cycle > latency)
+          latency = record.decrement_cycle - record.release_ack_cycle;
+        if (latency > release_worst_any[p])
+          release_worst_any[p] = latency;
+        if (record.inv_accept_cycle < record.release_ack_cycle && !record.release_ack_queued) begin
+          release_judged[p]++;
+          if (latency > release_worst[p])
+            release_worst[p] = latency;
+          if (latency > model.release_allowed(record))
+            release_late[p]++;
+        end else if (record.release_ack_queued) begin
+          release_queued[p]++;
+        end else begin
+          release_inv_late[p]++;
+        end
+        release_watch.delete(i);
+      end
+    endfunction
+
+    // Active queues grow from four to eight to twelve and back, with the
+    // release on one packet in two, three or four
+    task release_burst_windows(int phase, int window);
+      int    counts [3];
+      int    rates [3];
+      string label;
+      label  = phase == 0 ? "1 to 3" : "1 to 41";
+      counts = phase == 0 ? '{4, 8, 12} : '{12, 8, 4};
+      rates  = phase == 0 ? '{2, 3, 4} : '{4, 3, 2};
+      if (phase == 1)
+        release_second_phase = cycle;
+      foreach (counts[w]) begin
+        mix_release = rates[w];
+        for (int q = 0; q < num_queues; q++) begin
+          if (q < counts[w] && producer_generate[q] == 0)
+            start_mix(q, 1_000_000);
+          else if (q >= counts[w])
+            producer_generate[q] = 0;
+        end
+        wait_cycles(window);
+        $display("%0d  round trips %s, %0d queues, release on one packet in %0d: acknowledges judged %0d so far",
+                 cycle, label, counts[w], rates[w], release_judged[phase]);
+      end
+    endtask
+
+    task test_release_burst();
+      string label [2];
+      label = '{"round trips 1 to 3", "round trips 1 to 41"};
+      watchdog_limit = 30000;
+      if (num_queues < 12)
+        model.fail("test", "12 or more queues", $sformatf("%0d", num_queues));
+      prepare_mix_signals();
+      for (int q = 0; q < 12; q++)
+        configure_queue(q, 6, index_t'(q * 4099 + 11));
+
+      mix_barrier = 0;
+      mix_acquire = 16;
+      credit_latency_max = 1;
+      completion_latency_min = 1;
+      completion_latency_max = 3;
+      release_watch_on = 1;
+      release_second_phase = watchdog_limit;
+
+      ack_latency_min = 1;
+      ack_latency_max = 3;
+      release_burst_windows(0, 1500);
+
+      ack_latency_min = 1;
+      ack_latency_max = 41;
+      release_burst_windows(1, 1500);
+
+      stop_producers('1);
+      wait_drained('1, 8000);
+      release_watch_tick();
+      release_watch_on = 0;
+
+      foreach (label[p]) begin
+        $display("FIGURE release_acks_judged %s %0d", label[p], release_judged[p]);
+        $display("FIGURE release_acks_late %s %0d", label[p], release_late[p]);
+        $display("FIGURE release_latency_worst_judged %s %0d", label[p], release_worst[p]);
+        $display("FIGURE release_latency_worst_any %s %0d (not judged: %0d behind an earlier waiting release, %0d with mf_inv after the acknowledge)",
+                 label[p], release_worst_any[p], release_queued[p], release_inv_late[p]);
+        if (release_judged[p] == 0)
+          model.fail("release", $sformatf("acknowledges judged against the bound with %s", label[p]), "none");
+      end
+      $display("FIGURE release_latency_cycles %0d over %0d decrements", model.release_latency_max, model.release_latency_count);
+      if (release_watch.size() > 0)
+        model.fail("release", "every acknowledged release out by the end", $sformatf("%0d waiting", release_watch.size()));
       end_checks();
     endtask
 
@@ -4189,6 +4316,7 @@ package ember_cp_env_pkg;
         "workload":        test_workload();
         "workload4":       test_workload4();
         "release_order":   test_release_order();
+        "release_burst":   test_release_burst();
         "credits":         test_credits();
         "barrier":         test_barrier();
         "signal_cache":    test_signal_cache();
