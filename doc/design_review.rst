@@ -22,8 +22,9 @@ Testbench runs are named by their plusargs. The sign-off bench runs
 which a release does not count. ``make wrap`` runs the bench under the top
 ``ember_cp_wrap_tb`` at 16 and 24 queues with ``+test=wrap`` and
 ``+test=read_index_wrap``. The four- and eight-queue windows
-(``+test=workload4``) run as ``make perf`` and are a listed miss. The findings
-are listed below.
+(``+test=workload4``) run as ``make perf`` and are a listed miss. The release
+run with short round trips (``+test=release_burst``) runs as ``make
+release-bound``. The findings are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -358,8 +359,12 @@ are listed below.
        older than its acknowledged release as urgent at the acknowledge,
        serves one urgent queue until its release leaves, and bounds the
        records that may stand ahead of a release when it is acknowledged.
-     - Open. The bench's L2 answers in 16 to 64 cycles (26 in
-       ``+test=release_order``), and no bench run has seen the case.
+     - ``+test=release_burst`` (``make release-bound``, outside sign-off) at
+       4, 8 and 12 queues with acknowledges 1 to 3 and then 1 to 41 cycles
+       after each flush. At commit f5646f4 it judged 434 and 487 acknowledges
+       under the bound's conditions, none late, the worst at 4 and 6 cycles.
+       The traffic is random and does not set up the failing case step by
+       step, so the case stays open.
    * - DR-28
      - moderate
      - The leaving rule did not say that a record waits for its packet's

@@ -478,7 +478,10 @@ table covers the block as the chip sees it.
        trips of a few cycles and several queues acknowledged close together,
        the decrement and read index can come later than six cycles after the
        acknowledge while the conditions of interface 5.11 hold (review table,
-       DR-27, on a cycle model of the plan; no bench run has seen it).
+       DR-27, on a cycle model of the plan). The RTL run ``make release-bound``
+       at commit f5646f4 judged 921 acknowledges with round trips of 1 to 3
+       and 1 to 41 cycles and found none late, the worst at six cycles. Its
+       traffic is random and does not build the review's sequence.
    * - Record store at 20 and 24 queues
      - The 24 retire records are sized for the built 12 queues. A cycle model
        of the plan's rules loses the full rate at 20 and 24 queues for release
