@@ -567,6 +567,8 @@ The second table covers the bench, the flow and its records.
        minutes beside the function checks at full width. From commit fbc878e
        those checks run niced at four threads, and a clean run of fbc878e took
        1,094 s: synthesis with the set-up 4.4 minutes, floorplan to scan 1.3,
-       placement 10.7 and the checks of the placed design 1.8. The flow
+       placement 10.7 and the checks of the placed design 1.8. A clean run
+       of commit 924c585, which adds the 24-queue wrap runs, took 1,339 s
+       beside a layout run at eight threads on the same machine. The flow
        through placement is the largest step, and its script and settings
        are inputs of the closing database, so it was not made faster.
