@@ -68,3 +68,71 @@ per packet, and 200 dispatches of two queues beside four re-fetching queues
 retire in 1,373 cycles (1,306 at 24 queues). The acknowledge latency of
 ``+test=release_order`` was varied by hand on a copy of the bench: 29 and 30
 cycles kept 2.000 and 31 gave 2.062, as the chain of two cycles predicts.
+
+3  Flow
+=======
+
+R14 ran ``make -j 4 final views THREADS=8`` in a clean clone of commit
+924c585 with an empty build folder, on a new machine of the same kind (15
+processors, 47 GB), detailed routing and the ECO at 14 threads. Commits after
+924c585 change only the bench, the model, documents and records, which no
+flow stage reads. The first placements of the record store, at earlier
+commits, found the paths that the last three RTL commits shortened:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Placement repair, worst path
+     - Placed WNS
+   * - e515b18, record store with indices
+     - -227.6 ps at the repair's start, 4,317 endpoints, to ``queue_done_set``
+     - stopped
+   * - 38f41dd, indices out of the records
+     - record choice to the returned index and its increment
+     - +1.3 ps
+   * - 924c585, output register, queue one-hot and per-queue carry
+     - read-index chain of the retire pipeline
+     - +55.9 ps
+
+The stage figures of R14 are listed below, beside R11's, the last run that
+rebuilt every stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R11
+     - R14
+   * - synthesized cell area, start utilization
+     - not recorded
+     - 11,638.6 um2, 0.541
+   * - stage times, synthesis to global routing
+     - 47 min
+     - 53 min (synthesis 5.0, floorplan to scan 1.3, placement 13.9 beside a
+       CI run, tree 4.3, repair 5.0, global routing 22.9)
+   * - hold buffers: repair, global routing
+     - 4,481; 992 and 353
+     - 3,872; 665 and 233
+   * - global routing after repair: setup, hold
+     - +8.6 ps, -6.5 ps
+     - +1.9 ps, +4.8 ps
+   * - global route: overflow, wire
+     - 0, 1,010,382 um
+     - 0, 1,072,276 um
+   * - detailed routing, violations after each pass
+     - 31,248, 3,968, 2,648, 108, 1, 1, 0
+     - 33,815, 4,070, 2,674, 150, 1, 1, 0
+   * - detailed routing, time on 14 threads and peak memory
+     - 1 h 19 min (15.5 h), 32.8 GB
+     - 1 h 16 min (15.4 h), 34.5 GB
+   * - routed wire and vias
+     - 852,285 um, 1,076,400
+     - 898,275 um, 1,148,448
+   * - routed database on its own extraction: setup, hold
+     - +15.4 ps, -3.8 ps
+     - -31.9 ps (TNS -127.6 ps), -5.1 ps (TNS -18.0 ps)
+
+The routed database missed setup at 102 endpoints, the worst at the read-index
+return register (``mf_rdidx_index[28]``), and hold at seven, the worst at the
+size file's read address (-5.1 ps).
