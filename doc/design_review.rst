@@ -21,7 +21,9 @@ Testbench runs are named by their plusargs. The sign-off bench runs
 ``+test=scan_window`` of the same bench as an extra bench on the RTL alone,
 which a release does not count. ``make wrap`` runs the bench under the top
 ``ember_cp_wrap_tb`` at 16 and 24 queues with ``+test=wrap`` and
-``+test=read_index_wrap``. The four- and eight-queue windows
+``+test=read_index_wrap``, and at 24 queues also with ``invalid_header``,
+``resets`` and ``release_order``. ``make release-bound`` runs
+``+test=release_burst`` outside sign-off. The four- and eight-queue windows
 (``+test=workload4``) run as ``make perf`` and are a listed miss. The release
 run with short round trips (``+test=release_burst``) runs as ``make
 release-bound``. The findings are listed below.

@@ -69,7 +69,9 @@ From commit 8fbef96 on, the
 check reads the clock-tree arcs on the clock pin with no related pin, as
 ``write_timing_model`` writes them, and follows the three outputs that the
 netlist ties low through a buffer to their tie cell. What it read is listed
-below.
+below. On the views of run R14 (release 1.2, runs/release_1_2.rst) ``make
+check-views`` passed every item again, in the same outline and pin order, and
+the table was not read again item by item.
 
 .. list-table::
    :header-rows: 1
@@ -465,10 +467,11 @@ table covers the block as the chip sees it.
        cycle, is not shown in STATUS (CORE_RESET_SEEN reads 0) and raises no
        interrupt, as the Ember-CP Interface Specification, section 7.4,
        states. Section 3 asks the chip to release the control reset first.
-   * - Hold buffers
-     - 5,998 hold buffers against the 5,000 budgeted (5,826 before routing,
-       172 in the ECO, run R12). Counting the port budgets from sign-off's
-       references moved about 1,000 of them ahead of routing.
+   * - Timing and clock slew of release 1.2
+     - Run R14 misses setup by 17.1 ps at SS on two endpoints of the
+       read-index return, hold by 1.7 ps at FF on one scan input, and the
+       clock-pin slew limit at TT on eight pins (70.6 ps against 60), after
+       the flow's one ECO (runs/release_1_2.rst, section 4).
    * - Four- and eight-queue rate
      - 2.029 and 2.000 cycles per packet against 2.0 (``make perf`` at commit
        924c585), after three attempts on the pick path (runs/throughput.rst).
@@ -524,12 +527,13 @@ The second table covers the bench, the flow and its records.
        had broken (runs/route_r5.rst, section 2). Only sign-off's gatesim and
        equivalence checks see such a fault.
    * - ECO routing beyond the touched nets
-     - On R12 the ECO destroyed the touched nets' 203 wires, and its passes
-       in the violation mode rerouted 1,304 of the 86,293 kept wires (1.5%),
+     - On R14 the ECO destroyed the touched nets' 203 wires, and its passes
+       in the violation mode rerouted 1,814 of the 90,231 kept wires (2.0%),
        those at its violations. Each pass visits every worker of the block
-       (18 minutes for the incremental pass, 37.9 GB peak). A metal ECO
-       therefore changes wires near the edit beyond the touched nets
-       (runs/route_r12.rst, section 3).
+       (25 minutes for the incremental pass, 39.8 GB peak). A metal ECO
+       therefore changes wires near the edit beyond the touched nets, and on
+       R14 the rerouted wires took back 50 ps of the repair on the worst path
+       (runs/release_1_2.rst, section 4).
    * - DRT-1231 in the ECO
      - The ECO's first routing attempt on R12 stopped on the scan-enable pin
        of an untouched flop that the router took as open and found without
@@ -543,9 +547,8 @@ The second table covers the bench, the flow and its records.
        repeated R9's databases byte for byte, and a clean rebuild of release
        1.0's commit repeated every checkpoint of R12.
    * - Memory of detailed routing
-     - Detailed routing and the ECO's reroute peak at 32.8 GB (R11) and
-       37.9 GB (R12) of the machine's 47 GB, so nothing large can run beside
-       them.
+     - Detailed routing and the ECO's reroute peak at 34.5 GB and 39.8 GB
+       (R14) of the machine's 47 GB, so nothing large can run beside them.
    * - Hold uncertainty of split clock nets
      - The ECO times new and changed nets without wires. Sinks moved to a
        clock net that it splits get 12 ps of extra hold uncertainty, sized on

@@ -32,7 +32,11 @@ make signoff at a later commit whose only stage change is the ECO, which
 reroutes only the nets it touched; its row gives its sign-off run, with the
 release run beside it. R13 is release 1.1 on R12's build folder, where no flow
 stage changed its output: its first row gives make signoff's sign-off run and
-the release run beside it, and its second row the further DRC draws.
+the release run beside it, and its second row the further DRC draws. R14 is
+release 1.2, every stage rebuilt from an empty build folder in a clean clone
+at commit 924c585 with the frozen outline, and its row gives make signoff's
+sign-off run at commit 8690e3d, whose flow inputs are equal, with the release
+run beside it.
 
 .. list-table::
    :header-rows: 1
@@ -235,3 +239,14 @@ the release run beside it, and its second row the further DRC draws.
      - 0 on each draw
      - not run
      - release_1_1.rst, drc_windows_release_1_1.txt
+   * - R14
+     - 924c585, make signoff and release run at 8690e3d
+     - 12
+     - release 1.2, clean rebuild of every stage in the frozen outline, one ECO (1,814 of 90,231 kept wires changed); make signoff SIGNOFF FAIL (slack, clocks, rtl reader crash); release run SIGNOFF FAIL (slack, clocks, mutants 25 of 30)
+     - -17.1
+     - -27.8
+     - -1.7
+     - 0
+     - 0
+     - 13,882
+     - release_1_2.rst, signoff_r14.txt, signoff_r14_release.txt

@@ -133,6 +133,101 @@ rebuilt every stage.
      - +15.4 ps, -3.8 ps
      - -31.9 ps (TNS -127.6 ps), -5.1 ps (TNS -18.0 ps)
 
-The routed database missed setup at 102 endpoints, the worst at the read-index
-return register (``mf_rdidx_index[28]``), and hold at seven, the worst at the
-size file's read address (-5.1 ps).
+The routed database missed setup at the read-index return register
+(``mf_rdidx_index[28]``, from the ``mf_rdidx_ready`` pin) and hold at the size
+file's read address (-5.1 ps). Against its margins of 30 ps for setup and 5 ps
+for hold, the ECO found 102 setup and 97 hold endpoints to repair.
+
+4  ECO
+======
+
+The ECO ran from 00:45 to 01:59 in the touched mode. Its report gives::
+
+    routed, extracted    setup WNS  -31.9 ps  TNS  -127.6 ps  hold WNS  -5.1 ps  TNS  -18.0 ps
+    clock net split      clknet_4_15_0__078351_: 7 of 8 sinks, worst 69.7 ps at SS
+    clock net split      clknet_leaf_7__078254_: 14 of 24 sinks, worst 58.0 ps at SS
+    clock net split      clknet_leaf_8__078263_: 22 of 24 sinks, worst 58.6 ps at SS
+    routing              1814 of 90231 kept wires changed by the router
+    edits                122 instances added, 311 nets with changed pins, 203 wires destroyed and rerouted
+    after ECO, extracted setup WNS  -20.0 ps  TNS   -33.6 ps  hold WNS  -1.7 ps  TNS   -1.7 ps
+
+The repair resized 29 cells and swapped pins on 27, which took setup to
++30.1 ps on its estimated wires, and inserted 8 buffers and 97 hold buffers.
+The router needed four passes (1,521, 1,312, 405 and 436 s; 2,070, 562, 7 and
+0 violations) at a peak of 39.8 GB by the router's count. On the rerouted wires the path from
+``mf_rdidx_ready`` to the read-index return register lost 50 ps again and
+ended at -20.0 ps, and one scan input stayed at -1.7 ps of hold. The path runs
+from the west ready pin through the skid register's enable to its 68 data
+bits, two cells of which (an OA211 at 129.6 ps and an AOI211 at 111.3 ps)
+drive long wires, because the record store's output index pulls the skid
+registers away from the west edge. The flow makes one ECO, so these misses
+reach sign-off. A second ECO on the ECO's database, or a skid register whose
+data select does not take the ready, is the next attempt; neither ran.
+
+The hold buffers of the whole flow are 4,867 (3,872 in repair, 898 in global
+routing and 97 in the ECO), within the budget of 5,000.
+
+5  Sign-off
+===========
+
+``make -j 4 signoff THREADS=8`` ran in the same clone at commit 8690e3d, with
+the release run beside it, from 02:10 to 02:44. No flow stage ran again. Its
+verdict is SIGNOFF FAIL on three groups (runs/signoff_r14.txt)::
+
+    fail setup/func/SS: -0.017068 ns (at least 0), mf_rdidx_ready to mf_rdidx_index[28]_reg/D; 2 of 36667 endpoints miss
+    fail hold/func/FF: -0.001746 ns (at least 0), u_picker.head_address[10][45]_reg/QN to u_intake.fill_data_in[119]_reg/SI; 1 of 36665 endpoints miss
+    fail slew/func/TT: 70.605 ps (at most 60), u_intake.fill_data_in[119]_reg/CLK; 8 of 17515 pins over
+    error run: read_slang: yosys exited with -11: no output
+
+The last line is the rtl group, whose reader of the written RTL crashed with a
+segmentation fault in this run. The release run's rtl group, on the same
+database and commit, passed 6 of 6. Every other group passed, the mutant check
+at 26 of 30 and 19 of 20, and every own check passed (cell list 0 off the list
+and 0.60% SLVT, floorplan, clock report, views, scan shift and four-state runs,
+mutant cones and the three mutant proofs in 508 s).
+
+The release run (``signoff run signoff/ember_cp.toml --release -j 6 --out
+build/signoff/release_r14``) failed on slack and clocks as above and on the
+mutant check, at 25 of 30 with the main bench alone (runs/signoff_r14_release.txt).
+Its survivors are 3, 17, 20, 22 and 28, and control 101. The figures below
+compare R14 with release 1.1's run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R13 (release 1.1)
+     - R14 (release 1.2)
+   * - setup, SS, TT, FF (``func``)
+     - +30.7, +180.8, +225.3 ps
+     - -17.1, +98.2, +160.4 ps
+   * - hold, FF, TT, SS
+     - +0.6, +9.3, +16.5 ps
+     - -1.7, +10.8, +13.1 ps
+   * - clock-pin slew at TT
+     - 51.4 ps
+     - 70.6 ps
+   * - IR drop, worst rail
+     - 2.47%
+     - 2.47%
+   * - cell area (sign-off), utilization
+     - 13,166 um2, 58.5%
+     - 13,882 um2, 60.2%
+   * - power
+     - 120.3 mW
+     - 121.5 mW
+   * - release latency, bench
+     - 3 cycles
+     - 4 cycles
+   * - four- and eight-queue rate (``make perf``)
+     - 2.133 and 2.000 on the new bench
+     - 2.029 and 2.000
+
+6  Not checked
+==============
+
+DRC ran on the default draw alone (92 of 456 windows), where release 1.1 had
+40 draws. The 24-queue rate was not measured. The review finding DR-27 has no
+directed bench run. The rtl group's crash was not diagnosed, since the
+sign-off command is not examined here.
+

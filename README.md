@@ -9,88 +9,92 @@ dispatcher and retires packets in order per queue. It is one flat ASAP7 block
 with 18 SRAM macros, a 900 MHz core clock and a 450 MHz register clock, built
 from the yield-approved cell list at 12 hardware queues.
 
-![Final layout, run R12](runs/route.png)
+![Final layout, run R14](runs/route.png)
 
-Final layout of run R12: ring cache on the south edge, completion table and
+Final layout of run R14: ring cache on the south edge, completion table and
 signal cache on the north edge, descriptor files in the south-west corner.
 
 ## Status
 
-The design is **not signed off**. Release 1.1 gives **SIGNOFF OPEN** under
-`make signoff` and **SIGNOFF FAIL** at its release run, in both cases on the
-mutant check alone, which stands under a 'tool:' row of
-[signoff/pending](signoff/pending). Every other sign-off group and every own
-check passed.
+The design is **not signed off**. Release 1.2's `make signoff` (run R14)
+gives **SIGNOFF FAIL** on three groups. Slack misses setup by 17.1 ps at SS
+on two endpoints and hold by 1.7 ps at FF on one, clocks has eight clock pins
+over the 60 ps slew limit at TT, and the rtl group stopped on a crash of the
+RTL reader in that run (it passed in the release run beside it). The release
+run fails on slack, clocks and the mutant check (25 of 30 by the main bench
+alone, under its 'tool:' row). Every other group and every own check passed.
+Each miss stands in [signoff/pending](signoff/pending) with its figure.
 
-The table below gives each target against its measured figure. R12 is the
-closing layout run (commit a728488, [runs/route_r12.rst](runs/route_r12.rst));
-R13 is `make signoff` of commit 896c044 and the release run of commit 1f0134c
-on R12's final database, with no flow stage changed
-([runs/release_1_1.rst](runs/release_1_1.rst),
-[runs/signoff_r13.txt](runs/signoff_r13.txt)).
+The table below gives each target against its measured figure. R14 is the
+run of release 1.2, every stage rebuilt from an empty build folder at commit
+924c585 and `make signoff` and the release run at commit 8690e3d, whose flow inputs equal
+924c585's
+([runs/release_1_2.rst](runs/release_1_2.rst),
+[runs/signoff_r14.txt](runs/signoff_r14.txt)).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.111 ns | SS +30.7 ps, TT +180.8 ps, FF +225.3 ps | R13, 896c044 |
-| Control clock `ctrl_clk`, setup | 2.222 ns | SS +345.0 ps | R13, 896c044 |
-| Hold, `func` and `shift` | 0 | FF +0.6 ps, TT +9.3 ps, SS +16.5 ps | R13, 896c044 |
-| Clock-pin slew at TT | 60 ps | 51.4 ps | R13, 896c044 |
-| Port-register spread | 55.6 ps | 31.6 ps (`clk`, SS) | R13, 896c044 |
-| IR drop per rail | 3% | VSS 2.47%, VDD 2.26% | R13, 896c044 |
-| DRC | no marker outside a stock block's classes | 0 on each of 40 draws, which cover 355 of 456 windows | R12 and R13 |
-| LVS, routing, antennas, grid, placement | clean | pass | R13, 896c044 |
-| Gate-level simulation | every run, both netlists | 24 of 24 | R13, 896c044 |
-| Equivalence, RTL match | proved | 6 of 6, 6 of 6 | R13, 896c044 |
-| Throughput, all queues | 2.0 cycles per packet | 2.00 | R13, 896c044 |
-| Throughput, four and eight queues | 2.0 cycles per packet | 2.03 and 2.01 | `make perf`, db8d9c9 |
-| Release path, ack to decrement | 6 cycles | 3 | R13, 896c044 |
-| Approved cell list, SLVT share | none off the list, 28% | 0 off the list, 0.49% SLVT | R13, 896c044 |
-| Outline | 1.3:1, east and west short | 228.9 x 176.0 um core, 1.30:1 | R13, 896c044 |
-| Utilization | 53% at start | 58.5% final | R13, 896c044 |
-| Hold buffers | 5,000 budgeted | 5,998 | R12, a728488 |
-| Coverage | 90% lines and branches | 100% and 100% | R13, 896c044 |
-| Mutants, all modules | 26 of 30 | 25 of 30; 24 of 30 at the release run (listed, 'tool:') | R13, 896c044 |
-| Mutants, control logic | 14 of 20 | 19 of 20, also at the release run | R13, 896c044 |
-| Power, sign-off workload | none stated | 120.3 mW | R13, 896c044 |
+| Core clock `clk`, setup | 1.111 ns | SS -17.1 ps (2 endpoints), TT +98.2 ps, FF +160.4 ps | R14, 8690e3d |
+| Control clock `ctrl_clk`, setup | 2.222 ns | SS +405.1 ps | R14, 8690e3d |
+| Hold, `func` and `shift` | 0 | FF -1.7 ps (1 endpoint), TT +10.8 ps, SS +13.1 ps | R14, 8690e3d |
+| Clock-pin slew at TT | 60 ps | 70.6 ps (8 of 17,515 pins over) | R14, 8690e3d |
+| Port-register spread | 55.6 ps | 52.0 ps | R14, 8690e3d |
+| IR drop per rail | 3% | 2.47% worst rail | R14, 8690e3d |
+| DRC | no marker outside a stock block's classes | 0 on the default draw | R14, 8690e3d |
+| LVS, routing, grid, placement | clean | pass | R14, 8690e3d |
+| Gate-level simulation | every run, both netlists | 24 of 24 | R14, 8690e3d |
+| Equivalence | proved | 6 of 6 | R14, 8690e3d |
+| Throughput, all queues | 2.0 cycles per packet | 2.00 | R14, 8690e3d |
+| Throughput, four and eight queues | 2.0 cycles per packet | 2.029 and 2.000 | `make perf`, 924c585 |
+| Release path, ack to decrement | 6 cycles | 4 | R14, 8690e3d |
+| Approved cell list, SLVT share | none off the list, 28% | 0 off the list, 0.60% SLVT | R14, 8690e3d |
+| Outline | 1.3:1, frozen | core 228.852 x 176.04 um, die 233.172 x 180.36 um | R14, 8690e3d |
+| Utilization | 53% at start | 54.1% at start, 60.2% final | R14, 924c585 and 8690e3d |
+| Hold buffers | 5,000 budgeted | 4,867 | R14, 924c585 |
+| Coverage | 90% lines and branches | 100% and 100% | R14, 8690e3d |
+| Mutants, all modules | 26 of 30 | 26 of 30; 25 of 30 at the release run (listed, 'tool:') | R14, 8690e3d |
+| Mutants, control logic | 14 of 20 | 19 of 20, also at the release run | R14, 8690e3d |
+| Power, sign-off workload | none stated | 121.5 mW | R14, 8690e3d |
 
 Closed:
 - Specification, interface and review table ([doc/](doc/plan.rst)).
 - Protocol models ([doc/protocol_models.rst](doc/protocol_models.rst)).
-- RTL at full size, bench and reference model with full coverage ([doc/design_review.rst](doc/design_review.rst)).
+- RTL at full size, bench and reference model with full line coverage ([doc/design_review.rst](doc/design_review.rst)).
 - Constraints for `func` and `shift` ([constraints/](constraints/)).
-- Flow to a routed, filled and streamed layout with every hand-off view ([runs/route_r12.rst](runs/route_r12.rst)).
-- Timing, IR drop, DRC, LVS and electrical sign-off ([runs/signoff_r13.txt](runs/signoff_r13.txt)).
-- Approved cell list and SLVT share at every checkpoint ([runs/signoff_r13.txt](runs/signoff_r13.txt)).
-- A bench change reruns no flow stage ([runs/release_1_1.rst](runs/release_1_1.rst), section 2).
+- Flow to a routed, filled and streamed layout with every hand-off view, in the frozen outline ([runs/release_1_2.rst](runs/release_1_2.rst)).
+- Re-fetch fairness, the release chain at four queues (2.000 cycles per packet) and the port states in each reset ([runs/release_1_2.rst](runs/release_1_2.rst), section 2).
 
 Open:
-- Mutants: the all-modules draw is one short under `make signoff` (25 of 30) and two at the release (24); the check did not try its five survivors at this size, and own checks show them unobservable ([signoff/pending](signoff/pending)).
-- Four- and eight-queue rate, three attempts ([runs/throughput.rst](runs/throughput.rst)).
-- Hold buffers over budget ([doc/plan.rst](doc/plan.rst), section 5.3).
+- Setup, hold and clock-pin slew of R14: two endpoints of the read-index return, one scan input and eight clock pins, after the flow's one ECO ([runs/release_1_2.rst](runs/release_1_2.rst), section 4).
+- The rtl group's crash in R14's `make signoff` ([runs/release_1_2.rst](runs/release_1_2.rst), section 5).
+- Mutants: 25 of 30 by the main bench alone at the release run ([signoff/pending](signoff/pending)).
+- Four-queue rate, 2.029 cycles per packet, after three attempts ([runs/throughput.rst](runs/throughput.rst)).
+- The release bound under short round trips (review table, DR-27), and the record store above 12 queues (DR-29).
 - DRC windows no draw reached ([runs/release_1_1.rst](runs/release_1_1.rst), section 4).
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
 - Known weaknesses ([doc/integration.rst](doc/integration.rst), section 9).
 
 ## Release
 
-Release 1.1 is commit 5919a03 with run R12's final database. R13's
-`make signoff` (896c044) and release run (1f0134c) ran at earlier commits
-whose flow and sign-off inputs equal 5919a03's, which adds only the own
-mutant proofs and `flow/drc_windows.py`; later commits change only records,
-documents and the scheduling of the CI target. Its stages are those of release 1.0: synthesis reran once
-under the new stamp and gave the same netlist, and every other checkpoint and
-view is R12's, byte for byte. Its sign-off state is **SIGNOFF OPEN** for
-`make signoff` and **SIGNOFF FAIL** for the release run (`signoff run
-signoff/ember_cp.toml --release`), where the all-modules mutant draw caught
-24 of 30 (26 needed) and every other group passed
-([runs/signoff_r13_release.txt](runs/signoff_r13_release.txt)). Both open
-items are the mutant check's, under its 'tool:' row.
+Release 1.2 is the commit of this README with run R14's final database. It
+mends three faults of release 1.1's RTL (one queue's INVALID re-fetches
+stopped every other queue's fetches, each release cost its queue the round
+trip plus about 13 cycles, and the ports followed a reset one cycle late) and
+one of its flow (the frozen outline was recomputed from every synthesis).
+The RTL change resynthesizes, so R14 rebuilt every stage rather than edit
+release 1.1's database. Its sign-off state is **SIGNOFF FAIL** for `make signoff` (slack, clocks,
+rtl) and for the release run (`signoff run signoff/ember_cp.toml --release`:
+slack, clocks, mutants; [runs/signoff_r14_release.txt](runs/signoff_r14_release.txt)).
 
-Release 1.0 is commit a728488 with the same database (run R12). Its release
-run failed on mutants alone, at 22 of 30 and 18 of 20.
+Release 1.1 is commit 5919a03 with run R12's final database (SIGNOFF OPEN
+under `make signoff`, SIGNOFF FAIL at its release run on the mutant check
+alone, 24 of 30). Release 1.0 is commit a728488 with the same database. No
+ECO script or metal change of earlier releases is left in the tree; the
+flow's own ECO stage (`flow/eco.tcl`) is part of every run.
 
-RTL freeze is at commit f08f01b. The RTL, the outline and the east pin order
-([flow/east_pin_order.txt](flow/east_pin_order.txt)) are frozen.
+The outline and the east pin order
+([flow/east_pin_order.txt](flow/east_pin_order.txt)) are frozen: core
+228.852 x 176.04 um, die 233.172 x 180.36 um, set in `flow/settings.tcl`.
 
 ## Tools
 
@@ -116,7 +120,7 @@ checks of the placed database and `signoff run --early`.
 | `make check-cells check-floorplan check-views` | approved list and SLVT share, floorplan and scan targets, hand-off views |
 | `make gatesim-scan gatesim-xprop` | scan shift through every chain, four-state reset run |
 | `make mutant-cones mutant-proofs` | own checks of the surviving mutants |
-| `make wrap perf` | bench at 16 and 24 queues, four- and eight-queue rate |
+| `make wrap perf release-bound` | bench at 16 and 24 queues, four- and eight-queue rate, release bound under short round trips |
 | `make clock-report cell-usage` | clock tree and port-register report, cell-usage report |
 | `make model route-modes` | Murphi models, router modes on the example block gcd (outside CI) |
 
