@@ -181,7 +181,9 @@ verdict is SIGNOFF FAIL on three groups (runs/signoff_r14.txt)::
 
 The last line is the rtl group, whose reader of the written RTL crashed with a
 segmentation fault in this run. The release run's rtl group, on the same
-database and commit, passed 6 of 6. Every other group passed, the mutant check
+database and commit, passed 6 of 6, and so did ``signoff run
+signoff/ember_cp.toml --only rtl -j 4`` alone afterwards (484 s). The crash
+stands in signoff/pending under a 'tool:' row. Every other group passed, the mutant check
 at 26 of 30 and 19 of 20, and every own check passed (cell list 0 off the list
 and 0.60% SLVT, floorplan, clock report, views, scan shift and four-state runs,
 mutant cones and the three mutant proofs in 508 s).
@@ -228,6 +230,6 @@ compare R14 with release 1.1's run.
 
 DRC ran on the default draw alone (92 of 456 windows), where release 1.1 had
 40 draws. The 24-queue rate was not measured. The review finding DR-27 has no
-directed bench run. The rtl group's crash was not diagnosed, since the
-sign-off command is not examined here.
+directed bench run. The rtl group's crash was not diagnosed beyond the two
+runs that passed, since the sign-off command is not examined here.
 

@@ -20,7 +20,8 @@ The design is **not signed off**. Release 1.2's `make signoff` (run R14)
 gives **SIGNOFF FAIL** on three groups. Slack misses setup by 17.1 ps at SS
 on two endpoints and hold by 1.7 ps at FF on one, clocks has eight clock pins
 over the 60 ps slew limit at TT, and the rtl group stopped on a crash of the
-RTL reader in that run (it passed in the release run beside it). The release
+sign-off command's RTL reader in that run (it passed in the release run beside
+it and alone afterwards, and stands under a 'tool:' row). The release
 run fails on slack, clocks and the mutant check (25 of 30 by the main bench
 alone, under its 'tool:' row). Every other group and every own check passed.
 Each miss stands in [signoff/pending](signoff/pending) with its figure.
