@@ -27,10 +27,9 @@ alone, under its 'tool:' row). Every other group and every own check passed.
 Each miss stands in [signoff/pending](signoff/pending) with its figure.
 
 The table below gives each target against its measured figure. R14 is the
-run of release 1.2, every stage rebuilt from an empty build folder at commit
-924c585 and `make signoff` and the release run at commit 8690e3d, whose flow inputs equal
-924c585's
-([runs/release_1_2.rst](runs/release_1_2.rst),
+run of release 1.2: every stage rebuilt from an empty build folder at commit
+924c585, then `make signoff` and the release run at commit 8690e3d, whose
+flow inputs equal 924c585's ([runs/release_1_2.rst](runs/release_1_2.rst),
 [runs/signoff_r14.txt](runs/signoff_r14.txt)).
 
 | Target | Limit | Measured | Run, commit |
@@ -77,14 +76,16 @@ Open:
 
 ## Release
 
-Release 1.2 is the commit of this README with run R14's final database. It
-mends three faults of release 1.1's RTL (one queue's INVALID re-fetches
+Release 1.2 is commit 42b23d6 with run R14's final database. R14's
+`make signoff` and release run ran at commit 8690e3d, whose flow, bench and
+sign-off configuration equal 42b23d6's; the later commits add records,
+documents and rows of signoff/pending. It mends three faults of release 1.1's RTL (one queue's INVALID re-fetches
 stopped every other queue's fetches, each release cost its queue the round
 trip plus about 13 cycles, and the ports followed a reset one cycle late) and
 one of its flow (the frozen outline was recomputed from every synthesis).
 The RTL change resynthesizes, so R14 rebuilt every stage rather than edit
-release 1.1's database. Its sign-off state is **SIGNOFF FAIL** for `make signoff` (slack, clocks,
-rtl) and for the release run (`signoff run signoff/ember_cp.toml --release`:
+release 1.1's database. Its sign-off state is **SIGNOFF FAIL** for
+`make signoff` (slack, clocks, rtl) and for the release run (`signoff run signoff/ember_cp.toml --release`:
 slack, clocks, mutants; [runs/signoff_r14_release.txt](runs/signoff_r14_release.txt)).
 
 Release 1.1 is commit 5919a03 with run R12's final database (SIGNOFF OPEN
