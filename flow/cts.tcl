@@ -43,8 +43,11 @@ puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
 
 set tree_buffers   {BUFx12_ASAP7_75t_L}
 set root_buffer    BUFx16f_ASAP7_75t_L
-set cluster_size   24
-set cluster_um     40
+# Leaves of 24 to 26 sinks over up to 40 um reached 58 to 70.6 ps of pin slew
+# at TT once routed, against the limit of 60 ps (runs/release_1_2.rst,
+# sections 4 and 5). Smaller and tighter clusters lower each leaf's load.
+set cluster_size   20
+set cluster_um     32
 
 clock_tree_synthesis -buf_list $tree_buffers -root_buf $root_buffer \
     -sink_clustering_enable -sink_clustering_size $cluster_size \

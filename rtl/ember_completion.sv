@@ -52,6 +52,8 @@ module ember_completion
   output logic                          release_request_scope,
   input  logic [NUM_QUEUES-1:0]         release_busy,
   input  logic [NUM_QUEUES-1:0]         release_open,
+  output logic [NUM_QUEUES-1:0]         release_clear,
+  input  logic [NUM_QUEUES-1:0]         release_sent,
   input  logic                          release_ack_valid,
   input  logic [QW-1:0]                 release_ack_queue,
 
@@ -518,6 +520,7 @@ module ember_completion
   logic [63:0]   decide_index_next;
   logic [63:0]   retired_index_next;
   logic [63:0]   next_index;
+  logic [63:0]   leave_index;
   logic [63:0]   out_index;
 
   always_comb begin
@@ -652,10 +655,11 @@ module ember_completion
     end
   end
 
-  // RI advances at the decision and the returned index when the record
-  // leaves. A write reaches only a disabled idle queue, which holds no
-  // record, so it sets both.
-  logic [63:0] returned [NUM_QUEUES];
+  // RI advances at the decision, and the returned index when the record
+  // leaves the store for the output register. A write reaches only a
+  // disabled idle queue, which holds no record, so it sets both.
+  logic [63:0]           returned [NUM_QUEUES];
+  logic [NUM_QUEUES-1:0] leave_queue;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -677,8 +681,8 @@ module ember_completion
           if (decided && decide_queue == QW'(q)) begin
             ri[q] <= decide_index;
           end
-          if (popped[q]) begin
-            returned[q] <= out_index;
+          if (leave_queue[q]) begin
+            returned[q] <= leave_index;
           end
         end
       end
@@ -697,7 +701,9 @@ module ember_completion
 
   // Records are kept in decision order, so the records of one queue are in
   // retire order. A record may leave when it is the oldest of its queue and
-  // holds no unacknowledged release, and acknowledged releases leave first.
+  // holds no unacknowledged release. The queues of acknowledged releases are
+  // served first, in the order of their acknowledges, each up to and
+  // including its release; other records leave oldest first.
   // A leaving record is taken out of the middle and the records above it
   // move down one place. Each record keeps a flag that it is the oldest of
   // its queue, set at the push or when the record ahead of it leaves.
@@ -722,10 +728,10 @@ module ember_completion
   retire_record_t          leave_record;
   retire_record_t          out_record;
   logic                    out_free;
-  logic [63:0]             out_returned;
+  logic [63:0]             leave_returned;
   logic [NUM_QUEUES-1:0]   out_queue;
   logic [NUM_QUEUES-1:0]   returned_carry;
-  logic                    out_carry;
+  logic                    leave_carry;
   logic                    out_valid;
   logic                    decrement_sent;
   logic                    rdidx_sent;
@@ -769,10 +775,70 @@ module ember_completion
     end
   end
 
+  // Queues of acknowledged releases that have not left, in acknowledge
+  // order. A queue has one release outstanding, so its acknowledges come in
+  // the order of its releases, and each entry is taken out when that
+  // release leaves.
+  localparam int AW = $clog2(RECORD_DEPTH);
+
+  logic [QW-1:0] acked_queue [RECORD_DEPTH];
+  logic [AW-1:0] acked_write;
+  logic [AW-1:0] acked_read;
+  logic [FW-1:0] acked_count;
+  logic          acked_any;
+  logic [AW-1:0] acked_after;
+  logic [QW-1:0] urgent_queue;
+  logic [QW-1:0] urgent_stay;
+  logic [QW-1:0] urgent_next;
+  logic          urgent_leave;
+
+  assign acked_any   = (acked_count != '0);
+  assign acked_after = (acked_read == AW'(RECORD_DEPTH - 1)) ? '0 : acked_read + 1'b1;
+
+  // The first queue in that order is kept in a register of its own, so the
+  // choice of the leaving record starts from a flop. Both of its next values
+  // are formed ahead of the late choice of whether its release leaves.
+  assign urgent_stay = (acked_count == '0) ? release_ack_queue : urgent_queue;
+  assign urgent_next = (acked_count == FW'(1)) ? release_ack_queue : acked_queue[acked_after];
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      acked_write  <= '0;
+      acked_read   <= '0;
+      acked_count  <= '0;
+      urgent_queue <= '0;
+    end else begin
+      if (release_ack_valid) begin
+        acked_write <= (acked_write == AW'(RECORD_DEPTH - 1)) ? '0 : acked_write + 1'b1;
+      end
+      if (urgent_leave) begin
+        acked_read   <= acked_after;
+        urgent_queue <= urgent_next;
+      end else begin
+        urgent_queue <= urgent_stay;
+      end
+      acked_count <= acked_count + FW'(release_ack_valid) - FW'(urgent_leave);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (release_ack_valid) begin
+      acked_queue[acked_write] <= release_ack_queue;
+    end
+  end
+
+  // The oldest record of the first queue in that order is a plain record or
+  // the acknowledged release itself, so it can always leave.
+  always_comb begin
+    for (int i = 0; i < RECORD_DEPTH; i++) begin
+      leave_urgent[i] = acked_any && (fifo_data[i].queue_id == urgent_queue);
+    end
+  end
+
   assign leave_ready  = fifo_valid & fifo_head & (fifo_acked | ~fifo_release);
-  assign leave_urgent = leave_ready & fifo_release;
-  assign leave_pick   = (|leave_urgent) ? first_set(leave_urgent) : first_set(leave_ready);
+  assign leave_pick   = (|(leave_ready & leave_urgent)) ? first_set(leave_ready & leave_urgent) : first_set(leave_ready);
   assign fifo_pop     = (|leave_pick) && out_free;
+  assign urgent_leave = fifo_pop && |(leave_pick & leave_urgent & fifo_release);
 
   always_comb begin
     leave_record = '0;
@@ -858,6 +924,94 @@ module ember_completion
   end
 
   // --------------------------------------------------------------------------
+  // Plain records ahead of each queue's newest release
+  // --------------------------------------------------------------------------
+
+  // A release flush goes to the L2 when the records ahead of it can leave
+  // within the bound once it is acknowledged. A release with no plain
+  // record of its queue ahead of it may always go: its acknowledge adds one
+  // record to the work of the acknowledged queues, and acknowledges come one
+  // a cycle. A release with plain records ahead of it may go only while no
+  // acknowledged release waits in the store and at most PLAIN_BUDGET plain
+  // records stand ahead of sent releases, its own included. The work of the
+  // acknowledged queues then never exceeds 1 + PLAIN_BUDGET records, so each
+  // acknowledged release leaves the store by the second cycle after its
+  // acknowledge is marked, and reaches the ports two cycles later.
+  //
+  // A queue holds one release that is not yet sent, its newest, and the
+  // records of one queue leave in order, so a plain record that leaves
+  // while a count is nonzero is one of those it counts.
+  localparam int PW           = $clog2(QUEUE_RECORDS + 1);
+  localparam int PLAIN_BUDGET = 2;
+
+  logic [PW-1:0] plain_count [NUM_QUEUES];
+  logic [PW-1:0] plain_ahead [NUM_QUEUES];
+  logic [NUM_QUEUES-1:0] push_plain;
+  logic [NUM_QUEUES-1:0] push_release;
+  logic [NUM_QUEUES-1:0] pop_plain;
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      push_plain[q]   = fifo_push && !push_record.has_release && (decide_queue == QW'(q));
+      push_release[q] = fifo_push && push_record.has_release && (decide_queue == QW'(q));
+      pop_plain[q]    = leave_queue[q] && !leave_record.has_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        plain_count[q] <= '0;
+        plain_ahead[q] <= '0;
+      end
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        plain_count[q] <= plain_count[q] + PW'(push_plain[q]) - PW'(pop_plain[q]);
+        if (push_release[q]) begin
+          plain_ahead[q] <= plain_count[q] - PW'(pop_plain[q]);
+        end else if (pop_plain[q] && plain_ahead[q] != '0) begin
+          plain_ahead[q] <= plain_ahead[q] - 1'b1;
+        end
+      end
+    end
+  end
+
+  // Plain records ahead of each queue's newest sent release
+  logic [PW-1:0] sent_ahead [NUM_QUEUES];
+  logic [PW+3:0] sent_plains;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        sent_ahead[q] <= '0;
+      end
+    end else begin
+      for (int q = 0; q < NUM_QUEUES; q++) begin
+        if (release_sent[q]) begin
+          sent_ahead[q] <= plain_ahead[q] - PW'(pop_plain[q] && plain_ahead[q] != '0);
+        end else if (pop_plain[q] && sent_ahead[q] != '0) begin
+          sent_ahead[q] <= sent_ahead[q] - 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    sent_plains = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      sent_plains = sent_plains + (PW+4)'(sent_ahead[q]);
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      release_clear[q] = (plain_ahead[q] == '0)
+                      || (!acked_any && !release_ack_valid
+                          && (sent_plains + (PW+4)'(plain_ahead[q]) <= (PW+4)'(PLAIN_BUDGET)));
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Output ports
   // --------------------------------------------------------------------------
 
@@ -872,32 +1026,34 @@ module ember_completion
     end
   end
 
+  // The leaving record's read index is one past the last index its queue
+  // sent, formed as it leaves, so the west output takes it from a register.
+  // The carry into the upper half is formed from each queue's own index
+  // beside the select.
+  always_comb begin
+    leave_returned = '0;
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      leave_queue[q]    = fifo_pop && (leave_record.queue_id == QW'(q));
+      returned_carry[q] = &returned[q][31:0];
+      leave_returned    = leave_returned | (returned[q] & {64{leave_queue[q]}});
+    end
+  end
+
+  assign leave_carry = |(returned_carry & leave_queue);
+  assign leave_index = {leave_carry ? leave_returned[63:32] + 32'd1 : leave_returned[63:32],
+                        leave_returned[31:0] + 32'd1};
+
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
       out_record <= leave_record;
-      for (int q = 0; q < NUM_QUEUES; q++) begin
-        out_queue[q] <= (leave_record.queue_id == QW'(q));
-      end
+      out_index  <= leave_index;
+      out_queue  <= leave_queue;
     end
   end
 
   logic unused_out_release;
 
   assign unused_out_release = out_record.has_release;
-
-  // Read index of the record's queue, one past the last returned. The
-  // carry into the upper half is formed from each queue's own index beside
-  // the select, to keep the select and the increment in one cycle.
-  always_comb begin
-    out_returned = '0;
-    for (int q = 0; q < NUM_QUEUES; q++) begin
-      returned_carry[q] = &returned[q][31:0];
-      out_returned      = out_returned | (returned[q] & {64{out_queue[q]}});
-    end
-  end
-
-  assign out_carry = |(returned_carry & out_queue);
-  assign out_index = {out_carry ? out_returned[63:32] + 32'd1 : out_returned[63:32], out_returned[31:0] + 32'd1};
 
   assign decrement_want = out_valid && out_record.nonzero && !decrement_sent;
   assign rdidx_want     = out_valid && !rdidx_sent;

@@ -269,6 +269,8 @@ module ember_cp
   logic                                    release_ack_valid;
   logic [NUM_QUEUES-1:0]                   release_busy;
   logic [NUM_QUEUES-1:0]                   release_open;
+  logic [NUM_QUEUES-1:0]                   release_clear;
+  logic [NUM_QUEUES-1:0]                   release_sent;
   logic [QW-1:0]                           release_ack_queue;
   logic                                    cache_read_valid;
   logic                                    cache_read_ready;
@@ -576,6 +578,8 @@ module ember_cp
     .release_request_scope (release_request_scope),
     .release_busy          (release_busy),
     .release_open          (release_open),
+    .release_clear         (release_clear),
+    .release_sent          (release_sent),
     .release_ack_valid     (release_ack_valid),
     .release_ack_queue     (release_ack_queue),
     .ri_write_valid        (ri_write_valid),
@@ -615,6 +619,8 @@ module ember_cp
     .release_request_scope (release_request_scope),
     .release_busy          (release_busy),
     .release_open          (release_open),
+    .release_clear         (release_clear),
+    .release_sent          (release_sent),
     .release_ack_valid     (release_ack_valid),
     .release_ack_queue     (release_ack_queue),
     .l2_fence_valid        (fence_out_valid),

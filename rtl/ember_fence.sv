@@ -30,6 +30,8 @@ module ember_fence
   input  logic                  release_request_scope,
   output logic [NUM_QUEUES-1:0] release_busy,
   output logic [NUM_QUEUES-1:0] release_open,
+  input  logic [NUM_QUEUES-1:0] release_clear,
+  output logic [NUM_QUEUES-1:0] release_sent,
   output logic                  release_ack_valid,
   output logic [QW-1:0]         release_ack_queue,
 
@@ -164,8 +166,10 @@ module ember_fence
   );
 
   // A queue's next release waits for the acknowledge of the one outstanding
-  // and may go in the cycle of that acknowledge.
-  assign release_ready = release_waiting & (~release_outstanding | release_hit);
+  // and may go in the cycle of that acknowledge. It also waits until the
+  // completion table finds that it can leave within the bound once it is
+  // acknowledged (release_clear).
+  assign release_ready = release_waiting & (~release_outstanding | release_hit) & release_clear;
   assign release_busy  = release_waiting;
   assign release_open  = release_waiting | release_outstanding;
 
@@ -180,6 +184,8 @@ module ember_fence
     .grant_index (release_grant_queue),
     .grant_valid (release_any)
   );
+
+  assign release_sent = release_grant & {NUM_QUEUES{issue && !issue_acquire}};
 
   // Acquires and releases take turns when both wait
   assign issue_acquire = acquire_any && (!release_any || prefer_acquire);
