@@ -220,7 +220,6 @@ package ember_ref_pkg;
     bit          release_acked;
     longint      release_ack_cycle;
     longint      release_ack_stalls;
-    bit          release_ack_queued;
     bit          decremented;
     longint      decrement_cycle;
     bit          returned;
@@ -1148,7 +1147,6 @@ package ember_ref_pkg;
           queue.release_record.release_acked = 1;
           queue.release_record.release_ack_cycle = cycle;
           queue.release_record.release_ack_stalls = stall_cycles;
-          queue.release_record.release_ack_queued = release_output_waiting(queue.release_record);
           queue.last_activity = cycle;
           return 1;
         end
@@ -1160,22 +1158,6 @@ package ember_ref_pkg;
     // ------------------------------------------------------------------------
     // Retire: decrements and read-index returns
     // ------------------------------------------------------------------------
-
-    // An acknowledged release whose decrement or read index has not left yet.
-    // The acknowledge bound covers a release that finds none waiting: after
-    // the readies were low, acknowledged records leave one a cycle and a
-    // later one may wait behind them, which the bound does not cover.
-    function bit release_output_waiting(ember_record acknowledged);
-      foreach (queues[q])
-        foreach (queues[q].records[i]) begin
-          ember_record record;
-          record = queues[q].records[i];
-          if (record != acknowledged && record.needs_release() && record.release_acked &&
-              !(record.returned && (record.decremented || !record.needs_decrement())))
-            return 1;
-        end
-      return 0;
-    endfunction
 
     // Release bound, grown by the stalled cycles after the acknowledge and one
     // more for the record that waits in the output register (interface 5.11)
@@ -1199,10 +1181,10 @@ package ember_ref_pkg;
         if (record.needs_decrement() && record.decrement_cycle - record.release_ack_cycle > latency)
           latency = record.decrement_cycle - record.release_ack_cycle;
         allowed = release_allowed(record);
-        if (latency > allowed && record.inv_accept_cycle < record.release_ack_cycle && !record.release_ack_queued)
+        if (latency > allowed && record.inv_accept_cycle < record.release_ack_cycle)
           fail("release", $sformatf("entry %0d out within %0d cycles of its acknowledge", record.entry, allowed),
                $sformatf("%0d cycles", latency));
-        if (record.needs_decrement() && stall_cycles == record.release_ack_stalls && !record.release_ack_queued) begin
+        if (record.needs_decrement() && stall_cycles == record.release_ack_stalls) begin
           if (record.decrement_cycle - record.release_ack_cycle > release_latency_max)
             release_latency_max = record.decrement_cycle - record.release_ack_cycle;
           release_latency_count++;
@@ -1210,23 +1192,26 @@ package ember_ref_pkg;
       end
     endfunction
 
-    // Flags a release whose decrement or read index is overdue
+    // Flags an acknowledged release whose decrement or read index is overdue.
+    // Every release of a queue is watched, not only its newest, because the
+    // next release may be sent before the acknowledged one has left.
     function void check_release_deadlines();
-      foreach (queues[q]) begin
-        ember_record record;
-        record = queues[q].release_record;
-        if (record == null || !record.release_acked || record.late_reported || record.release_ack_queued)
-          continue;
-        if (!record.inv_accepted || record.inv_accept_cycle >= record.release_ack_cycle)
-          continue;
-        if (record.returned && (record.decremented || !record.needs_decrement()))
-          continue;
-        if (cycle - record.release_ack_cycle > release_allowed(record)) begin
-          record.late_reported = 1;
-          fail("release", $sformatf("queue %0d entry %0d decrement and read index within %0d cycles of the acknowledge",
-                                    q, record.entry, RELEASE_BOUND), "not yet");
+      foreach (queues[q])
+        foreach (queues[q].records[i]) begin
+          ember_record record;
+          record = queues[q].records[i];
+          if (!record.needs_release() || !record.release_acked || record.late_reported)
+            continue;
+          if (!record.inv_accepted || record.inv_accept_cycle >= record.release_ack_cycle)
+            continue;
+          if (record.returned && (record.decremented || !record.needs_decrement()))
+            continue;
+          if (cycle - record.release_ack_cycle > release_allowed(record)) begin
+            record.late_reported = 1;
+            fail("release", $sformatf("queue %0d entry %0d decrement and read index within %0d cycles of the acknowledge",
+                                      q, record.entry, release_allowed(record)), "not yet");
+          end
         end
-      end
     endfunction
 
     function void retire_checks(ember_queue_model queue, ember_record record, string channel);

@@ -1650,7 +1650,6 @@ package ember_cp_env_pkg;
     longint      release_second_phase;
     ember_record release_watch [$];
     int          release_judged [2];
-    int          release_queued [2];
     int          release_inv_late [2];
     int          release_late [2];
     longint      release_worst [2];
@@ -1681,14 +1680,12 @@ package ember_cp_env_pkg;
           latency = record.decrement_cycle - record.release_ack_cycle;
         if (latency > release_worst_any[p])
           release_worst_any[p] = latency;
-        if (record.inv_accept_cycle < record.release_ack_cycle && !record.release_ack_queued) begin
+        if (record.inv_accept_cycle < record.release_ack_cycle) begin
           release_judged[p]++;
           if (latency > release_worst[p])
             release_worst[p] = latency;
           if (latency > model.release_allowed(record))
             release_late[p]++;
-        end else if (record.release_ack_queued) begin
-          release_queued[p]++;
         end else begin
           release_inv_late[p]++;
         end
@@ -1756,8 +1753,8 @@ package ember_cp_env_pkg;
         $display("FIGURE release_acks_judged %s %0d", label[p], release_judged[p]);
         $display("FIGURE release_acks_late %s %0d", label[p], release_late[p]);
         $display("FIGURE release_latency_worst_judged %s %0d", label[p], release_worst[p]);
-        $display("FIGURE release_latency_worst_any %s %0d (not judged: %0d behind an earlier waiting release, %0d with mf_inv after the acknowledge)",
-                 label[p], release_worst_any[p], release_queued[p], release_inv_late[p]);
+        $display("FIGURE release_latency_worst_any %s %0d (not judged: %0d with mf_inv after the acknowledge)",
+                 label[p], release_worst_any[p], release_inv_late[p]);
         if (release_judged[p] == 0)
           model.fail("release", $sformatf("acknowledges judged against the bound with %s", label[p]), "none");
       end
