@@ -316,7 +316,10 @@ package ember_cp_env_pkg;
         q = port.l2_fence_id & ((1 << queue_width) - 1);
         if (q < num_queues) begin
           fence_count[op][q]++;
-          if (!ack_manual[op][q]) begin
+          if (ack_after_transfer[op][q] > 0) begin
+            ack_jobs.push_back('{port.l2_fence_id, cycle + ack_after_transfer[op][q]});
+            ack_after_transfer[op][q] = 0;
+          end else if (!ack_manual[op][q]) begin
             if (ack_reverse)
               ack_collect.push_back('{port.l2_fence_id, cycle});
             else
@@ -1018,6 +1021,7 @@ package ember_cp_env_pkg;
     bit            ack_reverse;
     int            ack_reverse_batch;
     bit            ack_manual [2][MAX_QUEUES];
+    int            ack_after_transfer [2][MAX_QUEUES];
     int            fence_count [2][MAX_QUEUES];
     int            ack_latency_min;
     int            ack_latency_max;
@@ -1049,6 +1053,12 @@ package ember_cp_env_pkg;
 
     function void ack_at(int id, longint when);
       ack_jobs.push_back('{id, when});
+    endfunction
+
+    // The next fence of this kind from queue q is acknowledged `delay` cycles
+    // after it transfers, even while that queue's acknowledges are held
+    function void ack_next_after(int op, int q, int delay);
+      ack_after_transfer[op][q] = delay;
     endfunction
 
     function int fence_id(int op, int q);
@@ -1765,7 +1775,7 @@ package ember_cp_env_pkg;
     endtask
 
     // ========================================================================
-    // release_order: acknowledges in reverse, mixed scopes
+    // release_order: acknowledges in reverse, mixed scopes, held releases
     // ========================================================================
 
     task test_release_order();
@@ -1803,6 +1813,8 @@ package ember_cp_env_pkg;
       for (int q = 0; q < 6; q++)
         expect_count($sformatf("release fences of queue %0d", q), releases[q], fence_count[OP_RELEASE][q]);
       release_rate();
+      release_meet_three();
+      release_meet_second();
       end_checks();
     endtask
 
@@ -1854,6 +1866,262 @@ package ember_cp_env_pkg;
       if (measured > RELEASE_RATE_LIMIT)
         model.fail("throughput", $sformatf("queues 0 to 3 with acknowledges 26 cycles after each release at most %.2f cycles per packet",
                                            RELEASE_RATE_LIMIT), $sformatf("%.3f", measured));
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Acknowledged releases that meet in the record store
+    // ------------------------------------------------------------------------
+
+    // Every ready stays high, so each release must be out by its own
+    // acknowledge plus the bound, whatever else waits in the store.
+    task release_meet_setup(bit [31:0] queue_mask);
+      disable_all();
+      ack_reverse = 0;
+      completion_latency_min = 1;
+      completion_latency_max = 4;
+      credit_latency_max = 30;
+      decrement_latency_min = 4;
+      decrement_latency_max = 9;
+      for (int q = 0; q < num_queues; q++) begin
+        if (!queue_mask[q])
+          continue;
+        for (int k = 0; k < 4; k++)
+          l2_set(completion_signal(q, k), 64'd1000);
+        configure_queue(q, 6, index_t'(q * 211 + 9));
+        producer_batch[q] = 1;
+        ack_manual[OP_RELEASE][q] = 1;
+        fence_count[OP_RELEASE][q] = 0;
+      end
+    endtask
+
+    task release_meet_end(bit [31:0] queue_mask);
+      for (int q = 0; q < num_queues; q++) begin
+        if (!queue_mask[q])
+          continue;
+        ack_manual[OP_RELEASE][q] = 0;
+        if (ack_after_transfer[OP_RELEASE][q] != 0)
+          model.fail("l2_fence", $sformatf("second release flush of queue %0d", q), "none");
+        ack_after_transfer[OP_RELEASE][q] = 0;
+      end
+    endtask
+
+    function ember_packet meet_packet(int q, int scope, int k);
+      return with_release(next_dispatch(q), scope, completion_signal(q, k));
+    endfunction
+
+    // Waits until queue q holds `count` picked records, each done
+    task wait_held(int q, int count, int limit);
+      longint start;
+      bit     ready;
+      start = cycle;
+      do begin
+        @(core_edge);
+        ready = model.queues[q].records.size() == count;
+        foreach (model.queues[q].records[i])
+          if (!model.record_done(model.queues[q].records[i]))
+            ready = 0;
+        if (cycle > start + limit) begin
+          model.fail("release", $sformatf("queue %0d holding %0d done records within %0d cycles", q, count, limit),
+                     $sformatf("%0d records", model.queues[q].records.size()));
+          return;
+        end
+      end while (!ready);
+    endtask
+
+    // The held release of queue q, flushed once and not yet acknowledged
+    function void expect_held(int q, ember_record record);
+      expect_count($sformatf("release flushes of queue %0d while held", q), 1, fence_count[OP_RELEASE][q]);
+      if (!record.needs_release() || !record.release_issued || record.release_acked)
+        model.fail("release", $sformatf("queue %0d entry %0d flushed and held", q, record.entry),
+                   $sformatf("issued %0b acknowledged %0b", record.release_issued, record.release_acked));
+    endfunction
+
+    function void expect_ack(string label, ember_record record, longint when);
+      if (!record.release_acked || record.release_ack_cycle != when)
+        model.fail("l2_ack", $sformatf("%s acknowledged at %0d", label, when),
+                   record.release_acked ? $sformatf("at %0d", record.release_ack_cycle) : "never");
+    endfunction
+
+    function void expect_done_before(ember_record records [$], longint when);
+      foreach (records[i])
+        if (!records[i].done || records[i].done_cycle >= when || !records[i].inv_accepted)
+          model.fail("release", $sformatf("queue %0d entry %0d done before %0d", records[i].queue, records[i].entry, when),
+                     records[i].done ? $sformatf("done at %0d", records[i].done_cycle) : "not done");
+    endfunction
+
+    // Decrement and read index of an acknowledged release against the bound
+    function void judge_release(string label, ember_record record);
+      longint out;
+      if (!record.release_acked || !record.returned || !record.decremented) begin
+        model.fail("release", $sformatf("%s acknowledged, decremented and returned", label),
+                   $sformatf("%0b%0b%0b", record.release_acked, record.decremented, record.returned));
+        return;
+      end
+      out = record.decrement_cycle > record.return_cycle ? record.decrement_cycle : record.return_cycle;
+      $display("%0d  %s: flush %0d, acknowledge t = %0d, decrement %0d, read index %0d (t + %0d)", cycle, label,
+               record.release_issue_cycle, record.release_ack_cycle, record.decrement_cycle, record.return_cycle,
+               out - record.release_ack_cycle);
+      if (out > record.release_ack_cycle + RELEASE_BOUND)
+        model.fail("release", $sformatf("%s decrement and read index by t + %0d = %0d", label, RELEASE_BOUND,
+                                        record.release_ack_cycle + RELEASE_BOUND),
+                   $sformatf("%0d (t + %0d)", out, out - record.release_ack_cycle));
+    endfunction
+
+    function void expect_no_stall(string label, longint stalls);
+      if (model.stall_cycles != stalls)
+        model.fail("release", $sformatf("%s with sig_req_ready and mf_rdidx_ready high", label),
+                   $sformatf("%0d cycles low", model.stall_cycles - stalls));
+    endfunction
+
+    // Queues a and c each hold a release and four plain records, queue b a
+    // release. Once all are done, b gets a plain record and a second
+    // release. The three releases are acknowledged in consecutive cycles, a
+    // and c first, and b's second release 3 cycles after its flush.
+    task release_meet_three();
+      int          a;
+      int          b;
+      int          c;
+      bit [31:0]   mask;
+      ember_record held [3];
+      ember_record second;
+      ember_record records [$];
+      longint      acknowledge;
+      longint      stalls;
+      string       label;
+      a = 2;
+      b = 7;
+      c = 10;
+      mask = (32'h1 << a) | (32'h1 << b) | (32'h1 << c);
+      release_meet_setup(mask);
+      stalls = model.stall_cycles;
+
+      foreach (held[i]) begin
+        int q;
+        q = i == 0 ? a : (i == 1 ? c : b);
+        producer_push(q, meet_packet(q, SCOPE_AGENT, 0));
+        if (q != b)
+          for (int k = 0; k < 4; k++)
+            producer_push(q, meet_packet(q, SCOPE_NONE, 1 + k % 3));
+      end
+      wait_cycles(300);
+      wait_held(a, 5, 200);
+      wait_held(c, 5, 200);
+      wait_held(b, 1, 200);
+
+      producer_push(b, meet_packet(b, SCOPE_NONE, 1));
+      producer_push(b, meet_packet(b, SCOPE_AGENT, 2));
+      wait_held(b, 3, 300);
+      wait_cycles(300);
+
+      held[0] = model.queues[a].records[0];
+      held[1] = model.queues[c].records[0];
+      held[2] = model.queues[b].records[0];
+      second = model.queues[b].records[2];
+      for (int q = 0; q < num_queues; q++)
+        if (mask[q])
+          foreach (model.queues[q].records[i])
+            records.push_back(model.queues[q].records[i]);
+      expect_count("records held before the acknowledges", 13, records.size());
+      expect_held(a, held[0]);
+      expect_held(c, held[1]);
+      expect_held(b, held[2]);
+      if (!second.needs_release() || second.release_issued)
+        model.fail("release", $sformatf("queue %0d second release waiting for its flush", b), "flushed or none");
+
+      acknowledge = cycle + 4;
+      ack_at(fence_id(OP_RELEASE, a), acknowledge);
+      ack_at(fence_id(OP_RELEASE, c), acknowledge + 1);
+      ack_at(fence_id(OP_RELEASE, b), acknowledge + 2);
+      ack_next_after(OP_RELEASE, b, 3);
+      wait_drained(mask, 2000);
+
+      expect_done_before(records, acknowledge);
+      expect_ack($sformatf("queue %0d release", a), held[0], acknowledge);
+      expect_ack($sformatf("queue %0d release", c), held[1], acknowledge + 1);
+      expect_ack($sformatf("queue %0d release", b), held[2], acknowledge + 2);
+      expect_count($sformatf("release flushes of queue %0d", b), 2, fence_count[OP_RELEASE][b]);
+      if (!second.release_issued || second.release_issue_cycle <= acknowledge + 2)
+        model.fail("l2_fence", $sformatf("queue %0d second release flushed after %0d", b, acknowledge + 2),
+                   second.release_issued ? $sformatf("at %0d", second.release_issue_cycle) : "never");
+      else
+        expect_ack($sformatf("queue %0d second release", b), second, second.release_issue_cycle + 3);
+      $display("%0d  three held releases: acknowledges T = %0d (queue %0d), %0d (queue %0d), %0d (queue %0d); queue %0d second release flushed %0d, acknowledged %0d",
+               cycle, held[0].release_ack_cycle, a, held[1].release_ack_cycle, c, held[2].release_ack_cycle, b,
+               b, second.release_issue_cycle, second.release_ack_cycle);
+      label = "three held releases";
+      judge_release($sformatf("%s, queue %0d release", label, a), held[0]);
+      judge_release($sformatf("%s, queue %0d release", label, c), held[1]);
+      judge_release($sformatf("%s, queue %0d release", label, b), held[2]);
+      judge_release($sformatf("%s, queue %0d second release", label, b), second);
+      expect_no_stall(label, stalls);
+      release_meet_end(mask);
+    endtask
+
+    // Queue q holds a release, four plain records and a second release,
+    // another queue a release. Both first releases are acknowledged in
+    // consecutive cycles, and the second release 1 cycle after its flush.
+    task release_meet_second();
+      int          q;
+      int          other;
+      bit [31:0]   mask;
+      ember_record first;
+      ember_record second;
+      ember_record held;
+      ember_record records [$];
+      longint      acknowledge;
+      longint      stalls;
+      string       label;
+      q = 0;
+      other = 6;
+      mask = (32'h1 << q) | (32'h1 << other);
+      release_meet_setup(mask);
+      stalls = model.stall_cycles;
+
+      producer_push(q, meet_packet(q, SCOPE_AGENT, 0));
+      for (int k = 0; k < 4; k++)
+        producer_push(q, meet_packet(q, SCOPE_NONE, 1 + k % 3));
+      producer_push(q, meet_packet(q, SCOPE_AGENT, 3));
+      producer_push(other, meet_packet(other, SCOPE_AGENT, 0));
+      wait_held(q, 6, 600);
+      wait_held(other, 1, 600);
+      wait_cycles(100);
+
+      first = model.queues[q].records[0];
+      second = model.queues[q].records[5];
+      held = model.queues[other].records[0];
+      foreach (model.queues[q].records[i])
+        records.push_back(model.queues[q].records[i]);
+      records.push_back(held);
+      expect_count("records held before the acknowledges", 7, records.size());
+      expect_held(q, first);
+      expect_held(other, held);
+      if (!second.needs_release() || second.release_issued)
+        model.fail("release", $sformatf("queue %0d second release waiting for its flush", q), "flushed or none");
+
+      acknowledge = cycle + 4;
+      ack_next_after(OP_RELEASE, q, 1);
+      ack_at(fence_id(OP_RELEASE, q), acknowledge);
+      ack_at(fence_id(OP_RELEASE, other), acknowledge + 1);
+      wait_drained(mask, 2000);
+
+      expect_done_before(records, acknowledge);
+      expect_ack($sformatf("queue %0d release", q), first, acknowledge);
+      expect_ack($sformatf("queue %0d release", other), held, acknowledge + 1);
+      expect_count($sformatf("release flushes of queue %0d", q), 2, fence_count[OP_RELEASE][q]);
+      if (!second.release_issued || second.release_issue_cycle <= acknowledge)
+        model.fail("l2_fence", $sformatf("queue %0d second release flushed after %0d", q, acknowledge),
+                   second.release_issued ? $sformatf("at %0d", second.release_issue_cycle) : "never");
+      else
+        expect_ack($sformatf("queue %0d second release", q), second, second.release_issue_cycle + 1);
+      $display("%0d  second release behind another queue: acknowledges T = %0d (queue %0d), %0d (queue %0d); queue %0d second release flushed %0d, acknowledged %0d",
+               cycle, first.release_ack_cycle, q, held.release_ack_cycle, other, q, second.release_issue_cycle,
+               second.release_ack_cycle);
+      label = "second release behind another queue";
+      judge_release($sformatf("%s, queue %0d release", label, q), first);
+      judge_release($sformatf("%s, queue %0d release", label, other), held);
+      judge_release($sformatf("%s, queue %0d second release", label, q), second);
+      expect_no_stall(label, stalls);
+      release_meet_end(mask);
     endtask
 
     // ========================================================================
