@@ -1642,6 +1642,90 @@ package ember_cp_env_pkg;
     endtask
 
     // ========================================================================
+    // release_rtt: every queue with one fixed release round trip (+rtt=N)
+    // ========================================================================
+
+    // Every queue releases on one packet in four, so at the full rate it
+    // releases once every 8 * NUM_QUEUES cycles, and the rate must hold while
+    // the round trip is at least two cycles shorter. Longer round trips are
+    // measured and not judged. Near that limit the rate can drop for several
+    // thousand cycles at a time and then recover, so a long window is
+    // measured beside the short one, from the same start.
+    localparam int RELEASE_RTT_WARM        = 8000;
+    localparam int RELEASE_RTT_WINDOW      = 2400;
+    localparam int RELEASE_RTT_LONG_WINDOW = 24000;
+
+    task test_release_rtt();
+      int     round_trip;
+      int     interval;
+      int     drain_limit;
+      int     releases;
+      longint start;
+      longint picks_start;
+      longint picks;
+      longint long_picks;
+      real    measured;
+      real    long_measured;
+      if (!$value$plusargs("rtt=%d", round_trip) || round_trip < 1) begin
+        model.fail("test", "+rtt=N with N of 1 or more", "none");
+        return;
+      end
+      interval = 8 * num_queues;
+      drain_limit = 64 * (round_trip + 2) + 4000;
+      watchdog_limit = RELEASE_RTT_WARM + RELEASE_RTT_LONG_WINDOW + drain_limit + 4000;
+      prepare_mix_signals();
+
+      mix_barrier = 0;
+      mix_acquire = 0;
+      mix_release = 4;
+      ack_latency_min = round_trip;
+      ack_latency_max = round_trip;
+      credit_latency_max = 4;
+      completion_latency_min = 1;
+      completion_latency_max = 8;
+      decrement_latency_min = 16;
+      decrement_latency_max = 64;
+      for (int q = 0; q < num_queues; q++) begin
+        configure_queue(q, 6, index_t'(q * 2003 + 9));
+        start_mix(q, 1_000_000);
+      end
+
+      // Both windows
+      wait_cycles(RELEASE_RTT_WARM);
+      start = cycle;
+      picks_start = model.picks;
+      releases = 0;
+      for (int q = 0; q < num_queues; q++)
+        releases -= fence_count[OP_RELEASE][q];
+      wait_cycles(RELEASE_RTT_WINDOW);
+      picks = model.picks - picks_start;
+      measured = cycles_per_packet(RELEASE_RTT_WINDOW, picks);
+      wait_cycles(RELEASE_RTT_LONG_WINDOW - RELEASE_RTT_WINDOW);
+      long_picks = model.picks - picks_start;
+      long_measured = cycles_per_packet(RELEASE_RTT_LONG_WINDOW, long_picks);
+      for (int q = 0; q < num_queues; q++)
+        releases += fence_count[OP_RELEASE][q];
+      stop_producers('1);
+      wait_drained('1, drain_limit);
+
+      $display("FIGURE release_rtt queues %0d rtt %0d seed %0d start %0d window %0d cycles_per_packet %.4f long_window %0d long_cycles_per_packet %.4f picks %0d releases %0d",
+               num_queues, round_trip, seed, start, RELEASE_RTT_WINDOW, measured, RELEASE_RTT_LONG_WINDOW, long_measured,
+               long_picks, releases);
+
+      // The release on one packet in four
+      if (releases * 8 < long_picks || releases * 3 > long_picks)
+        model.fail("release", $sformatf("a release on about one pick in four, %0d picks", long_picks),
+                   $sformatf("%0d releases", releases));
+
+      if (round_trip <= interval - 2 && (measured > 2.0 || long_measured > 2.0))
+        model.fail("throughput", $sformatf("%0d queues with a release round trip of %0d cycles, at most %0d, at most 2.000 cycles per packet",
+                                           num_queues, round_trip, interval - 2),
+                   $sformatf("%.4f over %0d cycles and %.4f over %0d", measured, RELEASE_RTT_WINDOW, long_measured,
+                             RELEASE_RTT_LONG_WINDOW));
+      end_checks();
+    endtask
+
+    // ========================================================================
     // release_burst: short release round trips on many queues
     // ========================================================================
 
@@ -4328,6 +4412,7 @@ package ember_cp_env_pkg;
         "axi":             test_axi();
         "backpressure":    test_backpressure();
         "wrap":            test_wrap();
+        "release_rtt":     test_release_rtt();
         default:           model.fail("test", "a known test name", name);
       endcase
     endtask
