@@ -193,3 +193,28 @@ $(WRAP_DIR)/q%/Vember_cp_wrap_tb: design.json $(WRAP_SRCS)
 	verilator --binary --timing -j $(THREADS) --timescale 1ns/1ps -Wno-fatal --top-module ember_cp_wrap_tb \
 	    -DEMBER_NUM_QUEUES=$* -Mdir $(WRAP_DIR)/q$* $(WRAP_SRCS) > $(WRAP_DIR)/q$*.build.log 2>&1 || \
 	    { tail -20 $(WRAP_DIR)/q$*.build.log; exit 1; }
+
+# ============================================================================
+# Rate over release round trips and seeds
+# ============================================================================
+
+# Outside sign-off and CI. The release round trip is swept with every queue
+# active at 12 queues (main bench) and 24 (wrap bench), three seeds each,
+# and the four- and eight-queue run is repeated over 16 seeds. Both fail
+# when a run does not finish, fails other than on throughput, or lacks its
+# figure line. Rate misses are listed in the table and the summary.
+.PHONY: release-rtt perf-seeds
+
+RATE_DIR      := build/rate
+RATE_BENCH_12 := $(PERF_DIR)/obj/Vember_cp_tb
+RATE_BENCH_24 := $(WRAP_DIR)/q24/Vember_cp_wrap_tb
+RTT_SEEDS     := 1:3
+RTT_SWEEP     := --sweep 12 $(RATE_BENCH_12) 64:96:2 --sweep 24 $(RATE_BENCH_24) 140:192:2
+PERF_SEEDS    := 1:16
+
+release-rtt: $(PERF_DIR)/obj/Vember_cp_tb $(WRAP_DIR)/q24/Vember_cp_wrap_tb
+	python3 tests/rate/rate_runs.py release-rtt --logs $(RATE_DIR)/release_rtt --jobs $(THREADS) --seeds $(RTT_SEEDS) $(RTT_SWEEP)
+
+perf-seeds: $(PERF_DIR)/obj/Vember_cp_tb
+	python3 tests/rate/rate_runs.py workload4 --logs $(RATE_DIR)/workload4 --jobs $(THREADS) --seeds $(PERF_SEEDS) \
+	    --bench $(RATE_BENCH_12)
