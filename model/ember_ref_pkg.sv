@@ -220,6 +220,7 @@ package ember_ref_pkg;
     bit          release_acked;
     longint      release_ack_cycle;
     longint      release_ack_stalls;
+    longint      release_run_stalls;
     bit          decremented;
     longint      decrement_cycle;
     bit          returned;
@@ -427,6 +428,7 @@ package ember_ref_pkg;
     longint           pick_to_descriptor;
     int               credit_balance;
     longint           stall_cycles;
+    longint           release_run_base;
 
     ember_signal_trace signals [longint unsigned];
     longint           read_outstanding [longint unsigned];
@@ -1147,6 +1149,7 @@ package ember_ref_pkg;
           queue.release_record.release_acked = 1;
           queue.release_record.release_ack_cycle = cycle;
           queue.release_record.release_ack_stalls = stall_cycles;
+          queue.release_record.release_run_stalls = release_run_start(queue.release_record);
           queue.last_activity = cycle;
           return 1;
         end
@@ -1159,11 +1162,31 @@ package ember_ref_pkg;
     // Retire: decrements and read-index returns
     // ------------------------------------------------------------------------
 
-    // Release bound, grown by the stalled cycles after the acknowledge and one
-    // more for the record that waits in the output register (interface 5.11)
+    // Stall count at the start of the run of acknowledges that a new
+    // acknowledge joins. A release is pending from its acknowledge until its
+    // decrement and read index are out, and acknowledges whose pending spans
+    // overlap form one run (interface 5.11).
+    function longint release_run_start(ember_record acked);
+      foreach (queues[q])
+        foreach (queues[q].records[i]) begin
+          ember_record record;
+          record = queues[q].records[i];
+          if (record == acked || !record.needs_release() || !record.release_acked)
+            continue;
+          if (record.returned && (record.decremented || !record.needs_decrement()))
+            continue;
+          return release_run_base;
+        end
+      release_run_base = stall_cycles;
+      return release_run_base;
+    endfunction
+
+    // Release bound, grown by the stalled cycles of its run of acknowledges up
+    // to now and one more for the record that waits in the output register
+    // (interface 5.11)
     function longint release_allowed(ember_record record);
       longint stalls;
-      stalls = stall_cycles - record.release_ack_stalls;
+      stalls = stall_cycles - record.release_run_stalls;
       return RELEASE_BOUND + stalls + ((stalls > 0) ? 1 : 0);
     endfunction
 

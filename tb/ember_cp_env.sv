@@ -1908,8 +1908,9 @@ package ember_cp_env_pkg;
 
     // Four queues, every fourth dispatch with an agent release, so each
     // queue releases every 32 cycles at the full rate. Each acknowledge comes
-    // 26 cycles after its request, inside that interval, so the rate must
-    // hold. The window starts once the completion windows have had time to
+    // 24 cycles after its request, eight cycles inside that interval, which
+    // interface 5.13 gives as the longest round trip that keeps the rate at
+    // four queues. The window starts once the completion windows have had time to
     // fill, and allows 2.02 cycles per packet, 12 picks short of 1,200.
     localparam int  RELEASE_RATE_WARM   = 8000;
     localparam int  RELEASE_RATE_WINDOW = 2400;
@@ -1921,8 +1922,8 @@ package ember_cp_env_pkg;
       real    measured;
       disable_all();
       ack_reverse = 0;
-      ack_latency_min = 26;
-      ack_latency_max = 26;
+      ack_latency_min = 24;
+      ack_latency_max = 24;
       credit_latency_max = 4;
       completion_latency_min = 1;
       completion_latency_max = 8;
@@ -1948,7 +1949,7 @@ package ember_cp_env_pkg;
       $display("%0d  release rate, queues 0 to 3: %.3f cycles per packet over %0d cycles from cycle %0d",
                cycle, measured, RELEASE_RATE_WINDOW, start);
       if (measured > RELEASE_RATE_LIMIT)
-        model.fail("throughput", $sformatf("queues 0 to 3 with acknowledges 26 cycles after each release at most %.2f cycles per packet",
+        model.fail("throughput", $sformatf("queues 0 to 3 with acknowledges 24 cycles after each release at most %.2f cycles per packet",
                                            RELEASE_RATE_LIMIT), $sformatf("%.3f", measured));
     endtask
 
