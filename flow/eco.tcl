@@ -356,6 +356,25 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
     }
     close $handle
 
+    # Registers and clock gates keep their masters. A register resized by the
+    # repair changes the pins of its clock net, whose wires are then destroyed
+    # and rerouted with the touched nets: on R14 the setup repair resized two
+    # registers of a 25-sink leaf net, its reroute took the far sinks' clock
+    # pin slew from 39.1 to 75.8 ps, and the scan input at one of them missed
+    # hold by 1.7 ps at sign-off (runs/release_1_3.rst, section 3). On R14's
+    # routed database the repair with these masters barred reached +29.9 ps of
+    # setup and +5.0 ps of hold, with no register resized.
+    set sequential_masters {}
+    foreach cell [get_lib_cells */*] {
+        if {[regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL|ICG)} [get_name $cell]]} {
+            lappend sequential_masters $cell
+        }
+    }
+    if {![llength $sequential_masters]} {
+        error "eco.tcl: no register masters found to bar from resizing"
+    }
+    set_dont_use $sequential_masters
+
     # Slew and capacitance first, 10% inside the limits, as sign-off reads
     # them on its own extraction
     repair_design -slew_margin 10 -cap_margin 10
