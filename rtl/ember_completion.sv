@@ -520,7 +520,7 @@ module ember_completion
   logic [63:0]   decide_index_next;
   logic [63:0]   retired_index_next;
   logic [63:0]   next_index;
-  logic [63:0]   leave_index;
+  logic [63:0]   out_returned;
   logic [63:0]   out_index;
 
   always_comb begin
@@ -655,11 +655,13 @@ module ember_completion
     end
   end
 
-  // RI advances at the decision, and the returned index when the record
-  // leaves the store for the output register. A write reaches only a
-  // disabled idle queue, which holds no record, so it sets both.
+  // RI advances at the decision, and the returned index in the cycle after
+  // the record leaves the store, from the output register. A write reaches
+  // only a disabled idle queue, which holds no record, so it sets both.
   logic [63:0]           returned [NUM_QUEUES];
   logic [NUM_QUEUES-1:0] leave_queue;
+  logic                  last_pop;
+  logic [QW-1:0]         last_queue;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -681,8 +683,8 @@ module ember_completion
           if (decided && decide_queue == QW'(q)) begin
             ri[q] <= decide_index;
           end
-          if (leave_queue[q]) begin
-            returned[q] <= leave_index;
+          if (last_pop && last_queue == QW'(q)) begin
+            returned[q] <= out_index;
           end
         end
       end
@@ -729,9 +731,9 @@ module ember_completion
   retire_record_t          out_record;
   logic                    out_free;
   logic [63:0]             leave_returned;
+  logic                    leave_after_last;
   logic [NUM_QUEUES-1:0]   out_queue;
-  logic [NUM_QUEUES-1:0]   returned_carry;
-  logic                    leave_carry;
+  logic                    out_carry;
   logic                    out_valid;
   logic                    decrement_sent;
   logic                    rdidx_sent;
@@ -1026,30 +1028,40 @@ module ember_completion
     end
   end
 
-  // The leaving record's read index is one past the last index its queue
-  // sent, formed as it leaves, so the west output takes it from a register.
-  // The carry into the upper half is formed from each queue's own index
-  // beside the select.
+  // The leaving record takes the last index its queue returned, and its own
+  // read index, one more, is formed in the output register's cycle. That
+  // index is the queue's returned index from the next cycle on, so a record
+  // of the same queue that leaves right behind it takes it directly.
   always_comb begin
     leave_returned = '0;
     for (int q = 0; q < NUM_QUEUES; q++) begin
-      leave_queue[q]    = fifo_pop && (leave_record.queue_id == QW'(q));
-      returned_carry[q] = &returned[q][31:0];
-      leave_returned    = leave_returned | (returned[q] & {64{leave_queue[q]}});
+      leave_queue[q] = fifo_pop && (leave_record.queue_id == QW'(q));
+      leave_returned = leave_returned | (returned[q] & {64{leave_record.queue_id == QW'(q)}});
     end
   end
 
-  assign leave_carry = |(returned_carry & leave_queue);
-  assign leave_index = {leave_carry ? leave_returned[63:32] + 32'd1 : leave_returned[63:32],
-                        leave_returned[31:0] + 32'd1};
+  assign leave_after_last = last_pop && (last_queue == leave_record.queue_id);
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      last_pop <= 1'b0;
+    end else begin
+      last_pop <= fifo_pop;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      out_record <= leave_record;
-      out_index  <= leave_index;
-      out_queue  <= leave_queue;
+      out_record   <= leave_record;
+      out_returned <= leave_after_last ? out_index : leave_returned;
+      out_queue    <= leave_queue;
+      last_queue   <= leave_record.queue_id;
     end
   end
+
+  // Increment split at bit 32 with a carry select
+  assign out_carry = &out_returned[31:0];
+  assign out_index = {out_carry ? out_returned[63:32] + 32'd1 : out_returned[63:32], out_returned[31:0] + 32'd1};
 
   logic unused_out_release;
 
