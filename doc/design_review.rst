@@ -147,8 +147,9 @@ release-bound``. The findings are listed below.
      - With the completion banks selected by entry bit 8, queues 0 to 7 all
        used one bank, which one write and one read per packet then filled.
      - The banks are interleaved on entry bit 0.
-     - The eight-queue window of ``make perf`` (queues 0 to 7), which measures
-       2.01 to 2.02 cycles per packet and is part of the listed miss of DR-11.
+     - The eight-queue window of ``make perf-seeds`` (queues 0 to 7), which
+       measures 2.000 to 2.007 cycles per packet over 16 seeds at commit
+       41879d5 and is part of the listed miss of DR-11.
    * - DR-10
      - minor
      - An acquire issued before the other holds had cleared could be
@@ -357,16 +358,22 @@ release-bound``. The findings are listed below.
        A+4 and acknowledged at t = A+7, reaches the pins at t+9. The review
        model with the sustained-rate mix at four queues and round trips of 1
        to 41 cycles gave t+7.
-     - Not made in this layout. The planned fix marks the records of a queue
-       older than its acknowledged release as urgent at the acknowledge,
-       serves one urgent queue until its release leaves, and bounds the
-       records that may stand ahead of a release when it is acknowledged.
-     - ``+test=release_burst`` (``make release-bound``, outside sign-off) at
-       4, 8 and 12 queues with acknowledges 1 to 3 and then 1 to 41 cycles
-       after each flush. At commit f5646f4 it judged 434 and 487 acknowledges
-       under the bound's conditions, none late, the worst at 4 and 6 cycles.
-       The traffic is random and does not set up the failing case step by
-       step, so the case stays open.
+     - The queues of acknowledged releases leave first, in the order of their
+       acknowledges, each up to and including its release. A release is sent
+       only when no plain record of its queue stands ahead of it, or while no
+       acknowledged release waits and at most two plain records stand ahead
+       of sent releases in all (plan, section 2.3). Interface 5.11 states the
+       bound again under held-high readies, with no exception for earlier
+       releases, and widens it only by the low-ready cycles of the
+       acknowledge's run. The send rule costs the release chain about six
+       cycles (interface 5.13).
+     - ``+test=release_order`` at 12 queues and at 24 (``make wrap``) builds
+       this sequence and a second one in which a queue's second release
+       follows four plain records. Release 1.2 gave the second releases at
+       t+9 and t+7; commit 41879d5 gives t+5 and t+4, and every other release
+       t+4. The bench judges every acknowledged release. ``make
+       release-bound`` judged 853 and 734 acknowledges with round trips of 1
+       to 3 and 1 to 41 cycles, none late, the worst at 4 cycles.
    * - DR-28
      - moderate
      - The leaving rule did not say that a record waits for its packet's
@@ -384,13 +391,18 @@ release-bound``. The findings are listed below.
        release on one packet in four, the review model needs about 2.5 records
        per active queue and loses the rate above round trips of about 150 to
        170 cycles (2.11 cycles per packet at 20 queues and 158 cycles, 2.09 at
-       24 queues and 184 cycles), where interface 5.13 promises it up to the
+       24 queues and 184 cycles), where interface 5.13 promised it up to the
        interval less two.
-     - Not made. The built size is 12 queues, where the model keeps 2.000 up to
-       the interval less two. The limit at 20 and 24 queues is listed as a
+     - Not made. The store keeps the rate with every queue active only below
+       the interval by a wide margin, also at the built 12 queues, and
+       interface 5.13 now gives the measured round trips: 74 cycles at 12
+       queues (interval 96) and 140 at 24 (interval 192). Both are listed as a
        known weakness (integration notes, section 9).
-     - Review model only. ``make wrap`` runs the bench at 16 and 24 queues but
-       measures no rate there.
+     - ``make release-rtt`` (outside sign-off) at 12 and 24 queues, every
+       queue active, round trips stepped by 2 cycles, seeds 1 to 3, at commit
+       41879d5. At 12 queues 2.0037 to 2.0337 at 76 cycles and 2.17 to 2.34
+       from 84 to 92; at 24 queues 2.02 to 2.46 at 166 and 168, 2.26 to 2.28
+       at 188, and single seeds at 142 and 160.
    * - DR-30
      - moderate
      - With two-flop synchronizers and synchronous resets, registered readies,
@@ -411,7 +423,7 @@ release-bound``. The findings are listed below.
      - The plan states two cycles, or three when an acquire takes the port in
        that cycle, and the row says 94 cycles or less. Priority for chained
        flushes is not made.
-     - ``+test=release_order`` (2.000 cycles per packet at 26 cycles, with no
+     - ``+test=release_order`` (2.000 cycles per packet at 24 cycles, with no
        acquires).
    * - DR-32
      - minor

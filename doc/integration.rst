@@ -357,13 +357,11 @@ The block relies on its neighbours for the rules listed below.
        ``sig_req``.
    * - L2
      - Acknowledge each fence request at most once, in a cycle after its
-       request transferred, at most one acknowledge a cycle. A queue keeps its
-       full packet rate while its release round trip, from the transfer of the
-       request to the acknowledge at the pins, is at least two cycles shorter
-       than the interval between its releasing packets, because the queue's
-       next release reaches the pins two cycles after the acknowledge. With
-       four active queues and a release on one packet in four that interval is
-       32 cycles, so round trips of up to 30 cycles keep the rate.
+       request transferred, at most one acknowledge a cycle. With a release
+       on one packet in four, the full packet rate held for release round
+       trips, from the transfer of the request to the acknowledge at the
+       pins, of up to 74 cycles with all 12 queues active and up to 24 cycles
+       with four (Ember-CP Interface Specification, section 5.13).
    * - dispatcher
      - Return one credit for each descriptor and one completion event, with the
        descriptor's dispatch id, for each kernel dispatch.
@@ -473,22 +471,24 @@ table covers the block as the chip sees it.
        clock-pin slew limit at TT on eight pins (70.6 ps against 60), after
        the flow's one ECO (runs/release_1_2.rst, section 4).
    * - Four- and eight-queue rate
-     - 2.029 and 2.000 cycles per packet against 2.0 (``make perf`` at commit
-       924c585), after three attempts on the pick path (runs/throughput.rst).
-   * - Release bound with short round trips
-     - Plain records ahead of an acknowledged release in its own queue leave
-       oldest first across the store, with no priority. With release round
-       trips of a few cycles and several queues acknowledged close together,
-       the decrement and read index can come later than six cycles after the
-       acknowledge while the conditions of interface 5.11 hold (review table,
-       DR-27, on a cycle model of the plan). The RTL run ``make release-bound``
-       at commit f5646f4 judged 921 acknowledges with round trips of 1 to 3
-       and 1 to 41 cycles and found none late, the worst at six cycles. Its
-       traffic is random and does not build the review's sequence.
-   * - Record store at 20 and 24 queues
-     - The 24 retire records are sized for the built 12 queues. A cycle model
-       of the plan's rules loses the full rate at 20 and 24 queues for release
-       round trips above about 150 to 170 cycles (review table, DR-29).
+     - 2.007 to 2.058 and 2.000 to 2.007 cycles per packet against 2.0 over 16
+       seeds (``make perf-seeds`` at commit 41879d5), after three attempts on
+       the pick path (runs/throughput.rst).
+   * - Release round trip that keeps the rate
+     - A release with plain records of its queue ahead of it is sent only
+       once at most two such records stand ahead of all sent releases and no
+       acknowledged release waits, which keeps the release bound (plan,
+       section 2.3). The full rate then needs a round trip at least 22 cycles
+       shorter than the interval between a queue's releases at 12 queues (74
+       of 96) and 8 cycles shorter at four queues (24 of 32). Release 1.2's
+       RTL held the rate to 80 cycles at 12 queues and to 30 at four.
+   * - Record store at 24 queues
+     - The 24 retire records are sized for the built 12 queues. With all 24
+       queues active the rate held over 24,000-cycle windows up to a 140-cycle
+       round trip against an interval of 192, and single seeds lost it at 142
+       and 160 cycles (review table, DR-29). One 100,000-cycle window, with
+       the bench's long window raised by hand, lost it at 130 cycles at one
+       of six seeds (2.027 cycles per packet).
 
 The second table covers the bench, the flow and its records.
 

@@ -680,15 +680,18 @@ acknowledge the entry's decrement and read index are presented. Entries of the
 queue behind it are decided while it waits, up to six entries of one queue in
 all, and their outputs follow its own. The queue's next release-flush is
 presented no earlier than the cycle after the acknowledge of the one before.
+It waits longer while the entries of its queue ahead of it could not retire
+within the bound below once it is acknowledged.
 
 If ``l2_ack_valid`` is high in cycle ``t`` with the id of a release,
 ``sig_req_valid`` with the decrement and ``mf_rdidx_valid`` with the read index
-are high no later than cycle ``t + 6``. This bound holds while no earlier
-acknowledged release still waits for those ports and the packet's ``mf_inv``
-has transferred before the acknowledge. Each cycle after ``t`` in which
-``sig_req_ready`` or ``mf_rdidx_ready`` is low adds one cycle to the bound, and
-the first such cycle adds one more, for the record that waits in the output
-register.
+are high no later than cycle ``t + 6``, while ``sig_req_ready`` and
+``mf_rdidx_ready`` are held high and the packet's ``mf_inv`` has transferred
+before the acknowledge. A release is pending from its acknowledge until its
+decrement and read index have been presented, and acknowledges whose pending
+spans overlap form one run. Each cycle of the run in which ``sig_req_ready`` or
+``mf_rdidx_ready`` is low adds one cycle to the bound, and the first such cycle
+adds one more, for the record that waits in the output register.
 
 5.12  Idle, halt and done
 -------------------------
@@ -733,22 +736,32 @@ conditions listed below.
   without fences.
 * Credits and completion events return promptly.
 * Each queue's release round trip, from the transfer of the request to the
-  acknowledge, is at least two cycles shorter than the interval between its
-  releasing packets, because one release is outstanding per queue and the
-  next leaves two cycles after the acknowledge. With 12 queues active the
-  interval is 96 cycles, and the L2 model answers in 16 to 64.
+  acknowledge, is at most 74 cycles with 12 queues active, where a queue
+  releases once every 96 cycles and the L2 model answers in 16 to 64. With
+  four active queues, which release once every 32 cycles, it is at most 24
+  cycles. At 24 queues the rate held up to 140 cycles.
 
 The workload run measures ``cycles_per_packet`` over a steady window of at least
 2,000 cycles, and ``release_latency_cycles`` as the longest acknowledge to
-decrement time seen.
+decrement time seen. The round trips above are the longest at which each of
+seeds 1 to 3 kept 2.000 cycles per packet, with a release on every fourth
+packet, no other fences and no barrier-AND packets. The windows are 24,000
+cycles at 12 and 24 queues (``make release-rtt`` at commit 41879d5) and 2,400
+cycles at four queues (the release-rate window of ``+test=release_order``). The
+rate falls beyond them, because a release waits to be sent until the records
+ahead of it can leave within the release bound (section 5.11). At 24 queues
+single seeds also lost the rate at 142 and 160 cycles.
 
 With four or eight active queues and the same packet mix the rate is missed.
 Fence acknowledges and signal read answers then come 16 to 24 cycles after their
 request, inside the interval between one queue's releases (32 cycles at four
-queues, 64 at eight). Each window is 2,400 cycles long and begins 8,000 cycles
-after its queues are started, once the completion windows have filled and the
-rate is steady. The results at 12 queues, from ``make perf`` at commit 924c585,
-are listed below.
+queues, 64 at eight). Each barrier-AND takes its one or two handles at random
+from eight signals of its queue that hold 0. Queues 0 to 3 are active in the
+four-queue window and queues 0 to 7 in the eight-queue window. Each window is
+2,400 cycles long and begins 8,000 cycles after its queues are started, once
+the completion windows have filled and the rate is steady. The ranges over 16
+seeds at 12 queues, from ``make perf-seeds`` at commit 41879d5, are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -759,18 +772,19 @@ are listed below.
      - Cycles per packet
    * - 4
      - 16 to 24
-     - 2.029
+     - 2.007 to 2.058
    * - 8
      - 16 to 24
-     - 2.000
+     - 2.000 to 2.007
 
-The four-queue figure is a listed miss against the target. The analysis of
+The four-queue figure, and the eight-queue figure at 2 of the 16 seeds, are a
+listed miss against the target. The analysis of
 earlier runs in the run record Four-queue throughput runs found that acquire
 round trips and barrier look-ups hold each head for about a third of the
 cycles at four queues, and that all four heads are then held at once in about
 1.3% of the cycles, in which no pick is possible. Plain dispatch packets reach
 2.00 cycles per packet with four active queues, also with a release on every
-fourth packet acknowledged 26 cycles after its request.
+fourth packet acknowledged 24 cycles after its request.
 
 
 6  Registers

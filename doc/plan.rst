@@ -179,10 +179,12 @@ its flush at that decision. Records wait in one store of 24 places in decision
 order. A record leaves when it is the oldest of its queue and holds no
 unacknowledged release, so the entries behind a release are decided during its
 round trip and leave right after it. The fence unit keeps a queue's next
-release behind the one outstanding and sends it in the cycle of that
-acknowledge. A queue's release chain therefore costs the L2 round trip plus two
-cycles, or three when an acquire of another queue takes ``l2_fence`` in that
-cycle. A release that finds the fence unit's place taken is turned back with
+release behind the one outstanding and sends it no earlier than the cycle of
+that acknowledge. It also holds the release until its own acknowledge would
+find it free to leave within the bound, by the rule of admission below. A
+release with no plain record of its queue ahead of it then costs the L2 round
+trip plus two cycles, or three when an acquire of another queue takes
+``l2_fence`` in that cycle. A release that finds the fence unit's place taken is turned back with
 the entries of its queue behind it, and issued again once the place is free.
 An entry whose header invalidate still waits at the west port is not issued to
 the retire pipeline, so no record waits for ``mf_inv`` in the store or the
@@ -208,22 +210,35 @@ ordinary update.
        record of the queue marked acknowledged
      - record flags
    * - A+2
-     - choice of the leaving record, acknowledged records first
-     - record output register
+     - choice of the leaving record, acknowledged queues first, and the read
+       index of the record's queue with its increment
+     - record output register with the read index
    * - A+3
-     - read index of the record's queue and its increment
+     - decrement and read index into the output registers
      - ``sig_req`` and ``mf_rdidx`` output registers
    * - A+4
      -
      - ``sig_req_valid`` (decrement) and ``mf_rdidx_valid`` at the pins
 
-The path needs four cycles against the bound of six. The spare cycles allow one
-further register on each cross-die wire, from the north acknowledge register to
-the retire logic above the ring and from there to the west edge. Acknowledged
-records take the outputs ahead of records without a release, and decrements
-take ``sig_req`` ahead of cache reads, so other traffic never delays them.
-Acknowledges arrive at most one per cycle and each releases one record, so the
-outputs never queue behind each other.
+The path needs four cycles against the bound of six when the release is the
+first record to leave. The queues of acknowledged releases leave first, in the
+order of their acknowledges, each up to and including its release, and other
+records leave oldest first. Decrements take ``sig_req`` ahead of cache reads.
+The two spare cycles are kept for the records that may stand ahead of a
+release, which the rule of admission bounds.
+
+* A release with no plain record of its queue ahead of it may be sent. Only
+  acknowledged releases stand ahead of it, and its acknowledge adds one record
+  to the work of the acknowledged queues.
+* A release with plain records ahead of it may be sent only while no
+  acknowledged release waits in the store, and while the plain records ahead of
+  all sent releases, its own included, number two at most.
+
+Acknowledges are marked at most one a cycle and one record leaves each cycle.
+Once the store holds no acknowledged release, the work of the acknowledged
+queues grows only by the plain records admitted before, so it never exceeds
+three records. Each acknowledged release therefore leaves by A+4 and reaches
+the pins by A+6 while the output readies stay high.
 
 Records are sized from the release chain. A queue's next release must be decided
 before the acknowledge of the one ahead, so with a release on one packet in four
@@ -318,8 +333,8 @@ The other resources keep the margins listed below.
    * - release fences
      - One release is outstanding per queue. With 12 active queues and a
        release on one packet in four, each queue releases once every 96 cycles,
-       so the L2 round trip must stay at 94 cycles or less. With four active queues
-       the interval is 32 cycles.
+       and the rate held for L2 round trips of up to 74 cycles. With four active
+       queues the interval is 32 cycles, and the rate held up to 24.
    * - completion macros
      - One entry write and one read per packet across two banks. Interleaving
        on entry bit 0 sends consecutive entries of a queue to alternate banks,

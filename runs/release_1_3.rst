@@ -1,0 +1,151 @@
+=====================================
+Release 1.3, run R15
+=====================================
+
+1  Changes
+==========
+
+Release 1.3 mends one fault of release 1.2's RTL and the three timing misses
+of its layout. The RTL change resynthesizes, so R15 is a new run of every
+stage from an empty build folder. The table below gives each fault, its
+cause and the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - Fault
+     - Cause
+     - Change
+   * - An acknowledged release could reach the ports 7 to 9 cycles after its
+       acknowledge with both readies high
+     - Only an acknowledged release that was already the oldest record of its
+       queue left first, and other records left oldest first across the
+       store, so the records of its queue ahead of it waited behind other
+       queues' older records. The fence unit also sent a queue's next release
+       in the cycle after the previous acknowledge while up to five records
+       of its queue still stood ahead of it.
+     - The queues of acknowledged releases leave first, in acknowledge order,
+       each up to and including its release. A release is sent only when no
+       plain record of its queue stands ahead of it, or while no
+       acknowledged release waits and at most two plain records stand ahead
+       of sent releases in all (commit b4e07d2, plan section 2.3).
+   * - Setup missed by 17.1 ps at SS from ``mf_rdidx_ready`` to the read-index
+       return register
+     - The skid register's data came from the output index formed in the
+       same cycle from every queue's returned index, which pulled the
+       registers away from the west edge.
+     - The leaving record takes its queue's returned index into the output
+       register, and the read index is one increment from that register
+       (commits b4e07d2, 41879d5).
+   * - Hold missed by 1.7 ps at FF on one scan input, and eight clock pins
+       over the 60 ps slew limit at TT
+     - The ECO's setup repair resized two registers of a 25-sink clock leaf
+       net. Their changed pins made the net one of the touched nets, and its
+       reroute took the far sinks' clock-pin slew from 39.1 to 75.8 ps
+       (section 3).
+     - The ECO keeps every register and clock-gate master (commit d168a48).
+       Clock clusters are 20 sinks within 32 um, where they were 24 within
+       40 um (commit b4e07d2).
+
+Interface 5.11 states the release bound again under held-high readies, with
+no exception for earlier releases that wait. Each low-ready cycle of the
+acknowledge's run widens it, where a run is a chain of acknowledges whose
+pending spans overlap. Interface 5.13 gives the measured round trips that keep
+the rate, and the four- and eight-queue figures as ranges over 16 seeds.
+
+2  Tests
+========
+
+``+test=release_order`` builds two sequences after its rate window. In the
+first, three releases are held at the L2 and acknowledged in three
+consecutive cycles, and the last queue's second release follows a plain
+record. In the second, a queue's second release follows four plain records
+and is acknowledged one cycle after its flush. Both run at 12 queues
+(sign-off bench) and at 24 (``make wrap``). The lines below are from the bench
+of commit afb95d1 built on release 1.2's RTL (commit d929863)::
+
+    12 queues
+    15119  FAIL  release      expected queue 7 entry 296 decrement and read index within 6 cycles of the acknowledge  seen not yet
+    15121  FAIL  release      expected entry 296 out within 6 cycles of its acknowledge  seen 9 cycles
+    15121  FAIL  release      expected three held releases, queue 7 second release decrement and read index by t + 6 = 15118  seen 15121 (t + 9)
+    15503  FAIL  release      expected entry 5 out within 6 cycles of its acknowledge  seen 7 cycles
+    15503  FAIL  release      expected second release behind another queue, queue 0 second release decrement and read index by t + 6 = 15502  seen 15503 (t + 7)
+    BENCH FAIL  5 failures in test release_order
+    24 queues
+    15115  FAIL  release      expected queue 7 entry 149 decrement and read index within 6 cycles of the acknowledge  seen not yet
+    15117  FAIL  release      expected entry 149 out within 6 cycles of its acknowledge  seen 9 cycles
+    15117  FAIL  release      expected three held releases, queue 7 second release decrement and read index by t + 6 = 15114  seen 15117 (t + 9)
+    15498  FAIL  release      expected entry 5 out within 6 cycles of its acknowledge  seen 7 cycles
+    15498  FAIL  release      expected second release behind another queue, queue 0 second release decrement and read index by t + 6 = 15497  seen 15498 (t + 7)
+    BENCH FAIL  5 failures in test release_order
+
+On the new RTL every release of both sequences is out by t+5, and
+``release_order`` passes at both sizes.
+
+``make release-bound`` at commit 41879d5 judged 853 acknowledges with round
+trips of 1 to 3 cycles and 734 with 1 to 41, none late and none left
+unjudged, the worst at 4 cycles. Every sign-off bench run, ``release_burst``
+and ``scan_window`` pass at 12 queues, and ``make wrap`` passes at 16 and 24.
+
+The bench now judges every acknowledged release against the bound. The
+allowance for low readies counts the low cycles of the acknowledge's run
+(interface 5.11). With the earlier allowance, which counted only the cycles
+after the acknowledge, ``+test=backpressure`` reported 32 late releases on the
+new RTL. Each one was a release acknowledged as the readies came back, behind
+releases acknowledged during the stall.
+
+The send rule costs each release chain about six cycles. The release-rate
+window of ``+test=release_order`` (four queues, a release on every fourth
+packet, interval 32 cycles) gave the figures below on the new RTL, seeds 1
+to 3, with the acknowledge delay set by hand on a copy of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round trip (cycles)
+     - 12 queues
+     - 24 queues
+   * - 22
+     - 2.000, 2.000, 2.000
+     - 2.000, 2.000, 2.000
+   * - 24
+     - 2.000, 2.000, 2.000
+     - 2.000, 2.000, 2.000
+   * - 26
+     - 2.019, 2.002, 2.000
+     - 2.039, 2.010, 2.020
+
+Release 1.2 held 2.000 to 30 cycles. The window now acknowledges after 24
+cycles, the longest that interface 5.13 gives for four queues.
+
+``make release-rtt`` sweeps the round trip with every queue active, and
+``make perf-seeds`` runs the four- and eight-queue windows over 16 seeds.
+Both run outside sign-off and CI, and both fail on a run that crashes or on a
+figure line that is missing or cannot be read. That was shown once by
+pointing them at a bench wrapper that dropped or garbled the figure line. At
+commit 41879d5 they gave the figures of interface 5.13.
+
+::
+
+    release-rtt: summary queues 12: over 2400 cycles 2.000 on every seed up to rtt 76, at rtt 78 2.0000 2.0000 2.0117; over 24000 cycles 2.000 on every seed up to rtt 74, at rtt 76 2.0037 2.0217 2.0337; judged to rtt 94, 30 runs missed
+    release-rtt: summary queues 24: over 2400 cycles 2.000 on every seed up to rtt 158, at rtt 160 2.0000 2.5974 2.0000, again 2.000 at rtt 162 164; over 24000 cycles 2.000 on every seed up to rtt 140, at rtt 142 2.0718 2.0000 2.0000, again 2.000 at rtt 144 146 148 150 152 154 156 158 162; judged to rtt 190, 42 runs missed
+    perf-seeds: summary 16 seeds: queues 0 to 3 2.007 to 2.058, worst at seed 10, 16 of 16 above 2.000; queues 0 to 7 2.000 to 2.007, worst at seed 15, 2 of 16 above 2.000
+
+3  ECO on R14
+=============
+
+The eight clock pins over the slew limit at sign-off of R14 all hang on one
+leaf net, ``clknet_leaf_61_clk_regs``, with 25 sinks. The hold miss is at the
+scan input of one of them, ``u_intake.fill_data_in[119]``. Read on R14's
+databases with their own extraction, the worst clock-pin slew on that net
+was 39.1 ps on the routed database and 75.8 ps after the ECO. The ECO's setup
+repair had resized two of the net's registers to ``SDFHx2_ASAP7_75t_R``, so
+the net's pins changed, its wires were destroyed with the touched nets, and
+the router brought the far sinks back on a slower path.
+
+The ECO now bars every register and clock-gate master from the repair. The
+same repair on R14's routed database then resized 18 cells and no register,
+inserted 2 buffers and 35 hold buffers, and reached +29.9 ps of setup and
++5.0 ps of hold on its estimated wires. A trial that marked the registers
+dont_touch instead stopped in the repair (RSZ-3006 on a net into a register).
