@@ -24,9 +24,11 @@ which a release does not count. ``make wrap`` runs the bench under the top
 ``+test=read_index_wrap``, and at 24 queues also with ``invalid_header``,
 ``resets`` and ``release_order``. ``make release-bound`` runs
 ``+test=release_burst`` outside sign-off. The four- and eight-queue windows
-(``+test=workload4``) run as ``make perf`` and are a listed miss. The release
-run with short round trips (``+test=release_burst``) runs as ``make
-release-bound``. The findings are listed below.
+(``+test=workload4``) run as ``make perf`` and are a listed miss, and ``make
+perf-seeds`` runs them over 16 seeds. The release run with short round trips
+(``+test=release_burst``) runs as ``make release-bound``, and ``make
+release-rtt`` sweeps the release round trip with every queue active
+(``+test=release_rtt``). The findings are listed below.
 
 .. list-table::
    :header-rows: 1

@@ -123,6 +123,7 @@ checks of the placed database and `signoff run --early`.
 | `make gatesim-scan gatesim-xprop` | scan shift through every chain, four-state reset run |
 | `make mutant-cones mutant-proofs` | own checks of the surviving mutants |
 | `make wrap perf release-bound` | bench at 16 and 24 queues, four- and eight-queue rate, release bound under short round trips |
+| `make release-rtt perf-seeds` | rate against the release round trip at 12 and 24 queues, four- and eight-queue rate over 16 seeds (outside CI) |
 | `make clock-report cell-usage` | clock tree and port-register report, cell-usage report |
 | `make model route-modes` | Murphi models, router modes on the example block gcd (outside CI) |
 
