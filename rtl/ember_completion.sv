@@ -794,7 +794,9 @@ module ember_completion
   logic [QW-1:0] urgent_next;
   logic          urgent_leave;
 
-  assign acked_any   = (acked_count != '0);
+  logic [FW-1:0] acked_count_next;
+
+  assign acked_count_next = acked_count + FW'(release_ack_valid) - FW'(urgent_leave);
   assign acked_after = (acked_read == AW'(RECORD_DEPTH - 1)) ? '0 : acked_read + 1'b1;
 
   // The first queue in that order is kept in a register of its own, so the
@@ -808,6 +810,7 @@ module ember_completion
       acked_write  <= '0;
       acked_read   <= '0;
       acked_count  <= '0;
+      acked_any    <= 1'b0;
       urgent_queue <= '0;
     end else begin
       if (release_ack_valid) begin
@@ -819,7 +822,8 @@ module ember_completion
       end else begin
         urgent_queue <= urgent_stay;
       end
-      acked_count <= acked_count + FW'(release_ack_valid) - FW'(urgent_leave);
+      acked_count <= acked_count_next;
+      acked_any   <= (acked_count_next != '0);
     end
   end
 
