@@ -29,7 +29,9 @@ cause and the change.
        each up to and including its release. A release is sent only when no
        plain record of its queue stands ahead of it, or while no
        acknowledged release waits and at most two plain records stand ahead
-       of sent releases in all (commit b4e07d2, plan section 2.3).
+       of sent releases in all (commit b4e07d2, plan section 2.3). The flag
+       that an acknowledged release waits is a register of its own, so the
+       leave choice starts from flops (commit 0708a47).
    * - Setup missed by 17.1 ps at SS from ``mf_rdidx_ready`` to the read-index
        return register
      - The skid register's data came from the output index formed in the
