@@ -217,6 +217,30 @@ set tap_reach_um  60
 set tap_tolerance 25.0
 set tap_fanout    6
 
+# Whether a tree driver's output is fed through the given instance. A leaf
+# buffer is both a branch and a driver, so a move onto a net below the
+# branch itself would close a loop in the tree.
+proc fed_through {output inst} {
+    set current [$output getInst]
+    while {$current ne "NULL"} {
+        if {$current eq $inst} {
+            return 1
+        }
+        set input [$current findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return 0
+        }
+        set upstream "NULL"
+        foreach iterm [[$input getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set upstream [$iterm getInst]
+            }
+        }
+        set current $upstream
+    }
+    return 0
+}
+
 proc best_driver {drivers wanted x y reach taken exclude} {
     set best {}
     set best_cost 1e12
@@ -227,7 +251,7 @@ proc best_driver {drivers wanted x y reach taken exclude} {
         lassign [location $output] driver_x driver_y
         set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         set cost [expr {abs([dict get $::driver_arrival $output] - $wanted) + ($distance > $reach ? 1000.0 + $distance : 0.0)}]
-        if {$cost < $best_cost} {
+        if {$cost < $best_cost && !($exclude ne {} && [fed_through $output $exclude])} {
             set best_cost $cost
             set best $output
         }
