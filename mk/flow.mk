@@ -225,7 +225,7 @@ check-floorplan: $(FLOW_DIR)/5_place.odb
 	    test $$status -eq 0 && grep -q "^check_floorplan: PASS" $(FLOW_DIR)/reports/check_floorplan.txt
 
 # The floorplan check must fail on a damaged copy of the placed design, at each damage
-FLOORPLAN_DAMAGE := macro_orientation macro_grid channel_keepouts pin_sides east_pin_order max_routing_layer scan_chain_count
+FLOORPLAN_DAMAGE := start_utilization macro_orientation macro_grid channel_keepouts pin_sides east_pin_order max_routing_layer scan_chain_count
 check-floorplan-fails: $(FLOW_DIR)/5_place.odb
 	@mkdir -p $(FLOW_DIR)/tests
 	@DAMAGE_IN=$(FLOW_DIR)/5_place.odb DAMAGE_OUT=$(FLOW_DIR)/tests/floorplan_damaged.odb \

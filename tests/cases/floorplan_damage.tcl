@@ -55,4 +55,12 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Synthesized cell area 3% of the core larger: the start utilization leaves
+# its band
+set property [odb::dbDoubleProperty_find $block synthesized_cell_area]
+set core [$block getCoreArea]
+set units [$block getDbUnitsPerMicron]
+set core_area [expr {double([$core dx]) * [$core dy] / ($units * $units)}]
+$property setValue [expr {[$property getValue] + 0.03 * $core_area}]
+
 write_db $::env(DAMAGE_OUT)
