@@ -1,13 +1,14 @@
 =====================================
-Release 1.3, run R15
+Release 1.3, runs R15 and R16
 =====================================
 
 1  Changes
 ==========
 
 Release 1.3 mends one fault of release 1.2's RTL and the three timing misses
-of its layout. The RTL change resynthesizes, so R15 is a new run of every
-stage from an empty build folder. The table below gives each fault, its
+of its layout. The RTL change resynthesizes, so R16 is a new run of every
+stage from an empty build folder. R15 is the two stopped runs that shaped the
+last RTL and tree commits (section 4). The table below gives each fault, its
 cause and the change.
 
 .. list-table::
@@ -151,3 +152,33 @@ same repair on R14's routed database then resized 18 cells and no register,
 inserted 2 buffers and 35 hold buffers, and reached +29.9 ps of setup and
 +5.0 ps of hold on its estimated wires. A trial that marked the registers
 dont_touch instead stopped in the repair (RSZ-3006 on a net into a register).
+
+4  Run R15
+==========
+
+R15 ran ``make -j 4 grt THREADS=8`` in a clean clone with an empty build
+folder, twice, and was stopped both times.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stage reached
+     - What it decided
+   * - b4e07d2
+     - placement repair: -184.8 ps at its start on 2,077 endpoints, -97.3 ps
+       at its end on 1,099, the worst at ``u_completion.out_index``
+     - The read index formed as the record leaves put the returned-index
+       select and a 64-bit increment behind the leave choice. Commit 41879d5
+       leaves the increment to the output register's cycle.
+   * - 41879d5
+     - placed WNS +4.2 ps (repair from -4.5 ps on 3 endpoints); the tree
+       stopped in its second pass of branch moves on ``domain error:
+       argument not in valid range``
+     - The twenty worst paths started at the acknowledged-release count's
+       zero test (an AND5 at a 155 ps slew into 24 selects); commit 0708a47
+       registers the flag. With clusters of 20 sinks a leaf buffer's move
+       onto another leaf's net let a later move close a loop, whose arrivals
+       are undefined; commit 301a657 bars a driver fed through the branch
+       itself. The tree script with that change passed both passes on this
+       placement (66 and 58 branches moved).
