@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# mutant_proofs.sh   Proofs that three surviving mutants change no output
+# mutant_proofs.sh   Proofs that four surviving mutants change no output
 # ----------------------------------------------------------------------------
 #
 # Usage: tests/mutants/mutant_proofs.sh, from the root. Logs and models go to
@@ -84,8 +84,10 @@ units_script() {
 # without a ctrl_clk edge, which meets the relation, and each next state is
 # held to the relation on its own, so the step in which every flip-flop loads
 # covers every mix of clock edges. Undefined constants that the read leaves
-# (out-of-range bit selects, the unwritten half of a memory write port) are
-# taken as 0 in both units alike.
+# (out-of-range bit selects, the unwritten half of a memory write port) and
+# undriven nets (a memory read at an address past its last word, which the
+# step meets in states the unit never reaches) are taken as 0 in both units
+# alike; with them free, two copies of one unit differ in such a state.
 step_check() {
   local directory=$1 top=$2 gold_sources=$3 gate_sources=$4 mutation=$5
   shift 5
@@ -122,7 +124,7 @@ select gold_ports gate_ports
 write_json -selected $directory/ports.json
 select -clear
 delete gold_ports gate_ports
-!python3 $here/step_miter.py $directory/ports.json $directory/step_miter.v$(printf ' %q' "$@") > $directory/step_miter.log
+!python3 $here/step_miter.py $directory/ports.json $directory/step_miter.v$([ $# -eq 0 ] || printf ' %q' "$@") > $directory/step_miter.log
 read_verilog $directory/step_miter.v
 hierarchy -top step_miter
 flatten
@@ -130,7 +132,7 @@ opt_expr
 opt_merge
 opt_expr
 opt_clean -purge
-setundef -zero
+setundef -undriven -zero
 aigmap
 techmap
 aigmap
@@ -423,11 +425,98 @@ else
 fi
 
 # ============================================================================
+# Mutant 27: urgent leave choice, bit 3 out of its lowest-set-bit chain
+# ============================================================================
+
+# The urgent choice takes the lowest set bit of the ready records of the first
+# acknowledged queue. Only the record flagged oldest of its queue can be
+# ready, so while at most one valid record of each queue carries that flag
+# the vector has one bit set at most and the chain changes nothing. The flag
+# invariant is proven from zeros by ABC's PDR on the completion table, with
+# the table's read data free (cut points), which only widens what the proof
+# covers; the mutant, written into a copy of the source, is proven equal in
+# one step under it.
+one_head_sources="$completion_sources $here/completion_one_head.sv"
+
+one_head_check() {
+  local directory=$1 sources=$2 file
+  mkdir -p "$directory"
+  {
+    echo "[options]"
+    echo "mode prove"
+    echo "timeout $limit"
+    echo
+    echo "[engines]"
+    echo "abc pdr"
+    echo
+    echo "[script]"
+    echo "read_slang --top completion_one_head --single-unit --ignore-timing $(for file in $sources; do basename "$file"; done | tr '\n' ' ')"
+    echo "prep -top completion_one_head"
+    echo "cutpoint w:*bank_read_signal* w:*bank_read_release*"
+    echo "opt_clean"
+    echo "setundef -zero -init"
+    echo
+    echo "[files]"
+    for file in $sources; do
+      realpath "$file"
+    done
+  } > "$directory/one_head.sby"
+
+  # A refutation is taken from the engine's verdict: the tools' conversion
+  # of the PDR trace stops on the cut points, so the run ends in ERROR then
+  (cd "$directory" && timeout "$limit" sby -f one_head.sby > sby.log 2>&1) || true
+  if grep -q "DONE (PASS" "$directory/sby.log"; then
+    one_head_verdict="proven"
+  elif grep -q "summary: engine_0 (abc pdr) returned FAIL" "$directory/sby.log"; then
+    one_head_verdict="refuted"
+  else
+    one_head_verdict="undecided (see $directory/sby.log)"
+  fi
+}
+
+urgent_line=$(grep -n 'assign leave_pick   = (|(leave_ready & leave_urgent)) ? first_set(leave_ready & leave_urgent) : first_set(leave_ready);' \
+  rtl/ember_completion.sv | cut -d: -f1)
+head_line=$(grep -n 'assign push_head = !(|push_same_queue);' rtl/ember_completion.sv | cut -d: -f1)
+if [ "$(echo "$urgent_line" | wc -w)" != 1 ] || [ "$(echo "$head_line" | wc -w)" != 1 ]; then
+  echo "FAIL mutant-proofs: the urgent leave choice or the oldest-record flag of ember_completion.sv is not found once"
+  exit 1
+fi
+
+# The mutant: below[4] takes 0 in place of bit 3 in the urgent call alone
+mutant_function='  function automatic logic [RECORD_DEPTH-1:0] first_set_mutant(logic [RECORD_DEPTH-1:0] bits); logic [RECORD_DEPTH-1:0] below; below = '"'"'0; for (int i = 1; i < RECORD_DEPTH; i++) below[i] = below[i-1] | ((i == 4) ? 1'"'"'b0 : bits[i-1]); return bits \& ~below; endfunction'
+scratch_copy rtl/ember_completion.sv "$out/urgent_choice/mutant/ember_completion.sv" \
+  "${urgent_line}s/? first_set(leave_ready \& leave_urgent) :/? first_set_mutant(leave_ready \& leave_urgent) :/; ${urgent_line}i\\
+$mutant_function" 2
+mutant_sources=${one_head_sources/rtl\/ember_completion.sv/$out/urgent_choice/mutant/ember_completion.sv}
+
+timed one_head_check "$out/urgent_choice/invariant" "$one_head_sources"
+invariant=$one_head_verdict
+timed step_check "$out/urgent_choice/proof" completion_one_head "$one_head_sources" "$mutant_sources" "" --assume one_head
+proof=$step_verdict
+
+# The same step without the invariant, in which the mutant must show
+timed step_check "$out/urgent_choice/no_invariant" completion_one_head "$one_head_sources" "$mutant_sources" ""
+unheld=$step_verdict
+
+# Bad variant: every pushed record flagged oldest of its queue
+scratch_copy rtl/ember_completion.sv "$out/urgent_choice/bad/ember_completion.sv" \
+  "${head_line}s/assign push_head = !(|push_same_queue);/assign push_head = 1'b1;/" 1
+bad_sources=${one_head_sources/rtl\/ember_completion.sv/$out/urgent_choice/bad/ember_completion.sv}
+timed one_head_check "$out/urgent_choice/bad/invariant" "$bad_sources"
+bad=$one_head_verdict
+
+if [ "$invariant" = proven ] && [ "$proof" = proven ] && [ "$unheld" = refuted ] && [ "$bad" = refuted ]; then
+  report "PASS mutant 27 (urgent leave choice, bit 3): invariant proven, step proven under it, step refuted without it; every push flagged oldest: invariant $bad"
+else
+  report "FAIL mutant 27 (urgent leave choice, bit 3): invariant $invariant, step $proof, step without the invariant $unheld; every push flagged oldest: invariant $bad"
+fi
+
+# ============================================================================
 # Result
 # ============================================================================
 
 if [ "$failures" -ne 0 ]; then
-  echo "mutant-proofs: $failures of 3 failed in $((SECONDS - started)) s"
+  echo "mutant-proofs: $failures of 4 failed in $((SECONDS - started)) s"
   exit 1
 fi
-echo "mutant-proofs: 3 of 3 passed in $((SECONDS - started)) s"
+echo "mutant-proofs: 4 of 4 passed in $((SECONDS - started)) s"
