@@ -341,14 +341,16 @@ release-rtt`` sweeps the release round trip with every queue active
        shifts in mid-traffic and then resets, and checks that the descriptor
        files kept their words. It passes on both netlists and with mutant 3,
        and fails on a copy of the descriptor file wrapper without its
-       ``scan_en`` gate. Sign-off's mutant check catches 25 of 30 and 19 of 20
-       with the scan-window run (run R13, make signoff), and 24 of 30 and 19 of
-       20 with the main bench alone (R13's release run), where 22 of 30 and 18
-       of 20 were caught before. ``make mutant-proofs`` proves that survivors
-       1, 22 and 28 change no output of their units. The survivors are
-       1, 17, 20, 22 and 28 in both views, 3 with the main bench alone, and
-       control 101. The all-modules draw stays below its bar of 26 in both
-       views, a listed miss of the mutant check.
+       ``scan_en`` gate. On the RTL of release 1.3 (commit 0708a47) sign-off's
+       mutant check catches 25 of 30 and 19 of 20 with the main bench. The
+       survivors are 17 and 20 (read bits that reach no output, ``make
+       mutant-cones``), 22 (a size-file read bit under the capture hold), 27
+       (the urgent leave choice's lowest-set-bit chain without bit 3), 28 (a
+       completion bank address bit inverted at every access) and control 101.
+       ``make mutant-proofs`` proves that 22, 27 and 28 change no output of
+       their units, and one more mutant of an earlier draw (the signal cache's
+       sweep-word tag bit). The all-modules draw stays below its bar of 26, a
+       listed miss of the mutant check.
    * - DR-27
      - serious
      - The acknowledge-to-output bound fails under its stated condition. Plain
