@@ -182,3 +182,57 @@ folder, twice, and was stopped both times.
        are undefined; commit 301a657 bars a driver fed through the branch
        itself. The tree script with that change passed both passes on this
        placement (66 and 58 branches moved).
+
+5  Run R16
+==========
+
+R16 ran ``make -j 4 grt THREADS=6`` and then ``make -j 4 final views
+THREADS=8`` in a clean clone of commit 0708a47 with an empty build folder, on
+the same machine (15 processors, 47 GB), detailed routing and the ECO at 14
+threads. Commit 301a657 (the tree fix) reached the clone before its tree
+stage ran; no other flow input changed after 0708a47. A local CI run beside
+it slowed global routing. The stage figures are listed below beside R14's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - R14
+     - R16
+   * - synthesized cell area, start utilization
+     - 11,638.6 um2, 0.541
+     - 11,901.1 um2, 0.548
+   * - stage times, synthesis to global routing
+     - 53 min
+     - 62 min (synthesis 5, floorplan to scan 1, placement 15, tree 5,
+       repair 7, global routing 29 beside a CI run)
+   * - placed WNS
+     - +55.9 ps
+     - +4.7 ps (repair from -9.0 ps on 3 endpoints)
+   * - hold buffers: repair, global routing
+     - 3,872; 665 and 233
+     - 4,404; 1,007 and 158
+   * - global routing before repair: setup, hold
+     - not recorded
+     - -97.5 ps, -33.3 ps
+   * - global routing after repair: setup, hold
+     - +1.9 ps, +4.8 ps
+     - 0.0 ps, +5.0 ps
+   * - global route: overflow, wire
+     - 0, 1,072,276 um
+     - 0, 1,106,003 um
+   * - detailed routing, violations after each pass
+     - 33,815, 4,070, 2,674, 150, 1, 1, 0
+     - 34,445, 4,639, 3,093, 134, 2, 0
+   * - detailed routing, time on 14 threads and peak memory
+     - 1 h 16 min (15.4 h), 34.5 GB
+     - 1 h 20 min (15.7 h), 34.8 GB
+   * - routed wire and vias
+     - 898,275 um, 1,148,448
+     - 930,237 um, 1,198,092
+   * - routed database on its own extraction: setup, hold
+     - -31.9 ps (TNS -127.6 ps), -5.1 ps (TNS -18.0 ps)
+     - -6.9 ps (TNS -38.3 ps), -7.8 ps (TNS -39.2 ps)
+
+The hold buffers of repair and global routing, 5,569, exceed the plan's
+budget of 5,000 before the ECO adds any.
