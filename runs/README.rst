@@ -36,7 +36,10 @@ the release run beside it, and its second row the further DRC draws. R14 is
 release 1.2, every stage rebuilt from an empty build folder in a clean clone
 at commit 924c585 with the frozen outline, and its row gives make signoff's
 sign-off run at commit 8690e3d, whose flow inputs are equal, with the release
-run beside it.
+run beside it. R15 is two runs of release 1.3's RTL through global routing
+that were stopped, and R16 release 1.3's run of every stage from an empty
+build folder in a clean clone at commit 0708a47, whose ECO stopped with
+routing violations left.
 
 .. list-table::
    :header-rows: 1
@@ -250,3 +253,25 @@ run beside it.
      - 0
      - 13,882
      - release_1_2.rst, signoff_r14.txt, signoff_r14_release.txt
+   * - R15
+     - b4e07d2; 41879d5
+     - 12
+     - placement repair, stopped at -97.3 ps on 1,099 endpoints; the tree, stopped on a Tcl domain error in its branch moves
+     - -97.3; +4.7 placed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - release_1_3.rst
+   * - R16
+     - 0708a47 (tree fix 301a657)
+     - 12
+     - release 1.3, clean rebuild through detailed routing (0 violations); the ECO stopped with 1,022 routing violations after 42 passes, so no final database and no sign-off
+     - -6.9
+     - -38.3
+     - -7.8
+     - 0
+     - 0 routed, 1,022 in the ECO
+     - 24,674 (routing stage, fill included)
+     - release_1_3.rst

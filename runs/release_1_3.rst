@@ -236,3 +236,54 @@ it slowed global routing. The stage figures are listed below beside R14's.
 
 The hold buffers of repair and global routing, 5,569, exceed the plan's
 budget of 5,000 before the ECO adds any.
+
+6  ECO of R16
+=============
+
+The ECO started at 07:25 from the routed database on its own extraction::
+
+    routed, extracted            setup WNS     -6.9 ps  TNS      -38.3 ps  hold WNS     -7.8 ps  TNS      -39.2 ps
+    routed, extracted            1 pins over the slew or capacitance limit
+    clock gate                   _147871_ L, GCLK slew 121.4 ps at SS, now ICGx3
+    clock net split              clknet_leaf_6__080819_: 20 of 20 sinks, worst 67.6 ps at SS, to a new BUFx12_ASAP7_75t_L at (210.0, 26.9) um
+    clock net split              20 moved sinks timed for hold with 20.0 ps of clock uncertainty
+    routing                      attempt 1 stopped at pin access on 1 nets: net10919
+
+The repair resized 59 cells (28 up, 31 by threshold voltage), swapped pins on
+34 and inserted 15 buffers for slew and 277 hold buffers. Its setup repair
+gave many RSZ-0075 warnings (makeBufferedNet failed), with register outputs
+among the drivers, which R14's ECO did not give; the barred register masters
+are the one change of the repair since R14 and are the first suspect.
+
+The router's first attempt stopped on DRT-1231 at the scan enable of
+``u_tracker.handle_addr[53][31]``, and the second attempt, with that net's
+wires destroyed too, ran as follows::
+
+    attempt 2  pass  0 incremental  1163 s    3895 violations
+    attempt 2  pass  1 violation    1326 s    1979 violations
+    attempt 2  pass  2 violation     461 s    1029 violations
+    attempt 2  pass  3 violation      53 s    1022 violations
+    attempt 2  pass  4 violation       0 s    1022 violations
+    ...
+    attempt 2  pass 42 violation       0 s    1022 violations
+    Error: eco.tcl, 577 eco.tcl: detailed routing stopped (attempt 2, 0 nets named by DRT-1231): eco.tcl: 1022 routing violations left after 42 passes in the violation mode
+
+The 1,022 markers are 386 shorts, 361 metal spacings, 232 end-of-line
+keep-outs, 20 cut spacings, 19 end-of-line spacings and 4 cut shorts, on M1
+(237), M2 (350), M3 (280) and M4 to M7 (131), spread over the block. 252 of
+their sources are clock nets, 214 the supply rails and 44 cells. The same
+count stood at 30% of the first attempt's first pass, and the violation mode
+found nothing to rip up after its third pass. The cause was not found in this
+session. The ECO therefore wrote no database, and the final stage, the views
+and sign-off did not run on R16.
+
+7  Not checked
+==============
+
+No sign-off run was made of release 1.3: the layout stops at R16's routed
+database, whose own extraction misses setup by 6.9 ps and hold by 7.8 ps. The
+clock-pin slew of R16 was not measured at sign-off; the ECO found one leaf
+net at 67.6 ps at SS before its split. ``make signoff``'s own checks were not
+run on R16. ``make mutant-proofs`` and the function groups (lock, design,
+mutants, coverage) ran on the RTL of commit 0708a47, and a local CI run at
+commit 301a657.
