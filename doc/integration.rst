@@ -445,7 +445,7 @@ chip should treat them as estimates.
 ===================
 
 The weaknesses below were found in the closing runs, by probes or by reading
-the design, and are not resolved. Each is true of release 1.2. The first
+the design, and are not resolved. Each is true of release 1.3. The first
 table covers the block as the chip sees it.
 
 .. list-table::
@@ -465,11 +465,18 @@ table covers the block as the chip sees it.
        cycle, is not shown in STATUS (CORE_RESET_SEEN reads 0) and raises no
        interrupt, as the Ember-CP Interface Specification, section 7.4,
        states. Section 3 asks the chip to release the control reset first.
-   * - Timing and clock slew of release 1.2
-     - Run R14 misses setup by 17.1 ps at SS on two endpoints of the
-       read-index return, hold by 1.7 ps at FF on one scan input, and the
-       clock-pin slew limit at TT on eight pins (70.6 ps against 60), after
-       the flow's one ECO (runs/release_1_2.rst, section 4).
+   * - Timing of release 1.3
+     - Run R16's routed database misses setup by 6.9 ps at SS and hold by
+       7.8 ps at FF on its own extraction. The flow's ECO stopped with 1,022
+       routing violations left, so release 1.3 has no final database and no
+       sign-off (runs/release_1_3.rst, section 6). The last sign-off, release
+       1.2's run R14, missed setup by 17.1 ps, hold by 1.7 ps and the
+       clock-pin slew limit on eight pins.
+   * - Start utilization and hold buffers
+     - The synthesis of release 1.3 starts the frozen outline at 54.8%
+       against the 53% target, and repair and global routing of R16 added
+       5,569 hold buffers against the plan's budget of 5,000, before the ECO
+       (runs/release_1_3.rst, section 5).
    * - Four- and eight-queue rate
      - 2.007 to 2.058 and 2.000 to 2.007 cycles per packet against 2.0 over 16
        seeds (``make perf-seeds`` at commit 41879d5), after three attempts on
@@ -572,6 +579,11 @@ The second table covers the bench, the flow and its records.
        1,094 s: synthesis with the set-up 4.4 minutes, floorplan to scan 1.3,
        placement 10.7 and the checks of the placed design 1.8. A clean run
        of commit 924c585, which adds the 24-queue wrap runs, took 1,339 s
-       beside a layout run at eight threads on the same machine. The flow
+       beside a layout run at eight threads on the same machine. A clean run
+       of commit 301a657 took 1,464 s beside a layout run at six threads, and
+       failed on the floorplan check's start-utilization band alone; commit
+       0bb0929 widened the band, and make check-floorplan
+       check-floorplan-fails then passed on that run's placed database. The
+       flow
        through placement is the largest step, and its script and settings
        are inputs of the closing database, so it was not made faster.
