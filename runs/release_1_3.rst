@@ -235,7 +235,10 @@ it slowed global routing. The stage figures are listed below beside R14's.
      - -6.9 ps (TNS -38.3 ps), -7.8 ps (TNS -39.2 ps)
 
 The hold buffers of repair and global routing, 5,569, exceed the plan's
-budget of 5,000 before the ECO adds any.
+budget of 5,000 before the ECO adds any. The placement and the global-route
+congestion map of R16 are runs/place_r16.png and runs/grt_congestion_r16.png;
+the map's hottest regions are east of the ring row and between the two macro
+rows on the west, as in R14, with no overflow.
 
 6  ECO of R16
 =============
@@ -270,8 +273,11 @@ wires destroyed too, ran as follows::
 
 The 1,022 markers are 386 shorts, 361 metal spacings, 232 end-of-line
 keep-outs, 20 cut spacings, 19 end-of-line spacings and 4 cut shorts, on M1
-(237), M2 (350), M3 (280) and M4 to M7 (131), spread over the block. 252 of
-their sources are clock nets, 214 the supply rails and 44 cells. The same
+(237), M2 (350), M3 (280) and M4 to M7 (131), spread over the block. They
+name 807 nets, 150 of them clock nets with the tree's non-default rule, and
+the supply rails 214 times; the 44 cells they name are clock gates and
+registers that the repair did not change (``_147795_``, for one, is the
+routed database's ICGx1 in its routed place). The same
 count stood at 30% of the first attempt's first pass, and the violation mode
 found nothing to rip up after its third pass. The cause was not found in this
 session. The ECO therefore wrote no database, and the final stage, the views
