@@ -151,7 +151,7 @@ release-rtt`` sweeps the release round trip with every queue active
      - The banks are interleaved on entry bit 0.
      - The eight-queue window of ``make perf-seeds`` (queues 0 to 7), which
        measures 2.000 to 2.007 cycles per packet over 16 seeds at commit
-       41879d5 and is part of the listed miss of DR-11.
+       0708a47 and is part of the listed miss of DR-11.
    * - DR-10
      - minor
      - An acquire issued before the other holds had cleared could be
@@ -374,7 +374,7 @@ release-rtt`` sweeps the release round trip with every queue active
      - ``+test=release_order`` at 12 queues and at 24 (``make wrap``) builds
        this sequence and a second one in which a queue's second release
        follows four plain records. Release 1.2 gave the second releases at
-       t+9 and t+7; commit 41879d5 gives t+5 and t+4, and every other release
+       t+9 and t+7; commit 0708a47 gives t+5 and t+4, and every other release
        t+4. The bench judges every acknowledged release. ``make
        release-bound`` judged 853 and 734 acknowledges with round trips of 1
        to 3 and 1 to 41 cycles, none late, the worst at 4 cycles.
@@ -404,7 +404,7 @@ release-rtt`` sweeps the release round trip with every queue active
        known weakness (integration notes, section 9).
      - ``make release-rtt`` (outside sign-off) at 12 and 24 queues, every
        queue active, round trips stepped by 2 cycles, seeds 1 to 3, at commit
-       41879d5. At 12 queues 2.0037 to 2.0337 at 76 cycles and 2.17 to 2.34
+       0708a47. At 12 queues 2.0037 to 2.0337 at 76 cycles and 2.17 to 2.34
        from 84 to 92; at 24 queues 2.02 to 2.46 at 166 and 168, 2.26 to 2.28
        at 188, and single seeds at 142 and 160.
    * - DR-30

@@ -479,7 +479,7 @@ table covers the block as the chip sees it.
        (runs/release_1_3.rst, section 5).
    * - Four- and eight-queue rate
      - 2.007 to 2.058 and 2.000 to 2.007 cycles per packet against 2.0 over 16
-       seeds (``make perf-seeds`` at commit 41879d5), after three attempts on
+       seeds (``make perf-seeds`` at commit 0708a47), after three attempts on
        the pick path (runs/throughput.rst).
    * - Release round trip that keeps the rate
      - A release with plain records of its queue ahead of it is sent only

@@ -746,7 +746,7 @@ The workload run measures ``cycles_per_packet`` over a steady window of at least
 decrement time seen. The round trips above are the longest at which each of
 seeds 1 to 3 kept 2.000 cycles per packet, with a release on every fourth
 packet, no other fences and no barrier-AND packets. The windows are 24,000
-cycles at 12 and 24 queues (``make release-rtt`` at commit 41879d5) and 2,400
+cycles at 12 and 24 queues (``make release-rtt`` at commit 0708a47) and 2,400
 cycles at four queues (the release-rate window of ``+test=release_order``). The
 rate falls beyond them, because a release waits to be sent until the records
 ahead of it can leave within the release bound (section 5.11). At 24 queues
@@ -760,7 +760,7 @@ from eight signals of its queue that hold 0. Queues 0 to 3 are active in the
 four-queue window and queues 0 to 7 in the eight-queue window. Each window is
 2,400 cycles long and begins 8,000 cycles after its queues are started, once
 the completion windows have filled and the rate is steady. The ranges over 16
-seeds at 12 queues, from ``make perf-seeds`` at commit 41879d5, are listed
+seeds at 12 queues, from ``make perf-seeds`` at commit 0708a47, are listed
 below.
 
 .. list-table::

@@ -127,7 +127,8 @@ cycles, the longest that interface 5.13 gives for four queues.
 Both run outside sign-off and CI, and both fail on a run that crashes or on a
 figure line that is missing or cannot be read. That was shown once by
 pointing them at a bench wrapper that dropped or garbled the figure line. At
-commit 41879d5 they gave the figures of interface 5.13.
+commit 41879d5 they gave the figures of interface 5.13, and at commit 0708a47,
+the RTL of R16, the same lines.
 
 ::
 

@@ -51,7 +51,7 @@ commit 8690e3d ([runs/signoff_r14.txt](runs/signoff_r14.txt)).
 | Gate-level simulation | every run, both netlists | 24 of 24 | R14, 8690e3d |
 | Equivalence | proved | 6 of 6 | R14, 8690e3d |
 | Throughput, all queues | 2.0 cycles per packet | 2.00 | bench at 0708a47 |
-| Throughput, four and eight queues | 2.0 cycles per packet | 2.007 to 2.058 and 2.000 to 2.007 over 16 seeds | `make perf-seeds`, 41879d5 |
+| Throughput, four and eight queues | 2.0 cycles per packet | 2.007 to 2.058 and 2.000 to 2.007 over 16 seeds | `make perf-seeds`, 0708a47 |
 | Release path, ack to decrement | 6 cycles | 4, and t+5 at most in the bench's held-acknowledge sequences | bench at 0708a47 |
 | Approved cell list, SLVT share | none off the list, 28% | 0 off the list, 0.60% SLVT | R14, 8690e3d |
 | Outline | 1.3:1, frozen | core 228.852 x 176.04 um, die 233.172 x 180.36 um | R16, 0708a47 |
