@@ -255,9 +255,10 @@ The ECO started at 07:25 from the routed database on its own extraction::
 
 The repair resized 59 cells (28 up, 31 by threshold voltage), swapped pins on
 34 and inserted 15 buffers for slew and 277 hold buffers. Its setup repair
-gave many RSZ-0075 warnings (makeBufferedNet failed), with register outputs
-among the drivers, which R14's ECO did not give; the barred register masters
-are the one change of the repair since R14 and are the first suspect.
+gave 34 RSZ-0075 warnings (makeBufferedNet failed), with register outputs
+among the drivers. A diagnostic copy of the ECO without the barred register
+masters, on the same routed database, gave the same warnings in its repair,
+so the bar does not cause them.
 
 The router's first attempt stopped on DRT-1231 at the scan enable of
 ``u_tracker.handle_addr[53][31]``, and the second attempt, with that net's
@@ -280,8 +281,12 @@ the supply rails 214 times; the 44 cells they name are clock gates and
 registers that the repair did not change (``_147795_``, for one, is the
 routed database's ICGx1 in its routed place). The same
 count stood at 30% of the first attempt's first pass, and the violation mode
-found nothing to rip up after its third pass. The cause was not found in this
-session. The ECO therefore wrote no database, and the final stage, the views
+found nothing to rip up after its third pass. The diagnostic copy of the ECO
+without the barred register masters reached 1,023 violations at the same
+point of its first pass (30%, after 0 at 20%) and was stopped there, so the
+bar does not cause them either. R14's ECO, with the same script less the bar,
+routed clean; R16's ECO differs from it in the clock-gate swap to ICGx3 and
+a split that moved all 20 sinks of a leaf. The cause was not found. The ECO therefore wrote no database, and the final stage, the views
 and sign-off did not run on R16.
 
 7  Not checked
