@@ -67,7 +67,7 @@ Closed:
 - Protocol models ([doc/protocol_models.rst](doc/protocol_models.rst)).
 - RTL at full size, bench and reference model with full line coverage ([doc/design_review.rst](doc/design_review.rst)).
 - Constraints for `func` and `shift` ([constraints/](constraints/)).
-- Flow to a routed, filled and streamed layout with every hand-off view, in the frozen outline ([runs/release_1_3.rst](runs/release_1_3.rst)).
+- Flow to a routed, filled and streamed layout with every hand-off view, in the frozen outline, last carried through by release 1.2's run R14 ([runs/release_1_2.rst](runs/release_1_2.rst)); release 1.3's run R16 stopped at its ECO.
 - The six-cycle release bound with held-high readies, also for the review's sequence and a second release behind four plain records, at 12 and 24 queues ([runs/release_1_3.rst](runs/release_1_3.rst), section 2).
 
 Open:
@@ -84,8 +84,9 @@ Open:
 
 ## Release
 
-Release 1.3 is the RTL, bench and flow of this commit; its layout, run R16,
-stops at the routed database (commit 0708a47, with the tree fix of 301a657).
+Release 1.3 is the RTL of commit 0708a47 with the bench, flow and records of
+the commits after it; its layout, run R16, stops at the routed database
+(commit 0708a47, with the tree fix of 301a657).
 It mends the release bound of release 1.2 (an acknowledged release could reach
 the ports 7 to 9 cycles after its acknowledge with both readies high) and
 carries the changes aimed at release 1.2's timing misses: the read-index skid
