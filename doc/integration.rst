@@ -582,8 +582,9 @@ The second table covers the bench, the flow and its records.
        beside a layout run at eight threads on the same machine. A clean run
        of commit 301a657 took 1,464 s beside a layout run at six threads, and
        failed on the floorplan check's start-utilization band alone; commit
-       0bb0929 widened the band, and make check-floorplan
-       check-floorplan-fails then passed on that run's placed database. The
-       flow
-       through placement is the largest step, and its script and settings
-       are inputs of the closing database, so it was not made faster.
+       0bb0929 widened the band, and ``make check-floorplan
+       check-floorplan-fails`` then passed on that run's placed database. A
+       clean run of commit cc62d7a passed in 1,564 s with no other run
+       beside it. The flow through placement is the largest step, and its
+       script and settings are inputs of the closing database, so it was not
+       made faster.
