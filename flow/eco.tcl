@@ -409,13 +409,17 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
         }
     }
     set touched [llength $touched_nets]
-    # Which wires are destroyed: the touched nets' wires alone (touched), and
-    # the router completes them around the kept wires of the rest; or every
-    # signal wire (all), and the router completes the block again from the
-    # kept global routes. The touched mode reads the extraction of a separate
-    # session, so its kept wires are the router's own. ECO_REROUTE=all
-    # selects the other mode.
-    set reroute touched
+    # Which wires are destroyed: every signal wire (all), and the router
+    # completes the block again from the kept global routes; or the touched
+    # nets' wires alone (touched), and the router completes them around the
+    # kept wires of the rest. The touched mode stopped on R16 with 1,022
+    # shorts and spacings on M1 to M3 across 807 nets, the rails among them
+    # 214 times, that its violation passes could not rip up (runs/
+    # release_1_3.rst, section 6); the mode that reroutes every signal
+    # wire routed R7's ECO clean and lost 15.4 ps of setup and 2.3 ps of hold
+    # against the repair's margins (runs/route_r7.rst, section 4), inside the
+    # margins above. ECO_REROUTE=touched selects the other mode.
+    set reroute all
     if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
         set reroute $::env(ECO_REROUTE)
     }
