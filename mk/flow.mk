@@ -99,7 +99,7 @@ $(FLOW_DIR)/route_spef.stamp: $(FLOW_DIR)/6_4_route.odb FORCE
 	@$(STAMP) $@ flow/extract.tcl flow/views.tcl flow/settings.tcl $(FLOW_DIR)/6_4_route.odb $(FLOW_DIR)/platform.stamp
 
 # Which wires the ECO destroys: all, or touched (see flow/eco.tcl)
-ECO_REROUTE ?= touched
+ECO_REROUTE ?= all
 export ECO_REROUTE
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/6_4_route.odb $(FLOW_DIR)/6_4_route.spef FORCE
