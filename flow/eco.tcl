@@ -39,8 +39,12 @@ set hold_margin_ps  5
 # sinks arrived 0.2 to 10.9 ps later on the routed and extracted wires than
 # the ECO had modelled them (FF up to 10.9, TT 10.5, SS 10.7), and all six
 # hold misses after that ECO were at such sinks, down to -10.3 ps at FF
-# (runs/route_r6.rst, section 9).
-set split_hold_extra_ps 12
+# (runs/route_r6.rst, section 9). On R16 a split moved all 20 sinks of a
+# leaf to a buffer beside the leaf's driver; hold repaired to +5.0 ps with
+# 12 ps of extra ended at -0.1 ps on the rerouted and extracted wires, where
+# the new net's wire delay to its far sink was 18.0 ps at FF
+# (runs/release_1_3.rst, section 6).
+set split_hold_extra_ps 25
 
 # ============================================================================
 # Extraction
@@ -258,9 +262,52 @@ foreach inst [$block getInsts] {
 # drivers' own output slew was under 40 ps: the wire, not the driver, is slow
 # (runs/route_r6.rst, section 6). SS slew read 1.07 times TT there, so a net
 # with a register clock pin over 58 ps at SS is split: the sinks over 45 ps
-# move to a second buffer of the driver's kind at their centroid.
+# move to new buffers of the driver's kind.
 set clock_slew_limit_ps 58
 set clock_split_from_ps 45
+
+# The moved sinks go in groups, each to a buffer of its own at the group's
+# centroid. A group whose bounding box spans more than this (width plus
+# height, um) is halved at the median of its longer side, down to groups of
+# three or fewer. On R16 the 20 sinks of one gated leaf spanned 66 um in x,
+# all moved to one buffer at their centroid, and the far sink's clock pin
+# read 60.2 ps at TT at sign-off, with 18.0 ps of wire delay at FF behind the
+# new buffer (runs/release_1_3.rst, section 6). The limit is the tree's
+# cluster diameter (flow/cts.tcl), read here as width plus height.
+set clock_split_span_um 32
+
+# Width plus height of the bounding box of a group of {pin x y} items, um
+proc group_span {group} {
+    set xs {}
+    set ys {}
+    foreach item $group {
+        lappend xs [lindex $item 1]
+        lappend ys [lindex $item 2]
+    }
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Halves a group of {pin x y} items at the median of its bounding box's
+# longer side until each part spans at most span_um or holds three or fewer
+proc split_groups {group span_um} {
+    if {[llength $group] <= 3 || [group_span $group] <= $span_um} {
+        return [list $group]
+    }
+    set xs {}
+    set ys {}
+    foreach item $group {
+        lappend xs [lindex $item 1]
+        lappend ys [lindex $item 2]
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $group]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $span_um] \
+                   [split_groups [lrange $sorted $half end] $span_um]]
+}
 set slow_clock_nets [dict create]
 foreach pin [all_registers -clock_pins] {
     # Registers only, as sign-off counts them: a buffer added ahead of the
@@ -312,9 +359,8 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
         set master [get_property [get_cells -of_objects $driver] ref_name]
         set sinks [llength [get_pins -of_objects $net -filter "direction == input"]]
         set far {}
-        set sum_x 0.0
-        set sum_y 0.0
         set worst 0.0
+        set units [$block getDbUnitsPerMicron]
         foreach load [get_pins -of_objects $net -filter "direction == input"] {
             if {[[[sta::sta_to_db_inst [get_cells -of_objects $load]] getMaster] isBlock]} {
                 continue
@@ -323,27 +369,37 @@ if {$setup_wns < $setup_margin_ps || $hold_wns < $hold_margin_ps || $electrical 
             if {$slew <= $clock_split_from_ps} {
                 continue
             }
-            lappend far $load
             set worst [expr {max($worst, $slew)}]
             set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
             lassign [$inst getLocation] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
+            lappend far [list $load [expr {double($x) / $units}] [expr {double($y) / $units}]]
         }
         set count [llength $far]
         if {$count < 2} {
             error "eco.tcl: clock net $name has $count sinks over $clock_split_from_ps ps to split off"
         }
-        set units [$block getDbUnitsPerMicron]
-        set x [expr {$sum_x / $count / $units}]
-        set y [expr {$sum_y / $count / $units}]
-        # Named here: without a base name the command crashed in makeNewInstName
-        insert_buffer -buffer_cell $master -net $net -load_pins $far -location [list $x $y] \
-            -buffer_name eco_clock_split -net_name eco_clock_split_net
-        puts $handle [format "%-28s %s: %d of %d sinks, worst %.1f ps at SS, to a new %s at (%.1f, %.1f) um" \
-            "clock net split" $name $count $sinks $worst $master $x $y]
-        foreach load $far {
-            lappend split_sinks [get_full_name $load]
+        set groups [split_groups $far $clock_split_span_um]
+        set group_number 0
+        foreach group $groups {
+            incr group_number
+            set pins {}
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach item $group {
+                lassign $item load x y
+                lappend pins $load
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                lappend split_sinks [get_full_name $load]
+            }
+            set x [expr {$sum_x / [llength $group]}]
+            set y [expr {$sum_y / [llength $group]}]
+            # Named here: without a base name the command crashed in makeNewInstName
+            insert_buffer -buffer_cell $master -net $net -load_pins $pins -location [list $x $y] \
+                -buffer_name eco_clock_split -net_name eco_clock_split_net
+            puts $handle [format "%-28s %s: group %d of %d, %d of %d sinks within %.1f um, worst %.1f ps at SS, to a new %s at (%.1f, %.1f) um" \
+                "clock net split" $name $group_number [llength $groups] [llength $group] $sinks \
+                [group_span $group] $worst $master $x $y]
         }
     }
     # A pin's clock uncertainty replaces the clock's own, so the pins get the
