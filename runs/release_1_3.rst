@@ -241,8 +241,17 @@ congestion map of R16 are runs/place_r16.png and runs/grt_congestion_r16.png;
 the map's hottest regions are east of the ring row and between the two macro
 rows on the west, as in R14, with no overflow.
 
-6  ECO of R16
-=============
+6  ECOs of R16
+==============
+
+The ECO ran three times on R16's routed database and its extraction. The
+first, in the mode that reroutes only the touched nets, stopped with routing
+violations (6.1); the second rerouted every signal wire and routed clean, but
+missed hold and the clock-pin slew at one moved clock sink (6.2); the third
+splits that clock net in groups (6.3) and is the final database of R16.
+
+6.1  First ECO: touched nets rerouted
+-------------------------------------
 
 The ECO started at 07:25 from the routed database on its own extraction::
 
@@ -286,8 +295,69 @@ without the barred register masters reached 1,023 violations at the same
 point of its first pass (30%, after 0 at 20%) and was stopped there, so the
 bar does not cause them either. R14's ECO, with the same script less the bar,
 routed clean; R16's ECO differs from it in the clock-gate swap to ICGx3 and
-a split that moved all 20 sinks of a leaf. The cause was not found. The ECO therefore wrote no database, and the final stage, the views
-and sign-off did not run on R16.
+a split that moved all 20 sinks of a leaf. In both attempts the router read
+1,080,423 guides and assigned tracks to about 1,000,000 wires, the global
+routes of every net, not only of the nets without wires; the markers also
+name the split's new net 32 times and nets of new hold buffers. The cause was
+not found, and the ECO wrote no database.
+
+6.2  Second ECO: every signal wire rerouted
+-------------------------------------------
+
+Commits 44e4fa0 and cbb1c4b made the mode that destroys every signal wire
+and routes the block again from the kept global routes the ECO's default;
+that mode had routed R7's ECO clean. ``make eco`` in R16's clone ran from the
+same routed database and extraction, so the repair made the same edits as
+in 6.1 (the clock-gate swap, the 20-of-20 split, 59 resized cells, 15 slew
+and 277 hold buffers): 304 instances added and 757 nets with changed pins.
+Detailed routing of the 94,166 signal nets took 1 h 27 min on 14 threads,
+peak 39.2 GB, with 34,882, 4,587, 3,045, 122, 35, 4, 2, 2, 1, 1, 1, 1, 1, 1
+and 0 violations after its passes: 930,151 um of wire and 1,199,049 vias, no
+antenna violation. Its report::
+
+    after ECO, extracted         setup WNS      8.9 ps  TNS        0.0 ps  hold WNS     -0.1 ps  TNS       -0.1 ps
+    after ECO, extracted         20 moved sinks, worst hold slack at their registers -0.1 ps
+
+The repair had reached +30.8 ps of setup on the old wires, so the new wires
+cost the worst setup slack 21.9 ps (15.4 ps on R7). ``make final views`` and
+``signoff run --only slack,clocks`` on that database gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Second ECO of R16, sign-off groups slack and clocks
+   * - setup
+     - SS +8.9 ps, TT +131.4 ps, FF +194.1 ps
+   * - hold, func and shift
+     - FF -0.06 ps on 1 of 37,243 endpoints (``barrier_handles[131]_reg``
+       to the scan input of ``barrier_handles[2]_reg``), TT +11.0 ps, SS
+       +18.1 ps
+   * - clock-pin slew at TT
+     - 60.179 ps at ``barrier_handles[2]_reg/CLK``, 1 of 17,804 pins over 60
+   * - port skew
+     - 37.7 ps
+
+Both misses are at the far sink of the split net. The 20 sinks of
+``clknet_leaf_6__080819_`` span 66 um in x (163.1 to 229.2 um), and the new
+buffer stands at their centroid beside the leaf's own driver, so the split
+added a buffer stage without shortening the wire: at FF the path's capture
+clock has 19.5 ps in the new buffer and 18.0 ps of wire from it to
+``barrier_handles[2]_reg/CLK``. The ECO session times the new net without
+wires; the moved sinks had been repaired to +5.0 ps with 12 ps of extra hold
+uncertainty and ended 17.1 ps later than modelled.
+
+6.3  Third ECO: the split in groups
+-----------------------------------
+
+Commit d2d134a moves a split's sinks in groups, halving any group whose
+bounding box spans more than 32 um (width plus height, the tree's cluster
+diameter) at the median of its longer side, each group to a buffer of its own
+at its centroid; the moved sinks are timed for hold with 25 ps of extra
+uncertainty, from the 17.1 ps above and R6's 10.9 ps. On R16's leaf the
+groups are::
+
+THIRD_ECO_REPORT
 
 7  Not checked
 ==============
