@@ -281,7 +281,7 @@ release-rtt`` sweeps the release round trip with every queue active
        by sign-off's setup and hold checks (specification, section 6.2).
      - ``make clock-report`` lists each macro's lead with its worst read path
        and input path on the final extraction (-34.6 to +38.6 ps at SS on
-       run R12); sign-off's slack group, which passed on runs R7, R9, R11 and R12.
+       run R12); sign-off's slack group, which passed on runs R7, R9, R11, R12 and R16.
    * - DR-25
      - minor
      - The plan kept the port registers of each interface close to the mean
@@ -292,7 +292,7 @@ release-rtt`` sweeps the release round trip with every queue active
        checks against the budget at every corner, and sign-off's port skew
        holds each interface's registers within 55.6 ps of their own mean
        (specification, section 6.2).
-     - Sign-off's slack and clocks groups, which passed on runs R7, R9, R11 and R12;
+     - Sign-off's slack and clocks groups, which passed on runs R7, R9, R11, R12 and R16;
        ``make clock-report`` lists the offsets by interface and corner (up to
        102.8 ps early on run R12's final extraction, north, SS).
    * - DR-26

@@ -71,7 +71,8 @@ check reads the clock-tree arcs on the clock pin with no related pin, as
 netlist ties low through a buffer to their tie cell. What it read is listed
 below. On the views of run R14 (release 1.2, runs/release_1_2.rst) ``make
 check-views`` passed every item again, in the same outline and pin order, and
-the table was not read again item by item.
+so it did on the views of run R16 (release 1.3, runs/release_1_3.rst); the
+table was not read again item by item.
 
 .. list-table::
    :header-rows: 1
@@ -465,18 +466,19 @@ table covers the block as the chip sees it.
        cycle, is not shown in STATUS (CORE_RESET_SEEN reads 0) and raises no
        interrupt, as the Ember-CP Interface Specification, section 7.4,
        states. Section 3 asks the chip to release the control reset first.
-   * - Timing of release 1.3
-     - Run R16's routed database misses setup by 6.9 ps at SS and hold by
-       7.8 ps at FF on its own extraction. The flow's ECO stopped with 1,022
-       routing violations left, so release 1.3 has no final database and no
-       sign-off (runs/release_1_3.rst, section 6). The last sign-off, release
-       1.2's run R14, missed setup by 17.1 ps, hold by 1.7 ps and the
-       clock-pin slew limit on eight pins.
+   * - Setup margin of release 1.3
+     - Run R16 signs off setup with +4.5 ps at SS
+       (``u_completion.urgent_queue[3]`` to ``u_completion.out_returned[56]``)
+       and hold with +3.1 ps at FF. The ECO's full reroute cost the worst
+       setup slack 26.3 ps against its repair's +30.8 ps, so a later ECO on
+       this database has little setup to spend (runs/release_1_3.rst,
+       sections 6.3 and 7).
    * - Start utilization and hold buffers
      - The synthesis of release 1.3 starts the frozen outline at 54.8%
-       against the 53% target, and repair and global routing of R16 added
-       5,569 hold buffers against the plan's budget of 5,000, before the ECO
-       (runs/release_1_3.rst, section 5).
+       against the 53% target. R16's final database holds 5,886 hold buffers
+       against the plan's budget of 5,000: 5,569 from repair and global
+       routing and 317 from the ECO (runs/release_1_3.rst, sections 5 and
+       6.3).
    * - Four- and eight-queue rate
      - 2.007 to 2.058 and 2.000 to 2.007 cycles per packet against 2.0 over 16
        seeds (``make perf-seeds`` at commit 0708a47), after three attempts on
@@ -533,13 +535,15 @@ The second table covers the bench, the flow and its records.
        function. Both passed on a netlist whose function the scan restitch
        had broken (runs/route_r5.rst, section 2). Only sign-off's gatesim and
        equivalence checks see such a fault.
-   * - ECO routing beyond the touched nets
-     - On R14 the ECO destroyed the touched nets' 203 wires, and its passes
-       in the violation mode rerouted 1,814 of the 90,231 kept wires (2.0%),
-       those at its violations. Each pass visits every worker of the block
-       (25 minutes for the incremental pass, 39.8 GB peak). A metal ECO
-       therefore changes wires near the edit beyond the touched nets, and on
-       R14 the rerouted wires took back 50 ps of the repair on the worst path
+   * - ECO routing
+     - The ECO reroutes every signal wire from the kept global routes: 1 h 26
+       min on 14 threads for R16's third ECO, which cost the worst setup
+       slack 26.3 ps against the repair's margin (21.9 ps in the second, 15.4
+       ps on R7). Its mode that reroutes only the touched nets stopped on R16
+       with 1,022 shorts and spacings that its violation passes could not
+       clear, cause not found (runs/release_1_3.rst, section 6.1). On R14
+       that mode rerouted 1,814 of the 90,231 kept wires (2.0%), those at its
+       violations, and took back 50 ps of the repair on the worst path
        (runs/release_1_2.rst, section 4).
    * - DRT-1231 in the ECO
      - The ECO's first routing attempt on R12 stopped on the scan-enable pin
@@ -554,12 +558,16 @@ The second table covers the bench, the flow and its records.
        repeated R9's databases byte for byte, and a clean rebuild of release
        1.0's commit repeated every checkpoint of R12.
    * - Memory of detailed routing
-     - Detailed routing and the ECO's reroute peak at 34.5 GB and 39.8 GB
-       (R14) of the machine's 47 GB, so nothing large can run beside them.
+     - Detailed routing and the ECO's reroute peak at 34.8 GB and 39.2 GB
+       (R16) of the machine's 47 GB, so nothing large can run beside them.
    * - Hold uncertainty of split clock nets
      - The ECO times new and changed nets without wires. Sinks moved to a
-       clock net that it splits get 12 ps of extra hold uncertainty, sized on
-       R6. On R12 their worst hold after routing was +0.6 ps.
+       clock net that it splits, in groups of at most 32 um each with a
+       buffer of its own, get 25 ps of extra hold uncertainty, sized on R6
+       and R16. With 12 ps and one buffer for a 66 um leaf, R16's second ECO
+       left the far sink at -0.06 ps of hold and 60.2 ps of clock-pin slew at
+       sign-off; the third ECO left the moved sinks at +23.6 ps on its own
+       extraction, which costs hold buffers on their paths.
    * - Corners of hold repair
      - Before the ECO, hold is repaired at SS and FF with both loaded. TT is
        judged only by the ECO and at sign-off.

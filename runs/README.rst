@@ -37,9 +37,12 @@ release 1.2, every stage rebuilt from an empty build folder in a clean clone
 at commit 924c585 with the frozen outline, and its row gives make signoff's
 sign-off run at commit 8690e3d, whose flow inputs are equal, with the release
 run beside it. R15 is two runs of release 1.3's RTL through global routing
-that were stopped, and R16 release 1.3's run of every stage from an empty
-build folder in a clean clone at commit 0708a47, whose ECO stopped with
-routing violations left.
+that were stopped. R16 is release 1.3's run of every stage from an empty
+build folder in a clean clone at commit 0708a47 through detailed routing;
+its first row gives the first ECO, which stopped with routing violations
+left, and its second row make signoff's sign-off run at commit 04bf6a3
+after the third ECO (commit d2d134a), on a copy of the routed database in a
+second clone, with sign-off's cell area.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +278,14 @@ routing violations left.
      - 0 routed, 1,022 in the ECO
      - 24,674 (routing stage, fill included)
      - release_1_3.rst
+   * - R16
+     - 04bf6a3 (ECO d2d134a)
+     - 12
+     - release 1.3, ECO rerouting every signal wire with the clock split in groups, 5,886 hold buffers; make signoff SIGNOFF OPEN (mutants 25 of 30 under its 'tool:' row, 27 groups and every own check pass)
+     - +4.5
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 14,315
+     - release_1_3.rst, signoff_r16.txt

@@ -9,90 +9,84 @@ dispatcher and retires packets in order per queue. It is one flat ASAP7 block
 with 18 SRAM macros, a 900 MHz core clock and a 450 MHz register clock, built
 from the yield-approved cell list at 12 hardware queues.
 
-![Final layout, run R14](runs/route.png)
+![Final layout, run R16](runs/route.png)
 
-Final layout of run R14 (release 1.2): ring cache on the south edge,
+Final layout of run R16 (release 1.3): ring cache on the south edge,
 completion table and signal cache on the north edge, descriptor files in the
-south-west corner. Release 1.3's run R16 has no final layout yet.
+south-west corner.
 
 ## Status
 
-The design is **not signed off**, and release 1.3 has no sign-off run. Its
-RTL mends the release bound, and its layout run R16 routed every stage from
-an empty build folder with 0 routing violations and 0 overflow. On its own
-extraction the routed database misses setup by 6.9 ps at SS and hold by
-7.8 ps at FF. The flow's ECO, which repairs those misses, stopped with 1,022
-routing violations that its router could not clear, so R16 has no final
-database, no views and no `make signoff` ([runs/release_1_3.rst](runs/release_1_3.rst),
-section 6). Release 1.2's sign-off (run R14) remains the last one on record:
-SIGNOFF FAIL on slack, clocks and an rtl-reader crash. Each miss stands in
-[signoff/pending](signoff/pending).
+The design is **not signed off**: `make signoff` of release 1.3 gives
+**SIGNOFF OPEN**. Its layout run R16 passes 27 sign-off groups, slack and
+clocks among them, and every own check; the mutant check alone stays open
+at 25 of 30 against 26, under a 'tool:' row in
+[signoff/pending](signoff/pending) with own proofs of the survivors
+([runs/signoff_r16.txt](runs/signoff_r16.txt)).
 
-The table below gives each target against its latest figure. R16 is the run
-of release 1.3, every stage rebuilt from an empty build folder at commit
-0708a47 (with the tree fix of 301a657) through detailed routing
-([runs/release_1_3.rst](runs/release_1_3.rst)). Figures that need the final
-database or a sign-off run are R14's, the layout of release 1.2, sign-off at
-commit 8690e3d ([runs/signoff_r14.txt](runs/signoff_r14.txt)).
+R16 rebuilt every stage from an empty build folder at commit 0708a47 through
+detailed routing. Its ECO, at commit d2d134a, reroutes every signal wire and
+splits one slow clock leaf in groups. `make signoff` ran at commit 04bf6a3,
+whose flow inputs are those of d2d134a ([runs/release_1_3.rst](runs/release_1_3.rst),
+sections 5 to 7). Every figure below is R16's unless its row names
+another source.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock `clk`, setup | 1.111 ns | SS -6.9 ps on the routed database's own extraction, before the ECO | R16, 0708a47 |
-| Hold, `func` | 0 | FF -7.8 ps on the routed database's own extraction, before the ECO | R16, 0708a47 |
-| Core clock `clk`, setup, at sign-off | 1.111 ns | SS -17.1 ps (2 endpoints), TT +98.2 ps, FF +160.4 ps | R14, 8690e3d |
-| Control clock `ctrl_clk`, setup, at sign-off | 2.222 ns | SS +405.1 ps | R14, 8690e3d |
-| Hold, `func` and `shift`, at sign-off | 0 | FF -1.7 ps (1 endpoint), TT +10.8 ps, SS +13.1 ps | R14, 8690e3d |
-| Clock-pin slew at TT | 60 ps | 70.6 ps (8 of 17,515 pins over) | R14, 8690e3d |
-| Port-register spread | 55.6 ps | 52.0 ps | R14, 8690e3d |
-| IR drop per rail | 3% | 2.47% worst rail | R14, 8690e3d |
-| DRC | no marker outside a stock block's classes | 0 on the default draw | R14, 8690e3d |
-| Detailed routing | clean | 0 violations, 0 overflow; the ECO stopped with 1,022 | R16, 0708a47 |
-| LVS, grid, placement | clean | pass | R14, 8690e3d |
-| Gate-level simulation | every run, both netlists | 24 of 24 | R14, 8690e3d |
-| Equivalence | proved | 6 of 6 | R14, 8690e3d |
-| Throughput, all queues | 2.0 cycles per packet | 2.00 | bench at 0708a47 |
+| Core clock `clk`, setup | 1.111 ns | SS +4.5 ps, TT +136.7 ps, FF +199.8 ps | R16, 04bf6a3 |
+| Control clock `ctrl_clk`, setup | 2.222 ns | SS +289.8 ps | R16, 04bf6a3 |
+| Hold, `func` and `shift` | 0 | FF +3.1 ps, TT +10.7 ps, SS +16.9 ps | R16, 04bf6a3 |
+| Clock-pin slew at TT | 60 ps | 44.6 ps | R16, 04bf6a3 |
+| Port skew | 55.6 ps | 39.3 ps | R16, 04bf6a3 |
+| IR drop per rail | 3% | 2.48% worst rail (17.4 mV) | R16, 04bf6a3 |
+| DRC | no marker outside a stock block's classes | 0 on the default draw (92 of 456 windows) | R16, 04bf6a3 |
+| Detailed routing | clean | 0 violations, 0 overflow, in routing and in the ECO | R16, 04bf6a3 |
+| LVS, grid, placement | clean | pass | R16, 04bf6a3 |
+| Gate-level simulation | every run, both netlists | 24 of 24 | R16, 04bf6a3 |
+| Equivalence | proved | 6 of 6 | R16, 04bf6a3 |
+| Throughput, all queues | 2.0 cycles per packet | 2.00 | R16's sign-off bench |
 | Throughput, four and eight queues | 2.0 cycles per packet | 2.007 to 2.058 and 2.000 to 2.007 over 16 seeds | `make perf-seeds`, 0708a47 |
 | Release path, ack to decrement | 6 cycles | 4, and t+5 at most in the bench's held-acknowledge sequences | bench at 0708a47 |
-| Approved cell list, SLVT share | none off the list, 28% | 0 off the list, 0.60% SLVT | R14, 8690e3d |
-| Outline | 1.3:1, frozen | core 228.852 x 176.04 um, die 233.172 x 180.36 um | R16, 0708a47 |
-| Utilization | 53% at start | 54.8% at start, 61% after routing (fill included) | R16, 0708a47 |
-| Hold buffers | 5,000 budgeted | 5,569 before the ECO | R16, 0708a47 |
-| Coverage | 90% lines and branches | 100% and 100% | function groups, 0708a47 |
-| Mutants, all modules | 26 of 30 | 25 of 30 (listed, 'tool:', with own proofs) | function groups, 0708a47 |
-| Mutants, control logic | 14 of 20 | 19 of 20 | function groups, 0708a47 |
-| Power, sign-off workload | none stated | 121.5 mW | R14, 8690e3d |
+| Approved cell list, SLVT share | none off the list, 28% | 0 off the list, 0.68% SLVT | R16, 04bf6a3 |
+| Outline | 1.3:1, frozen | core 228.852 x 176.04 um, die 233.172 x 180.36 um | R16, 04bf6a3 |
+| Utilization | 53% at start | 54.8% at start, 61% after routing (fill included) | R16, 04bf6a3 |
+| Hold buffers | 5,000 budgeted | 5,886 | R16, 04bf6a3 |
+| Coverage | 90% lines and branches | 100% and 100% | R16, 04bf6a3 |
+| Mutants, all modules | 26 of 30 | 25 of 30 (listed, 'tool:', with own proofs) | R16, 04bf6a3 |
+| Mutants, control logic | 14 of 20 | 19 of 20 | R16, 04bf6a3 |
+| Power, sign-off workload | none stated | 122.5 mW | R16, 04bf6a3 |
 
 Closed:
 - Specification, interface and review table ([doc/](doc/plan.rst)).
 - Protocol models ([doc/protocol_models.rst](doc/protocol_models.rst)).
 - RTL at full size, bench and reference model with full line coverage ([doc/design_review.rst](doc/design_review.rst)).
 - Constraints for `func` and `shift` ([constraints/](constraints/)).
-- Flow to a routed, filled and streamed layout with every hand-off view, in the frozen outline, last carried through by release 1.2's run R14 ([runs/release_1_2.rst](runs/release_1_2.rst)); release 1.3's run R16 stopped at its ECO.
+- Flow to a routed, filled and streamed layout with every hand-off view, in the frozen outline, carried through by release 1.3's run R16 ([runs/release_1_3.rst](runs/release_1_3.rst)).
+- Setup, hold and clock-pin slew at sign-off, which release 1.2 missed ([runs/signoff_r16.txt](runs/signoff_r16.txt)).
 - The six-cycle release bound with held-high readies, also for the review's sequence and a second release behind four plain records, at 12 and 24 queues ([runs/release_1_3.rst](runs/release_1_3.rst), section 2).
 
 Open:
-- The ECO of R16: 1,022 routing violations left, so no final database, views or sign-off of release 1.3; the routed database misses setup by 6.9 ps and hold by 7.8 ps before it ([runs/release_1_3.rst](runs/release_1_3.rst), section 6).
-- Setup, hold and clock-pin slew at sign-off: not measured on release 1.3; R14's misses stand in [signoff/pending](signoff/pending).
-- The rtl group's crash in R14's `make signoff`, not tried again since no sign-off ran.
 - Mutants: 25 of 30 on the release 1.3 RTL, under a 'tool:' row with own proofs of the survivors ([signoff/pending](signoff/pending)).
 - Four-queue rate, 2.007 to 2.058 cycles per packet over 16 seeds, and the eight-queue rate at 2 of 16 seeds (2.005, 2.007) ([runs/throughput.rst](runs/throughput.rst), interface 5.13).
 - The release round trip that keeps the rate with every queue active: 74 cycles at 12 queues and 140 at 24, where the interval is 96 and 192 (interface 5.13, review table DR-29).
-- Start utilization 54.8% against the 53% target in the frozen outline, and 5,569 hold buffers before the ECO against the plan's budget of 5,000 ([runs/release_1_3.rst](runs/release_1_3.rst), section 5).
+- Start utilization 54.8% against the 53% target in the frozen outline, and 5,886 hold buffers against the plan's budget of 5,000 ([runs/release_1_3.rst](runs/release_1_3.rst), sections 5 and 6.3).
+- Setup margin: +4.5 ps at SS after an ECO whose full reroute cost 26.3 ps ([doc/integration.rst](doc/integration.rst), section 9).
+- The ECO mode that reroutes only the touched nets stopped on R16 with 1,022 violations whose cause was not found; the ECO reroutes every signal wire instead ([runs/release_1_3.rst](runs/release_1_3.rst), section 6.1).
 - DRC windows no draw reached ([runs/release_1_1.rst](runs/release_1_1.rst), section 4).
 - The 24-queue trial synthesis did not finish ([runs/sizing.rst](runs/sizing.rst)).
 - Known weaknesses ([doc/integration.rst](doc/integration.rst), section 9).
 
 ## Release
 
-Release 1.3 is the RTL of commit 0708a47 with the bench, flow and records of
-the commits after it; its layout, run R16, stops at the routed database
-(commit 0708a47, with the tree fix of 301a657).
-It mends the release bound of release 1.2 (an acknowledged release could reach
-the ports 7 to 9 cycles after its acknowledge with both readies high) and
-carries the changes aimed at release 1.2's timing misses: the read-index skid
-register takes its data from registers, the ECO keeps every register master,
-and the tree's clusters are smaller. Whether those changes close the misses
-is open until the ECO completes and sign-off runs.
+Release 1.3 is the RTL of commit 0708a47 with run R16's final database,
+made with the flow of commit d2d134a and signed off by `make signoff` at
+commit 04bf6a3 (SIGNOFF OPEN, mutants alone open under its 'tool:' row).
+It mends the release bound of release 1.2 (an acknowledged release could
+reach the ports 7 to 9 cycles after its acknowledge with both readies high)
+and release 1.2's three timing misses: the read-index skid register takes its
+data from registers, the ECO keeps every register master and reroutes every
+signal wire, the tree's clusters are smaller, and a slow clock leaf is split
+in groups.
 
 Release 1.2 is commit 42b23d6 with run R14's final database (SIGNOFF FAIL on
 slack, clocks and an rtl-reader crash under `make signoff`). Release 1.1 is
