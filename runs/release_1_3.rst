@@ -357,15 +357,107 @@ at its centroid; the moved sinks are timed for hold with 25 ps of extra
 uncertainty, from the 17.1 ps above and R6's 10.9 ps. On R16's leaf the
 groups are::
 
-THIRD_ECO_REPORT
+    clock net split              clknet_leaf_6__080819_: group 1 of 4, 5 of 20 sinks within 31.9 um, worst 67.6 ps at SS, to a new BUFx12_ASAP7_75t_L at (179.4, 26.8) um
+    clock net split              clknet_leaf_6__080819_: group 2 of 4, 2 of 20 sinks within 9.4 um, worst 67.6 ps at SS, to a new BUFx12_ASAP7_75t_L at (199.4, 31.9) um
+    clock net split              clknet_leaf_6__080819_: group 3 of 4, 3 of 20 sinks within 23.1 um, worst 67.6 ps at SS, to a new BUFx12_ASAP7_75t_L at (213.3, 29.3) um
+    clock net split              clknet_leaf_6__080819_: group 4 of 4, 10 of 20 sinks within 13.9 um, worst 67.6 ps at SS, to a new BUFx12_ASAP7_75t_L at (226.5, 25.3) um
+    clock net split              20 moved sinks timed for hold with 33.0 ps of clock uncertainty
 
-7  Not checked
+The grouping was first run in tclsh on the 20 sinks' places read from the
+second ECO's DEF, and gave the same four groups. ``make eco`` ran in a second
+clone of commit d2d134a (build folder ``r16b``) with a copy of R16's
+checkpoints through the routed database and its extraction. The repair made
+the same clock-gate swap, resized the same 59 cells and inserted 15 slew, 2
+setup and 317 hold buffers: 342 instances added, 833 nets with changed pins.
+Detailed routing of the 94,166 signal nets took 1 h 26 min on 14 threads,
+peak 39.2 GB, with 34,806, 4,314, 3,089, 147, 5, 2, 2 and 0 violations after
+its passes: 930,123 um of wire and 1,199,694 vias; check_antennas reported
+nothing. Its report::
+
+    after ECO, extracted         setup WNS      4.5 ps  TNS        0.0 ps  hold WNS      3.1 ps  TNS        0.0 ps
+    after ECO, extracted         20 moved sinks, worst hold slack at their registers 23.6 ps
+
+The new wires cost the worst setup slack 26.3 ps against the repair's +30.8
+ps. The moved sinks ended 23.6 ps above hold, where the second ECO left them
+at -0.1 ps.
+
+7  Sign-off of R16
+==================
+
+``make -j 4 signoff THREADS=8`` ran in the second clone at commit 04bf6a3,
+which takes the slack, clocks and rtl rows out of signoff/pending, from
+13:53 to 14:30. It rebuilt the final stage and the views from the third ECO's
+database, ran ``signoff run signoff/ember_cp.toml -j 8 --record`` beside the
+own checks, and gave **SIGNOFF OPEN**: 27 groups passed, mutants stayed open
+under its 'tool:' row, and every own check passed (check-cells and
+check-cells-final at all 11 checkpoints, cell-usage, check-floorplan,
+clock-report, check-views, scan shift through 16 chains, the four-state run,
+mutant-cones and mutant-proofs). Its record is runs/signoff_r16.txt and its
+figures are in runs/signoff.csv. Before it, the rtl group had passed 6 of 6
+alone on the second ECO's database (``signoff run --only rtl``, 398 s); it
+passed again in this run, so the reader's crash of R14 did not recur.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - R14 (release 1.2)
+     - R16 (release 1.3)
+   * - setup, worst
+     - SS -17.1 ps (``mf_rdidx_ready`` to ``mf_rdidx_index[28]_reg``)
+     - SS +4.5 ps (``u_completion.urgent_queue[3]_reg`` to
+       ``u_completion.out_returned[56]_reg``); TT +136.7, FF +199.8;
+       ``mf_rdidx_ready`` to ``mf_rdidx_index[62]_reg`` is the worst clk
+       path at TT and FF
+   * - hold, worst, func and shift
+     - FF -1.7 ps
+     - FF +3.1 ps (``u_completion.decide_index[11]_reg`` to
+       ``u_completion.ri[6][11]_reg``), TT +10.7, SS +16.9
+   * - clock-pin slew at TT
+     - 70.6 ps, 8 pins over 60
+     - 44.6 ps
+   * - port skew, clock skew
+     - 52.0 ps; 124.7 ps
+     - 39.3 ps; 115.6 ps
+   * - IR drop
+     - 2.47%
+     - 2.48% (17.4 mV)
+   * - DRC on 92 of 456 windows
+     - 0
+     - 0 (85,078 markers in 17 rules that stock blocks break too)
+   * - LVS, routing, grid, placement, equivalence, gate-level simulation
+     - pass
+     - pass (equivalence 6 of 6, gate-level simulation 24 of 24)
+   * - power
+     - 121.5 mW
+     - 122.5 mW
+   * - cell area; hold buffers; wire
+     - 13,881.7 um2; 4,867; 898,245 um
+     - 14,314.8 um2; 5,886; 930,123 um and 1,199,694 vias
+   * - mutants, all modules
+     - 25 of 30 ('tool:' row)
+     - 25 of 30 ('tool:' row), the same survivors
+
+The release run, ``signoff run signoff/ember_cp.toml --release -j 8 --out
+build/signoff/release_r16``, ran after ``make signoff`` on the same database
+and commit, from 14:30 to 15:03, and gave **SIGNOFF FAIL** on the mutant
+check alone: 28 groups passed, slack, clocks and rtl among them, and the
+mutant check, which counts the main bench alone at a release, caught 24 of
+30 (80% against 85%). Its survivors are those of ``make signoff`` and
+mutant 3, which lets value file 2 of the signal cache be written while
+``scan_en`` is high; review table DR-26 names the extra run
+``+test=scan_window`` as the only run that could see it.
+R14's release run caught 25 (runs/signoff_r16_release.txt,
+runs/signoff_r14_release.txt).
+
+8  Not checked
 ==============
 
-No sign-off run was made of release 1.3: the layout stops at R16's routed
-database, whose own extraction misses setup by 6.9 ps and hold by 7.8 ps. The
-clock-pin slew of R16 was not measured at sign-off; the ECO found one leaf
-net at 67.6 ps at SS before its split. ``make signoff``'s own checks were not
-run on R16. ``make mutant-proofs`` and the function groups (lock, design,
-mutants, coverage) ran on the RTL of commit 0708a47, and a local CI run at
-commit 301a657.
+DRC ran on the default draw of 92 of the 456 windows; no other draw was run
+on R16. The release round trips and the 16-seed rate figures of sections 2
+and interface 5.13 were measured on the RTL of commit 0708a47, which R16
+carries unchanged. The touched-mode ECO's violations were not traced to
+their cause (section 6.1). The last CI run passed at commit a3a0f13 (1,518
+s); no CI run was made of the commits since, which change the ECO and its
+default mode in mk/flow.mk (stages that CI does not build), the records and
+signoff/pending.
