@@ -42,7 +42,7 @@ build folder in a clean clone at commit 0708a47 through detailed routing;
 its first row gives the first ECO, which stopped with routing violations
 left, and its second row make signoff's sign-off run at commit 04bf6a3
 after the third ECO (commit d2d134a), on a copy of the routed database in a
-second clone, with sign-off's cell area.
+second clone, with sign-off's cell area and the release run after it.
 
 .. list-table::
    :header-rows: 1
@@ -281,11 +281,11 @@ second clone, with sign-off's cell area.
    * - R16
      - 04bf6a3 (ECO d2d134a)
      - 12
-     - release 1.3, ECO rerouting every signal wire with the clock split in groups, 5,886 hold buffers; make signoff SIGNOFF OPEN (mutants 25 of 30 under its 'tool:' row, 27 groups and every own check pass)
+     - release 1.3, ECO rerouting every signal wire with the clock split in groups, 5,886 hold buffers; make signoff SIGNOFF OPEN (mutants 25 of 30 under its 'tool:' row, 27 groups and every own check pass); release run SIGNOFF FAIL (mutants 24 of 30)
      - +4.5
      - 0
      - +3.1
      - 0
      - 0
      - 14,315
-     - release_1_3.rst, signoff_r16.txt
+     - release_1_3.rst, signoff_r16.txt, signoff_r16_release.txt

@@ -80,7 +80,9 @@ Open:
 
 Release 1.3 is the RTL of commit 0708a47 with run R16's final database,
 made with the flow of commit d2d134a and signed off by `make signoff` at
-commit 04bf6a3 (SIGNOFF OPEN, mutants alone open under its 'tool:' row).
+commit 04bf6a3 (SIGNOFF OPEN, mutants alone open under its 'tool:' row;
+SIGNOFF FAIL at its release run on the mutant check alone, 24 of 30, since a
+release counts the main bench alone).
 It mends the release bound of release 1.2 (an acknowledged release could
 reach the ports 7 to 9 cycles after its acknowledge with both readies high)
 and release 1.2's three timing misses: the read-index skid register takes its
